@@ -1,0 +1,877 @@
+LLC bank specification
+======================
+
+``llc_bank`` is one bank of the last-level cache of a high-reliability server
+processor. The processor has 32 LLC slices of eight banks each, 16 MiB in all.
+A bank holds 64 KiB as 128 sets of eight 64-byte ways, each line with a MESI
+state, and it keeps working with failing SRAM cells. Every array is protected
+by SECDED, a fault map keeps failing lines and ways out of use, and a line
+whose corrected errors keep coming back is moved to a spare line. A patrol
+scrubber reads every line in the background.
+
+The bank is built in ASAP7 for 1.067 GHz (0.937 ns) at SS, 0.63 V and 100 C,
+with hold also checked at FF. It contains about 50,000 cells and 14 SRAM
+macros and is implemented flat, as one level whose top module is
+``llc_bank``. What you see at its ports and registers is defined in the LLC
+bank interface, which this document does not repeat. This document describes
+how the bank meets that contract, and where a rule inside the bank matters to
+verification, it is stated here.
+
+The one sizing parameter is ``SPARE_LINES``, the number of spare-line entries.
+It is 32, and values from 16 to 32 are accepted. It sets the number of CAM
+entries and spare bad bits. The spare macros stay at full size whatever its
+value, and throughput does not depend on it.
+
+Addresses
+---------
+
+The fields of a request address are those of the LLC bank interface
+(Addresses). The set index ``addr[12:6]`` is the row of every tag macro and
+the upper seven bits of every data macro row. The tag is ``addr[43:21]``, 23
+bits. It leaves out the bank select bits, because every request that reaches
+the bank carries ``bank_id`` there, so the line address of a victim is rebuilt
+as {tag, ``bank_id``, set} for ``wb_addr``.
+
+A request whose select bits differ from ``bank_id`` is misrouted. It makes no
+lookup and changes no state, and it is answered with ``rsp_err`` as the
+interface describes.
+
+Storage
+-------
+
+Arrays
+~~~~~~
+
+None of the macros has a write mask, so every write replaces a whole row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - array
+     - instances
+     - row address
+     - row contents
+   * - tags
+     - 4 x fakeram7_128x64 (``u_tag_sram_0`` to ``u_tag_sram_3``)
+     - set
+     - macro *m*: the code word of way 2m in bits 31:0 and of way 2m+1 in
+       bits 63:32
+   * - data
+     - 8 x fakeram7_2048x39 (``u_data_sram_0`` to ``u_data_sram_7``)
+     - {set, way, beat}, 11 bits
+     - macro *k*: bits 32k+31:32k of the beat, data in bits 31:0 and the
+       (39,32) check in bits 38:32
+   * - spare data
+     - fakeram7_64x256 (``u_spare_data_sram``)
+     - 2e + beat for spare entry *e*
+     - the beat, as two 128-bit halves (bits 127:0 and 255:128)
+   * - spare check
+     - fakeram7_64x21 (``u_spare_check_sram``)
+     - the same rows
+     - the (137,128) check of half 0 in bits 8:0 and of half 1 in bits
+       17:9, with bits 20:18 written 0
+
+A data access reads or writes one beat across all eight data macros at the
+same row. The spare macros hold 32 entries whatever ``SPARE_LINES`` is.
+
+Tag entries
+~~~~~~~~~~~
+
+A tag entry is 26 data bits under (32,26) SECDED.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 22:0
+     - tag, ``addr[43:21]``
+   * - 24:23
+     - MESI state: 0 I, 1 S, 2 E, 3 M
+   * - 25
+     - reserved, written 0
+
+An entry whose data bits are all zero is invalid. All three codes are Hsiao
+codes with the data in the low bits and the check bits above, and all-zero
+data encodes to all-zero check bits. An array that holds zeros, after reset
+initialization or after BIST, therefore reads as empty and error-free.
+
+Because a tag write replaces both ways of a row, the partner way is always
+written as well. Its value is taken from the lookup's corrected read, merged
+with every tag write to that row issued since the read. When the partner's
+read was uncorrectable, its raw 32 bits are written back unchanged, so that
+it stays uncorrectable and never gains fresh check bits.
+
+Poisoned words
+~~~~~~~~~~~~~~
+
+A fill beat that arrives with ``fill_err`` is stored poisoned. Each of its
+words is written as its normal code word with the two lowest check bits
+inverted. Every decoder reports such a word as uncorrectable, so the error
+travels with the line until it is overwritten.
+
+State in flops
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - size
+     - contents
+   * - spare-tag CAM
+     - ``SPARE_LINES`` entries
+     - valid, set (7), tag (23) and MESI state (2) of each spare line
+   * - fault map
+     - 1,024 + 8 + ``SPARE_LINES`` bits
+     - a retired bit for each line {set, way}, a disable bit for each way, a
+       bad bit for each spare entry
+   * - tag-loss flags
+     - 128 bits
+     - one for each set
+   * - pseudo-LRU
+     - 7 bits a set
+     - tree pseudo-LRU state
+   * - corrected-error table
+     - 16 entries
+     - line and corrected-error count
+   * - miss entries
+     - 4
+     - set, tag, reserved victim way, request
+   * - line buffers
+     - 512 bits each
+     - the fill buffer and the victim buffer
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+     - placed
+   * - ``req_port``, ``rsp_port``
+     - capture registers and skid buffers. Every port bit goes straight to or
+       from a flop.
+     - north edge
+   * - ``access_pipe``
+     - slot scheduling, arbitration, hazard control and the stage registers
+     - north band
+   * - ``tag_lookup``
+     - the four tag macro wrappers, (32,26) correction and the eight-way
+       compare
+     - north band, centre
+   * - ``spare_cam``
+     - the spare-tag CAM, searched in the tag-read cycle
+     - north band
+   * - ``fault_map``
+     - retired, disable and spare bad bits, with the APB and BIST load ports
+     - north band, beside ``tag_lookup``
+   * - ``replacement``
+     - pseudo-LRU, which skips retired, disabled and reserved ways
+     - north band
+   * - ``data_slice`` (four)
+     - two data macros, their (39,32) encoders and decoders, staging
+       registers and BIST collars
+     - channel of each macro pair
+   * - ``spare_store``
+     - spare macro wrappers with (137,128) encoding and decoding
+     - north band, east
+   * - ``miss_unit``
+     - miss entries, fill requests and fill writes
+     - east column
+   * - ``wb_unit``
+     - victim buffer and the writeback channel
+     - east column
+   * - ``scrubber``
+     - patrol, the corrected-error table and migration to a spare
+     - north band
+   * - ``apb_regs``
+     - APB slave in the ``pclk`` domain, its handshake into the core domain,
+       and the register file
+     - west column
+   * - ``jtag_tap``
+     - IEEE 1149.1 TAP with IDCODE, BYPASS and the BIST data registers
+     - west column
+   * - ``mbist``, ``mbist_collar``
+     - March C- sequencer and fault-map loader, and one collar for each macro
+     - sequencer in the west column, collars beside their macros
+   * - ``secded_*``
+     - one encoder and one decoder module for each code
+     - with their users
+   * - ``sram_*``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``,
+       ``scan_clock_ctrl``
+     - wrappers for macros, clock cells and synchronizers
+     - with their users
+
+Access pipeline
+---------------
+
+Slots
+~~~~~
+
+The pipeline works in slots of two cycles. In each slot the tag macros do one
+lookup and one write, and the data macros move one line as two beats, beat 0
+in the first cycle and beat 1 in the second. A pipeline that is idle starts a
+slot in the cycle a request arrives, so a lone request never waits for slot
+phase.
+
+A read hit runs as follows. Cycle 0 is the cycle in which the request beat is
+transferred at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - request transferred and captured at the port
+   * - 1
+     - arbitration, tag macros read, spare CAM searched, fault map and
+       pseudo-LRU state read for the set
+   * - 2
+     - tag words out, (32,26) correction of all eight entries, registered
+   * - 3
+     - compare masked by retired and disabled ways, spare hit merged,
+       victim chosen on a miss, hazards resolved
+   * - 4
+     - data macros read beat 0 at {set, way, 0}, spare macros read on a
+       spare hit
+   * - 5
+     - beat 0 corrected in the channel and registered, spare beat decoded
+       and registered, beat 1 read
+   * - 6
+     - beat 0 carried north, merged with the spare beat, response register
+   * - 7
+     - beat 0 on the response port
+   * - 8
+     - beat 1 on the response port
+
+The first beat leaves in cycle 7 whatever the arrival phase, which keeps one
+cycle of the specification's 8-cycle limit in reserve for the north-band
+crossing. Correction and the spare merge fit these stages and add none.
+
+Each lookup's data slot reads either the hit line or, on a miss, the victim,
+so a dirty victim reaches the victim buffer without a slot of its own. A
+write-line hit writes its two beats in its data slot and its tag (state M) in
+the slot's tag write.
+
+Slot order
+~~~~~~~~~~
+
+When several users want the next slot, it goes to the first of these:
+
+1. a fill whose two beats are buffered
+2. a correction or migration that has waited 64 slots, or a patrol visit
+   after 1,024 slots without one
+3. a replayed lookup, then new requests in port order
+4. corrections and migrations
+5. the patrol scrubber
+
+A stream of hits therefore never starves a fill, a waiting correction or the
+patrol.
+
+Hazards
+~~~~~~~
+
+Hazards between lookups in flight are resolved at compare, not at the port,
+so repeated hits to one set do not stall. These rules apply:
+
+- A lookup takes by bypass every tag write to its row issued after its own
+  tag read, including writes that have already reached the macro. Taking
+  only the writes still pending would let the second of two back-to-back
+  writes to partner ways restore the first way's old state.
+- A lookup whose set gained a miss, a fill or a migration after it
+  arbitrated is replayed from the request port, ahead of younger requests.
+  Without the replay, a write-line to the victim of a miss could hit the
+  victim and then be overwritten by the fill.
+- A correction waiting for its slot is cancelled by any later write to its
+  line, and it rewrites only the words that were corrected.
+- A pseudo-LRU update writes only the three bits on the accessed path, so
+  two lookups to one set in consecutive slots both leave their update.
+
+A request to a set that has a miss outstanding, a migration under way or a
+fault-map command evicting it waits at the request port with ``req_ready``
+low, and no later request overtakes it. This blocks the port for the memory
+latency when a request follows a miss to the same set. No target depends on
+it, and it keeps the miss handling simple.
+
+Misses, fills and writebacks
+----------------------------
+
+Misses
+~~~~~~
+
+Up to four misses to different sets are outstanding at once. A miss reserves
+its victim way, chosen by pseudo-LRU among the ways that are neither retired,
+disabled nor reserved. The victim is read in the lookup's own data slot, and
+if it is M its beats go to the victim buffer and leave on the writeback
+channel. The miss then sends its fill request, with its miss entry (0 to 3)
+as ``fill_req_id``. When both fill beats are buffered, the fill takes the next
+slot, writes the two beats and the tag (S for read-shared, E for
+read-unique), and forwards the beats to the response port.
+
+A write-line that misses allocates in the same way but sends no fill request,
+because its two request beats are the whole line. A flush invalidates the
+line and, if it was M, writes it back. Its response leaves once the writeback
+has been accepted.
+
+When every way of a set is retired, disabled or reserved, a miss in that set
+is served without allocation. The fill of a read is forwarded to the
+requester alone, and a write-line goes straight to the writeback channel.
+
+Responses carry the request's ID. Responses for one set leave in request
+order, and responses for different sets may leave in any order.
+
+Writebacks
+~~~~~~~~~~
+
+A fill request for a line that is still in the victim buffer waits until that
+writeback has been accepted on the writeback channel. The memory controller
+must in turn complete a fill only after any writeback to the same line that
+it accepted before the fill request. Together these keep a later read from
+fetching stale data while the dirty copy is still on its way to memory.
+
+A writeback that has sent its first beat always sends its second, even across
+a core reset. The small state that finishes it, and the same for a read
+response cut after its first beat, is cleared by ``presetn`` and not by
+``rst_n``.
+
+Fill synchronization
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the miss entries while fills requested before it may
+still be on their way. After every core reset, and before any other fill
+request, the bank therefore sends one synchronization request
+(``fill_req_id`` 4). The controller answers it with a single beat, and only
+after every fill requested before it has been returned or cancelled. Until
+that answer arrives, the bank accepts and drops every fill beat and sends no
+other fill request. Outside that window, a fill beat whose ID matches no
+waiting miss entry is also accepted and dropped.
+
+This replaces an epoch bit in the fill ID that flipped at every core reset.
+After two core resets such a bit is back at its old value, and a fill
+requested before the first reset carries the same ID as a new miss in the
+same entry, so its stale data would be written under the new miss's tag. The
+synchronization request does not depend on counting resets, so it holds
+however many resets come between.
+
+Reliability
+-----------
+
+Corrections and the error table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A single-bit error is corrected in line on every read of a tag, data or spare
+word, and the corrected value is used at once. The corrected words are then
+written back by a correction, which takes a free slot and rewrites only those
+words. The error is counted against its line in the 16-entry corrected-error
+table. Ways that are retired are not counted, so that a stuck bit in a
+retired way's tag entry cannot use up the spare lines. An entry that gained
+no count during a whole patrol pass is freed at the end of the pass.
+
+Patrol scrubber
+~~~~~~~~~~~~~~~
+
+When ``CTRL.SCRUB_EN`` is set, the patrol scrubber visits the next line
+every ``SCRUB_INTERVAL`` slots, walking all 1,024 lines in turn. A visit reads
+the tags and both beats of the line, writes back corrected data, and counts
+corrected errors in the same table.
+
+Migration to a spare
+~~~~~~~~~~~~~~~~~~~~
+
+When a line's count exceeds ``ERR_THRESHOLD``, the scrubber migrates it to a
+free spare entry, one that is neither valid nor bad. Requests and fills to the
+set are held off while the migration runs. The scrubber copies both beats
+into the spare entry under (137,128) SECDED, writes the CAM entry with the
+line's tag and state, sets the line's retired bit and clears the way's tag.
+From then on the spare copy is found by the CAM in the tag-read cycle.
+
+A migration is not started while the line's way is reserved as the victim of
+a miss. It is tried again at a later patrol visit. When no spare entry is
+free, the line is written back if M, invalidated and retired, and
+``IRQ_STATUS.SPARE_EMPTY`` is set.
+
+Spare entries are filled only by migration and never by replacement. A spare
+line stays until it is flushed or its entry is declared bad. A write-line
+that hits it writes the spare macros.
+
+Uncorrectable errors
+~~~~~~~~~~~~~~~~~~~~
+
+An uncorrectable word is never re-encoded as good data. Its flag travels with
+the word:
+
+- A read returns ``rsp_err`` on that beat.
+- A victim leaves with ``wb_err`` on that beat.
+- A fill beat with ``fill_err`` is stored poisoned.
+- The scrubber does not write it back.
+- A migration that meets one stops, and the line stays where it was.
+
+Each event is logged in ``LOG_INFO`` and raises its interrupt bit.
+
+Tag loss
+~~~~~~~~
+
+An uncorrectable tag entry in a way that is neither retired nor disabled
+means that the bank no longer knows which line that way held. It may have
+been a dirty line of any address in the set, and memory then holds a stale
+copy of it. The lookup that finds such an entry sets the set's tag-loss flag,
+logs the event and raises ``IRQ_STATUS.TAGLOSS``.
+
+While the flag is set, a read that misses in the set is answered with
+``rsp_err`` on both beats and data 0, and no fill is made. Hits in the other
+ways are served as usual. The flag stays set until software clears it through
+``LOSS_CLEAR``. When the damaged way is chosen as a victim, it is retired
+without a writeback, since its address cannot be trusted.
+
+Fault map
+~~~~~~~~~
+
+Retired lines and disabled ways are never allocated and never hit. A spare
+entry marked bad is never allocated. The fault map is loaded in two ways:
+by memory BIST, which clears it and then sets the bits it finds, and by the
+fault-map commands of the LLC bank interface.
+
+A command that sets a bit first evicts what the bit would hide. Retire line
+evicts the line, disable way evicts the way in all 128 sets in turn, and
+spare bad evicts the entry's line. Each evicted line is written back if it is
+M and then invalidated, and requests to the set wait at the port while its
+lines leave. Only then is the bit set, so a bit never masks a live dirty
+line. The restore commands clear the bit, and the line, way or entry is then
+empty and allocated afresh.
+
+Memory BIST
+-----------
+
+BIST is started through the TAP (``MBIST_START``). The sequencer raises
+``bist_hold``, which keeps ``req_ready`` low, waits until the core is idle,
+and clears the fault map, the spare CAM, the error table, the tag-loss flags
+and the pseudo-LRU state. It then runs an extended March C- on all 14 macros
+at once, one operation a cycle::
+
+    {w0; up(r0,w1); up(r1,w0,r0); down(r0,w1); down(r1,w0); r0}
+
+This is 11 operations a row over the 2,048 rows of the data macros, 22,528
+cycles. Every operation is broadcast to all 14 collars, and a collar acts
+only on row addresses that its macro has. The smaller macros are therefore
+done within the same sweep.
+
+Each collar compares every read with the expected pattern and gives a mask of
+failing bits, two cycles after the read is issued. The sequencer loads the
+fault map from these masks as the test runs:
+
+- A data word with two or more failing bits in one read retires its line.
+- A data word whose r1 and r0 reads in the third element fail in two
+  different bits together also retires its line.
+- A data word with one failing bit is left to SECDED and counted.
+- A tag entry that fails in one row retires that line.
+- A tag bit that fails in two or more rows within one element disables its
+  way.
+- A failing spare row marks its entry bad. Entries at and above
+  ``SPARE_LINES`` are ignored.
+
+The third element is extended by the second read so that a word with one
+cell stuck at 0 and another stuck at 1 is caught. In plain March C- each read
+of such a word fails in only one bit, so the word is kept, yet any data that
+puts a 1 in the first cell and a 0 in the second has two errors. Counting
+failing bits per word rather than per bit line keeps a single stuck column
+from retiring every line of a macro.
+
+The last elements leave every array at zero, which reads as valid empty
+entries, so the bank takes requests again as soon as BIST is done. A core
+reset stops a running BIST. ``trst_n`` does not.
+
+Scan test
+---------
+
+The bank has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched in
+placement order with lengths within 2% of each other. They are shifted by
+``tck`` and captured at core rate. ASAP7 has no scan flop with an asynchronous
+reset, so every register uses a synchronous reset from a reset synchronizer,
+and ``test_mode`` bypasses the synchronizers. The TAP flops and the
+synchronizers' asynchronous-reset flops stay off the chains. A lockup latch
+joins every chain segment that changes clock domain, and no chain ends on the
+first stage of a synchronizer.
+
+Capture clock controller
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each register domain (``clk`` and ``pclk``) has its root clock from its own
+``scan_clock_ctrl``. With ``test_mode`` low it passes the functional clock
+through a mux, so that case analysis on ``test_mode`` gives the raw clock.
+With ``test_mode`` high:
+
+1. While ``scan_en`` is high, ``tck`` passes through a clock gate whose
+   enable comes from a flop, not straight from the pins.
+2. After ``scan_en`` falls, the controller waits four cycles of its
+   functional clock.
+3. It then passes exactly two whole functional clock pulses (launch and
+   capture) through a second clock gate.
+4. It keeps that clock off until ``scan_en`` rises again.
+
+The final select between the two gated clocks switches only while both are
+off. Capture from a free-running clock through a plain mux would give an
+uncontrolled number of pulses while ``scan_en`` is low, and nothing would
+check that ``scan_en`` had settled at every flop before the first one. With
+the controller, ``scan_en`` has four functional cycles to settle, its path is
+timed against ``tck`` at the test pins' 9 ns, and each capture has a fixed
+pulse count. The controller's own flops are off the chains.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - root
+     - drives
+   * - ``clk``
+     - 0.937 ns
+     - ``scan_clock_ctrl`` of the core
+     - the cache, MBIST, the core end of both handshakes
+   * - ``pclk``
+     - 10 ns
+     - ``scan_clock_ctrl`` of the APB slave
+     - the APB slave and the ``pclk`` end of its handshake
+   * - ``tck``
+     - 20 ns
+     - the port, unmuxed
+     - the TAP, the ``tck`` end of the BIST handshake, and every scan flop
+       in shift
+
+The three clocks are asynchronous to each other. Signals cross only at the APB
+handshake, the BIST handshake, the resets, the interrupt level into ``pclk``,
+the BIST status read by the TAP, and the static ``bank_id``. Every crossing
+goes through a ``sync_2ff`` or ``reset_sync``, except the BIST status words,
+which are quasi-static and qualified by the synchronized done bit. The two
+handshakes are four-phase with an idle reset state, and both of their ends
+are held in reset while either domain is. Crossings are bounded in timing by
+one core period.
+
+Each SRAM clock is gated by its enable inside the wrapper. The SRAM clock
+pins are taken off the tree builder's macro tree and hung on the register
+tree, where they are clocked a planned 30 to 40 ps before the registers. That
+gives the read paths more time and meets the macros' 50 ps hold with few
+buffers. Port registers must stay within 46 ps of the mean clock arrival at
+every corner, which is 5% of the period rounded down.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``presetn`` assert asynchronously and are released through a
+``reset_sync`` in each clock domain that they clear. ``trst_n`` resets the TAP
+flops directly, as IEEE 1149.1 requires. Released through a synchronizer, it
+would drop the first ``tck`` edges and put the TAP out of step with the
+tester. The effect of each reset alone is given in the LLC bank interface
+(Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - logic cleared
+     - clocks of that logic
+     - minimum length
+   * - ``rst_n``
+     - core, core ends of both handshakes, ``pclk`` end of the APB handshake,
+       ``tck`` end of the BIST handshake
+     - ``clk``, ``pclk``, ``tck``
+     - 40 ns
+   * - ``presetn``
+     - APB slave, both ends of the APB handshake, the tail state of cut
+       responses and writebacks
+     - ``pclk``, ``clk``
+     - 40 ns
+   * - ``trst_n``
+     - TAP, both ends of the BIST handshake
+     - ``tck``, ``clk``
+     - 20 ns
+
+In functional mode each synchronizer holds its domain in reset until two
+edges of its own clock after the pin is released, whatever the length of the
+pulse. Every stage register, handshake end and valid bit behind it has a
+synchronous reset, so a single edge in reset clears the whole pipeline at
+once, without draining it. The minimum length matters when ``test_mode``
+bypasses the synchronizers. Nothing then stretches the reset, and every
+register domain runs on ``tck`` during shift, so each reset must contain at
+least one ``tck`` edge while the pin is low, which takes 20 ns. ``rst_n`` and
+``presetn`` are given 40 ns, two ``tck`` edges, because each clears register
+domains on the scan chains. ``trst_n`` is given 20 ns, because it clears the
+TAP asynchronously and only the two ends of the BIST handshake need an edge.
+
+After ``rst_n`` is released, the core
+clears the tag arrays one row a cycle in all four macros together, 128
+cycles, before ``STATUS.INIT_DONE`` is set.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks timed
+   * - ``func``
+     - ``test_mode`` 0
+     - ``clk``, ``pclk``, ``tck``
+   * - ``scan_shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``tck``
+   * - ``scan_capture``
+     - ``test_mode`` 1, ``scan_en`` 0
+     - ``clk``, ``pclk``, ``tck``
+   * - ``mbist``
+     - ``test_mode`` 0, BIST active
+     - ``clk``, ``pclk``, ``tck``
+
+Each mode has its own SDC, arranged by clock and interface. In
+``scan_shift`` every port is timed at 9 ns against ``tck``. Every input is
+driven by BUFx4_ASAP7_75t_R and every output drives 10 fF.
+
+Floorplan
+---------
+
+The outline is a 265 um square. The eight data macros stand in a row along
+the south edge, 166.6 um tall, in four pairs. The left macro of each pair is
+placed MY and the right one R0, so that their pin edges face each other
+across a channel of about 12 um. Both macros then have their clock, enable
+and address pins at the top, next to the north band, their write data in the
+middle and their read data in the lower 68 um. The channel holds the pair's
+``data_slice``, which carries corrected read data north in cycle 6 over
+about 265 um.
+
+Above the data macros lies a north band of about 90 um. It holds the port
+flops along the north edge, the tag macros at its centre with the fault map
+beside them, the spare macros to the east, and the CAM, scrubber, pseudo-LRU
+and pipeline. The east column holds the miss and writeback buffers beside
+their ports, and the west column holds APB, the TAP and the BIST sequencer.
+Every macro has a halo, and the mouth of each channel has a soft blockage so
+that the placer does not fill the channel entrance with unrelated logic.
+``flow/floorplan.py`` computes these places from the macro and pin lists by
+query.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports
+   * - north
+     - mesh request and response, with ``req_data`` and ``rsp_data`` bits
+       64p+63:64p spread over the width of macro pair *p*, and ``clk`` at
+       the centre
+   * - east
+     - fill and writeback, data at the north end
+   * - west
+     - APB, TAP, scan, ``test_mode``, resets, ``pclk``, ``tck``, ``bank_id``
+
+Spreading each 64-bit slice over its pair's width keeps the pins within reach
+of the channel registers. All 128 data pins of a pair do not fit over a 12 um
+channel.
+
+Power grid
+~~~~~~~~~~
+
+The cell rails are on M1 and M2. Sparse straps on M5 and M6 reach the rails
+and the macros' M4 supply pins, and the main mesh is on M8 and M9. Signals
+stay on M1 to M7. The bumps lie on a 50 um grid with VDD and VSS alternating,
+and each bump feeds the IR-drop analysis as source points on the M9 straps
+under a pad 20 um across.
+
+Sizes, budgets and margins
+--------------------------
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - 8 x fakeram7_2048x39, 20.33 x 166.6 um
+     - 27,096 um2
+   * - 4 x fakeram7_128x64, 16.72 x 21.6 um
+     - 1,445 um2
+   * - fakeram7_64x256, 33.25 x 46.8 um
+     - 1,556 um2
+   * - fakeram7_64x21, 5.51 x 11.2 um
+     - 62 um2
+   * - cells, about 50,000 at an estimated 0.12 um2
+     - 6,000 um2
+   * - total
+     - 36,160 um2
+
+At 52% utilization the total needs 69,540 um2, a square of 263.7 um, which
+is rounded up to 265 um (70,225 um2, 51.5%). Across the south edge the eight
+data macros and four channels take 8 x 20.33 + 4 x 12 = 210.6 um, which
+leaves 54.4 um for the east and west columns and the halos. Above the data
+macros 265 - 166.6 = 98.4 um remain, about 90 um for the north band once
+halos are taken off.
+
+The limits allow synthesis up to 100,000 cells, twice the estimate.
+
+Timing
+~~~~~~
+
+Setup is judged at SS with 5% OCV and 28 ps of uncertainty, and hold at FF
+and SS with 8 ps. Long paths are fixed in the RTL until placed slack at SS is
+within 5% of the period. The SRAM views are typical only, so they carry a 10%
+derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - register to register at SS
+     - 0.937 - 0.028 uncertainty - 0.047 OCV - setup, about 0.85 ns
+   * - SRAM clock to output
+     - 218 ps, 240 ps with the 10% derate
+   * - tag read to corrected register
+     - 240 + 360 (32,26) correction + wire, about 650 ps
+   * - data read to corrected channel register
+     - 240 + 360 (39,32) correction + 30 wire, about 630 ps
+   * - spare read to decoded register
+     - 240 + 505 (137,128) correction, about 745 ps, with its own register in
+       cycle 5
+   * - mesh input to capture flop
+     - 0.937 - 0.610 - 0.028 = 0.299 ns
+   * - clock edge to mesh output pin
+     - 0.299 ns
+   * - fill and writeback, each way
+     - 0.937 - 0.375 - 0.028 = 0.534 ns
+   * - APB, each way
+     - 10 - 4.5 - 0.028 = 5.47 ns
+   * - TAP and scan pins, each way
+     - 20 - 9 - 0.028 = 10.97 ns
+   * - crossings and asynchronous inputs
+     - at most 0.937 ns, hold not checked
+
+The SRAM clocks arrive 30 to 40 ps early, which adds that much to each read
+path and takes it from each path into a macro input.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sustained read hits deliver 64 bytes a slot, 32 bytes per 0.937 ns, which is
+34.15 GB/s. With no free slot, the patrol takes one slot after every 1,024
+without one, so at most one slot in 1,025 is lost and the bank still
+delivers 34.12 GB/s, against the specification's 34.0 GB/s. A forced slot
+every 1,024 cycles would have cost 0.2% and left 34.08 GB/s. Corrections and
+migrations take further slots only when errors occur.
+
+The first beat of a read hit leaves in cycle 7, against the limit of 8.
+
+Power
+~~~~~
+
+The bank draws about 60 mW under the sustained read-hit workload with the
+scrubber running. The SRAMs draw at most 24.2 mW, with all 14 at one access
+per cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - at one access per cycle
+     - energy per access
+     - count
+     - total
+   * - fakeram7_2048x39
+     - 2.4 mW
+     - 2.25 pJ
+     - 8
+     - 19.2 mW
+   * - fakeram7_128x64
+     - 0.9 mW
+     - 0.84 pJ
+     - 4
+     - 3.6 mW
+   * - fakeram7_64x256
+     - 1.2 mW
+     - 1.12 pJ
+     - 1
+     - 1.2 mW
+   * - fakeram7_64x21
+     - 0.2 mW
+     - 0.19 pJ
+     - 1
+     - 0.2 mW
+
+Under the workload the data macros are accessed every cycle and the tag
+macros about one cycle in two, so the SRAMs draw an estimated 21 mW.
+
+The kit's SRAM Liberty charges 1.345 pJ on every clock edge whatever the
+size, which is 2.87 mW for a macro clocked every cycle and would add about
+16 mW. Sign-off therefore reads run-time copies of those views, made by
+``flow/sram_liberty.py``, whose clock-pin energy gives the figures above.
+Because each SRAM clock is gated by its enable, that energy is spent only on
+accesses. No other SRAM power is added. These SRAM figures rest on the kit's
+typical-only abstract views and are estimates.
+
+IR drop
+~~~~~~~
+
+The specification allows 3% static drop on each rail at 1.25 times the
+workload power. Static drop is linear in the load current, so the limit at
+workload power is 3% / 1.25 = 2.4%. The whole of that share belongs to this
+level. At the typical corner's 0.7 V it is 16.8 mV.
+
+BIST run time
+~~~~~~~~~~~~~
+
+The extended March C- takes 11 x 2,048 = 22,528 cycles. The specification
+allows 25,000 cycles from the TAP start to done, which leaves 2,472 cycles
+for quiescing, the state clear, the collar latency and the finish. At
+0.937 ns the whole run is under 23.5 us.
+
+Verification figures
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench prints three figures, which the limits hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - limit
+   * - ``read_bandwidth_gbps``
+     - ``test=workload``
+     - at least 34.0
+   * - ``hit_latency_cycles``
+     - ``test=latency``, worst of both arrival phases
+     - at most 8
+   * - ``mbist_cycles``
+     - ``test=mbist``, from ``MBIST_STATUS`` and checked against the bench's
+       own count
+     - at most 25,000
+
+Protocol models
+---------------
+
+The miss, fill, writeback and migration protocol is model-checked in Murphi,
+as two models that ``make model`` runs. The protocol model covers the
+messages between the mesh, the bank and the memory controller for one line,
+with the synchronization request, migration to a spare and core resets. A
+message that a state does not expect is an error. The pipeline model steps
+the access pipeline cycle by cycle with its tables, at the smallest size at
+which requests collide, and with only the stalls, bypasses and replays stated
+in this document. Both check ownership, data (as a version number of the
+line), order and deadlock.
+
+What each model leaves out is listed in Protocol models. Neither model
+covers error correction, the fault-map commands, BIST, the APB and TAP
+handshakes or timing, which the testbench covers.

@@ -1,0 +1,73 @@
+# llc_bank ORFS configuration
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = llc_bank
+export DESIGN_NICKNAME = llc_bank
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR = $(PROJECT_ROOT)/flow
+SRAM_LIB_DIR ?= $(PROJECT_ROOT)/build/flow/sram
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/sdc/func.sdc
+
+# SRAM macros
+SRAM_MACROS = fakeram7_2048x39 fakeram7_128x64 fakeram7_64x256 fakeram7_64x21
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(macro).lib)
+
+# Threshold voltages
+# LVT comes first, so flops, clock buffers and ties are LVT. RVT must stay
+# loaded because the port drivers of the SDC are BUFx4_ASAP7_75t_R.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Corners
+# The SRAM views are typical only, so the same copy is read at both corners
+# and the SDC derates the macros by 10%.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_SCRIPT = $(FLOW_DIR)/hooks/synth.tcl
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# Floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 2
+export FOOTPRINT_TCL = $(FLOW_DIR)/hooks/floorplan.tcl
+export FLOORPLAN_PY = $(FLOW_DIR)/floorplan.py
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/scan.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 0.010
+export SETUP_SLACK_MARGIN = 0.000
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Stage dependencies on the project's own scripts
+STAGE_RESULTS = $(WORK_HOME)/results/asap7/llc_bank/$(FLOW_VARIANT)
+$(STAGE_RESULTS)/1_2_yosys.v: $(SYNTH_SCRIPT)
+$(STAGE_RESULTS)/1_2_yosys.v: $(wildcard $(FLOW_DIR)/sdc/*)
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOORPLAN_PY) $(POST_FLOORPLAN_TCL) $(wildcard $(FLOW_DIR)/hooks/*.tcl)

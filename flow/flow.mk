@@ -1,0 +1,79 @@
+# Physical flow targets
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_VARIANT ?= base
+FLOW_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/llc_bank/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/llc_bank/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/llc_bank/$(FLOW_VARIANT)
+FLOW_SRAM_LIBS = $(foreach macro,fakeram7_2048x39 fakeram7_128x64 fakeram7_64x256 fakeram7_64x21,$(FLOW_WORK)/sram/$(macro).lib)
+
+# The platform sets DONT_USE_CELLS itself, so the whole list goes on the
+# command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+  PROJECT_ROOT=$(FLOW_ROOT) \
+  WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  SRAM_LIB_DIR=$(FLOW_WORK)/sram \
+  NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  $(FLOW_ARGS)
+
+FLOW_MODES = func scan_shift scan_capture mbist
+
+.PHONY: sram-libs synth floorplan place cts route final
+.PHONY: flow-checks check-floorplan check-floorplan-bad flow-ci
+
+# Build run-time SRAM views
+sram-libs: $(FLOW_SRAM_LIBS)
+
+$(FLOW_SRAM_LIBS) &: $(FLOW_ROOT)/flow/sram_liberty.py
+	python3 $< --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(FLOW_WORK)/sram
+
+# Run ORFS stages
+synth: sram-libs
+	cd $(FLOW_ROOT) && $(ORFS) synth
+
+floorplan: synth
+	cd $(FLOW_ROOT) && $(ORFS) floorplan
+
+place: floorplan
+	cd $(FLOW_ROOT) && $(ORFS) 3_3_place_gp
+
+cts: place
+	cd $(FLOW_ROOT) && $(ORFS) cts
+
+route: cts
+	cd $(FLOW_ROOT) && $(ORFS) route
+
+final: route
+	cd $(FLOW_ROOT) && $(ORFS) finish
+
+# Check the placed design
+flow-checks: place
+	cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow FLOW_STAGE=3_3_place_gp
+	grep -q "check_flow: all checks passed" $(FLOW_LOGS)/check_flow.log
+	cd $(FLOW_ROOT) && for mode in $(FLOW_MODES); do \
+	  $(ORFS) run RUN_SCRIPT=flow/check_mode.tcl RUN_LOG_NAME_STEM=check_$$mode LLC_MODE=$$mode FLOW_STAGE=3_3_place_gp \
+	    > /dev/null && grep "check_mode:" $(FLOW_LOGS)/check_$$mode.log; done
+	for mode in $(FLOW_MODES); do grep -q "check_mode: $$mode passed" $(FLOW_LOGS)/check_$$mode.log || exit 1; done
+
+check-floorplan: place
+	cd $(FLOW_ROOT) && openroad -python -exit scripts/check_floorplan.py \
+	  --odb $(FLOW_RESULTS)/3_3_place_gp.odb --synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk
+
+# Show the floorplan check failing on a bad placement
+check-floorplan-bad: place
+	cd $(FLOW_ROOT) && openroad -python -exit tests/cases/bad_floorplan.py \
+	  --odb $(FLOW_RESULTS)/3_3_place_gp.odb --out $(FLOW_WORK)/bad_floorplan.odb
+	cd $(FLOW_ROOT) && if openroad -python -exit scripts/check_floorplan.py --odb $(FLOW_WORK)/bad_floorplan.odb \
+	  --synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk; then \
+	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	else echo "check-floorplan-bad: the check failed as expected"; fi
+
+flow-ci: flow-checks check-floorplan check-floorplan-bad

@@ -1,0 +1,297 @@
+// Fault map and maintenance commands
+
+`default_nettype none
+
+module fault_map
+  import llc_pkg::*;
+#(
+  parameter int SPARE_LINES = 32
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   clear,
+
+  input  logic [6:0]             read_set,
+  output logic [7:0]             set_retired,
+  output logic                   set_tag_loss,
+  output logic [7:0]             way_disabled,
+  output logic [7:0]             way_closing,
+
+  input  logic                   retire_enable,
+  input  logic [6:0]             retire_set,
+  input  logic [7:0]             retire_ways,
+  input  logic                   tag_loss_enable,
+  input  logic [6:0]             tag_loss_set,
+
+  input  logic                   loss_clear_valid,
+  input  logic                   loss_clear_all,
+  input  logic [6:0]             loss_clear_set,
+
+  input  logic                   cmd_valid,
+  input  logic [2:0]             cmd_op,
+  input  logic [6:0]             cmd_set,
+  input  logic [2:0]             cmd_way,
+  input  logic [4:0]             cmd_entry,
+  output logic                   maint_busy,
+
+  output logic                   hold_valid,
+  output logic [6:0]             hold_set,
+  output logic                   evict_request,
+  output logic                   evict_spare,
+  output logic [6:0]             evict_set,
+  output logic [2:0]             evict_way,
+  output logic [4:0]             evict_entry,
+  input  logic                   evict_grant,
+  input  logic                   evict_result_valid,
+  input  logic                   evict_result_ok,
+
+  input  logic                   entry_valid,
+  input  logic [6:0]             entry_set,
+  input  logic                   entry_migrating,
+
+  output logic [SPARE_LINES-1:0] spare_bad,
+  output logic [SPARE_LINES-1:0] spare_unusable,
+
+  input  logic                   load_retire_valid,
+  input  logic [9:0]             load_retire_line,
+  input  logic [7:0]             load_tag_retire,
+  input  logic [6:0]             load_tag_set,
+  input  logic [7:0]             load_disable_way,
+  input  logic                   load_spare_bad_valid,
+  input  logic [4:0]             load_spare_bad_entry,
+
+  input  logic [6:0]             query_set,
+  output logic [16:0]            query_lines
+);
+
+  logic [SETS*WAYS-1:0]   retired;
+  logic [SETS-1:0]        tag_loss;
+  logic [SPARE_LINES-1:0] spare_closing;
+
+  // Maintenance sequence
+  typedef enum logic [2:0] {
+    MAINT_IDLE,
+    MAINT_HOLD,
+    MAINT_ISSUE,
+    MAINT_WAIT,
+    MAINT_SPARE_CHECK
+  } maint_state_t;
+
+  maint_state_t state;
+  logic [2:0]   op;
+  logic [6:0]   walk_set;
+  logic [2:0]   way;
+  logic [4:0]   entry;
+
+  logic finish_retire;
+  logic finish_disable;
+  logic finish_spare;
+
+  assign evict_request = state == MAINT_ISSUE;
+  assign evict_set = walk_set;
+  assign evict_way = way;
+  assign evict_entry = entry;
+  assign evict_spare = op == 3'd3;
+  assign hold_set = walk_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      state <= MAINT_IDLE;
+      maint_busy <= 1'b0;
+      hold_valid <= 1'b0;
+      op <= '0;
+      walk_set <= '0;
+      way <= '0;
+      entry <= '0;
+    end else begin
+      case (state)
+        MAINT_IDLE: begin
+          if (cmd_valid) begin
+            op <= cmd_op;
+            way <= cmd_way;
+            entry <= cmd_entry;
+            maint_busy <= 1'b1;
+            case (cmd_op)
+              3'd1: begin
+                walk_set <= cmd_set;
+                hold_valid <= 1'b1;
+                state <= MAINT_HOLD;
+              end
+              3'd2: begin
+                walk_set <= '0;
+                hold_valid <= 1'b1;
+                state <= MAINT_HOLD;
+              end
+              3'd3: begin
+                state <= MAINT_SPARE_CHECK;
+              end
+              default: begin
+                walk_set <= cmd_set;
+                state <= MAINT_HOLD;
+              end
+            endcase
+          end else begin
+            maint_busy <= 1'b0;
+          end
+        end
+
+        // Wait for the migration to release the entry before looking at it
+        MAINT_SPARE_CHECK: begin
+          if ({27'd0, entry} >= SPARE_LINES) begin
+            state <= MAINT_IDLE;
+            maint_busy <= 1'b0;
+          end else if (!entry_migrating) begin
+            if (entry_valid) begin
+              walk_set <= entry_set;
+              hold_valid <= 1'b1;
+              state <= MAINT_HOLD;
+            end else begin
+              state <= MAINT_IDLE;
+              maint_busy <= 1'b0;
+            end
+          end
+        end
+
+        // Requests to the held set have stopped arbitrating
+        MAINT_HOLD: begin
+          if (op == 3'd1 || op == 3'd2 || op == 3'd3) begin
+            state <= MAINT_ISSUE;
+          end else begin
+            state <= MAINT_IDLE;
+            maint_busy <= 1'b0;
+          end
+        end
+
+        MAINT_ISSUE: begin
+          if (evict_grant) begin
+            state <= MAINT_WAIT;
+          end
+        end
+
+        MAINT_WAIT: begin
+          if (evict_result_valid) begin
+            if (!evict_result_ok) begin
+              state <= MAINT_ISSUE;
+            end else if (op == 3'd2 && walk_set != 7'd127) begin
+              walk_set <= walk_set + 7'd1;
+              state <= MAINT_HOLD;
+            end else begin
+              hold_valid <= 1'b0;
+              state <= MAINT_IDLE;
+              maint_busy <= 1'b0;
+            end
+          end
+        end
+
+        default: begin
+          state <= MAINT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  logic finish;
+
+  assign finish = state == MAINT_WAIT && evict_result_valid && evict_result_ok;
+  assign finish_retire = finish && op == 3'd1;
+  assign finish_disable = finish && op == 3'd2 && walk_set == 7'd127;
+  assign finish_spare = (finish && op == 3'd3)
+                        || (state == MAINT_SPARE_CHECK && {27'd0, entry} < SPARE_LINES
+                            && !entry_migrating && !entry_valid);
+
+  // Retired lines
+  logic [9:0] command_line;
+
+  assign command_line = {walk_set, way};
+
+  for (genvar set = 0; set < SETS; set++) begin : g_set
+    for (genvar bit_index = 0; bit_index < WAYS; bit_index++) begin : g_way
+      logic line_set;
+      logic line_clear;
+
+      assign line_set = (retire_enable && retire_set == 7'(set) && retire_ways[bit_index])
+                        || (finish_retire && command_line == 10'(WAYS * set + bit_index))
+                        || (load_retire_valid && load_retire_line == 10'(WAYS * set + bit_index))
+                        || (load_tag_retire[bit_index] && load_tag_set == 7'(set));
+      assign line_clear = state == MAINT_HOLD && op == 3'd4 && command_line == 10'(WAYS * set + bit_index);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || clear) begin
+          retired[WAYS*set + bit_index] <= 1'b0;
+        end else if (line_set) begin
+          retired[WAYS*set + bit_index] <= 1'b1;
+        end else if (line_clear) begin
+          retired[WAYS*set + bit_index] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        tag_loss[set] <= 1'b0;
+      end else if (tag_loss_enable && tag_loss_set == 7'(set)) begin
+        tag_loss[set] <= 1'b1;
+      end else if (loss_clear_valid && (loss_clear_all || loss_clear_set == 7'(set))) begin
+        tag_loss[set] <= 1'b0;
+      end
+    end
+  end
+
+  // Disabled ways; a way being disabled is closed to allocation first
+  for (genvar bit_index = 0; bit_index < WAYS; bit_index++) begin : g_disable
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        way_disabled[bit_index] <= 1'b0;
+        way_closing[bit_index] <= 1'b0;
+      end else begin
+        if (load_disable_way[bit_index] || (finish_disable && way == 3'(bit_index))) begin
+          way_disabled[bit_index] <= 1'b1;
+        end else if (state == MAINT_HOLD && op == 3'd5 && way == 3'(bit_index)) begin
+          way_disabled[bit_index] <= 1'b0;
+        end
+
+        if (state == MAINT_IDLE && cmd_valid && cmd_op == 3'd2 && cmd_way == 3'(bit_index)) begin
+          way_closing[bit_index] <= 1'b1;
+        end else if (finish_disable) begin
+          way_closing[bit_index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Spare entry bits
+  for (genvar index = 0; index < SPARE_LINES; index++) begin : g_spare
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        spare_bad[index] <= 1'b0;
+        spare_closing[index] <= 1'b0;
+      end else begin
+        if ((load_spare_bad_valid && load_spare_bad_entry == 5'(index))
+            || (finish_spare && entry == 5'(index))) begin
+          spare_bad[index] <= 1'b1;
+        end else if (state == MAINT_HOLD && op == 3'd6 && entry == 5'(index)) begin
+          spare_bad[index] <= 1'b0;
+        end
+
+        if (state == MAINT_IDLE && cmd_valid && cmd_op == 3'd3 && cmd_entry == 5'(index)) begin
+          spare_closing[index] <= 1'b1;
+        end else if (finish_spare || state == MAINT_IDLE) begin
+          spare_closing[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign spare_unusable = spare_bad | spare_closing;
+
+  // Set view for the compare stage
+  always_ff @(posedge clk) begin
+    set_retired <= retired[WAYS*read_set +: WAYS];
+    set_tag_loss <= tag_loss[read_set];
+  end
+
+  assign query_lines = {tag_loss[query_set], way_disabled, retired[WAYS*query_set +: WAYS]};
+
+endmodule
+
+`default_nettype wire

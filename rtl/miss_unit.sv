@@ -1,0 +1,279 @@
+// Miss entries and fill channel
+
+`default_nettype none
+
+module miss_unit
+  import llc_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic [7:0]                 bank_id,
+
+  output logic                       fill_req_valid,
+  input  logic                       fill_req_ready,
+  output logic [2:0]                 fill_req_id,
+  output logic [LINE_BITS-1:0]       fill_req_addr,
+
+  input  logic                       fill_valid,
+  output logic                       fill_ready,
+  input  logic [2:0]                 fill_id,
+  input  logic                       fill_last,
+  input  logic [255:0]               fill_data,
+  input  logic                       fill_err,
+
+  input  logic                       alloc_enable,
+  input  logic [6:0]                 alloc_set,
+  input  logic [TAG_BITS-1:0]        alloc_tag,
+  input  logic [2:0]                 alloc_way,
+  input  logic                       alloc_allocate,
+  input  logic                       alloc_unique,
+  input  logic [7:0]                 alloc_id,
+  output logic                       alloc_ready,
+
+  output logic [MISS_ENTRIES-1:0]    entry_valid,
+  output logic [6:0]                 entry_set      [MISS_ENTRIES],
+  output logic [2:0]                 entry_way      [MISS_ENTRIES],
+  output logic [MISS_ENTRIES-1:0]    entry_allocate,
+
+  output logic                       slot_request,
+  output logic [1:0]                 slot_entry,
+  output logic [6:0]                 slot_set,
+  input  logic                       slot_grant,
+  input  logic                       slot_release,
+
+  output logic [TAG_BITS-1:0]        fill_tag,
+  output logic [2:0]                 fill_way,
+  output logic                       fill_allocate,
+  output logic                       fill_unique,
+  output logic [7:0]                 fill_req_tag,
+  output logic [255:0]               fill_beat      [2],
+  output logic [1:0]                 fill_beat_error,
+
+  input  logic                       free_enable,
+  input  logic [1:0]                 free_entry,
+
+  input  logic                       writeback_pending,
+  input  logic [LINE_BITS-1:0]       writeback_line,
+
+  output logic                       idle
+);
+
+  // Entries
+  logic [TAG_BITS-1:0]     entry_tag    [MISS_ENTRIES];
+  logic [MISS_ENTRIES-1:0] entry_unique;
+  logic [7:0]              entry_id     [MISS_ENTRIES];
+  logic [MISS_ENTRIES-1:0] entry_requested;
+
+  logic [1:0] alloc_index;
+
+  always_comb begin
+    alloc_index = '0;
+    for (int index = MISS_ENTRIES - 1; index >= 0; index--) begin
+      if (!entry_valid[index]) begin
+        alloc_index = 2'(index);
+      end
+    end
+  end
+
+  assign alloc_ready = !(&entry_valid);
+
+  // Fill request selection
+  typedef enum logic [1:0] {
+    SYNC_SEND,
+    SYNC_WAIT,
+    SYNC_DONE
+  } sync_state_t;
+
+  sync_state_t sync_state;
+
+  logic [MISS_ENTRIES-1:0] request_candidate;
+  logic                    request_found;
+  logic [1:0]              request_index;
+  logic                    request_taken;
+
+  for (genvar index = 0; index < MISS_ENTRIES; index++) begin : g_candidate
+    logic [LINE_BITS-1:0] line;
+
+    assign line = {entry_tag[index], bank_id, entry_set[index]};
+
+    // Hold a fill request behind the writeback of the same line
+    assign request_candidate[index] = entry_valid[index] && !entry_requested[index]
+                                      && !(writeback_pending && writeback_line == line);
+  end
+
+  always_comb begin
+    request_found = 1'b0;
+    request_index = '0;
+    for (int index = MISS_ENTRIES - 1; index >= 0; index--) begin
+      if (request_candidate[index]) begin
+        request_found = 1'b1;
+        request_index = 2'(index);
+      end
+    end
+  end
+
+  assign request_taken = fill_req_valid && fill_req_ready;
+
+  // Send the synchronization request first after every reset, and no other
+  // until its answer has arrived
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_req_valid <= 1'b0;
+      fill_req_id <= 3'd4;
+      fill_req_addr <= '0;
+      sync_state <= SYNC_SEND;
+    end else begin
+      case (sync_state)
+        SYNC_SEND: begin
+          fill_req_valid <= !request_taken;
+          fill_req_id <= 3'd4;
+          fill_req_addr <= '0;
+          if (request_taken) begin
+            sync_state <= SYNC_WAIT;
+          end
+        end
+        SYNC_WAIT: begin
+          if (fill_valid && fill_ready && fill_id == 3'd4) begin
+            sync_state <= SYNC_DONE;
+          end
+        end
+        default: begin
+          if (!fill_req_valid || request_taken) begin
+            fill_req_valid <= request_found;
+            fill_req_id <= {1'b0, request_index};
+            fill_req_addr <= {entry_tag[request_index], bank_id, entry_set[request_index]};
+          end
+        end
+      endcase
+    end
+  end
+
+  // Entry state
+  for (genvar index = 0; index < MISS_ENTRIES; index++) begin : g_entry
+    logic chosen;
+
+    assign chosen = alloc_enable && alloc_index == 2'(index);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[index] <= 1'b0;
+        entry_requested[index] <= 1'b0;
+      end else begin
+        if (chosen) begin
+          entry_valid[index] <= 1'b1;
+          entry_requested[index] <= 1'b0;
+        end else if (free_enable && free_entry == 2'(index)) begin
+          entry_valid[index] <= 1'b0;
+        end
+
+        if ((!fill_req_valid || request_taken) && sync_state == SYNC_DONE
+            && request_found && request_index == 2'(index)) begin
+          entry_requested[index] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (chosen) begin
+        entry_set[index] <= alloc_set;
+        entry_tag[index] <= alloc_tag;
+        entry_way[index] <= alloc_way;
+        entry_allocate[index] <= alloc_allocate;
+        entry_unique[index] <= alloc_unique;
+        entry_id[index] <= alloc_id;
+      end
+    end
+  end
+
+  // Fill beats. The data registers load while fill_ready is high, so that
+  // no input pin fans out to their enables. A beat whose ID matches no
+  // waiting entry is accepted and dropped.
+  typedef enum logic [1:0] {
+    BUFFER_EMPTY,
+    BUFFER_PARTIAL,
+    BUFFER_FULL,
+    BUFFER_SLOT
+  } buffer_state_t;
+
+  buffer_state_t buffer_state;
+  logic [1:0]    buffer_entry;
+  logic          accept;
+  logic          keep;
+  logic          beat_index;
+
+  assign accept = fill_valid && fill_ready;
+  assign beat_index = buffer_state == BUFFER_PARTIAL;
+
+  always_comb begin
+    keep = 1'b0;
+    if (sync_state == SYNC_DONE && !fill_id[2]) begin
+      keep = entry_valid[fill_id[1:0]] && entry_requested[fill_id[1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_ready) begin
+      fill_beat[beat_index] <= fill_data;
+      fill_beat_error[beat_index] <= fill_err;
+    end
+  end
+
+  buffer_state_t buffer_next;
+
+  always_comb begin
+    buffer_next = buffer_state;
+    case (buffer_state)
+      BUFFER_EMPTY: begin
+        if (accept && keep) begin
+          buffer_next = fill_last ? BUFFER_FULL : BUFFER_PARTIAL;
+        end
+      end
+      BUFFER_PARTIAL: begin
+        if (accept && fill_last) begin
+          buffer_next = BUFFER_FULL;
+        end
+      end
+      BUFFER_FULL: begin
+        if (slot_grant) begin
+          buffer_next = BUFFER_SLOT;
+        end
+      end
+      default: begin
+        if (slot_release) begin
+          buffer_next = BUFFER_EMPTY;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_state <= BUFFER_EMPTY;
+      fill_ready <= 1'b0;
+    end else begin
+      buffer_state <= buffer_next;
+      fill_ready <= buffer_next == BUFFER_EMPTY || buffer_next == BUFFER_PARTIAL;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_state == BUFFER_EMPTY && accept) begin
+      buffer_entry <= fill_id[1:0];
+    end
+  end
+
+  // Buffered fill for the pipeline
+  assign slot_request = buffer_state == BUFFER_FULL;
+  assign slot_entry = buffer_entry;
+  assign slot_set = entry_set[buffer_entry];
+  assign fill_tag = entry_tag[buffer_entry];
+  assign fill_way = entry_way[buffer_entry];
+  assign fill_allocate = entry_allocate[buffer_entry];
+  assign fill_unique = entry_unique[buffer_entry];
+  assign fill_req_tag = entry_id[buffer_entry];
+
+  assign idle = entry_valid == '0 && buffer_state == BUFFER_EMPTY;
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,161 @@
+// Mesh response port
+
+`default_nettype none
+
+module rsp_port
+  import llc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         tail_rst_n,
+
+  output logic         rsp_valid,
+  input  logic         rsp_ready,
+  output logic [7:0]   rsp_id,
+  output logic         rsp_err,
+  output logic         rsp_last,
+  output logic [255:0] rsp_data,
+
+  output logic [3:0]   credits,
+  input  logic [1:0]   credit_take,
+  input  logic [1:0]   credit_give,
+
+  input  logic         push_valid,
+  input  logic [7:0]   push_id,
+  input  logic         push_err,
+  input  logic         push_last,
+  input  logic [255:0] push_data,
+
+  output logic         idle
+);
+
+  localparam int DEPTH = RSP_CREDITS - 1;
+
+  // Queue behind the output register
+  logic [7:0]   queue_id   [DEPTH];
+  logic         queue_err  [DEPTH];
+  logic         queue_last [DEPTH];
+  logic [255:0] queue_data [DEPTH];
+
+  logic [2:0] write_pointer;
+  logic [2:0] read_pointer;
+  logic [2:0] queue_count;
+
+  logic depart;
+  logic out_free;
+  logic load_from_queue;
+  logic load_from_push;
+  logic push_to_queue;
+
+  assign depart = rsp_valid && rsp_ready;
+  assign out_free = !rsp_valid || depart;
+  assign load_from_queue = out_free && queue_count != 3'd0;
+  assign load_from_push = out_free && queue_count == 3'd0 && push_valid;
+  assign push_to_queue = push_valid && !load_from_push;
+
+  function automatic logic [2:0] advance(input logic [2:0] pointer);
+    return pointer == 3'(DEPTH - 1) ? 3'd0 : pointer + 3'd1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (push_to_queue) begin
+      queue_id[write_pointer] <= push_id;
+      queue_err[write_pointer] <= push_err;
+      queue_last[write_pointer] <= push_last;
+      queue_data[write_pointer] <= push_data;
+    end
+  end
+
+  // Tail of a response cut by a core reset
+  logic       tail_pending;
+  logic [7:0] tail_id;
+  logic       after_reset;
+
+  always_ff @(posedge clk) begin
+    if (!tail_rst_n) begin
+      tail_pending <= 1'b0;
+    end else if (depart) begin
+      tail_pending <= !rsp_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (depart) begin
+      tail_id <= rsp_id;
+    end
+  end
+
+  // Output register and queue pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      queue_count <= '0;
+      after_reset <= 1'b1;
+    end else begin
+      after_reset <= 1'b0;
+
+      if (push_to_queue) begin
+        write_pointer <= advance(write_pointer);
+      end
+
+      if (load_from_queue) begin
+        read_pointer <= advance(read_pointer);
+      end
+
+      queue_count <= queue_count + 3'(push_to_queue) - 3'(load_from_queue);
+
+      if (after_reset && tail_pending) begin
+        rsp_valid <= 1'b1;
+      end else if (out_free) begin
+        rsp_valid <= load_from_queue || load_from_push;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_last <= 1'b0;
+      rsp_err <= 1'b0;
+    end else if (after_reset && tail_pending) begin
+      rsp_last <= 1'b1;
+      rsp_err <= 1'b1;
+    end else if (load_from_queue) begin
+      rsp_last <= queue_last[read_pointer];
+      rsp_err <= queue_err[read_pointer];
+    end else if (load_from_push) begin
+      rsp_last <= push_last;
+      rsp_err <= push_err;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (after_reset && tail_pending) begin
+      rsp_id <= tail_id;
+      rsp_data <= '0;
+    end else if (load_from_queue) begin
+      rsp_id <= queue_id[read_pointer];
+      rsp_data <= queue_data[read_pointer];
+    end else if (load_from_push) begin
+      rsp_id <= push_id;
+      rsp_data <= push_data;
+    end
+  end
+
+  // Credits: one for each beat that the queue and output register can hold.
+  // A tail beat holds the output register without a credit, so take one
+  // away for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 4'(RSP_CREDITS) - 4'(tail_pending);
+    end else begin
+      credits <= credits - 4'(credit_take) + 4'(credit_give) + 4'(depart);
+    end
+  end
+
+  assign idle = !rsp_valid && queue_count == 3'd0;
+
+endmodule
+
+`default_nettype wire

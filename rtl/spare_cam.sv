@@ -1,0 +1,145 @@
+// Spare-line tag CAM
+
+`default_nettype none
+
+module spare_cam
+  import llc_pkg::*;
+#(
+  parameter int SPARE_LINES = 32
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   clear,
+
+  input  logic                   search_enable,
+  input  logic [6:0]             search_set,
+  input  logic [TAG_BITS-1:0]    search_tag,
+
+  output logic                   lookup_hit,
+  output logic [4:0]             lookup_entry,
+  output logic [1:0]             lookup_state,
+
+  input  logic [4:0]             probe_entry,
+  output logic                   probe_valid,
+  output logic [6:0]             probe_set,
+  output logic [TAG_BITS-1:0]    probe_tag,
+  output logic [1:0]             probe_state,
+
+  input  logic                   write_enable,
+  input  logic [4:0]             write_entry,
+  input  logic [6:0]             write_set,
+  input  logic [TAG_BITS-1:0]    write_tag,
+  input  logic [1:0]             write_state,
+  input  logic                   state_enable,
+  input  logic [4:0]             state_entry,
+  input  logic [1:0]             state_value,
+  input  logic                   invalidate_enable,
+  input  logic [4:0]             invalidate_entry,
+
+  input  logic [SPARE_LINES-1:0] unusable,
+  output logic                   free_valid,
+  output logic [4:0]             free_entry,
+
+  output logic [SPARE_LINES-1:0] valid,
+  output logic [5:0]             used
+);
+
+  logic [6:0]          entry_set   [SPARE_LINES];
+  logic [TAG_BITS-1:0] entry_tag   [SPARE_LINES];
+  logic [1:0]          entry_state [SPARE_LINES];
+
+  // Entry update
+  for (genvar index = 0; index < SPARE_LINES; index++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        valid[index] <= 1'b0;
+      end else if (write_enable && write_entry == 5'(index)) begin
+        valid[index] <= 1'b1;
+      end else if (invalidate_enable && invalidate_entry == 5'(index)) begin
+        valid[index] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_enable && write_entry == 5'(index)) begin
+        entry_set[index] <= write_set;
+        entry_tag[index] <= write_tag;
+        entry_state[index] <= write_state;
+      end else if (state_enable && state_entry == 5'(index)) begin
+        entry_state[index] <= state_value;
+      end
+    end
+  end
+
+  // Search in the tag-read cycle
+  logic [SPARE_LINES-1:0] match;
+  logic                   search_hit;
+  logic [4:0]             search_entry;
+  logic                   hit_q;
+  logic [4:0]             entry_q;
+  logic                   hit_qq;
+  logic [4:0]             entry_qq;
+
+  for (genvar index = 0; index < SPARE_LINES; index++) begin : g_match
+    assign match[index] = valid[index] && entry_set[index] == search_set && entry_tag[index] == search_tag;
+  end
+
+  always_comb begin
+    search_entry = '0;
+    for (int index = SPARE_LINES - 1; index >= 0; index--) begin
+      if (match[index]) begin
+        search_entry = 5'(index);
+      end
+    end
+  end
+
+  assign search_hit = search_enable && |match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_q <= 1'b0;
+      hit_qq <= 1'b0;
+    end else begin
+      hit_q <= search_hit;
+      hit_qq <= hit_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_q <= search_entry;
+    entry_qq <= entry_q;
+  end
+
+  // Recheck the entry at compare, because an older slot may have flushed it
+  // or changed its state since the search
+  assign lookup_hit = hit_qq && valid[entry_qq];
+  assign lookup_entry = entry_qq;
+  assign lookup_state = entry_state[entry_qq];
+
+  assign probe_valid = valid[probe_entry];
+  assign probe_set = entry_set[probe_entry];
+  assign probe_tag = entry_tag[probe_entry];
+  assign probe_state = entry_state[probe_entry];
+
+  // Lowest free entry for a migration
+  always_comb begin
+    free_valid = 1'b0;
+    free_entry = '0;
+    for (int index = SPARE_LINES - 1; index >= 0; index--) begin
+      if (!valid[index] && !unusable[index]) begin
+        free_valid = 1'b1;
+        free_entry = 5'(index);
+      end
+    end
+  end
+
+  always_comb begin
+    used = '0;
+    for (int index = 0; index < SPARE_LINES; index++) begin
+      used = used + 6'(valid[index]);
+    end
+  end
+
+endmodule
+
+`default_nettype wire
