@@ -53,7 +53,7 @@ models, and ``signoff`` checks are named by their group.
      - serious
      - A buffered fill takes the next slot ahead of new lookups.
        Corrections and migrations get a slot after at most 64 slots.
-     - ``test=backpressure``, ``test=random``
+     - planned: a fill latency bound under a hit stream
    * - R5
      - Dirty victim V waits in the victim buffer with ``wb_ready`` low. A
        later read of V misses and fetches the stale copy from memory.
@@ -71,7 +71,7 @@ models, and ``signoff`` checks are named by their group.
      - Four-phase handshakes with an idle reset state, both ends held in
        reset while either domain is. APB accesses end with ``apb_pslverr``
        and BIST starts are ignored while the core is in reset.
-     - ``test=resets``
+     - ``test=resets``: planned
    * - R7
      - One stuck bit line fails every row of a data macro. The BIST rule
        retires all 1,024 lines, the first miss finds no way, and the bank
@@ -108,7 +108,7 @@ models, and ``signoff`` checks are named by their group.
        entry is accepted and dropped. A writeback that has sent its first
        beat always sends its second. The epoch bit of the first fix was
        replaced by fill synchronization (R26).
-     - ``test=resets``, ``make model``
+     - ``make model``, ``test=resets``: planned
    * - R11
      - The kit's SRAM Liberty charges 1.345 pJ on every clock edge for every
        size, so sign-off would read 76 to 100 mW against the planned 60 mW
@@ -127,8 +127,9 @@ models, and ``signoff`` checks are named by their group.
      - Data macros are placed MY and R0, with their clock and address pins
        at the top beside the north band. Read data is carried north in
        cycle 6.
-     - floorplan run with ``scripts/check_floorplan.py``, ``signoff``
-       clocks
+     - ``scripts/check_floorplan.py`` on the placed floorplan
+       (orientation, clock pins at the top), ``signoff`` clocks. A report of
+       the SRAM clock arrivals: planned.
    * - R13
      - A forced scrub slot every 1,024 cycles costs 0.2% and leaves
        34.08 GB/s against 34.0.
@@ -159,13 +160,13 @@ models, and ``signoff`` checks are named by their group.
        two M5 tracks apart.
      - minor
      - Each 64-bit slice is spread over its pair's width.
-     - floorplan run with ``scripts/check_floorplan.py``
+     - ``scripts/check_floorplan.py`` on the placed floorplan
    * - R18
      - Back-to-back lookups to one set both read pseudo-LRU before the older
        update, and a full-state write drops that update.
      - minor
      - Only the bits on the accessed path are written.
-     - ``test=hazards``, ``make model``
+     - ``test=hazards``
    * - R19
      - The scrubber can migrate the way that an outstanding miss has
        reserved as its victim.
@@ -177,7 +178,7 @@ models, and ``signoff`` checks are named by their group.
        puts the TAP out of step.
      - minor
      - ``trst_n`` resets the TAP flops directly.
-     - ``test=resets``, ``test=mbist``
+     - ``test=mbist``
    * - R21
      - A stuck bit in a retired way's tag entry keeps counting against its
        line after migration and can use up the spares.
@@ -223,7 +224,7 @@ models, and ``signoff`` checks are named by their group.
      - serious
      - After every core reset the bank sends a fill synchronization request
        and drops every fill until it is answered.
-     - ``test=resets``, ``make model``
+     - ``make model``, ``test=resets``: planned
    * - R27
      - BIST keeps a word with one cell stuck at 0 and another stuck at 1,
        since each read of it fails in one bit only, yet most data written

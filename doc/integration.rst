@@ -5,15 +5,15 @@ Integration notes
 times in each slice. It is a 265 um square with 14 SRAM macros inside,
 signals on M1 to M7 and its power mesh on M8 and M9. The ports and registers
 are defined in the LLC bank interface, and the design in the LLC bank
-specification. This note gives what you need to place the block, connect it
-and test it.
+specification.
 
 Views
 -----
 
-Every view is built from the signed-off database by the Makefile. Liberty is
-written in one session a corner, so that each corner's view carries its own
-clock-to-output times.
+Every view is written from the signed-off database. Liberty is written in
+one session a corner, so that each corner's view carries its own
+clock-to-output times, and from an SDC without a driving cell on the clock
+port, so that the port's driver is not counted into every arc.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ clock-to-output times.
    * - GDS
      - the final layout, SRAM macros merged
    * - LEF
-     - abstract with pins, obstructions on M1 to M7 and the M8 and M9
+     - abstract with the signal pins, obstructions on M1 to M8, and the M9
        supply straps as pins
    * - Liberty
      - timing model at the slow corner (SS, 0.63 V, 100 C) and the fast
@@ -51,20 +51,25 @@ Pins
      - order
    * - north
      - mesh request and response, ``clk``
-     - ``req_data`` and ``rsp_data`` bits 64p+63:64p spread over the width
-       of data macro pair *p*, pair 0 at the west, and ``clk`` at the
-       centre
+     - ``req_data`` and ``rsp_data`` bits 64p+63:64p, alternating, spread
+       over the width of data macro pair *p* on M5, pair 0 at the west. The
+       other request and response pins lie on M7 over the tag macros, and
+       ``clk`` is at the centre on M5.
    * - east
      - fill and writeback channels
-     - at the north end of the edge, next to the miss and writeback buffers
+     - ``fill_data`` (M4) and ``wb_data`` (M6) spread over the height of the
+       north band, and the other fill and writeback pins on M4 just below
+       it.
    * - west
-     - APB, TAP, scan, ``test_mode``, ``rst_n``, ``presetn``, ``pclk``,
-       ``tck``, ``trst_n``, ``bank_id``
-     - grouped by interface
+     - APB, TAP, scan, test, resets, ``pclk``, ``tck``, ``bank_id``
+     - from north to south: ``bank_id``, ``rst_n``, ``pclk``, ``presetn``,
+       the APB pins, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, on M4
 
-The exact pin order is the one in the LEF. Place the mesh stop north of the
-bank and the memory controller's channels to the east, since the budgets
-below assume short wires on those sides.
+``flow/floorplan.py`` places the pins, and the LEF gives their exact
+positions. Place the mesh stop north of the bank and the memory controller's
+channels to the east, since the budgets below assume short wires on those
+sides.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -136,11 +141,25 @@ correct data.
 A writeback beat with ``wb_err`` carries no good data, and the controller
 should keep it from being read back as good, for example by poisoning the
 line in memory. The bank holds at most four line fills outstanding.
-Synchronization requests come on top, one after every core reset.
+Synchronization requests come on top, one after every core reset, so
+several can be outstanding when core resets follow each other quickly.
+The bank offers its synchronization request one cycle after the core reset
+is released, or later, once the second beat of a cut writeback has been
+accepted.
 
-The mesh stop must route only requests whose ``req_addr[20:13]`` equals the
-bank's ``bank_id``, and must send the two beats of a write-line with no other
-request between them.
+Mesh stop
+---------
+
+The mesh stop must meet these rules:
+
+1. Route to the bank only requests whose ``req_addr[20:13]`` equals its
+   ``bank_id``.
+2. Send the two beats of a write-line with no other request between them.
+3. At a core reset, drop a write-line of which the bank has taken only beat
+   0, and expect no response to any request that the bank had taken, except
+   a read response cut after its first beat, which is finished with
+   ``rsp_err`` on its second beat. The request channel has no beat marker,
+   so the bank would otherwise take a leftover beat 1 as a new request.
 
 Power
 -----
@@ -148,12 +167,11 @@ Power
 The block draws about 60 mW under a sustained read-hit workload with the
 scrubber running. Its static IR-drop share is 2.4% of the supply at that
 power on each rail, which is the specification's 3% at 1.25 times the
-workload power. That figure was analysed with the bump pattern below, and it
-holds only if the slice grid feeds the block's M9 straps in the same way.
-The drop in the slice grid and package adds to it.
-
-The assumed pattern has bumps on a 50 um grid over the block, VDD and VSS
-alternating, each feeding the M9 straps beneath a pad 20 um across.
+workload power. The block's own analysis assumes bumps on a 50 um grid over
+the block, VDD and VSS alternating, each feeding the M9 straps beneath a pad
+20 um across. The share holds only if the slice feeds the block's M9 straps
+in the same way, and the drop in the slice grid and the package adds to it.
+The measured drop is pending until the sign-off run of the released block.
 
 Test note
 ---------
@@ -162,9 +180,17 @@ The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, shifted by
 ``tck`` with ``test_mode`` and ``scan_en`` high. Capture is at core rate with
 ``test_mode`` high and ``scan_en`` low. After ``scan_en`` falls, each domain's
 clock controller waits four of its own cycles, gives exactly two pulses and
-stops. Keep ``scan_en`` low long enough for both domains to finish, which is
-set by ``pclk``: six ``pclk`` cycles, 60 ns. The TAP flops and the
-synchronizer flops are not on the chains.
+stops. The TAP flops, the synchronizer flops and the clock controllers'
+flops are not on the chains. Write the patterns to these rules:
+
+- Change ``scan_en`` only while ``tck`` is high. A change in the low half
+  adds or loses one shift pulse.
+- Wait eight ``tck`` cycles after ``test_mode`` rises before the first shift.
+- Hold ``scan_en`` low for at least 12 ``tck`` cycles (240 ns) for each
+  capture, so that the ``pclk`` domain also finishes its two pulses.
+- Change ``test_mode`` only while the clocks are low or stopped.
+- Keep ``pclk`` and ``clk`` running during capture, at their functional
+  periods.
 
 Memory BIST runs through the TAP. Load IR 0x8 (``MBIST_START``) and update
 DR with 1, then poll IR 0x9 (``MBIST_STATUS``) until done. IR 0xA
@@ -194,8 +220,8 @@ in core cycles.
      - pending, chain length times 20 ns
      - sign-off run on the final netlist
    * - BIST run time
-     - pending, expected 22,528 cycles plus start and finish, at most
-       25,000 (23.4 us)
+     - pending, expected 22,533 cycles from the start on an idle core
+       (21.1 us), plus the start handshake, at most 25,000
      - ``test=mbist`` on the final netlist
 
 The pending figures are filled in from the sign-off run that the block is

@@ -305,8 +305,10 @@ single beat of a write-line or flush response has ``rsp_last`` high and
 
 A write-line response is sent once both beats are in the cache or, when the
 set has no way to allocate, once the line has been handed to the writeback
-channel. A flush response is sent once the line is invalid and, if it was M,
-its writeback has been accepted on the writeback channel (both beats).
+channel. A flush response is sent once the line is invalid and no
+writeback of it is still waiting in the bank, so that memory holds the line
+when the response arrives. This covers a line that an earlier eviction left
+in the victim buffer.
 
 A request whose ``req_addr[20:13]`` differs from ``bank_id`` is misrouted. It
 gets its normal number of response beats, every one with ``rsp_err`` high and
@@ -405,7 +407,17 @@ A writeback that has sent its first beat always sends its second. When
 writeback transfer after the reset, with ``wb_err`` high and the same
 ``wb_addr``. A response cut after its first beat is finished the same way,
 with ``rsp_err`` high on the second beat. The state that finishes them
-survives ``rst_n`` and is cleared only at power-up (see Resets).
+survives ``rst_n`` and is cleared only at power-up (see Resets). A writeback
+counts as written once its second beat has been accepted, and after a reset
+the bank sends its synchronization request only after such an owed second
+beat has been accepted, so that no fill can overtake it.
+
+Requests in flight at ``rst_n`` get no response, and their line state is
+lost (dirty lines included). The mesh stop must drop every request that the
+bank had not answered when ``rst_n`` asserted, and must not offer the second
+beat of a write-line whose first beat the bank took before the reset: the
+request channel has no beat marker, so the bank would take that beat as a
+new request.
 
 Errors
 ------

@@ -32,10 +32,6 @@ bits. It leaves out the bank select bits, because every request that reaches
 the bank carries ``bank_id`` there, so the line address of a victim is rebuilt
 as {tag, ``bank_id``, set} for ``wb_addr``.
 
-A request whose select bits differ from ``bank_id`` is misrouted. It makes no
-lookup and changes no state, and it is answered with ``rsp_err`` as the
-interface describes.
-
 Storage
 -------
 
@@ -72,7 +68,7 @@ None of the macros has a write mask, so every write replaces a whole row.
        17:9, with bits 20:18 written 0
 
 A data access reads or writes one beat across all eight data macros at the
-same row. The spare macros hold 32 entries whatever ``SPARE_LINES`` is.
+same row.
 
 Tag entries
 ~~~~~~~~~~~
@@ -134,13 +130,21 @@ State in flops
      - tree pseudo-LRU state
    * - corrected-error table
      - 16 entries
-     - line and corrected-error count
+     - valid, line {set, way} (10), count (4), and whether it counted during
+       the current patrol pass
    * - miss entries
      - 4
-     - set, tag, reserved victim way, request
-   * - line buffers
+     - set, tag, reserved victim way and the request
+   * - request queue
+     - 4 requests
+     - behind the capture register, with the write beats
+   * - response queue
+     - 8 beats
+     - seven queued beats and the output register
+   * - fill buffer, line buffer, correction buffer
      - 512 bits each
-     - the fill buffer and the victim buffer
+     - a buffered fill, a line on its way out or into a spare, and a line
+       being corrected with its word mask
 
 Units
 -----
@@ -182,7 +186,7 @@ Units
      - miss entries, fill requests and fill writes
      - east column
    * - ``wb_unit``
-     - victim buffer and the writeback channel
+     - line buffer and the writeback channel
      - east column
    * - ``scrubber``
      - patrol, the corrected-error table and migration to a spare
@@ -213,12 +217,9 @@ Slots
 
 The pipeline works in slots of two cycles. In each slot the tag macros do one
 lookup and one write, and the data macros move one line as two beats, beat 0
-in the first cycle and beat 1 in the second. A pipeline that is idle starts a
-slot in the cycle a request arrives, so a lone request never waits for slot
-phase.
-
-A read hit runs as follows. Cycle 0 is the cycle in which the request beat is
-transferred at the port.
+in the first cycle and beat 1 in the second. Every slot follows the same
+timeline, whatever it serves. A read hit runs as follows, where cycle 0 is
+the cycle in which the request beat is transferred at the port.
 
 .. list-table::
    :header-rows: 1
@@ -228,19 +229,20 @@ transferred at the port.
    * - 0
      - request transferred and captured at the port
    * - 1
-     - arbitration, tag macros read, spare CAM searched, fault map and
-       pseudo-LRU state read for the set
+     - arbitration, tag macros read, spare CAM searched
    * - 2
-     - tag words out, (32,26) correction of all eight entries, registered
+     - tag words out and all eight entries corrected and registered, the
+       set's retired, disable, tag-loss and pseudo-LRU bits read and
+       registered
    * - 3
-     - compare masked by retired and disabled ways, spare hit merged,
-       victim chosen on a miss, hazards resolved
+     - compare masked by retired and disabled ways, spare hit merged, victim
+       chosen on a miss, replay decided
    * - 4
-     - data macros read beat 0 at {set, way, 0}, spare macros read on a
-       spare hit
+     - tag write, data macros read beat 0 at {set, way, 0}, spare macros read
+       on a spare hit
    * - 5
-     - beat 0 corrected in the channel and registered, spare beat decoded
-       and registered, beat 1 read
+     - beat 0 corrected in the channel and registered, spare beat decoded and
+       registered, beat 1 read
    * - 6
      - beat 0 carried north, merged with the spare beat, response register
    * - 7
@@ -252,10 +254,16 @@ The first beat leaves in cycle 7 whatever the arrival phase, which keeps one
 cycle of the specification's 8-cycle limit in reserve for the north-band
 crossing. Correction and the spare merge fit these stages and add none.
 
+A slot may start two cycles after the previous one, unless the tag macros are
+being written in that cycle. A slot writes its tag three cycles after it
+starts, so a slot three cycles after the previous one starts only if that one
+wrote no tag. An idle pipeline starts a slot in the cycle a request arrives,
+so a lone request never waits for slot phase.
+
 Each lookup's data slot reads either the hit line or, on a miss, the victim,
-so a dirty victim reaches the victim buffer without a slot of its own. A
+so a dirty victim reaches the line buffer without a slot of its own. A
 write-line hit writes its two beats in its data slot and its tag (state M) in
-the slot's tag write.
+its tag write.
 
 Slot order
 ~~~~~~~~~~
@@ -263,14 +271,30 @@ Slot order
 When several users want the next slot, it goes to the first of these:
 
 1. a fill whose two beats are buffered
-2. a correction or migration that has waited 64 slots, or a patrol visit
-   after 1,024 slots without one
-3. a replayed lookup, then new requests in port order
-4. corrections and migrations
-5. the patrol scrubber
+2. a deferred response (below)
+3. a correction or a migration that has waited 63 slots
+4. a patrol visit that has waited 1,024 slots
+5. a fault-map eviction
+6. the oldest request at the port
+7. a correction, then a migration, then a patrol visit
 
-A stream of hits therefore never starves a fill, a waiting correction or the
-patrol.
+A stream of hits therefore never starves a fill, and a correction or
+migration is served within 64 slots.
+
+Response beats are reserved when a slot is arbitrated, two for a read and one
+otherwise, and a slot that needs fewer gives the rest back at compare. The
+response port holds eight beats, counting its output register. When
+``rsp_ready`` is low, arbitration stops for lack of reserved room, and a slot
+already in flight is never stopped.
+
+Request port
+~~~~~~~~~~~~
+
+The request port has a capture register, loaded from the pins every cycle,
+and a queue of four requests behind it. A write-line starts only when both of
+its beats are held. A misrouted request takes a slot like any other but
+changes no state, and it is answered with ``rsp_err`` as the LLC bank
+interface describes.
 
 Hazards
 ~~~~~~~
@@ -279,17 +303,38 @@ Hazards between lookups in flight are resolved at compare, not at the port,
 so repeated hits to one set do not stall. These rules apply:
 
 - A lookup takes by bypass every tag write to its row issued after its own
-  tag read, including writes that have already reached the macro. Taking
-  only the writes still pending would let the second of two back-to-back
-  writes to partner ways restore the first way's old state.
-- A lookup whose set gained a miss, a fill or a migration after it
-  arbitrated is replayed from the request port, ahead of younger requests.
-  Without the replay, a write-line to the victim of a miss could hit the
-  victim and then be overwritten by the fill.
-- A correction waiting for its slot is cancelled by any later write to its
-  line, and it rewrites only the words that were corrected.
+  tag read. With the slot timeline above there is at most one, the tag write
+  of the slot before it, and it is merged at compare. Taking only the writes
+  still pending would let the second of two back-to-back writes to partner
+  ways restore the first way's old state.
+- A lookup whose set gained a miss, a fill or a migration in the cycle it
+  arbitrated or later is replayed from the request port, ahead of younger
+  requests. Without the replay, a write-line to the victim of a miss could
+  hit the victim and then be overwritten by the fill. The arbitration cycle
+  counts because the port's own set check reads the registered state of the
+  cycle before.
+- A correction is cancelled by any later write to the tag or data of its
+  way, whether it is still waiting for its slot or already issued, and it
+  rewrites only the words that were corrected. The way, rather than the
+  line, is watched, so that a correction never lands on a line that has
+  replaced the one it read (a victim clear followed by a fill).
 - A pseudo-LRU update writes only the three bits on the accessed path, so
-  two lookups to one set in consecutive slots both leave their update.
+  two lookups to one set in consecutive slots both leave their update. The
+  set's bits are read in cycle 2, after the compare of the slot before.
+
+Replay is decided at compare. The request and every younger request go back
+to the port, which issues them again in order. A request is replayed when:
+
+- Its set has a miss outstanding, a migration under way, a fault-map hold,
+  or a deferred response still to leave.
+- It misses while every miss entry is in use. The port then waits for a free
+  entry.
+- It needs the line buffer for a dirty victim, the flush of an M line or a
+  write-line without allocation, and the buffer is busy. The port then waits
+  for the buffer.
+- It is a write-line that misses and whose victim is M. The victim moves to
+  the line buffer in this slot, and the write-line runs again into the
+  emptied way.
 
 A request to a set that has a miss outstanding, a migration under way or a
 fault-map command evicting it waits at the request port with ``req_ready``
@@ -303,98 +348,147 @@ Misses, fills and writebacks
 Misses
 ~~~~~~
 
-Up to four misses to different sets are outstanding at once. A miss reserves
-its victim way, chosen by pseudo-LRU among the ways that are neither retired,
-disabled nor reserved. The victim is read in the lookup's own data slot, and
-if it is M its beats go to the victim buffer and leave on the writeback
-channel. The miss then sends its fill request, with its miss entry (0 to 3)
-as ``fill_req_id``. When both fill beats are buffered, the fill takes the next
-slot, writes the two beats and the tag (S for read-shared, E for
-read-unique), and forwards the beats to the response port.
+Up to four read misses to different sets are outstanding at once, one in
+each miss entry. The victim is the lowest empty way that can be allocated,
+or else the pseudo-LRU choice among the ways that can. A way can be allocated
+when it is neither retired, disabled, being disabled nor reserved by another
+miss. The victim is read in the lookup's own data slot and invalidated in the
+tag array at compare, and the miss entry keeps its way. If the victim was M,
+its beats go to the line buffer and leave on the writeback channel.
 
-A write-line that misses allocates in the same way but sends no fill request,
-because its two request beats are the whole line. A flush invalidates the
-line and, if it was M, writes it back. Its response leaves once the writeback
-has been accepted.
+The miss then sends its fill request, with its miss entry (0 to 3) as
+``fill_req_id``. When both fill beats are buffered, the fill takes the next
+slot. At its compare it checks that the way can still be allocated, writes the
+two beats and the tag (S for read-shared, E for read-unique), and forwards the
+beats to the response port. If a fault-map command has meanwhile retired or
+disabled the way, the fill is forwarded only and never written into it. The
+pseudo-LRU state is updated on hits, write-lines and fills.
 
-When every way of a set is retired, disabled or reserved, a miss in that set
-is served without allocation. The fill of a read is forwarded to the
-requester alone, and a write-line goes straight to the writeback channel.
+A write-line that misses takes no miss entry, because its two request beats
+are the whole line. A clean or empty victim is overwritten in the same slot.
+A flush invalidates the line and, if it was M, writes it back. A flush is
+answered only when no writeback of its line is left in the line buffer or
+owed as the tail of a cut writeback, even when the line was already invalid,
+so that memory holds the line when the response leaves.
 
-Responses carry the request's ID. Responses for one set leave in request
-order, and responses for different sets may leave in any order.
+When no way of a set can be allocated, a miss in that set is served without
+allocation. A read still takes a miss entry, for the fill ID and for the
+set's order, and its fill is forwarded to the requester alone. A write-line
+goes straight to the writeback channel.
 
-Writebacks
-~~~~~~~~~~
+The flush of an M line and a write-line without allocation are answered only
+after both writeback beats have been accepted. Their response is sent by a
+deferred-response slot, and requests to the set wait at the port until it has
+left, which keeps responses for one set in request order. Responses for
+different sets may leave in any order.
 
-A fill request for a line that is still in the victim buffer waits until that
-writeback has been accepted on the writeback channel. The memory controller
-must in turn complete a fill only after any writeback to the same line that
-it accepted before the fill request. Together these keep a later read from
-fetching stale data while the dirty copy is still on its way to memory.
+Line buffers
+~~~~~~~~~~~~
+
+The bank has one fill buffer and one line buffer, each a whole line. Fill
+beats are taken whenever the fill buffer is free, so ``fill_ready`` is low
+for about four cycles while a buffered fill waits for its slot and is
+written. The line buffer in ``wb_unit`` holds dirty victims, flushed lines,
+write-lines without allocation, lines evicted by fault-map commands, and the
+copy of a migrating line.
+
+A fill request for a line that the line buffer holds as a writeback not yet
+fully accepted waits until it is. The memory controller must in turn complete
+a fill only after any writeback to the same line that it accepted before the
+fill request. Together these keep a later read from fetching stale data while
+the dirty copy is still on its way to memory.
 
 A writeback that has sent its first beat always sends its second, even across
-a core reset. The small state that finishes it, and the same for a read
-response cut after its first beat, is cleared by ``presetn`` and not by
-``rst_n``.
+a core reset. The same holds for a read response cut after its first beat.
+The flags that finish them are reset only by ``presetn``, through its own
+``reset_sync`` on the core clock, and their address and ID registers have no
+reset. After ``rst_n`` the tail beat is offered in the first cycle, with data
+0 and ``wb_err`` or ``rsp_err`` high. While a response tail is pending, the
+response port starts with one beat of room fewer.
 
 Fill synchronization
 ~~~~~~~~~~~~~~~~~~~~
 
-A core reset clears the miss entries while fills requested before it may
-still be on their way. After every core reset, and before any other fill
-request, the bank therefore sends one synchronization request
-(``fill_req_id`` 4). The controller answers it with a single beat, and only
-after every fill requested before it has been returned or cancelled. Until
-that answer arrives, the bank accepts and drops every fill beat and sends no
-other fill request. Outside that window, a fill beat whose ID matches no
-waiting miss entry is also accepted and dropped.
+A core reset clears the miss entries while fills requested before it may still
+be on their way. After every core reset, and before any other fill request,
+the bank therefore sends one synchronization request (``fill_req_id`` 4,
+address 0). It is offered one cycle after the reset is released, or, when a
+cut writeback is still owed its second beat, once that beat has been accepted.
+Without that wait, a read of the lost line could be filled from memory before
+the ``wb_err`` beat marks it, and would return old data as good. The
+controller answers it with a single beat, and only after every fill requested
+before it has been returned or cancelled. Until that answer arrives, the bank
+accepts and drops every fill beat and sends no other fill request. Outside
+that window, a fill beat whose ID matches no waiting miss entry is also
+accepted and dropped.
 
 This replaces an epoch bit in the fill ID that flipped at every core reset.
 After two core resets such a bit is back at its old value, and a fill
 requested before the first reset carries the same ID as a new miss in the
 same entry, so its stale data would be written under the new miss's tag. The
-synchronization request does not depend on counting resets, so it holds
-however many resets come between.
+synchronization request does not depend on the number of resets, so it
+covers this case.
 
 Reliability
 -----------
 
-Corrections and the error table
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Corrections
+~~~~~~~~~~~
 
 A single-bit error is corrected in line on every read of a tag, data or spare
-word, and the corrected value is used at once. The corrected words are then
-written back by a correction, which takes a free slot and rewrites only those
-words. The error is counted against its line in the 16-entry corrected-error
-table. Ways that are retired are not counted, so that a stuck bit in a
-retired way's tag entry cannot use up the spare lines. An entry that gained
+word, and the corrected value is used at once. A read hit or a patrol visit
+that corrected data words loads the correction buffer, if it is free, with
+the whole line and a mask of the corrected words. The correction then takes a
+slot and rewrites only the masked words, each through its own macro's enable.
+A corrected tag entry is rewritten with its row when the patrol finds it.
+Spare lines are corrected on every read and never rewritten.
+
+Error table
+~~~~~~~~~~~
+
+The 16-entry corrected-error table counts corrected errors by line
+{set, way}. A slot adds at most one to its line, however many words it
+corrected. Counts come from read hits to ways and from patrol visits, for
+data words and for the tag entry of the way that the slot acts on. Reads of
+victims, flushes, evictions and migrations are logged but not counted,
+because the line is leaving. Retired ways are never counted, so a stuck bit
+in a retired way's tag entry cannot use up the spare lines. Spare lines are
+neither counted nor patrolled.
+
+A line with no entry takes a free one, and an error on a new line is not
+counted while the table is full. Counts saturate at 15. An entry that gained
 no count during a whole patrol pass is freed at the end of the pass.
 
 Patrol scrubber
 ~~~~~~~~~~~~~~~
 
-When ``CTRL.SCRUB_EN`` is set, the patrol scrubber visits the next line
-every ``SCRUB_INTERVAL`` slots, walking all 1,024 lines in turn. A visit reads
-the tags and both beats of the line, writes back corrected data, and counts
-corrected errors in the same table.
+When ``CTRL.SCRUB_EN`` is set, the patrol scrubber asks for a slot after
+every ``SCRUB_INTERVAL`` slots and visits the next of the 1,024 lines in
+{set, way} order. A visit reads the tags and both beats of the line, counts
+corrected errors and hands the corrections to the correction buffer. At the
+reset value of 256 slots, one pass takes 262,144 slots, about 0.49 ms.
 
 Migration to a spare
 ~~~~~~~~~~~~~~~~~~~~
 
-When a line's count exceeds ``ERR_THRESHOLD``, the scrubber migrates it to a
-free spare entry, one that is neither valid nor bad. Requests and fills to the
-set are held off while the migration runs. The scrubber copies both beats
-into the spare entry under (137,128) SECDED, writes the CAM entry with the
-line's tag and state, sets the line's retired bit and clears the way's tag.
+When a count, after its increment, exceeds ``ERR_THRESHOLD``, the scrubber
+migrates the line to a free spare entry, one that is neither valid nor bad,
+chosen at that moment. With ``ERR_THRESHOLD`` at 15 no line migrates, since
+counts saturate there. The migration reads the line into the line buffer and
+holds requests and fills to the set from then on. It writes both beats into
+the spare entry under (137,128) SECDED, writes the CAM entry with the line's
+set, tag and state, sets the line's retired bit and clears the way's tag.
 From then on the spare copy is found by the CAM in the tag-read cycle.
 
 A migration is not started while the line's way is reserved as the victim of
-a miss. It is tried again at a later patrol visit. When no spare entry is
-free, the line is written back if M, invalidated and retired, and
-``IRQ_STATUS.SPARE_EMPTY`` is set.
+a miss. Its table entry is kept, and it is tried again at the line's next
+count. A
+migration whose copy meets an uncorrectable word stops, the line stays where
+it was, and its table entry is freed. When no spare entry is free, the line
+is written back if M, invalidated and retired, and ``IRQ_STATUS.SPARE_EMPTY``
+is set.
 
-Spare entries are filled only by migration and never by replacement. A spare
+Spare entries are filled only by migration, never by replacement. A spare
 line stays until it is flushed or its entry is declared bad. A write-line
 that hits it writes the spare macros.
 
@@ -406,9 +500,10 @@ the word:
 
 - A read returns ``rsp_err`` on that beat.
 - A victim leaves with ``wb_err`` on that beat.
-- A fill beat with ``fill_err`` is stored poisoned.
+- A fill beat with ``fill_err`` is stored poisoned, logged as kind 7, and
+  counted as uncorrectable in ``LOG_COUNT`` with ``IRQ_STATUS.UE``.
 - The scrubber does not write it back.
-- A migration that meets one stops, and the line stays where it was.
+- A migration that meets one stops.
 
 Each event is logged in ``LOG_INFO`` and raises its interrupt bit.
 
@@ -418,14 +513,19 @@ Tag loss
 An uncorrectable tag entry in a way that is neither retired nor disabled
 means that the bank no longer knows which line that way held. It may have
 been a dirty line of any address in the set, and memory then holds a stale
-copy of it. The lookup that finds such an entry sets the set's tag-loss flag,
-logs the event and raises ``IRQ_STATUS.TAGLOSS``.
+copy of it. The compare that finds such an entry sets the set's tag-loss
+flag, raises ``IRQ_STATUS.TAGLOSS`` and ``IRQ_STATUS.UE``, and retires the
+way at once without a writeback, since its address cannot be trusted.
+Retiring it when it is found, rather than when it is next chosen as a
+victim, also keeps the same entry from raising the flag again after it has
+been cleared. The event is logged as kind 8 when the finding slot is a
+request that missed, and as kind 4 otherwise.
 
 While the flag is set, a read that misses in the set is answered with
-``rsp_err`` on both beats and data 0, and no fill is made. Hits in the other
-ways are served as usual. The flag stays set until software clears it through
-``LOSS_CLEAR``. When the damaged way is chosen as a victim, it is retired
-without a writeback, since its address cannot be trusted.
+``rsp_err`` on both beats and data 0, and no fill is made. The same holds for
+the read that finds the damaged entry, if it misses. Hits in the other ways
+are served as usual. The flag stays set until software clears it through
+``LOSS_CLEAR``.
 
 Fault map
 ~~~~~~~~~
@@ -435,13 +535,24 @@ entry marked bad is never allocated. The fault map is loaded in two ways:
 by memory BIST, which clears it and then sets the bits it finds, and by the
 fault-map commands of the LLC bank interface.
 
-A command that sets a bit first evicts what the bit would hide. Retire line
-evicts the line, disable way evicts the way in all 128 sets in turn, and
-spare bad evicts the entry's line. Each evicted line is written back if it is
-M and then invalidated, and requests to the set wait at the port while its
-lines leave. Only then is the bit set, so a bit never masks a live dirty
-line. The restore commands clear the bit, and the line, way or entry is then
-empty and allocated afresh.
+A command that sets a bit first evicts what the bit would hide. Each evicted
+line is written back if it is M and then invalidated, and requests to its
+set wait at the port while it leaves. Only then is the bit set, so a bit
+never masks a live dirty line.
+
+- Retire line evicts the line and sets its bit when the eviction slot ends.
+- Disable way closes the way to allocation at once, although its lines still
+  hit. It then evicts the way in all 128 sets in turn, each under a hold of
+  its own set, and sets the disable bit last.
+- Spare bad waits until no migration is using the entry, evicts the entry's
+  line if it is valid, and then sets the bad bit. Entries at and above
+  ``SPARE_LINES`` are ignored.
+- The restore commands clear the bit. The line, way or entry is then empty
+  and is allocated afresh.
+
+An eviction slot starts only while the line buffer is free. The BIST clear
+also resets the command sequencer, so a fault-map command written after a
+BIST has started is lost.
 
 Memory BIST
 -----------
@@ -455,21 +566,26 @@ at once, one operation a cycle::
     {w0; up(r0,w1); up(r1,w0,r0); down(r0,w1); down(r1,w0); r0}
 
 This is 11 operations a row over the 2,048 rows of the data macros, 22,528
-cycles. Every operation is broadcast to all 14 collars, and a collar acts
-only on row addresses that its macro has. The smaller macros are therefore
-done within the same sweep.
+cycles. The elements marked up, and the first and last, run from row 0, and
+the down elements from row 2047. Every operation is broadcast to all 14
+collars, and a collar acts only on row addresses that its macro has, so the
+smaller macros are done within the same sweep.
 
 Each collar compares every read with the expected pattern and gives a mask of
-failing bits, two cycles after the read is issued. The sequencer loads the
-fault map from these masks as the test runs:
+failing bits two cycles after the read is at its inputs. The broadcast and
+the results pass between the sequencer and the collars without registers,
+because the sequencer delays the row address by exactly that latency. The
+sequencer loads the fault map from the masks as the test runs:
 
 - A data word with two or more failing bits in one read retires its line.
 - A data word whose r1 and r0 reads in the third element fail in two
   different bits together also retires its line.
-- A data word with one failing bit is left to SECDED and counted.
-- A tag entry that fails in one row retires that line.
-- A tag bit that fails in two or more rows within one element disables its
-  way.
+- A data word with one failing bit is left to SECDED and counted once, at
+  the merge read.
+- Every failing tag entry retires its line.
+- A tag bit that fails in two or more rows within one element also disables
+  its way. A stuck tag column therefore retires all 128 lines of its way and
+  disables it.
 - A failing spare row marks its entry bad. Entries at and above
   ``SPARE_LINES`` are ignored.
 
@@ -479,6 +595,12 @@ of such a word fails in only one bit, so the word is kept, yet any data that
 puts a 1 in the first cell and a 0 in the second has two errors. Counting
 failing bits per word rather than per bit line keeps a single stuck column
 from retiring every line of a macro.
+
+Every retired line is counted once in ``MBIST_FAULTS``, which takes a record
+of 1,024 bits in the sequencer. The single-word count saturates at 127, so a
+stuck data column, which gives 2,048 such words, reads 127. A failing spare
+row whose entry is at or above ``SPARE_LINES`` sets the fail bit but is not
+counted.
 
 The last elements leave every array at zero, which reads as valid empty
 entries, so the bank takes requests again as soon as BIST is done. A core
@@ -500,25 +622,38 @@ Capture clock controller
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each register domain (``clk`` and ``pclk``) has its root clock from its own
-``scan_clock_ctrl``. With ``test_mode`` low it passes the functional clock
-through a mux, so that case analysis on ``test_mode`` gives the raw clock.
-With ``test_mode`` high:
+``scan_clock_ctrl``. Its root mux, selected by ``test_mode``, passes the
+functional clock while ``test_mode`` is low, so that case analysis on
+``test_mode`` gives the raw clock. With ``test_mode`` high the root takes the
+output of an inner mux between two clock gates, a shift gate on ``tck`` and a
+capture gate on the functional clock. The inner select comes from a flop.
 
-1. While ``scan_en`` is high, ``tck`` passes through a clock gate whose
-   enable comes from a flop, not straight from the pins.
-2. After ``scan_en`` falls, the controller waits four cycles of its
-   functional clock.
-3. It then passes exactly two whole functional clock pulses (launch and
-   capture) through a second clock gate.
-4. It keeps that clock off until ``scan_en`` rises again.
+1. Between captures the inner mux selects the shift gate, which follows
+   ``scan_en`` from the next falling ``tck`` edge. Its enable also comes from
+   a flop, never straight from the pins.
+2. After ``scan_en`` falls, the controller withdraws the shift grant and
+   waits until the ``tck`` side echoes that the shift gate is closed. Only
+   then does the inner select move to capture.
+3. Four functional cycles later the capture gate opens for exactly two whole
+   pulses (launch and capture), and the select then returns to shift.
 
-The final select between the two gated clocks switches only while both are
-off. Capture from a free-running clock through a plain mux would give an
+The inner select therefore switches only while both gated clocks are off.
+Capture from a free-running clock through a plain mux would give an
 uncontrolled number of pulses while ``scan_en`` is low, and nothing would
 check that ``scan_en`` had settled at every flop before the first one. With
 the controller, ``scan_en`` has four functional cycles to settle, its path is
 timed against ``tck`` at the test pins' 9 ns, and each capture has a fixed
-pulse count. The controller's own flops are off the chains.
+pulse count. The controller's flops are cleared asynchronously while
+``test_mode`` is low and are off the chains.
+
+The tester must follow these rules:
+
+- Change ``scan_en`` while ``tck`` is high. A change in the low half adds or
+  loses one shift pulse.
+- Wait eight ``tck`` cycles after ``test_mode`` rises before the first shift.
+- Hold ``scan_en`` low for at least 12 ``tck`` cycles (240 ns) for each
+  capture, which covers the slower ``pclk`` domain.
+- Change ``test_mode`` only while the clocks are low or stopped.
 
 Clocks and resets
 -----------------
@@ -591,7 +726,7 @@ tester. The effect of each reset alone is given in the LLC bank interface
      - ``pclk``, ``clk``
      - 40 ns
    * - ``trst_n``
-     - TAP, both ends of the BIST handshake
+     - TAP, both ends of the BIST handshake, the TAP's status synchronizers
      - ``tck``, ``clk``
      - 20 ns
 
@@ -605,11 +740,13 @@ register domain runs on ``tck`` during shift, so each reset must contain at
 least one ``tck`` edge while the pin is low, which takes 20 ns. ``rst_n`` and
 ``presetn`` are given 40 ns, two ``tck`` edges, because each clears register
 domains on the scan chains. ``trst_n`` is given 20 ns, because it clears the
-TAP asynchronously and only the two ends of the BIST handshake need an edge.
+TAP and the ``tck`` end of the BIST handshake asynchronously, and only the
+core end of the handshake needs an edge.
 
-After ``rst_n`` is released, the core
-clears the tag arrays one row a cycle in all four macros together, 128
-cycles, before ``STATUS.INIT_DONE`` is set.
+After ``rst_n`` is released, the core clears the tag arrays one row a cycle
+in all four macros together, 128 cycles, and only then sets
+``STATUS.INIT_DONE`` and starts taking requests. The APB registers in the
+core domain have their own ``reset_sync`` of ``rst_n`` inside ``apb_regs``.
 
 Modes
 ~~~~~
@@ -649,15 +786,21 @@ middle and their read data in the lower 68 um. The channel holds the pair's
 ``data_slice``, which carries corrected read data north in cycle 6 over
 about 265 um.
 
-Above the data macros lies a north band of about 90 um. It holds the port
-flops along the north edge, the tag macros at its centre with the fault map
-beside them, the spare macros to the east, and the CAM, scrubber, pseudo-LRU
-and pipeline. The east column holds the miss and writeback buffers beside
+Neighbouring pairs stand back to back, 2 um apart, which holds only their
+halos. Every macro has a halo of 1 um. The mouth of each data channel has a
+soft blockage from 3 um below the macros' top edge to 3 um above it, so that
+the placer keeps the channel entrance free for the wires that leave it.
+
+Above the data macros lies the north band. It holds the port flops along the
+north edge, the tag macros at its centre with the fault map beside them, the
+spare macros to the east, and the CAM, scrubber, pseudo-LRU and pipeline.
+The four tag macros form two MY and R0 pairs facing 8 um channels, side by
+side at mid-height of the band. The spare data macro is placed R0 16 um east
+of the tags, with the spare check macro just below it, so that their pins
+face the tags. The east column holds the miss and writeback buffers beside
 their ports, and the west column holds APB, the TAP and the BIST sequencer.
-Every macro has a halo, and the mouth of each channel has a soft blockage so
-that the placer does not fill the channel entrance with unrelated logic.
-``flow/floorplan.py`` computes these places from the macro and pin lists by
-query.
+``flow/floorplan.py`` computes these places from the core outline and the
+macro and pin lists, which it finds by query.
 
 Pins
 ~~~~
@@ -669,10 +812,11 @@ Pins
      - ports
    * - north
      - mesh request and response, with ``req_data`` and ``rsp_data`` bits
-       64p+63:64p spread over the width of macro pair *p*, and ``clk`` at
-       the centre
+       64p+63:64p spread over the width of macro pair *p*, the other mesh
+       pins over the tag macros, and ``clk`` at the centre
    * - east
-     - fill and writeback, data at the north end
+     - fill and writeback, with the data pins over the height of the north
+       band and the other pins just below it
    * - west
      - APB, TAP, scan, ``test_mode``, resets, ``pclk``, ``tck``, ``bank_id``
 
@@ -683,11 +827,17 @@ channel.
 Power grid
 ~~~~~~~~~~
 
-The cell rails are on M1 and M2. Sparse straps on M5 and M6 reach the rails
-and the macros' M4 supply pins, and the main mesh is on M8 and M9. Signals
-stay on M1 to M7. The bumps lie on a 50 um grid with VDD and VSS alternating,
-and each bump feeds the IR-drop analysis as source points on the M9 straps
-under a pad 20 um across.
+The cell rails are on M1 and M2. Sparse straps on M5 and M6, at a 5.4 um
+pitch, reach the rails and cross the macros' M4 supply pins, which join them
+through a macro grid. The main mesh is on M8 and M9, 1.6 um straps at a
+12.5 um pitch. Because M6 and M8 both run east to west, M7 straps under the
+M9 straps carry the current between them. Signals stay on M1 to M7. The vias
+from M6 upwards are given an explicit cut pitch, because the default arrays
+break the cut spacing rule.
+
+The bumps lie on a 50 um grid with VDD and VSS alternating, and each bump
+feeds the IR-drop analysis as source points on the M9 straps under a pad
+20 um across.
 
 Sizes, budgets and margins
 --------------------------
@@ -715,12 +865,18 @@ Area
 
 At 52% utilization the total needs 69,540 um2, a square of 263.7 um, which
 is rounded up to 265 um (70,225 um2, 51.5%). Across the south edge the eight
-data macros and four channels take 8 x 20.33 + 4 x 12 = 210.6 um, which
-leaves 54.4 um for the east and west columns and the halos. Above the data
-macros 265 - 166.6 = 98.4 um remain, about 90 um for the north band once
-halos are taken off.
+data macros, four channels and three gaps between pairs take
+8 x 20.33 + 4 x 12 + 3 x 2 = 216.6 um, which leaves about 24 um for each of
+the east and west columns. Above the data macros 265 - 166.6 = 98.4 um
+remain, about 90 um for the north band once the core margin and halos are
+taken off.
 
-The limits allow synthesis up to 100,000 cells, twice the estimate.
+The first synthesis of the full RTL gave 76,024 cells and 40,095 um2
+including the macros, about 0.13 um2 a cell. At 52% that sets a core of about
+279 um square, and a 265 um outline would start at 57%. The outline is fixed
+when the RTL is frozen. The limits allow synthesis up to 100,000 cells. The BIST
+sequencer maps to about 10,300 cells on its own, 7,400 of them the record of
+retired lines that lets ``MBIST_FAULTS`` count each line once.
 
 Timing
 ~~~~~~
@@ -761,6 +917,16 @@ derate.
 
 The SRAM clocks arrive 30 to 40 ps early, which adds that much to each read
 path and takes it from each path into a macro input.
+
+The decoder figures are the budgets that the pipeline was cut for. A first
+mapping of the decoders onto RVT cells at SS, without wires or buffering,
+gave 429 ps for (32,26), 407 ps for (39,32) and 699 ps for (137,128) to the
+data outputs, and about 100 ps more to the uncorrectable flag. With those
+figures the tag path takes about 720 ps and the data path about 680 ps,
+inside the 0.85 ns window, while the spare path takes about 940 ps and fits
+only with faster cells. Synthesis therefore maps with LVT cells first and
+may use SLVT cells within the specification's 35% share.
+These are estimates until placed timing is available.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -832,10 +998,12 @@ level. At the typical corner's 0.7 V it is 16.8 mV.
 BIST run time
 ~~~~~~~~~~~~~
 
-The extended March C- takes 11 x 2,048 = 22,528 cycles. The specification
-allows 25,000 cycles from the TAP start to done, which leaves 2,472 cycles
-for quiescing, the state clear, the collar latency and the finish. At
-0.937 ns the whole run is under 23.5 us.
+The extended March C- takes 11 x 2,048 = 22,528 cycles of operations. The
+sequencer needs one more cycle to see the core idle and four to drain the
+collars after the last operation, so a start on an idle core ends 22,533
+cycles later, 21.1 us at 0.937 ns. The specification allows 25,000 cycles
+from the TAP start to done, which leaves 2,467 cycles for quiescing the
+traffic in flight and the start handshake from ``tck``.
 
 Verification figures
 ~~~~~~~~~~~~~~~~~~~~
@@ -862,16 +1030,42 @@ The testbench prints three figures, which the limits hold.
 Protocol models
 ---------------
 
-The miss, fill, writeback and migration protocol is model-checked in Murphi,
-as two models that ``make model`` runs. The protocol model covers the
-messages between the mesh, the bank and the memory controller for one line,
-with the synchronization request, migration to a spare and core resets. A
-message that a state does not expect is an error. The pipeline model steps
-the access pipeline cycle by cycle with its tables, at the smallest size at
-which requests collide, and with only the stalls, bypasses and replays stated
-in this document. Both check ownership, data (as a version number of the
-line), order and deadlock.
+The miss, fill, writeback and migration protocol was model-checked in Murphi
+before the pipeline and miss handling were written. ``make model`` runs the
+two models with rumur and fails when a property fails.
 
-What each model leaves out is listed in Protocol models. Neither model
-covers error correction, the fault-map commands, BIST, the APB and TAP
-handshakes or timing, which the testbench covers.
+The line protocol model follows one line through the messages between the
+mesh stop, the bank and the memory controller, with migration to a spare,
+fault-map commands on the line's way and spare entry, ``fill_err`` and up to
+two core resets with the synchronization request and the finishing beats. A
+message that a state does not expect is an error. The pipeline model steps
+the access pipeline cycle by cycle for one set, with two ways in one tag row
+and three lines. It holds the tag row, one miss entry, a victim buffer of two
+entries and one pending correction, with only the stalls, bypasses and
+replays stated in this document. Both models check ownership, data (as a
+version number of the line), order and deadlock, and each runs in well under
+five minutes.
+
+``make model`` also removes each rule in turn and requires a counterexample.
+This shows R1, R2, R3, R5, R10 and the two-reset case of R26, and it shows
+that each rule that the models added to the plan is needed:
+
+- The replay counts a miss registered in the lookup's arbitration cycle.
+- A correction is cancelled by a write to its way, also once issued.
+- The synchronization request waits for the tail of a cut writeback.
+- A flush waits for any writeback of its line.
+- A miss whose dirty victim finds the victim buffer full is replayed.
+- A fault-map command on a way reserved by a miss does not let the fill
+  into that way.
+- A migration holds its set for the whole copy.
+- The mesh stop drops a half-sent write-line when the bank resets.
+
+What each model leaves out is listed in Protocol models. The most important
+omissions are these. Neither model runs more than two core resets. The
+pipeline model has one set, so it has one miss entry and a pseudo-LRU state
+of one bit, and it leaves out flushes, migration, fault-map commands, resets,
+tag errors and response back-pressure. The line protocol model has no
+pipeline timing and no second line, so fills of different lines returned out
+of order are not seen there. Error correction beyond one flipped data word,
+the error table, tag loss, BIST, and the APB and TAP handshakes are left to
+the testbench.

@@ -62,12 +62,21 @@ export HOLD_SLACK_MARGIN = 0.010
 export SETUP_SLACK_MARGIN = 0.000
 export TNS_END_PERCENT = 100
 
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/hooks/cts.tcl
+export LLC_FLOW_SDC = $(SDC_FILE)
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/layer_rc.tcl
+
 # Stage dependencies on the project's own scripts
 STAGE_RESULTS = $(WORK_HOME)/results/asap7/llc_bank/$(FLOW_VARIANT)
 $(STAGE_RESULTS)/1_2_yosys.v: $(SYNTH_SCRIPT)
-$(STAGE_RESULTS)/1_2_yosys.v: $(wildcard $(FLOW_DIR)/sdc/*)
-$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOORPLAN_PY) $(POST_FLOORPLAN_TCL) $(wildcard $(FLOW_DIR)/hooks/*.tcl)
+$(STAGE_RESULTS)/1_synth.odb: $(wildcard $(FLOW_DIR)/sdc/*)
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOORPLAN_PY) $(FOOTPRINT_TCL) $(POST_FLOORPLAN_TCL)
+$(STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL)

@@ -4,6 +4,7 @@ const
   WAYS        : 2;
   LINES       : 3;
   WRITES      : 3;
+  REQUESTS    : 4;
   FLIPS       : 1;
   MESH_SLOTS  : 2;
   MISS_SLOTS  : 1;
@@ -23,6 +24,7 @@ const
   CANCEL_LINE : 1;
   CANCEL_WAY  : 2;
   CANCEL      : CANCEL_WAY;
+  CANCEL_ISSUED : 1;
 
 type
   Way       : 0..WAYS-1;
@@ -118,6 +120,7 @@ var
   mesh_count  : MeshCount;
   mesh_last   : array [Line] of Version;
   writes      : 0..WRITES;
+  requests    : 0..REQUESTS;
 
 -- Helpers
 
@@ -217,7 +220,7 @@ begin
     drop_correction();
   end;
   for index : OpIndex do
-    if stage[index].valid & stage[index].kind = CORRECT & !stage[index].cancelled then
+    if CANCEL_ISSUED = 1 & stage[index].valid & stage[index].kind = CORRECT & !stage[index].cancelled then
       if CANCEL = CANCEL_WAY & stage[index].way = w | CANCEL = CANCEL_LINE & stage[index].request.line = l then
         stage[index].cancelled := true;
       end;
@@ -370,7 +373,6 @@ begin
         victim[victim_count].data := value;
         victim_count := victim_count + 1;
       end;
-      cancel_corrections(w, stage[index].row[w].line);
     end;
     entry.state := ST_I;
     undefine entry.line;
@@ -540,9 +542,11 @@ end;
 
 ruleset id : MeshId; req : Req; l : Line do
   rule "mesh offers request"
-    !mesh_busy[id] & port_count < MESH_SLOTS & (req = WR_LINE -> writes < WRITES)
+    !mesh_busy[id] & port_count < MESH_SLOTS & requests < REQUESTS
+    & (req = WR_LINE -> writes < WRITES)
   ==>
   begin
+    requests := requests + 1;
     mesh_busy[id] := true;
     mesh_order[mesh_count] := id;
     mesh_count := mesh_count + 1;
@@ -634,6 +638,7 @@ begin
   truth[0] := 1;
   mesh_last[0] := 1;
   writes := 1;
+  requests := 0;
   flips := 0;
   cycle_events := false;
 

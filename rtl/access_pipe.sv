@@ -90,6 +90,7 @@ module access_pipe
   input  logic [6:0]                 evict_set,
   input  logic [2:0]                 evict_way,
   input  logic [4:0]                 evict_entry,
+  input  logic                       evict_retire,
   output logic                       evict_grant,
   output logic                       evict_result_valid,
   output logic                       evict_result_ok,
@@ -353,7 +354,11 @@ module access_pipe
       slot0.set = correct_set;
       slot0.way = correct_way;
     end else if (migrate_grant) begin
-      slot0.kind = migrate_write_request ? SLOT_MIGRATE_WRITE : SLOT_MIGRATE_READ;
+      if (migrate_write_request) begin
+        slot0.kind = SLOT_MIGRATE_WRITE;
+      end else begin
+        slot0.kind = SLOT_MIGRATE_READ;
+      end
       slot0.set = migrate_set;
       slot0.way = migrate_way;
       slot0.entry = migrate_entry;
@@ -363,7 +368,12 @@ module access_pipe
       slot0.set = patrol_set;
       slot0.way = patrol_way;
     end else if (take_evict) begin
-      slot0.kind = evict_spare ? SLOT_EVICT_SPARE : SLOT_EVICT;
+      if (evict_spare) begin
+        slot0.kind = SLOT_EVICT_SPARE;
+      end else begin
+        slot0.kind = SLOT_EVICT;
+      end
+      slot0.to_spare = evict_retire;
       slot0.set = evict_set;
       slot0.way = evict_way;
       slot0.entry = evict_entry;
@@ -902,6 +912,8 @@ module access_pipe
         SLOT_EVICT: begin
           evict_result_valid = 1'b1;
           evict_result_ok = 1'b1;
+          map_retire_enable = slot2.to_spare;
+          map_retire_ways[slot2.way] = slot2.to_spare;
           if (way_valid[slot2.way]) begin
             tag_write = 1'b1;
             tag_way = slot2.way;
@@ -909,6 +921,8 @@ module access_pipe
               if (buffer_busy) begin
                 evict_result_ok = 1'b0;
                 tag_write = 1'b0;
+                map_retire_enable = 1'b0;
+                map_retire_ways[slot2.way] = 1'b0;
               end else begin
                 claim_enable = 1'b1;
                 claim_writeback = 1'b1;

@@ -41,6 +41,7 @@ module fault_map
   output logic [6:0]             evict_set,
   output logic [2:0]             evict_way,
   output logic [4:0]             evict_entry,
+  output logic                   evict_retire,
   input  logic                   evict_grant,
   input  logic                   evict_result_valid,
   input  logic                   evict_result_ok,
@@ -83,7 +84,6 @@ module fault_map
   logic [2:0]   way;
   logic [4:0]   entry;
 
-  logic finish_retire;
   logic finish_disable;
   logic finish_spare;
 
@@ -92,6 +92,7 @@ module fault_map
   assign evict_way = way;
   assign evict_entry = entry;
   assign evict_spare = op == 3'd3;
+  assign evict_retire = op == 3'd1;
   assign hold_set = walk_set;
 
   always_ff @(posedge clk) begin
@@ -193,27 +194,50 @@ module fault_map
   logic finish;
 
   assign finish = state == MAINT_WAIT && evict_result_valid && evict_result_ok;
-  assign finish_retire = finish && op == 3'd1;
   assign finish_disable = finish && op == 3'd2 && walk_set == 7'd127;
   assign finish_spare = (finish && op == 3'd3)
                         || (state == MAINT_SPARE_CHECK && {27'd0, entry} < SPARE_LINES
                             && !entry_migrating && !entry_valid);
 
-  // Retired lines
-  logic [9:0] command_line;
+  // Retired lines. The pipeline and the BIST data load share one port,
+  // because the pipeline is idle while BIST runs.
+  logic       mark_valid;
+  logic [6:0] mark_set;
+  logic [7:0] mark_ways;
+  logic       restore_valid;
+  logic [7:0] restore_ways;
 
-  assign command_line = {walk_set, way};
+  always_comb begin
+    mark_ways = '0;
+    if (load_retire_valid) begin
+      mark_valid = 1'b1;
+      mark_set = load_retire_line[9:3];
+      mark_ways[load_retire_line[2:0]] = 1'b1;
+    end else begin
+      mark_valid = retire_enable;
+      mark_set = retire_set;
+      mark_ways = retire_ways;
+    end
+  end
+
+  assign restore_valid = state == MAINT_HOLD && op == 3'd4;
+  assign restore_ways = 8'(1) << way;
 
   for (genvar set = 0; set < SETS; set++) begin : g_set
+    logic mark_row;
+    logic load_row;
+    logic restore_row;
+
+    assign mark_row = mark_valid && mark_set == 7'(set);
+    assign load_row = load_tag_set == 7'(set);
+    assign restore_row = restore_valid && walk_set == 7'(set);
+
     for (genvar bit_index = 0; bit_index < WAYS; bit_index++) begin : g_way
       logic line_set;
       logic line_clear;
 
-      assign line_set = (retire_enable && retire_set == 7'(set) && retire_ways[bit_index])
-                        || (finish_retire && command_line == 10'(WAYS * set + bit_index))
-                        || (load_retire_valid && load_retire_line == 10'(WAYS * set + bit_index))
-                        || (load_tag_retire[bit_index] && load_tag_set == 7'(set));
-      assign line_clear = state == MAINT_HOLD && op == 3'd4 && command_line == 10'(WAYS * set + bit_index);
+      assign line_set = (mark_row && mark_ways[bit_index]) || (load_row && load_tag_retire[bit_index]);
+      assign line_clear = restore_row && restore_ways[bit_index];
 
       always_ff @(posedge clk) begin
         if (!rst_n || clear) begin

@@ -29,27 +29,26 @@ module jtag_tap (
 
   localparam logic [31:0] IDCODE_VALUE = 32'h04C4_3001;
 
-  typedef enum logic [3:0] {
-    TEST_LOGIC_RESET,
-    RUN_TEST_IDLE,
-    SELECT_DR_SCAN,
-    CAPTURE_DR,
-    SHIFT_DR,
-    EXIT1_DR,
-    PAUSE_DR,
-    EXIT2_DR,
-    UPDATE_DR,
-    SELECT_IR_SCAN,
-    CAPTURE_IR,
-    SHIFT_IR,
-    EXIT1_IR,
-    PAUSE_IR,
-    EXIT2_IR,
-    UPDATE_IR
-  } tap_state_t;
+  // TAP states in the customary 1149.1 encoding
+  localparam logic [3:0] TEST_LOGIC_RESET = 4'hF;
+  localparam logic [3:0] RUN_TEST_IDLE    = 4'hC;
+  localparam logic [3:0] SELECT_DR_SCAN   = 4'h7;
+  localparam logic [3:0] CAPTURE_DR       = 4'h6;
+  localparam logic [3:0] SHIFT_DR         = 4'h2;
+  localparam logic [3:0] EXIT1_DR         = 4'h1;
+  localparam logic [3:0] PAUSE_DR         = 4'h3;
+  localparam logic [3:0] EXIT2_DR         = 4'h0;
+  localparam logic [3:0] UPDATE_DR        = 4'h5;
+  localparam logic [3:0] SELECT_IR_SCAN   = 4'h4;
+  localparam logic [3:0] CAPTURE_IR       = 4'hE;
+  localparam logic [3:0] SHIFT_IR         = 4'hA;
+  localparam logic [3:0] EXIT1_IR         = 4'h9;
+  localparam logic [3:0] PAUSE_IR         = 4'hB;
+  localparam logic [3:0] EXIT2_IR         = 4'h8;
+  localparam logic [3:0] UPDATE_IR        = 4'hD;
 
-  tap_state_t state;
-  tap_state_t next_state;
+  logic [3:0] state;
+  logic [3:0] next_state;
 
   // Step the TAP state machine
   always_comb begin

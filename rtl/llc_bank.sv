@@ -5,7 +5,7 @@
 module llc_bank
   import llc_pkg::*;
 #(
-  parameter int SPARE_LINES = 32
+  parameter int SPARE_LINES = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -304,7 +304,6 @@ module llc_bank
   logic [LINE_BITS-1:0] head_line;
   logic                 head_misroute;
   logic [1:0]           head_index;
-  logic                 request_pending;
   logic                 issue;
   logic                 retire;
   logic                 replay;
@@ -328,7 +327,6 @@ module llc_bank
     .head_line     (head_line),
     .head_misroute (head_misroute),
     .head_index    (head_index),
-    .pending       (request_pending),
     .issue         (issue),
     .retire        (retire),
     .replay        (replay),
@@ -344,7 +342,6 @@ module llc_bank
   logic         push_err;
   logic         push_last;
   logic [255:0] push_data;
-  logic         response_idle;
 
   rsp_port u_rsp_port (
     .clk         (core_clk),
@@ -363,8 +360,7 @@ module llc_bank
     .push_id     (push_id),
     .push_err    (push_err),
     .push_last   (push_last),
-    .push_data   (push_data),
-    .idle        (response_idle)
+    .push_data   (push_data)
   );
 
   // Tag arrays
@@ -440,6 +436,7 @@ module llc_bank
   logic [6:0]          evict_set;
   logic [2:0]          evict_way;
   logic [4:0]          evict_entry;
+  logic                evict_retire;
 
   spare_cam #(
     .SPARE_LINES (SPARE_LINES)
@@ -528,6 +525,7 @@ module llc_bank
     .evict_set            (evict_set),
     .evict_way            (evict_way),
     .evict_entry          (evict_entry),
+    .evict_retire         (evict_retire),
     .evict_grant          (evict_grant),
     .evict_result_valid   (evict_result_valid),
     .evict_result_ok      (evict_result_ok),
@@ -954,6 +952,7 @@ module llc_bank
     .evict_set                 (evict_set),
     .evict_way                 (evict_way),
     .evict_entry               (evict_entry),
+    .evict_retire              (evict_retire),
     .evict_grant               (evict_grant),
     .evict_result_valid        (evict_result_valid),
     .evict_result_ok           (evict_result_ok),

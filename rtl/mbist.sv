@@ -45,10 +45,12 @@ module mbist #(
 
   localparam logic [10:0] LAST_ROW = 11'd2047;
   localparam logic [2:0]  LAST_ELEMENT = 3'd5;
+  localparam int          ENTRY_BITS = $clog2(SPARE_LINES);
 
   // Cycles from the last operation until its fault-map load and counts
-  // have settled: two in the collar, one for the loads, one for the counts
-  localparam logic [2:0] DRAIN_CYCLES = 3'd4;
+  // have settled: two in the collar, one for the loads, one to find new
+  // lines and one to add them up
+  localparam logic [2:0] DRAIN_CYCLES = 3'd5;
 
   // March C- with its third element extended to read 0 again:
   // {w0; up(r0,w1); up(r1,w0,r0); down(r0,w1); down(r1,w0); r0}
@@ -62,7 +64,11 @@ module mbist #(
 
   function automatic march_op_t march_op(input logic [2:0] element, input logic [1:0] step);
     march_op_t op;
-    op = '{write: 1'b0, pattern: 1'b0, hold_mask: 1'b0, merge: 1'b0, last_step: 1'b1};
+    op.write = 1'b0;
+    op.pattern = 1'b0;
+    op.hold_mask = 1'b0;
+    op.merge = 1'b0;
+    op.last_step = 1'b1;
     case (element)
       3'd0: begin
         op.write = 1'b1;
@@ -335,27 +341,55 @@ module mbist #(
     load_single <= data_single;
   end
 
-  // Count each retired line and bad spare entry once, from the loads
+  // Find the lines and spare entries that the loads mark for the first time
   logic [1023:0]          line_retired;
   logic [SPARE_LINES-1:0] spare_marked;
+  logic                   data_line_in_tag_load;
   logic [7:0]             tag_new;
   logic                   data_new;
   logic                   spare_new;
-  logic                   data_line_in_tag_load;
-  logic [3:0]             single_count;
-  logic [4:0]             retire_count;
-  logic [7:0]             single_sum;
+  logic [7:0]             single_found;
 
-  assign tag_new = load_tag_retire & ~line_retired[8 * load_tag_set +: 8];
   assign data_line_in_tag_load = load_retire_line[9:3] == load_tag_set && load_tag_retire[load_retire_line[2:0]];
-  assign data_new = load_retire_valid && !line_retired[load_retire_line] && !data_line_in_tag_load;
-  assign spare_new = load_spare_bad_valid && !spare_marked[load_spare_bad_entry];
-  assign retire_count = 5'($countones(tag_new)) + 5'(data_new);
 
-  // Count words with one failing bit on the merge read, which sees both
-  // reads of the third element, so that each word counts once
-  assign single_count = load_merge ? 4'($countones(load_single)) : '0;
-  assign single_sum = 8'(bist_single_words) + 8'(single_count);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_new <= '0;
+      data_new <= 1'b0;
+      spare_new <= 1'b0;
+      single_found <= '0;
+    end else begin
+      tag_new <= load_tag_retire & ~line_retired[8 * load_tag_set +: 8];
+      data_new <= load_retire_valid && !line_retired[load_retire_line] && !data_line_in_tag_load;
+      spare_new <= load_spare_bad_valid && !spare_marked[ENTRY_BITS'(load_spare_bad_entry)];
+
+      // Count words with one failing bit on the merge read, which sees both
+      // reads of the third element, so that each word counts once
+      single_found <= load_merge ? load_single : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_accepted) begin
+      line_retired <= '0;
+      spare_marked <= '0;
+    end else begin
+      line_retired[8 * load_tag_set +: 8] <= line_retired[8 * load_tag_set +: 8] | load_tag_retire;
+      if (load_retire_valid) begin
+        line_retired[load_retire_line] <= 1'b1;
+      end
+      if (load_spare_bad_valid) begin
+        spare_marked[ENTRY_BITS'(load_spare_bad_entry)] <= 1'b1;
+      end
+    end
+  end
+
+  // Add up the results
+  logic [4:0] retire_count;
+  logic [7:0] single_sum;
+
+  assign retire_count = 5'($countones(tag_new)) + 5'(data_new);
+  assign single_sum = 8'(bist_single_words) + 8'($countones(single_found));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -378,21 +412,6 @@ module mbist #(
       bist_ways_disabled <= bist_ways_disabled | load_disable_way;
       bist_spares_bad <= bist_spares_bad + 6'(spare_new);
       bist_single_words <= single_sum > 8'd127 ? 7'd127 : single_sum[6:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start_accepted) begin
-      line_retired <= '0;
-      spare_marked <= '0;
-    end else begin
-      line_retired[8 * load_tag_set +: 8] <= line_retired[8 * load_tag_set +: 8] | load_tag_retire;
-      if (load_retire_valid) begin
-        line_retired[load_retire_line] <= 1'b1;
-      end
-      if (load_spare_bad_valid) begin
-        spare_marked[load_spare_bad_entry] <= 1'b1;
-      end
     end
   end
 

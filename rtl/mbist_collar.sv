@@ -88,8 +88,30 @@ module mbist_collar #(
   assign mask = sram_rdata ^ {WIDTH{expected}};
   assign word_mask = merge_pending ? mask | kept_mask : mask;
 
-  // Clearing the lowest set bit leaves a one only if two or more were set
-  assign word_multi = |(word_mask & (word_mask - WIDTH'(1)));
+  // Find two or more failing bits with a tree of (any, several) pairs, which
+  // keeps the depth logarithmic in the word width
+  function automatic logic several_set(input logic [WIDTH-1:0] bits);
+    logic [WIDTH-1:0] any;
+    logic [WIDTH-1:0] several;
+    int count;
+    any = bits;
+    several = '0;
+    count = WIDTH;
+    while (count > 1) begin
+      for (int pair = 0; pair < count / 2; pair++) begin
+        several[pair] = several[2 * pair] | several[2 * pair + 1] | (any[2 * pair] & any[2 * pair + 1]);
+        any[pair] = any[2 * pair] | any[2 * pair + 1];
+      end
+      if (count % 2 == 1) begin
+        several[count / 2] = several[count - 1];
+        any[count / 2] = any[count - 1];
+      end
+      count = (count + 1) / 2;
+    end
+    return several[0];
+  endfunction
+
+  assign word_multi = several_set(word_mask);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

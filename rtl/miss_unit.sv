@@ -224,8 +224,10 @@ module miss_unit
     buffer_next = buffer_state;
     case (buffer_state)
       BUFFER_EMPTY: begin
-        if (accept && keep) begin
-          buffer_next = fill_last ? BUFFER_FULL : BUFFER_PARTIAL;
+        if (accept && keep && fill_last) begin
+          buffer_next = BUFFER_FULL;
+        end else if (accept && keep) begin
+          buffer_next = BUFFER_PARTIAL;
         end
       end
       BUFFER_PARTIAL: begin

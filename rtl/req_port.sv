@@ -24,7 +24,6 @@ module req_port
   output logic [LINE_BITS-1:0] head_line,
   output logic                 head_misroute,
   output logic [1:0]           head_index,
-  output logic                 pending,
 
   input  logic                 issue,
   input  logic                 retire,
@@ -40,13 +39,13 @@ module req_port
   logic                 capture_valid;
   logic [1:0]           capture_op;
   logic [7:0]           capture_id;
-  logic [43:0]          capture_addr;
+  logic [43:6]          capture_addr;
   logic [255:0]         capture_data;
 
   always_ff @(posedge clk) begin
     capture_op <= req_op;
     capture_id <= req_id;
-    capture_addr <= req_addr;
+    capture_addr <= req_addr[43:6];
     capture_data <= req_data;
   end
 
@@ -79,7 +78,7 @@ module req_port
     if (capture_valid) begin
       entry_op[write_pointer] <= capture_op;
       entry_id[write_pointer] <= capture_id;
-      entry_line[write_pointer] <= capture_addr[43:6];
+      entry_line[write_pointer] <= capture_addr;
       entry_misroute[write_pointer] <= capture_misroute;
       entry_data[write_pointer] <= capture_data;
     end
@@ -88,17 +87,15 @@ module req_port
   // Head of the queue, taken from the capture register when it is the
   // only request not yet issued
   logic       head_from_capture;
-  logic [1:0] next_index;
   logic       beat1_present;
 
   assign head_from_capture = unissued == 3'd0;
-  assign next_index = issue_pointer + 2'd1;
 
   always_comb begin
     if (head_from_capture) begin
       head_op = capture_op;
       head_id = capture_id;
-      head_line = capture_addr[43:6];
+      head_line = capture_addr;
       head_misroute = capture_misroute;
     end else begin
       head_op = entry_op[issue_pointer];
@@ -122,7 +119,6 @@ module req_port
   end
 
   assign head_index = issue_pointer;
-  assign pending = capture_valid || unissued != 3'd0;
 
   // Pointer update
   logic [1:0] issue_size;

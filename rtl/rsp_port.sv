@@ -24,9 +24,7 @@ module rsp_port
   input  logic [7:0]   push_id,
   input  logic         push_err,
   input  logic         push_last,
-  input  logic [255:0] push_data,
-
-  output logic         idle
+  input  logic [255:0] push_data
 );
 
   localparam int DEPTH = RSP_CREDITS - 1;
@@ -153,8 +151,6 @@ module rsp_port
       credits <= credits - 4'(credit_take) + 4'(credit_give) + 4'(depart);
     end
   end
-
-  assign idle = !rsp_valid && queue_count == 3'd0;
 
 endmodule
 

@@ -283,8 +283,10 @@ module scrubber
         // A copy that met an uncorrectable word stops here
         MIGRATE_BUFFER: begin
           migrate_wait <= '0;
-          if (buffer_ready) begin
-            migrate_state <= buffer_error ? MIGRATE_IDLE : MIGRATE_WRITE_REQUEST;
+          if (buffer_ready && buffer_error) begin
+            migrate_state <= MIGRATE_IDLE;
+          end else if (buffer_ready) begin
+            migrate_state <= MIGRATE_WRITE_REQUEST;
           end
         end
 

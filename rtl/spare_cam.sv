@@ -44,6 +44,8 @@ module spare_cam
   output logic [5:0]             used
 );
 
+  localparam int INDEX_BITS = $clog2(SPARE_LINES);
+
   logic [6:0]          entry_set   [SPARE_LINES];
   logic [TAG_BITS-1:0] entry_tag   [SPARE_LINES];
   logic [1:0]          entry_state [SPARE_LINES];
@@ -84,12 +86,11 @@ module spare_cam
     assign match[index] = valid[index] && entry_set[index] == search_set && entry_tag[index] == search_tag;
   end
 
+  // At most one entry matches, so the index is an OR of the matching ones
   always_comb begin
     search_entry = '0;
-    for (int index = SPARE_LINES - 1; index >= 0; index--) begin
-      if (match[index]) begin
-        search_entry = 5'(index);
-      end
+    for (int index = 0; index < SPARE_LINES; index++) begin
+      search_entry = search_entry | (match[index] ? 5'(index) : 5'd0);
     end
   end
 
@@ -112,14 +113,20 @@ module spare_cam
 
   // Recheck the entry at compare, because an older slot may have flushed it
   // or changed its state since the search
-  assign lookup_hit = hit_qq && valid[entry_qq];
+  assign lookup_hit = hit_qq && valid[entry_qq[INDEX_BITS-1:0]];
   assign lookup_entry = entry_qq;
-  assign lookup_state = entry_state[entry_qq];
+  assign lookup_state = entry_state[entry_qq[INDEX_BITS-1:0]];
 
-  assign probe_valid = valid[probe_entry];
-  assign probe_set = entry_set[probe_entry];
-  assign probe_tag = entry_tag[probe_entry];
-  assign probe_state = entry_state[probe_entry];
+  // Entries above SPARE_LINES do not exist and probe as invalid
+  logic probe_exists;
+  logic [4:0] probe_index;
+
+  assign probe_exists = {27'd0, probe_entry} < SPARE_LINES;
+  assign probe_index = probe_exists ? probe_entry : 5'd0;
+  assign probe_valid = probe_exists && valid[probe_index[INDEX_BITS-1:0]];
+  assign probe_set = entry_set[probe_index[INDEX_BITS-1:0]];
+  assign probe_tag = entry_tag[probe_index[INDEX_BITS-1:0]];
+  assign probe_state = entry_state[probe_index[INDEX_BITS-1:0]];
 
   // Lowest free entry for a migration
   always_comb begin

@@ -169,7 +169,11 @@ module wb_unit
             wb_valid <= 1'b0;
             wb_last <= 1'b0;
             wb_err <= 1'b0;
-            state <= ack ? LINE_ACK_WAIT : LINE_FREE;
+            if (ack) begin
+              state <= LINE_ACK_WAIT;
+            end else begin
+              state <= LINE_FREE;
+            end
           end
         end
 

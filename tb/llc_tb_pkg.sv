@@ -252,6 +252,9 @@ package llc_tb_pkg;
     longint      issue_cycle;
     longint      transfer_cycle;
     longint      first_beat_cycle;
+    int          version;
+    bit          done;
+    bit          lost;
 
     function new(int op_value, logic [43:0] address_value, line_data_t data_value);
       op = op_value;
@@ -268,6 +271,9 @@ package llc_tb_pkg;
       issue_cycle = cycle;
       transfer_cycle = 0;
       first_beat_cycle = 0;
+      version = 0;
+      done = 0;
+      lost = 0;
     endfunction
 
     function bit is_read();

@@ -4,50 +4,56 @@ source /opt/signoff/sdc.tcl
 
 set core_period 937
 set shift [expr {$llc_mode eq "scan_shift"}]
+set capture [expr {$llc_mode eq "scan_capture"}]
 
 # Clocks
-# In scan shift tck is the only clock, and it reaches every scan flop through
-# the root muxes.
-if {!$shift} {
-  create_clock -name clk -period $core_period [get_ports clk]
-  create_clock -name pclk -period 10000 [get_ports pclk]
-}
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
 create_clock -name tck -period 20000 [get_ports tck]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Mode
-switch $llc_mode {
-  func {
-    set_case_analysis 0 [get_ports test_mode]
-  }
-  mbist {
-    set_case_analysis 0 [get_ports test_mode]
-  }
-  scan_shift {
-    set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
-  }
-  scan_capture {
-    set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
-  }
-  default {
-    error "unknown mode $llc_mode"
-  }
+# Test mode
+if {$shift || $capture} {
+  # Scan test runs with test_mode held high
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  # Functional use and memory BIST run with test_mode held low
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Scan enable
+if {$shift} {
+  # Shift holds scan_en high throughout
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {$capture} {
+  # Capture holds scan_en low throughout
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en acts only while test_mode is high, and its one path here ends in
+  # the clock controllers' synchronizers, which test_mode holds in reset
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Test clock select
-# The select of each controller's test mux comes from a flop and changes only
-# while both gated branches are stopped. Hold it on the branch of the mode,
-# tck in shift and the domain clock in capture, so that one clock reaches the
-# domain.
-if {$llc_mode in {scan_shift scan_capture}} {
-  set select [expr {$shift ? 0 : 1}]
-  foreach domain {u_clk_ctrl u_pclk_ctrl} {
-    set_case_analysis $select [get_pins $domain.u_test_mux.u_and_or/B2]
-    set_case_analysis [expr {1 - $select}] [get_pins $domain.u_test_mux.u_and_or/A2]
+# Each controller's test mux takes its select from a flop that changes only
+# while both gated branches are stopped, so within a mode one branch is live:
+# the tck gate in shift, the domain clock's gate in capture. u_and_or/B2 is
+# the select and A2 its inverse.
+if {$shift || $capture} {
+  foreach controller {u_core_clock u_apb_clock} {
+    # Hold the select on the branch of the mode
+    set_case_analysis $shift [get_pins $controller.u_test_mux.u_and_or/B2]
+    # Hold the inverted select with it
+    set_case_analysis $capture [get_pins $controller.u_test_mux.u_and_or/A2]
   }
+}
+
+# Memory BIST
+if {$llc_mode eq "mbist"} {
+  # The sequencer's active flag is high for the whole run, which leaves the
+  # collars on the BIST broadcast. Its flop has only an inverted output.
+  set_case_analysis 0 [get_pins -of_objects [get_cells u_mbist.bist_active*] -filter "direction == output"]
 }
 
 # Derates
@@ -72,16 +78,18 @@ set test_inputs [get_ports {tms tdi scan_in* scan_en test_mode}]
 set test_outputs [get_ports {tdo scan_out*}]
 set async_inputs [get_ports {rst_n presetn trst_n bank_id*}]
 
-# Shift interface
-# Every port is held to the test budget against tck.
 if {$shift} {
-  set shift_ref [at_mean_arrival tck]
-  set shift_inputs [concat $mesh_inputs $memory_inputs $apb_inputs $test_inputs $async_inputs]
-  set shift_outputs [concat $mesh_outputs $memory_outputs $apb_outputs $test_outputs]
-  set_input_delay {*}$shift_ref -max 9000 $shift_inputs
-  set_input_delay {*}$shift_ref -min 0 $shift_inputs
-  set_output_delay {*}$shift_ref -max 9000 $shift_outputs
-  set_output_delay {*}$shift_ref -min 0 $shift_outputs
+  source flow/sdc/llc_bank_shift.tcl
 } else {
   source flow/sdc/llc_bank_ports.tcl
+}
+
+# Clock crossings
+# clk, pclk and tck are asynchronous. Their paths are four-phase handshakes
+# and scan clock grants through sync_2ff, and data held stable until the
+# handshake completes, so each is bounded to one core period with no hold
+# check.
+foreach {launch capture_clock} {clk pclk pclk clk clk tck tck clk pclk tck tck pclk} {
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture_clock]
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture_clock]
 }

@@ -33,12 +33,3 @@ set_output_delay {*}$test_ref -min 0 $test_outputs
 # with no hold check.
 set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
-
-# Clock crossings
-# clk, pclk and tck are asynchronous. Their paths are four-phase handshakes
-# through sync_2ff and data held stable until the handshake completes, so
-# each is bounded to one core period with no hold check.
-foreach {launch capture} {clk pclk pclk clk clk tck tck clk} {
-  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
-  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
-}

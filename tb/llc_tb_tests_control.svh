@@ -1,0 +1,407 @@
+// Register and memory BIST tests
+
+  function automatic int popcount(logic [31:0] value);
+    int count;
+    count = 0;
+    for (int i = 0; i < 32; i++) count += int'(value[i]);
+    return count;
+  endfunction
+
+  task automatic wait_irq_pin(bit value, int limit_cycles = 400);
+    longint start;
+    start = cycle;
+    while (apb_irq !== value) begin
+      @(posedge clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("apb_irq not %0d within %0d cycles", value, limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // Fill ways of a set with dirty lines
+  task automatic fill_set_dirty(int set, int first_tag, int count);
+    for (int i = 0; i < count; i++) write_line(line_address(first_tag + i, set), random_line());
+  endtask
+
+  // No data row of (set, way) written since the activity record was cleared
+  function automatic void check_not_allocated(int set, int way, string what);
+    for (int beat = 0; beat < 2; beat++) begin
+      for (int macro = 0; macro < 8; macro++) begin
+        if (sram_fault_pkg::written[sram_fault_pkg::DATA_MACRO + macro][data_row(set, way, beat)]) begin
+          fail($sformatf("%s: set %0d way %0d was written", what, set, way));
+          return;
+        end
+      end
+    end
+  endfunction
+
+  function automatic int ways_written(int set);
+    int count;
+    count = 0;
+    for (int way = 0; way < 8; way++)
+      if (sram_fault_pkg::written[sram_fault_pkg::DATA_MACRO][data_row(set, way, 0)]) count++;
+    return count;
+  endfunction
+
+  task automatic test_apb();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit slverr;
+    int cycles;
+    int way;
+    int corrected_way;
+    longint writebacks_before;
+    logic [43:0] address;
+    logic [11:0] unmapped [5] = '{12'h03C, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
+
+    watchdog_cycles = 60000;
+    start_bank();
+
+    note("reset values");
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(12'h003, ID_VALUE);
+    apb_expect(REG_CTRL, 32'h1);
+    apb_expect(REG_STATUS, 32'h1, 32'h3F1F);
+    apb_expect(REG_SCRUB_INTERVAL, 32'h100, 32'hFFFF);
+    apb_expect(REG_ERR_THRESHOLD, 32'h3, 32'hF);
+    apb_expect(REG_IRQ_STATUS, 32'h0, 32'h7F);
+    apb_expect(REG_IRQ_ENABLE, 32'h0, 32'h7F);
+    apb_expect(REG_LOG_INFO, 32'h0, 32'h7FFFF);
+    apb_expect(REG_LOG_COUNT, 32'h0);
+    apb_expect(REG_FMAP_SEL, 32'h0, 32'h7F);
+    apb_expect(REG_FMAP_LINES, 32'h0, 32'h1FFFF);
+    apb_expect(REG_FMAP_SPARE, 32'h0);
+    apb_expect(REG_SPARE_VALID, 32'h0);
+    if (apb_irq !== 0) fail("apb_irq high after reset");
+
+    note("read-write registers");
+    apb_write(REG_CTRL, 32'h0);
+    apb_expect(REG_CTRL, 32'h0, 32'h1);
+    apb_write(REG_CTRL, 32'hFFFF_FFFF);
+    apb_expect(REG_CTRL, 32'h1, 32'h1);
+    apb_write(REG_SCRUB_INTERVAL, 32'h1234);
+    apb_expect(REG_SCRUB_INTERVAL, 32'h1234, 32'hFFFF);
+    apb_write(REG_SCRUB_INTERVAL, 32'h0);
+    apb_expect(REG_SCRUB_INTERVAL, 32'h1, 32'hFFFF);
+    apb_write(REG_ERR_THRESHOLD, 32'h5);
+    apb_expect(REG_ERR_THRESHOLD, 32'h5, 32'hF);
+    apb_write(REG_IRQ_ENABLE, 32'h55);
+    apb_expect(REG_IRQ_ENABLE, 32'h55, 32'h7F);
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    apb_write(REG_FMAP_SEL, 32'h2A);
+    apb_expect(REG_FMAP_SEL, 32'h2A, 32'h7F);
+
+    note("writes to read-only registers");
+    apb_write(REG_ID, 32'h0);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_expect(REG_STATUS, 32'h1, 32'h3F1F);
+    apb_write(REG_LOG_INFO, 32'hFFFF_FFFF);
+    apb_expect(REG_LOG_INFO, 32'h0, 32'h7FFFF);
+    apb_write(REG_FMAP_LINES, 32'hFFFF_FFFF);
+    apb_expect(REG_FMAP_LINES, 32'h0, 32'h1FFFF);
+    apb_write(REG_FMAP_SPARE, 32'hFFFF_FFFF);
+    apb_expect(REG_FMAP_SPARE, 32'h0);
+    apb_write(REG_SPARE_VALID, 32'hFFFF_FFFF);
+    apb_expect(REG_SPARE_VALID, 32'h0);
+
+    note("unmapped addresses");
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], value, 1);
+      apb_write(unmapped[i], 32'hFFFF_FFFF, 1);
+    end
+    apb_expect(REG_ERR_THRESHOLD, 32'h5, 32'hF);
+
+    note("misroute interrupt, disabled then enabled");
+    address = line_address(3, 9);
+    address[20:13] = ~bank_id;
+    read_line(address);
+    write_line(address, random_line());
+    flush_line(address);
+    wait_idle();
+    check_irq(7'h20, 7'h20);
+    wait_cycles(60);
+    if (apb_irq !== 0) fail("apb_irq high while IRQ_ENABLE is 0");
+    apb_write(REG_IRQ_ENABLE, 32'h20);
+    wait_irq_pin(1);
+    apb_write(REG_IRQ_STATUS, 32'h20);
+    check_irq(7'h00, 7'h20);
+    wait_irq_pin(0);
+
+    note("corrected error interrupt and the error log");
+    apb_write(REG_LOG_COUNT, 32'h0);
+    apb_write(REG_IRQ_ENABLE, 32'h01);
+    address = line_address(77, 21);
+    place_line(address, random_line(), corrected_way);
+    flip_data(21, corrected_way, 1, 4, 39'h1 << 11);
+    read_line(address);
+    wait_idle();
+    wait_irq_pin(1);
+    apb_read(REG_LOG_COUNT, value);
+    if (value[15:0] == 0 || value[31:16] != 0)
+      fail($sformatf("LOG_COUNT %h after one corrected error", value));
+    apb_read(REG_LOG_INFO, value);
+    if (value[3:0] != 4'd1 || value[10:4] != 7'd21 || value[13:11] != 3'(corrected_way))
+      fail($sformatf("LOG_INFO %h after a corrected data error in set 21 way %0d", value,
+                     corrected_way));
+    apb_write(REG_LOG_COUNT, 32'h1);
+    apb_expect(REG_LOG_COUNT, 32'h0);
+    clear_irq();
+    wait_irq_pin(0);
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+
+    note("fault-map commands on live dirty lines: disable way 5");
+    for (int set = 60; set < 72; set++) fill_set_dirty(set, 200, 8);
+    wait_idle();
+    sram_fault_pkg::clear_activity();
+    writebacks_before = writebacks;
+    apb_write(REG_FMAP_CMD, {14'b0, 5'd0, 3'd5, 7'd0, 3'(FMAP_DISABLE_WAY)});
+    apb_read(REG_STATUS, value);
+    if (value[1]) begin
+      apb_write(REG_FMAP_CMD, {14'b0, 5'd0, 3'd2, 7'd61, 3'(FMAP_RETIRE_LINE)}, 1);
+    end else begin
+      note("disable way ended before a second command could be tried");
+    end
+    wait_status(1, 0, 60000);
+    if (writebacks - writebacks_before != 12 + (corrected_way == 5))
+      fail($sformatf("disable way wrote back %0d lines, %0d dirty lines were in the way",
+                     writebacks - writebacks_before, 12 + (corrected_way == 5)));
+    for (int set = 60; set < 72; set++) begin
+      fmap_lines(set, value);
+      if (value[15:8] != 8'h20 || value[7:0] != 8'h00)
+        fail($sformatf("FMAP_LINES of set %0d is %h after disabling way 5", set, value));
+    end
+    fmap_lines(3, value);
+    if (value[15:8] != 8'h20) fail($sformatf("FMAP_LINES of set 3 is %h", value));
+
+    note("dirty lines of way 5 read back from memory, and way 5 never allocated");
+    for (int set = 60; set < 72; set++)
+      for (int i = 0; i < 8; i++) read_line(line_address(200 + i, set));
+    for (int set = 60; set < 72; set++) fill_set_dirty(set, 300, 10);
+    for (int set = 60; set < 72; set++)
+      for (int i = 0; i < 10; i++) read_line(line_address(300 + i, set), OP_READ_UNIQUE);
+    wait_idle();
+    for (int set = 60; set < 72; set++) begin
+      check_not_allocated(set, 5, "disabled way");
+      if (ways_written(set) != 7)
+        fail($sformatf("set %0d used %0d ways with one disabled", set, ways_written(set)));
+    end
+    fmap_command(FMAP_ENABLE_WAY, 0, 5, 0);
+    fmap_lines(60, value);
+    if (value[15:8] != 8'h00) fail($sformatf("FMAP_LINES %h after enabling way 5", value));
+
+    note("retire and restore one dirty line");
+    address = line_address(400, 90);
+    place_line(address, random_line(), way);
+    writebacks_before = writebacks;
+    fmap_command(FMAP_RETIRE_LINE, 90, way, 0);
+    sram_fault_pkg::clear_activity();
+    if (writebacks - writebacks_before != 1) fail("retire line did not write the dirty line back");
+    fmap_lines(90, value);
+    if (value[7:0] != 8'(1 << way)) fail($sformatf("FMAP_LINES %h after retiring way %0d", value, way));
+    read_line(address);
+    fill_set_dirty(90, 410, 10);
+    wait_idle();
+    check_not_allocated(90, way, "retired line");
+    fmap_command(FMAP_RESTORE_LINE, 90, way, 0);
+    fmap_lines(90, value);
+    if (value[7:0] != 8'h00) fail($sformatf("FMAP_LINES %h after restoring the line", value));
+
+    note("spare bad and spare good, and ignored ops");
+    fmap_command(FMAP_SPARE_BAD, 0, 0, 3);
+    apb_expect(REG_FMAP_SPARE, 32'h8);
+    fmap_command(FMAP_SPARE_GOOD, 0, 0, 3);
+    apb_expect(REG_FMAP_SPARE, 32'h0);
+    fmap_command(0, 5, 1, 2);
+    fmap_command(7, 5, 1, 2);
+    fmap_lines(5, value);
+    if (value[16:0] != 0) fail($sformatf("FMAP_LINES %h after ignored commands", value));
+    apb_expect(REG_FMAP_SPARE, 32'h0);
+
+    note("presetn alone keeps the core registers");
+    apb_write(REG_SCRUB_INTERVAL, 32'h40);
+    apb_reset();
+    apb_first_access(REG_SCRUB_INTERVAL, 32'h40, 32'hFFFF);
+    apb_expect(REG_ERR_THRESHOLD, 32'h5, 32'hF);
+
+    note("accesses while the core is in reset end at once with pslverr");
+    #0.2;
+    rst_n = 0;
+    repeat (6) begin
+      apb_access(0, REG_ID, 32'h0, value, slverr, cycles);
+      if (!slverr || cycles > 2)
+        fail($sformatf("access in core reset: pslverr %0d after %0d cycles", slverr, cycles));
+    end
+    apb_access(1, REG_CTRL, 32'h0, unused, slverr, cycles);
+    if (!slverr) fail("write in core reset without pslverr");
+    rst_n = 1;
+    wait_init_done();
+    apb_expect(REG_CTRL, 32'h1, 32'h1);
+    apb_expect(REG_SCRUB_INTERVAL, 32'h100, 32'hFFFF);
+    apb_expect(REG_ERR_THRESHOLD, 32'h3, 32'hF);
+    read_known_lines();
+  endtask
+
+  // Poll MBIST_STATUS until done, keeping the capture cycle of the last poll
+  // that did not see it
+  task automatic poll_mbist(longint until_cycle, output logic [31:0] status,
+                            inout longint last_busy_capture);
+    do begin
+      tap_dr(32, 32'h0, status);
+      if (status[0]) return;
+      last_busy_capture = tap_capture_cycle;
+    end while (cycle < until_cycle);
+  endtask
+
+  task automatic test_mbist();
+    logic [3:0]  captured;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] faults;
+    logic [31:0] lines_value;
+    request_record waiting;
+    longint start_cycle;
+    longint last_busy_capture;
+    longint elapsed;
+    int     reported;
+    int     retired_total;
+    int     double_row;
+    int     double_set;
+    int     double_way;
+    logic [7:0] expected_retired;
+    int     checked_sets [4];
+
+    watchdog_cycles = 90000;
+    start_bank();
+
+    note("IDCODE and BYPASS");
+    tap_reset();
+    tap_dr(32, 32'h0, value);
+    if (value != IDCODE_VALUE) fail($sformatf("IDCODE after reset reads %h", value));
+    tap_ir(IR_BYPASS, captured);
+    if (captured != 4'b0001) fail($sformatf("Capture-IR loaded %b", captured));
+    tap_dr(32, 32'hC3A5_5A3C, value);
+    if (value != {31'h43A5_5A3C, 1'b0})
+      fail($sformatf("BYPASS shifted %h out of C3A55A3C", value));
+    tap_ir(4'h3, captured);
+    tap_dr(8, 32'hB5, value);
+    if (value[7:0] != 8'h6A) fail($sformatf("unused instruction 3 is not BYPASS (%h)", value[7:0]));
+    tap_read(IR_IDCODE, value);
+    if (value != IDCODE_VALUE) fail($sformatf("IDCODE reads %h", value));
+
+    note("stuck cells in every macro kind");
+    double_row = 11'h2A7;
+    double_set = double_row >> 4;
+    double_way = (double_row >> 1) & 7;
+    sram_fault_pkg::stick(sram_fault_pkg::DATA_MACRO + 2, 11'h155, 9, 1);
+    sram_fault_pkg::stick(sram_fault_pkg::DATA_MACRO + 5, double_row, 3, 0);
+    sram_fault_pkg::stick(sram_fault_pkg::DATA_MACRO + 5, double_row, 30, 1);
+    sram_fault_pkg::stick(sram_fault_pkg::DATA_MACRO + 6, -1, 17, 0);
+    sram_fault_pkg::stick(sram_fault_pkg::TAG_MACRO + 1, 33, 40, 1);
+    sram_fault_pkg::stick(sram_fault_pkg::TAG_MACRO + 2, -1, 7, 0);
+    sram_fault_pkg::stick(sram_fault_pkg::SPARE_DATA_MACRO, 9, 100, 1);
+    sram_fault_pkg::stick(sram_fault_pkg::SPARE_CHECK_MACRO, 40, 5, 0);
+
+    // Leave a miss in flight, which BIST must wait for
+    fill_latency_min = 600;
+    fill_latency_max = 600;
+    read_line(line_address(9, 12));
+    wait_cycles(20);
+
+    note("MBIST_START through the TAP");
+    tap_ir(IR_MBIST_START, captured);
+    tap_dr(1, 32'h1, value);
+    start_cycle = tap_update_cycle;
+    last_busy_capture = start_cycle;
+    tap_ir(IR_MBIST_STATUS, captured);
+    wait_idle();
+    forget_cache();
+    fill_latency_min = 10;
+    fill_latency_max = 40;
+
+    // A request during BIST waits for the end
+    waiting = new(OP_READ_SHARED, line_address(10, 12), '0);
+    send(waiting);
+    apb_read(REG_STATUS, value);
+    if (!value[2]) fail($sformatf("STATUS %h while BIST runs", value));
+    poll_mbist(start_cycle + 5000, status, last_busy_capture);
+    if (!status[1] || status[0]) fail($sformatf("MBIST_STATUS %h during the run", status));
+
+    note("trst_n during the run");
+    tap_reset_pin();
+    tap_dr(32, 32'h0, value);
+    if (value != IDCODE_VALUE) fail($sformatf("IDCODE after trst_n reads %h", value));
+    tap_ir(IR_MBIST_STATUS, captured);
+    poll_mbist(start_cycle + 10000, status, last_busy_capture);
+
+    note("second start while running is ignored");
+    tap_ir(IR_MBIST_START, captured);
+    tap_dr(1, 32'h1, value);
+    tap_ir(IR_MBIST_STATUS, captured);
+    poll_mbist(start_cycle + 40000, status, last_busy_capture);
+    if (!status[0]) fail("BIST not done within 40,000 cycles");
+
+    elapsed = tap_capture_cycle - start_cycle;
+    reported = int'(status[31:16]);
+    note($sformatf("MBIST_STATUS %h: %0d cycles reported, done seen %0d cycles after the start, not done at %0d",
+                   status, reported, elapsed, last_busy_capture - start_cycle));
+    $display("FIGURE mbist_cycles %0d", reported);
+    if (reported > 25000) fail($sformatf("BIST took %0d cycles", reported));
+    if (longint'(reported) > elapsed)
+      fail("BIST reports more cycles than passed between the start and the status capture");
+    if (longint'(reported) + 150 < last_busy_capture - start_cycle)
+      fail("BIST reports fewer cycles than passed before it was done");
+    if (!status[2]) fail("BIST passed with stuck cells in every macro kind");
+    wait_idle();
+    if (waiting.first_beat_cycle < start_cycle + reported)
+      fail("a request was answered while BIST ran");
+
+    note("fault counts over the TAP");
+    tap_read(IR_MBIST_FAULTS, faults);
+    apb_read(REG_STATUS, value);
+    if (value[4:2] != 3'b110) fail($sformatf("STATUS %h after BIST", value));
+    check_irq(7'h40, 7'h40);
+
+    note("fault map over APB");
+    retired_total = 0;
+    for (int set = 0; set < 128; set++) begin
+      fmap_lines(set, lines_value);
+      retired_total += popcount({24'h0, lines_value[7:0]});
+      expected_retired = 8'h00;
+      if (set == 33) expected_retired[3] = 1;
+      if (set == double_set) expected_retired[double_way] = 1;
+      if ((lines_value[7:0] & 8'hEF) != expected_retired || lines_value[15:8] != 8'h10 ||
+          lines_value[16])
+        fail($sformatf("FMAP_LINES of set %0d is %h, expected retired %h and way 4 disabled",
+                       set, lines_value, expected_retired));
+    end
+    apb_expect(REG_FMAP_SPARE, (32'h1 << 4) | (32'h1 << 20));
+    note($sformatf("MBIST_FAULTS %h, %0d retired lines in the fault map", faults, retired_total));
+    if (int'(faults[10:0]) != retired_total)
+      fail($sformatf("MBIST_FAULTS counts %0d retired lines, the fault map holds %0d",
+                     faults[10:0], retired_total));
+    if (faults[18:11] != 8'h10) fail($sformatf("MBIST_FAULTS ways disabled %h", faults[18:11]));
+    if (faults[24:19] != 6'd2) fail($sformatf("MBIST_FAULTS spare entries bad %0d", faults[24:19]));
+    if (faults[31:25] != 7'd127)
+      fail($sformatf("MBIST_FAULTS single-bit words %0d, a stuck column saturates it", faults[31:25]));
+
+    note("retired lines and the disabled way are never allocated");
+    sram_fault_pkg::unstick_all();
+    sram_fault_pkg::clear_activity();
+    checked_sets = '{33, double_set, 0, 77};
+    foreach (checked_sets[i]) fill_set_dirty(checked_sets[i], 600, 12);
+    wait_idle();
+    for (int i = 0; i < 12; i++) begin
+      read_line(line_address(600 + i, 33));
+      read_line(line_address(600 + i, double_set));
+      read_line(line_address(600 + i, 77), OP_READ_UNIQUE);
+    end
+    wait_idle();
+    check_not_allocated(33, 3, "retired line");
+    check_not_allocated(double_set, double_way, "retired line");
+    foreach (checked_sets[i]) check_not_allocated(checked_sets[i], 4, "disabled way");
+    if (ways_written(0) != 7 || ways_written(77) != 7)
+      fail($sformatf("sets 0 and 77 used %0d and %0d ways, seven are allocatable",
+                     ways_written(0), ways_written(77)));
+  endtask

@@ -1,0 +1,346 @@
+// Error injection and migration tests
+
+  task automatic wait_irq_bit(int bit_index, int limit_cycles);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    forever begin
+      apb_read(REG_IRQ_STATUS, value);
+      if (value[bit_index]) return;
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("IRQ_STATUS bit %0d not set within %0d cycles", bit_index, limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_log(int kind, int set, int way);
+    logic [31:0] value;
+    apb_read(REG_LOG_INFO, value);
+    if (value[3:0] != 4'(kind) || value[10:4] != 7'(set) || (way >= 0 && value[13:11] != 3'(way)))
+      fail($sformatf("LOG_INFO %h, expected kind %0d set %0d way %0d", value, kind, set, way));
+  endtask
+
+  task automatic expect_tag_loss(int set, bit value);
+    logic [31:0] lines_value;
+    fmap_lines(set, lines_value);
+    if (lines_value[16] != value)
+      fail($sformatf("tag-loss flag of set %0d is %0d, expected %0d (FMAP_LINES %h)", set,
+                     lines_value[16], value, lines_value));
+  endtask
+
+  function automatic int single_spare_entry(logic [31:0] valid);
+    for (int entry = 0; entry < 32; entry++) if (valid[entry]) return entry;
+    return -1;
+  endfunction
+
+  // Corrected errors on one line, one a read, until the line moves to a spare
+  task automatic migrate_by_reads(logic [43:0] address, int way, output int entry);
+    logic [31:0] valid_before;
+    logic [31:0] valid_after;
+    int set;
+    set = int'(address[12:6]);
+    apb_read(REG_SPARE_VALID, valid_before);
+    clear_irq();
+    for (int round = 0; round < 6; round++) begin
+      flip_data(set, way, round % 2, round % 8, 39'h1 << (round * 5));
+      read_line(address);
+      wait_idle();
+    end
+    wait_irq_bit(IRQ_MIGRATED, 6000);
+    apb_read(REG_SPARE_VALID, valid_after);
+    entry = single_spare_entry(valid_after & ~valid_before);
+    if (entry < 0) fail($sformatf("line %h migrated to no new spare entry", address));
+    note($sformatf("line %h moved to spare entry %0d", address, entry));
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] value;
+    logic [43:0] address;
+    logic [43:0] other;
+    request_record request;
+    line_record record;
+    longint fills_before;
+    int way;
+    int way_other;
+    int way_tags [8];
+    int entry;
+    bit seen;
+
+    watchdog_cycles = 80000;
+    start_bank();
+    apb_write(REG_SCRUB_INTERVAL, 32'd1);
+
+    note("single-bit tag error");
+    address = line_address(11, 2);
+    place_line(address, random_line(), way);
+    clear_irq();
+    flip_tag(2, way, 32'h1 << 5);
+    read_line(address);
+    wait_idle();
+    check_irq(7'h01, 7'h03);
+    expect_log(3, 2, way);
+
+    note("single-bit data error");
+    address = line_address(12, 3);
+    place_line(address, random_line(), way);
+    clear_irq();
+    flip_data(3, way, 1, 6, 39'h1 << 20);
+    read_line(address);
+    wait_idle();
+    check_irq(7'h01, 7'h03);
+    expect_log(1, 3, way);
+
+    note("double-bit data error in a read");
+    address = line_address(13, 4);
+    place_line(address, random_line(), way);
+    apb_write(REG_LOG_COUNT, 32'h0);
+    clear_irq();
+    flip_data(4, way, 0, 1, 39'h204);
+    find_line(line_of(address)).policy[0] = MUST_FAIL;
+    read_line(address);
+    read_line(address, OP_READ_UNIQUE);
+    wait_idle();
+    check_irq(7'h02, 7'h02);
+    expect_log(2, 4, way);
+    apb_read(REG_LOG_COUNT, value);
+    if (value[31:16] == 0) fail($sformatf("LOG_COUNT %h after uncorrectable reads", value));
+    write_line(address, random_line());
+    read_line(address);
+    wait_idle();
+
+    note("single and double errors in dirty victims");
+    address = line_address(14, 5);
+    place_line(address, random_line(), way);
+    flip_data(5, way, 1, 3, 39'h3);
+    find_line(line_of(address)).policy[1] = MUST_FAIL;
+    other = line_address(15, 105);
+    place_line(other, random_line(), way_other);
+    flip_data(105, way_other, 0, 7, 39'h1 << 30);
+    fill_set_dirty(5, 20, 16);
+    fill_set_dirty(105, 20, 16);
+    wait_idle();
+    seen = 0;
+    foreach (writeback_log[i]) if (writeback_log[i] == line_of(address)) seen = 1;
+    if (!seen) fail("the damaged victim was never written back");
+    if (!find_line(line_of(address)).memory_poison[1])
+      fail("victim with an uncorrectable word left without wb_err");
+    if (find_line(line_of(other)).memory_version[0] != find_line(line_of(other)).last())
+      fail("victim with a corrected word was not written back whole");
+    read_line(address);
+    read_line(other);
+    wait_idle();
+
+    note("fill_err");
+    address = line_address(16, 6);
+    fill_error_beats[line_of(address)] = 1;
+    clear_irq();
+    read_expecting(address, MUST_FAIL, GOOD, 0, request);
+    wait_idle();
+    check_irq(7'h02, 7'h02);
+    expect_log(7, 6, -1);
+    read_expecting(address, MUST_FAIL, GOOD, 0, request);
+    wait_cycles(3000);
+    read_expecting(address, MUST_FAIL, GOOD, 0, request);
+    write_line(address, random_line());
+    read_line(address);
+    wait_idle();
+
+    note("uncorrectable tag of a dirty line: tag loss");
+    address = line_address(17, 7);
+    other = line_address(18, 7);
+    place_line(address, random_line(), way);
+    place_line(other, random_line(), way_other);
+    clear_irq();
+    flip_tag(7, way, 32'h1008);
+    read_line(other);
+    wait_idle();
+    check_irq(7'h10, 7'h10);
+    expect_log(4, 7, way);
+    expect_tag_loss(7, 1);
+
+    // The damaged line's data is lost, and misses in the set answer rsp_err
+    fills_before = fill_requests;
+    read_expecting(address, MUST_FAIL, MUST_FAIL, 1, request);
+    read_expecting(line_address(19, 7), MUST_FAIL, MUST_FAIL, 1, request);
+    read_line(other);
+    wait_idle();
+    if (fill_requests != fills_before) fail("a read miss in a set with tag loss was filled");
+    find_line(line_of(address)).revert_to_memory();
+
+    // Allocate until the damaged way is retired as a victim, then clear the flag
+    for (int i = 0; i < 16; i++) write_line(line_address(30 + i, 7), random_line());
+    wait_idle();
+    foreach (writeback_log[i])
+      if (writeback_log[i] == line_of(address)) fail("a victim with a damaged tag was written back");
+    fmap_lines(7, value);
+    if (!value[way]) fail($sformatf("damaged way %0d not retired (FMAP_LINES %h)", way, value));
+    apb_write(REG_LOSS_CLEAR, 32'd7);
+    expect_tag_loss(7, 0);
+    read_line(address);
+    read_line(line_address(19, 7));
+    wait_idle();
+    expect_tag_loss(7, 0);
+
+    note("partner way of an uncorrectable tag keeps its raw bits");
+    for (int i = 0; i < 8; i++) begin
+      place_line(line_address(40 + i, 9), random_line(), way);
+      way_tags[way] = 40 + i;
+    end
+    flip_tag(9, 1, 32'h0041_0000);
+    read_line(line_address(way_tags[0], 9));
+    wait_idle();
+    note("partner tag damaged");
+    expect_tag_loss(9, 1);
+    write_line(line_address(way_tags[0], 9), random_line());
+    wait_idle();
+    apb_write(REG_LOSS_CLEAR, 32'h8000_0000);
+    expect_tag_loss(9, 0);
+    read_line(line_address(way_tags[0], 9));
+    wait_idle();
+    expect_tag_loss(9, 1);
+    find_line(line_of(line_address(way_tags[1], 9))).revert_to_memory();
+    apb_write(REG_LOSS_CLEAR, 32'd9);
+
+    note("errors in a spare line");
+    address = line_address(50, 10);
+    place_line(address, random_line(), way);
+    migrate_by_reads(address, way, entry);
+    read_line(address);
+    wait_idle();
+    clear_irq();
+    flip_spare(entry, 0, 256'h1 << 77);
+    read_line(address);
+    wait_idle();
+    check_irq(7'h01, 7'h03);
+    expect_log(5, 10, -1);
+    clear_irq();
+    flip_spare(entry, 1, (256'h1 << 3) | (256'h1 << 50));
+    find_line(line_of(address)).policy[1] = MUST_FAIL;
+    read_line(address);
+    wait_idle();
+    check_irq(7'h02, 7'h02);
+    expect_log(6, 10, -1);
+    write_line(address, random_line());
+    read_line(address);
+    wait_idle();
+  endtask
+
+  task automatic test_migrate();
+    logic [31:0] value;
+    logic [31:0] spare_before;
+    logic [43:0] address;
+    logic [43:0] missing;
+    int way;
+    int entry;
+    int target;
+    int way_tags [8];
+    line_addr_t hot [4];
+
+    watchdog_cycles = 80000;
+    start_bank();
+    apb_write(REG_SCRUB_INTERVAL, 32'd1);
+
+    note("repeated corrected errors under traffic until the line migrates");
+    for (int i = 0; i < 4; i++) begin
+      hot[i] = line_of(line_address(70 + i, 64 + i));
+      write_line({hot[i], 6'b0}, random_line());
+    end
+    address = line_address(60, 12);
+    place_line(address, random_line(), way);
+    fork
+      begin
+        for (int i = 0; i < 300; i++) begin
+          if (i % 3 == 0) write_line({hot[i % 4], 6'b0}, random_line());
+          else read_line({hot[i % 4], 6'b0});
+          if (i % 40 == 0) read_line(line_address(61, 12));
+        end
+      end
+      migrate_by_reads(address, way, entry);
+    join
+    wait_idle();
+    apb_expect(REG_STATUS, 32'h0100, 32'h3F00);
+    fmap_lines(12, value);
+    if (value[7:0] != 8'(1 << way)) fail($sformatf("migrated way %0d not retired (FMAP_LINES %h)", way, value));
+
+    note("reads and writes of the spare copy");
+    sram_fault_pkg::clear_activity();
+    for (int i = 0; i < 3; i++) read_line(address, i == 1 ? OP_READ_UNIQUE : OP_READ_SHARED);
+    wait_idle();
+    if (sram_fault_pkg::read_count[sram_fault_pkg::SPARE_DATA_MACRO] == 0)
+      fail("reads of a migrated line did not read the spare macros");
+    write_line(address, random_line());
+    read_line(address);
+    wait_idle();
+    if (!sram_fault_pkg::written[sram_fault_pkg::SPARE_DATA_MACRO][2 * entry] ||
+        !sram_fault_pkg::written[sram_fault_pkg::SPARE_DATA_MACRO][2 * entry + 1])
+      fail("write-line to a migrated line did not write its spare entry");
+    check_not_allocated(12, way, "migrated way");
+
+    note("flush of the spare line frees its entry");
+    flush_line(address);
+    wait_idle();
+    apb_read(REG_SPARE_VALID, value);
+    if (value[entry]) fail($sformatf("spare entry %0d still valid after the flush", entry));
+    read_line(address);
+    wait_idle();
+
+    note("a correction waiting for its slot is cancelled by a write to its line");
+    for (int round = 0; round < 4; round++) begin
+      address = line_address(80 + round, 13 + round);
+      place_line(address, random_line(), way);
+      flip_data(13 + round, way, round % 2, 2 + round, 39'h1 << (7 + round));
+      read_line(address);
+      if (round >= 2) read_line({hot[round], 6'b0});
+      write_line(address, random_line());
+      for (int i = 0; i < 40; i++) read_line({hot[i % 4], 6'b0});
+      read_line(address);
+      wait_idle();
+      wait_cycles(200);
+      read_line(address);
+      wait_idle();
+    end
+
+    note("no migration of a way reserved as a miss victim");
+    apb_write(REG_ERR_THRESHOLD, 32'd15);
+    for (int i = 0; i < 8; i++) begin
+      place_line(line_address(90 + i, 20), random_line(), way);
+      way_tags[way] = 90 + i;
+    end
+    target = 2;
+    clear_irq();
+
+    // A stuck tag bit in the target way counts against its line at every lookup
+    sram_fault_pkg::stick(sram_fault_pkg::TAG_MACRO + target / 2, 20, 32 * (target % 2) + 22, 1);
+    for (int i = 0; i < 6; i++) read_line(line_address(way_tags[(target + 4) % 8], 20));
+    point_lru_at(20, target, way_tags);
+    wait_idle();
+    apb_read(REG_SPARE_VALID, spare_before);
+    fill_hold = 1;
+    missing = line_address(99, 20);
+    read_line(missing);
+    wait_cycles(100);
+    apb_write(REG_ERR_THRESHOLD, 32'd3);
+    wait_cycles(3000);
+    apb_read(REG_SPARE_VALID, value);
+    if (value != spare_before) fail("a line migrated while its way was reserved as a miss victim");
+    fill_hold = 0;
+    release_fills();
+    wait_idle();
+    if (writeback_log[writeback_log.size() - 1] != line_of(line_address(way_tags[target], 20)))
+      note("the miss did not evict the pointed way");
+
+    note("a stuck tag bit in a retired way is no longer counted");
+    wait_irq_bit(IRQ_MIGRATED, 8000);
+    wait_idle();
+    apb_read(REG_SPARE_VALID, spare_before);
+    for (int i = 0; i < 120; i++) read_line(i % 2 == 0 ? missing : line_address(way_tags[(target + 4) % 8], 20));
+    wait_idle();
+    wait_cycles(3000);
+    apb_read(REG_SPARE_VALID, value);
+    if (value != spare_before)
+      fail($sformatf("spare entries %h taken after the way with the stuck tag bit was retired (were %h)",
+                     value, spare_before));
+    sram_fault_pkg::unstick_all();
+    read_known_lines();
+  endtask

@@ -1,0 +1,5 @@
+// Reset tests
+
+  task automatic test_resets();
+    fail("test not present");
+  endtask
