@@ -71,7 +71,7 @@ models, and ``signoff`` checks are named by their group.
      - Four-phase handshakes with an idle reset state, both ends held in
        reset while either domain is. APB accesses end with ``apb_pslverr``
        and BIST starts are ignored while the core is in reset.
-     - ``test=resets``: planned
+     - ``test=resets``
    * - R7
      - One stuck bit line fails every row of a data macro. The BIST rule
        retires all 1,024 lines, the first miss finds no way, and the bank
@@ -108,7 +108,7 @@ models, and ``signoff`` checks are named by their group.
        entry is accepted and dropped. A writeback that has sent its first
        beat always sends its second. The epoch bit of the first fix was
        replaced by fill synchronization (R26).
-     - ``make model``, ``test=resets``: planned
+     - ``make model``, ``test=resets``
    * - R11
      - The kit's SRAM Liberty charges 1.345 pJ on every clock edge for every
        size, so sign-off would read 76 to 100 mW against the planned 60 mW
@@ -222,9 +222,11 @@ models, and ``signoff`` checks are named by their group.
        a fill requested before the first reset is accepted as the data of a
        new miss.
      - serious
-     - After every core reset the bank sends a fill synchronization request
-       and drops every fill until it is answered.
-     - ``make model``, ``test=resets``: planned
+     - After a core reset the bank sends a fill synchronization request and
+       drops every fill until it is answered. A flag that only power-up
+       clears keeps one request outstanding at most, so the answer covers
+       any number of resets.
+     - ``make model``, ``test=resets``
    * - R27
      - BIST keeps a word with one cell stuck at 0 and another stuck at 1,
        since each read of it fails in one bit only, yet most data written

@@ -111,9 +111,10 @@ balance the mesh stop and memory controller flops against that.
 
 All three resets are asynchronous and active low. Each must be held for at
 least its minimum length from the LLC bank interface (Resets). At power-up,
-assert ``rst_n`` and ``presetn`` together, because the state that finishes a
-writeback or response cut by a core reset is cleared only by ``presetn``.
-After that, each reset may be used alone.
+assert ``rst_n`` and ``presetn`` together for at least 40 ns, because only
+then are the flags cleared that finish a cut writeback or response and that
+record an unanswered synchronization request. After that, each reset may be
+used alone.
 
 ``bank_id`` must be static while ``rst_n`` is high, and ``test_mode`` must be
 0 in functional use. ``scan_en`` is read only while ``test_mode`` is 1.
@@ -129,10 +130,12 @@ correct data.
    them.
 2. Answer a synchronization request (``fill_req_id`` 4) with a single beat
    (``fill_id`` 4, ``fill_last`` 1) only after every fill requested before
-   it has been returned or cancelled. The bank sends one after every core
-   reset, and it drops every fill beat until the answer arrives.
+   it has been returned or cancelled. The bank sends one after a core reset,
+   unless one is still unanswered, and it drops every fill beat until the
+   answer arrives.
 3. Complete a fill request to a line only after you have written every
-   writeback to that line that you accepted before the fill request.
+   writeback to that line that you accepted before the fill request. A
+   writeback counts as written once its second beat has been accepted.
 4. Accept the second beat of a writeback at any time after the first. When
    a core reset cuts a writeback, its second beat is the first writeback
    transfer after the reset, with ``wb_err`` high.
@@ -140,12 +143,10 @@ correct data.
 
 A writeback beat with ``wb_err`` carries no good data, and the controller
 should keep it from being read back as good, for example by poisoning the
-line in memory. The bank holds at most four line fills outstanding.
-Synchronization requests come on top, one after every core reset, so
-several can be outstanding when core resets follow each other quickly.
-The bank offers its synchronization request one cycle after the core reset
-is released, or later, once the second beat of a cut writeback has been
-accepted.
+line in memory. The bank holds at most four line fills and one
+synchronization request outstanding. It offers the synchronization request
+one cycle after the core reset is released, or later, once the second beat
+of a cut writeback has been accepted.
 
 Mesh stop
 ---------
@@ -155,11 +156,13 @@ The mesh stop must meet these rules:
 1. Route to the bank only requests whose ``req_addr[20:13]`` equals its
    ``bank_id``.
 2. Send the two beats of a write-line with no other request between them.
-3. At a core reset, drop a write-line of which the bank has taken only beat
-   0, and expect no response to any request that the bank had taken, except
-   a read response cut after its first beat, which is finished with
-   ``rsp_err`` on its second beat. The request channel has no beat marker,
-   so the bank would otherwise take a leftover beat 1 as a new request.
+3. When ``rst_n`` asserts, drop every request that the bank has not
+   answered, and expect no response to it. A read response cut after its
+   first beat is the exception, and is finished with ``rsp_err`` on its
+   second beat.
+4. Never offer the second beat of a write-line whose first beat the bank
+   took before the reset. The request channel has no beat marker, so the
+   bank would take that beat as a new request.
 
 Power
 -----

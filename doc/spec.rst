@@ -17,10 +17,11 @@ bank interface, which this document does not repeat. This document describes
 how the bank meets that contract, and where a rule inside the bank matters to
 verification, it is stated here.
 
-The one sizing parameter is ``SPARE_LINES``, the number of spare-line entries.
-It is 32, and values from 16 to 32 are accepted. It sets the number of CAM
-entries and spare bad bits. The spare macros stay at full size whatever its
-value, and throughput does not depend on it.
+The one sizing parameter is ``SPARE_LINES``, the number of spare-line entries,
+which may be 16 to 32. It is 16, because the first synthesis gave 79,792
+cells at 32 entries and 75,758 at 16. It sets the number of CAM entries and
+spare bad bits. The spare macros stay at full size whatever its value, and
+throughput does not depend on it.
 
 Addresses
 ---------
@@ -68,7 +69,8 @@ None of the macros has a write mask, so every write replaces a whole row.
        17:9, with bits 20:18 written 0
 
 A data access reads or writes one beat across all eight data macros at the
-same row.
+same row. The spare macros have room for 32 entries, and the rows of entries
+at and above ``SPARE_LINES`` are never used.
 
 Tag entries
 ~~~~~~~~~~~
@@ -332,6 +334,9 @@ to the port, which issues them again in order. A request is replayed when:
 - It needs the line buffer for a dirty victim, the flush of an M line or a
   write-line without allocation, and the buffer is busy. The port then waits
   for the buffer.
+- It is a flush of a line that the line buffer holds as a writeback, or
+  whose second writeback beat is still owed. The port waits until the buffer
+  is free.
 - It is a write-line that misses and whose victim is M. The victim moves to
   the line buffer in this slot, and the write-line runs again into the
   emptied way.
@@ -400,34 +405,50 @@ the dirty copy is still on its way to memory.
 
 A writeback that has sent its first beat always sends its second, even across
 a core reset. The same holds for a read response cut after its first beat.
-The flags that finish them are reset only by ``presetn``, through its own
-``reset_sync`` on the core clock, and their address and ID registers have no
-reset. After ``rst_n`` the tail beat is offered in the first cycle, with data
-0 and ``wb_err`` or ``rsp_err`` high. While a response tail is pending, the
-response port starts with one beat of room fewer.
+The flags that finish them survive ``rst_n`` and are cleared only by the
+power-up reset, a ``reset_sync`` on the core clock that is asserted while
+``rst_n`` and ``presetn`` are both low. Their address and ID registers have
+no reset. After ``rst_n`` the tail beat is offered in the first cycle, with
+data 0 and ``wb_err`` or ``rsp_err`` high. While a response tail is pending,
+the response port starts with one beat of room fewer.
+
+Requests that the bank had taken and not answered when ``rst_n`` asserts get
+no response, and the state of their lines is lost, dirty lines included. The
+request channel has no beat marker, so the mesh stop must not offer the
+second beat of a write-line whose first beat the bank took before the reset,
+or the bank would take it as a new request.
 
 Fill synchronization
 ~~~~~~~~~~~~~~~~~~~~
 
-A core reset clears the miss entries while fills requested before it may still
-be on their way. After every core reset, and before any other fill request,
+A core reset clears the miss entries while fills requested before it may
+still be on their way. After a core reset, and before any other fill request,
 the bank therefore sends one synchronization request (``fill_req_id`` 4,
 address 0). It is offered one cycle after the reset is released, or, when a
-cut writeback is still owed its second beat, once that beat has been accepted.
-Without that wait, a read of the lost line could be filled from memory before
-the ``wb_err`` beat marks it, and would return old data as good. The
-controller answers it with a single beat, and only after every fill requested
-before it has been returned or cancelled. Until that answer arrives, the bank
-accepts and drops every fill beat and sends no other fill request. Outside
-that window, a fill beat whose ID matches no waiting miss entry is also
-accepted and dropped.
+cut writeback is still owed its second beat, once that beat has been
+accepted. Without that wait, a read of the lost line could be filled from
+memory before the ``wb_err`` beat marks it, and would return old data as good.
+
+The controller answers the request with a single beat, and only after every
+fill requested before it has been returned or cancelled. Until that answer
+arrives, the bank accepts and drops every fill beat and sends no other fill
+request. Outside that window, a fill beat whose ID matches no waiting miss
+entry is also accepted and dropped.
+
+A flag records a synchronization request that has been sent and not yet
+answered. It survives ``rst_n`` and is cleared only by the power-up reset.
+When a core reset finds the flag set, the bank sends no new request and
+waits for the answer to the one outstanding. At most one is therefore
+outstanding, and since no fill request is sent while it is, its answer
+follows every fill requested before any of the resets. Without the flag,
+three resets in a row could end the wait at the answer to an older request
+while a fill sent between the first answer and the third reset was still on
+its way.
 
 This replaces an epoch bit in the fill ID that flipped at every core reset.
 After two core resets such a bit is back at its old value, and a fill
 requested before the first reset carries the same ID as a new miss in the
-same entry, so its stale data would be written under the new miss's tag. The
-synchronization request does not depend on the number of resets, so it
-covers this case.
+same entry, so its stale data would be written under the new miss's tag.
 
 Reliability
 -----------
@@ -596,11 +617,10 @@ puts a 1 in the first cell and a 0 in the second has two errors. Counting
 failing bits per word rather than per bit line keeps a single stuck column
 from retiring every line of a macro.
 
-Every retired line is counted once in ``MBIST_FAULTS``, which takes a record
-of 1,024 bits in the sequencer. The single-word count saturates at 127, so a
-stuck data column, which gives 2,048 such words, reads 127. A failing spare
-row whose entry is at or above ``SPARE_LINES`` sets the fail bit but is not
-counted.
+Every retired line is counted once in ``MBIST_FAULTS``. The single-word count
+saturates at 127, so a stuck data column, which gives 2,048 such words, reads
+127. A failing spare row whose entry is at or above ``SPARE_LINES`` sets the
+fail bit but is not counted.
 
 The last elements leave every array at zero, which reads as valid empty
 entries, so the bank takes requests again as soon as BIST is done. A core
@@ -716,32 +736,39 @@ tester. The effect of each reset alone is given in the LLC bank interface
      - clocks of that logic
      - minimum length
    * - ``rst_n``
-     - core, core ends of both handshakes, ``pclk`` end of the APB handshake,
-       ``tck`` end of the BIST handshake
+     - core, both ends of the APB handshake, both ends of the BIST handshake
      - ``clk``, ``pclk``, ``tck``
      - 40 ns
    * - ``presetn``
-     - APB slave, both ends of the APB handshake, the tail state of cut
-       responses and writebacks
+     - APB slave, both ends of the APB handshake
      - ``pclk``, ``clk``
      - 40 ns
    * - ``trst_n``
      - TAP, both ends of the BIST handshake, the TAP's status synchronizers
      - ``tck``, ``clk``
      - 20 ns
+   * - power-up, ``rst_n`` and ``presetn`` both low
+     - the flag of an unanswered synchronization request, the flags of the
+       owed writeback and response beats
+     - ``clk``
+     - 40 ns, both together
 
-In functional mode each synchronizer holds its domain in reset until two
-edges of its own clock after the pin is released, whatever the length of the
-pulse. Every stage register, handshake end and valid bit behind it has a
-synchronous reset, so a single edge in reset clears the whole pipeline at
-once, without draining it. The minimum length matters when ``test_mode``
-bypasses the synchronizers. Nothing then stretches the reset, and every
-register domain runs on ``tck`` during shift, so each reset must contain at
-least one ``tck`` edge while the pin is low, which takes 20 ns. ``rst_n`` and
-``presetn`` are given 40 ns, two ``tck`` edges, because each clears register
-domains on the scan chains. ``trst_n`` is given 20 ns, because it clears the
-TAP and the ``tck`` end of the BIST handshake asynchronously, and only the
-core end of the handshake needs an edge.
+Each synchronizer asserts its output at once and holds its domain in reset
+until two edges of its own clock after the pin is released. Every stage
+register, handshake end and valid bit behind it has a synchronous reset, so
+a single edge in reset clears the whole pipeline at once, without draining
+it. ``rst_n`` and ``presetn`` each reach the far end of the APB handshake
+through a two-stage synchronizer on ``pclk`` or ``clk``. Their 40 ns is four
+``pclk`` cycles, two to pass that synchronizer and two of margin, and
+``rst_n`` reaches the ``tck`` end of the BIST handshake asynchronously. The
+TAP flops and the ``tck`` end of the BIST handshake reset asynchronously, and
+the core end of that handshake needs four ``clk`` cycles, so one ``tck``
+period (20 ns) is enough for ``trst_n``.
+
+In scan test ``test_mode`` bypasses the synchronizers, so nothing stretches
+a reset, and shift clocks every register domain from ``tck``. The 40 ns of
+``rst_n`` and ``presetn`` then still hold two ``tck`` edges, and the 20 ns of
+``trst_n`` holds the one edge that the core end of the BIST handshake needs.
 
 After ``rst_n`` is released, the core clears the tag arrays one row a cycle
 in all four macros together, 128 cycles, and only then sets
@@ -871,12 +898,18 @@ the east and west columns. Above the data macros 265 - 166.6 = 98.4 um
 remain, about 90 um for the north band once the core margin and halos are
 taken off.
 
-The first synthesis of the full RTL gave 76,024 cells and 40,095 um2
-including the macros, about 0.13 um2 a cell. At 52% that sets a core of about
-279 um square, and a 265 um outline would start at 57%. The outline is fixed
-when the RTL is frozen. The limits allow synthesis up to 100,000 cells. The BIST
-sequencer maps to about 10,300 cells on its own, 7,400 of them the record of
-retired lines that lets ``MBIST_FAULTS`` count each line once.
+The flow's first synthesis of the full RTL, at ``SPARE_LINES`` 16, gave 76,024
+cells and 40,095 um2 including the macros, about 0.13 um2 a cell. At 52% that
+sets a core of about 279 um square, and a 265 um outline would start at 57%.
+The outline is fixed when the RTL is frozen. The limits allow synthesis up to
+100,000 cells.
+
+The largest parts, mapped to RVT cells without timing at ``SPARE_LINES`` 32,
+are the response queue (10,900 cells for eight beats of 266 bits), the BIST
+sequencer and the fault map (9,200 each), the spare CAM and the request port
+(6,900 each), the access pipeline (6,600) and the spare store (5,700). Most
+of the BIST sequencer is the 1,024-bit record that lets ``MBIST_FAULTS``
+count each retired line once.
 
 Timing
 ~~~~~~

@@ -61,6 +61,44 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+# Check that macros lie in the core, on the grid, and apart
+# check_placement passes fixed macros that overlap, so they are compared here.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set misplaced 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {$x % $grid == 0 && $y % $grid == 0}]
+  if {!$inside || !$on_grid} {
+    puts "  [$inst getName] [expr {$inside ? "" : "outside the core"}] [expr {$on_grid ? "" : "off the grid"}]"
+    incr misplaced
+  }
+}
+set overlaps 0
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getId] >= [$second getId]} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      puts "  [$first getName] overlaps [$second getName]"
+      incr overlaps
+    }
+  }
+}
+report_check macro_bounds [expr {$misplaced == 0}] "($misplaced macros outside the core or off the grid)"
+report_check macro_overlap [expr {$overlaps == 0}] "($overlaps overlapping macro pairs)"
+
 set placement_report $scratch/check_placement.txt
 set legal [expr {![catch {check_placement -verbose -report_file_name $placement_report} message]}]
 report_check macro_placement $legal $message

@@ -99,6 +99,7 @@ module access_pipe
   output logic [6:0]                 lru_read_set,
   output logic [7:0]                 lru_allocatable,
   output logic [7:0]                 lru_empty,
+  output logic [7:0]                 lru_damaged,
   input  logic                       victim_valid,
   input  logic [2:0]                 victim_way,
   output logic                       lru_update_enable,
@@ -162,6 +163,8 @@ module access_pipe
   output logic [7:0]                 claim_ack_id,
   output logic [6:0]                 claim_ack_set,
   input  logic                       buffer_busy,
+  input  logic                       writeback_pending,
+  input  logic [LINE_BITS-1:0]       writeback_line,
   output logic                       capture_enable,
   output logic                       capture_beat,
   output logic [255:0]               capture_data,
@@ -451,10 +454,9 @@ module access_pipe
     assign allocatable[way] = live[way] && !way_closing[way];
   end
 
-  // A damaged way is retired by the compare that finds it, so it is never
-  // a victim
-  assign lru_allocatable = allocatable & ~damaged;
+  assign lru_allocatable = allocatable;
   assign lru_empty = empty;
+  assign lru_damaged = damaged;
 
   always_comb begin
     hit_way = '0;
@@ -512,6 +514,7 @@ module access_pipe
   logic                 line_write;
   logic [2:0]           tag_ce_way;
   logic                 tag_ce_seen;
+  logic                 victim_retired;
 
   logic [LINE_BITS-1:0] request_line;
   logic [LINE_BITS-1:0] victim_line;
@@ -544,6 +547,7 @@ module access_pipe
     give_back = 2'd0;
     tag_ce_seen = 1'b0;
     tag_ce_way = '0;
+    victim_retired = 1'b0;
 
     miss_alloc_enable = 1'b0;
     miss_alloc_allocate = 1'b0;
@@ -701,6 +705,13 @@ module access_pipe
                     plan_echo = 1'b1;
                     result.to_buffer = 1'b1;
                   end
+                end else if (damaged[victim_way]) begin
+                  // Retire a victim whose tag entry is lost, without a
+                  // writeback, and run the write-line again
+                  do_replay = 1'b1;
+                  map_retire_enable = 1'b1;
+                  map_retire_ways[victim_way] = 1'b1;
+                  victim_retired = 1'b1;
                 end else if (way_valid[victim_way] && victim_entry.state == MESI_M) begin
                   // Move the dirty victim out, then run the write-line again
                   // into the way it leaves empty
@@ -736,7 +747,12 @@ module access_pipe
               end
 
               OP_FLUSH: begin
-                if (hit) begin
+                // Memory must hold the line when the response leaves, so
+                // wait for a writeback of it still in the line buffer
+                if (writeback_pending && writeback_line == request_line) begin
+                  do_replay = 1'b1;
+                  do_wait_buffer = 1'b1;
+                end else if (hit) begin
                   tag_write = 1'b1;
                   tag_way = hit_way;
                   tag_ce_seen = tag_corrected[hit_way];
@@ -966,17 +982,19 @@ module access_pipe
         end
       endcase
 
-      // Retire a way whose tag entry is lost, without a writeback, and flag
-      // the set. A miss that meets it logs it as a retired victim.
-      if (|damaged) begin
-        map_retire_enable = 1'b1;
-        map_retire_ways = map_retire_ways | damaged;
+      // Flag the set when a lost tag entry is first seen
+      if (|damaged && !set_tag_loss) begin
         map_tag_loss_enable = 1'b1;
         result.irq[IRQ_TAGLOSS] = 1'b1;
         result.irq[IRQ_UE] = 1'b1;
-        result.tag_log = (slot2.kind == SLOT_REQUEST && !slot2.misroute && !hit && !spare_hit)
-                         ? LOG_VICTIM_RETIRED : LOG_UE_TAG;
+        result.tag_log = LOG_UE_TAG;
         result.way = damaged_way;
+      end
+
+      if (victim_retired) begin
+        result.irq[IRQ_UE] = 1'b1;
+        result.tag_log = LOG_VICTIM_RETIRED;
+        result.way = victim_way;
       end
 
       if (tag_ce_seen) begin

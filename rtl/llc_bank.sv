@@ -88,9 +88,13 @@ module llc_bank
     .root_clk  (apb_clk)
   );
 
-  // Core reset, and presetn in the core domain for the cut-transfer tails
+  // Core reset, and the power-up reset (rst_n and presetn both low) that
+  // alone clears the state which must survive a core reset
   logic core_rst_n;
-  logic tail_rst_n;
+  logic power_rst_n;
+  logic power_up_n;
+
+  assign power_up_n = rst_n || presetn;
 
   reset_sync u_core_reset (
     .clk        (core_clk),
@@ -99,11 +103,11 @@ module llc_bank
     .rst_sync_n (core_rst_n)
   );
 
-  reset_sync u_tail_reset (
+  reset_sync u_power_reset (
     .clk        (core_clk),
-    .rst_n      (presetn),
+    .rst_n      (power_up_n),
     .test_mode  (test_mode),
-    .rst_sync_n (tail_rst_n)
+    .rst_sync_n (power_rst_n)
   );
 
   // Configuration and events
@@ -346,7 +350,7 @@ module llc_bank
   rsp_port u_rsp_port (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .tail_rst_n  (tail_rst_n),
+    .power_rst_n (power_rst_n),
     .rsp_valid   (rsp_valid),
     .rsp_ready   (rsp_ready),
     .rsp_id      (rsp_id),
@@ -549,6 +553,7 @@ module llc_bank
   logic [6:0] lru_read_set;
   logic [7:0] lru_allocatable;
   logic [7:0] lru_empty;
+  logic [7:0] lru_damaged;
   logic       victim_valid;
   logic [2:0] victim_way;
   logic       lru_update_enable;
@@ -562,6 +567,7 @@ module llc_bank
     .read_set      (lru_read_set),
     .allocatable   (lru_allocatable),
     .empty         (lru_empty),
+    .damaged       (lru_damaged),
     .victim_valid  (victim_valid),
     .victim_way    (victim_way),
     .update_enable (lru_update_enable),
@@ -679,10 +685,12 @@ module llc_bank
   logic                    writeback_pending;
   logic [LINE_BITS-1:0]    writeback_line;
   logic                    miss_idle;
+  logic                    writeback_tail_owed;
 
   miss_unit u_miss_unit (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .power_rst_n       (power_rst_n),
     .bank_id           (bank_id),
     .fill_req_valid    (fill_req_valid),
     .fill_req_ready    (fill_req_ready),
@@ -722,6 +730,7 @@ module llc_bank
     .free_entry        (miss_free_entry),
     .writeback_pending (writeback_pending),
     .writeback_line    (writeback_line),
+    .tail_owed         (writeback_tail_owed),
     .idle              (miss_idle)
   );
 
@@ -751,7 +760,7 @@ module llc_bank
   wb_unit u_wb_unit (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
-    .tail_rst_n        (tail_rst_n),
+    .power_rst_n       (power_rst_n),
     .wb_valid          (wb_valid),
     .wb_ready          (wb_ready),
     .wb_addr           (wb_addr),
@@ -771,6 +780,7 @@ module llc_bank
     .capture_error     (capture_error),
     .writeback_pending (writeback_pending),
     .writeback_line    (writeback_line),
+    .tail_owed         (writeback_tail_owed),
     .hold_ready        (hold_ready),
     .hold_error        (hold_error),
     .hold_beat         (hold_beat),
@@ -959,6 +969,7 @@ module llc_bank
     .lru_read_set              (lru_read_set),
     .lru_allocatable           (lru_allocatable),
     .lru_empty                 (lru_empty),
+    .lru_damaged               (lru_damaged),
     .victim_valid              (victim_valid),
     .victim_way                (victim_way),
     .lru_update_enable         (lru_update_enable),
@@ -1016,6 +1027,8 @@ module llc_bank
     .claim_ack_id              (claim_ack_id),
     .claim_ack_set             (claim_ack_set),
     .buffer_busy               (buffer_busy),
+    .writeback_pending         (writeback_pending),
+    .writeback_line            (writeback_line),
     .capture_enable            (capture_enable),
     .capture_beat              (capture_beat),
     .capture_data              (capture_data),

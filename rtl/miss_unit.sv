@@ -7,6 +7,7 @@ module miss_unit
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       power_rst_n,
   input  logic [7:0]                 bank_id,
 
   output logic                       fill_req_valid,
@@ -54,6 +55,7 @@ module miss_unit
 
   input  logic                       writeback_pending,
   input  logic [LINE_BITS-1:0]       writeback_line,
+  input  logic                       tail_owed,
 
   output logic                       idle
 );
@@ -114,8 +116,26 @@ module miss_unit
 
   assign request_taken = fill_req_valid && fill_req_ready;
 
-  // Send the synchronization request first after every reset, and no other
-  // until its answer has arrived
+  // Keep an unanswered synchronization request across core resets, so that
+  // at most one is ever outstanding and its answer covers every older fill
+  logic sync_outstanding;
+  logic sync_answer;
+
+  assign sync_answer = fill_valid && fill_ready && fill_id == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!power_rst_n) begin
+      sync_outstanding <= 1'b0;
+    end else if (request_taken && fill_req_id == 3'd4) begin
+      sync_outstanding <= 1'b1;
+    end else if (sync_answer) begin
+      sync_outstanding <= 1'b0;
+    end
+  end
+
+  // Send the synchronization request first after every reset, once a
+  // writeback beat owed from before the reset has gone, and no other fill
+  // request until its answer has arrived
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_req_valid <= 1'b0;
@@ -125,15 +145,17 @@ module miss_unit
     end else begin
       case (sync_state)
         SYNC_SEND: begin
-          fill_req_valid <= !request_taken;
           fill_req_id <= 3'd4;
           fill_req_addr <= '0;
-          if (request_taken) begin
+          if (request_taken || sync_outstanding) begin
+            fill_req_valid <= 1'b0;
             sync_state <= SYNC_WAIT;
+          end else begin
+            fill_req_valid <= !tail_owed;
           end
         end
         SYNC_WAIT: begin
-          if (fill_valid && fill_ready && fill_id == 3'd4) begin
+          if (sync_answer) begin
             sync_state <= SYNC_DONE;
           end
         end

@@ -13,6 +13,7 @@ module replacement
 
   input  logic [7:0] allocatable,
   input  logic [7:0] empty,
+  input  logic [7:0] damaged,
   output logic       victim_valid,
   output logic [2:0] victim_way,
 
@@ -24,6 +25,27 @@ module replacement
   logic [7*SETS-1:0] tree;
   logic [6:0]        set_tree;
 
+  // Hold the update for a cycle, so that its decode to every set is off the
+  // compare path
+  logic       pending_valid;
+  logic [6:0] pending_set;
+  logic [2:0] pending_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= update_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_enable) begin
+      pending_set <= update_set;
+      pending_way <= update_way;
+    end
+  end
+
   // Write only the three bits on the accessed path, so that an update made
   // after this set was read is kept
   logic [6:0] path_mask;
@@ -33,42 +55,63 @@ module replacement
     path_mask = '0;
     path_value = '0;
     path_mask[0] = 1'b1;
-    path_value[0] = !update_way[2];
-    path_mask[1 + update_way[2]] = 1'b1;
-    path_value[1 + update_way[2]] = !update_way[1];
-    path_mask[3 + update_way[2:1]] = 1'b1;
-    path_value[3 + update_way[2:1]] = !update_way[0];
+    path_value[0] = !pending_way[2];
+    path_mask[1 + pending_way[2]] = 1'b1;
+    path_value[1 + pending_way[2]] = !pending_way[1];
+    path_mask[3 + pending_way[2:1]] = 1'b1;
+    path_value[3 + pending_way[2:1]] = !pending_way[0];
   end
 
   for (genvar set = 0; set < SETS; set++) begin : g_set
+    logic selected;
+
+    assign selected = pending_valid && pending_set == 7'(set);
+
     for (genvar node = 0; node < 7; node++) begin : g_node
       always_ff @(posedge clk) begin
         if (!rst_n || clear) begin
           tree[7*set + node] <= 1'b0;
-        end else if (update_enable && update_set == 7'(set) && path_mask[node]) begin
+        end else if (selected && path_mask[node]) begin
           tree[7*set + node] <= path_value[node];
         end
       end
     end
   end
 
+  // Read the set with the held update applied
+  logic [6:0] stored_tree;
+
+  assign stored_tree = tree[7*read_set +: 7];
+
   always_ff @(posedge clk) begin
-    set_tree <= tree[7*read_set +: 7];
+    if (pending_valid && pending_set == read_set) begin
+      set_tree <= (stored_tree & ~path_mask) | (path_value & path_mask);
+    end else begin
+      set_tree <= stored_tree;
+    end
   end
 
-  // Victim: an empty way first, then the tree's choice among the ways that
-  // can be allocated
+  // Victim: a way whose tag entry is lost first, so that it is retired
+  // soon, then an empty way, then the tree's choice among the ways that can
+  // be allocated
   logic [7:0] empty_candidates;
+  logic [7:0] damaged_candidates;
   logic [2:0] empty_way;
+  logic [2:0] damaged_way;
   logic [2:0] tree_way;
 
   assign empty_candidates = empty & allocatable;
+  assign damaged_candidates = damaged & allocatable;
 
   always_comb begin
     empty_way = '0;
+    damaged_way = '0;
     for (int way = 7; way >= 0; way--) begin
       if (empty_candidates[way]) begin
         empty_way = 3'(way);
+      end
+      if (damaged_candidates[way]) begin
+        damaged_way = 3'(way);
       end
     end
   end
@@ -99,7 +142,9 @@ module replacement
   assign victim_valid = |allocatable;
 
   always_comb begin
-    if (|empty_candidates) begin
+    if (|damaged_candidates) begin
+      victim_way = damaged_way;
+    end else if (|empty_candidates) begin
       victim_way = empty_way;
     end else begin
       victim_way = tree_way;

@@ -7,7 +7,7 @@ module rsp_port
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         tail_rst_n,
+  input  logic         power_rst_n,
 
   output logic         rsp_valid,
   input  logic         rsp_ready,
@@ -70,7 +70,7 @@ module rsp_port
   logic       after_reset;
 
   always_ff @(posedge clk) begin
-    if (!tail_rst_n) begin
+    if (!power_rst_n) begin
       tail_pending <= 1'b0;
     end else if (depart) begin
       tail_pending <= !rsp_last;
@@ -112,32 +112,49 @@ module rsp_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rsp_last <= 1'b0;
-      rsp_err <= 1'b0;
-    end else if (after_reset && tail_pending) begin
-      rsp_last <= 1'b1;
-      rsp_err <= 1'b1;
-    end else if (load_from_queue) begin
-      rsp_last <= queue_last[read_pointer];
-      rsp_err <= queue_err[read_pointer];
-    end else if (load_from_push) begin
-      rsp_last <= push_last;
-      rsp_err <= push_err;
+  // Choose the next beat from flops alone, so that rsp_ready only enables
+  // the output register
+  logic         next_present;
+  logic [7:0]   next_id;
+  logic         next_err;
+  logic         next_last;
+  logic [255:0] next_data;
+
+  assign next_present = queue_count != 3'd0 || push_valid;
+
+  always_comb begin
+    if (after_reset) begin
+      next_id = tail_id;
+      next_err = 1'b1;
+      next_last = 1'b1;
+      next_data = '0;
+    end else if (queue_count != 3'd0) begin
+      next_id = queue_id[read_pointer];
+      next_err = queue_err[read_pointer];
+      next_last = queue_last[read_pointer];
+      next_data = queue_data[read_pointer];
+    end else begin
+      next_id = push_id;
+      next_err = push_err;
+      next_last = push_last;
+      next_data = push_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (after_reset && tail_pending) begin
-      rsp_id <= tail_id;
-      rsp_data <= '0;
-    end else if (load_from_queue) begin
-      rsp_id <= queue_id[read_pointer];
-      rsp_data <= queue_data[read_pointer];
-    end else if (load_from_push) begin
-      rsp_id <= push_id;
-      rsp_data <= push_data;
+    if (!rst_n) begin
+      rsp_last <= 1'b0;
+      rsp_err <= 1'b0;
+    end else if ((after_reset && tail_pending) || (out_free && next_present)) begin
+      rsp_last <= next_last;
+      rsp_err <= next_err;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((after_reset && tail_pending) || (out_free && next_present)) begin
+      rsp_id <= next_id;
+      rsp_data <= next_data;
     end
   end
 

@@ -50,7 +50,9 @@ module tag_lookup
     end
   end
 
-  // Pending write, issued to the macros in the cycle after the compare
+  // Pending write, issued to the macros in the cycle after the compare. It
+  // is encoded in the write cycle, to keep the encoder out of the compare
+  // path.
   logic             pending_valid;
   logic [1:0]       pending_macro;
   logic [6:0]       pending_set;
@@ -58,20 +60,6 @@ module tag_lookup
   logic [1:0]       pending_raw;
   logic [1:0][5:0]  pending_check;
   logic [63:0]      pending_code;
-  logic [31:0]      write_code [2];
-
-  for (genvar half = 0; half < 2; half++) begin : g_encode
-    logic [31:0] encoded;
-
-    secded_32_26_enc u_encoder (
-      .data (write_entry[half]),
-      .code (encoded)
-    );
-
-    // Rewrite an uncorrectable partner with its raw bits, so that it stays
-    // uncorrectable
-    assign write_code[half] = write_raw[half] ? {write_check[half], write_entry[half]} : encoded;
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,8 +76,20 @@ module tag_lookup
       pending_entry <= write_entry;
       pending_raw <= write_raw;
       pending_check <= write_check;
-      pending_code <= {write_code[1], write_code[0]};
     end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_encode
+    logic [31:0] encoded;
+
+    secded_32_26_enc u_encoder (
+      .data (pending_entry[half]),
+      .code (encoded)
+    );
+
+    // Rewrite an uncorrectable partner with its raw bits, so that it stays
+    // uncorrectable
+    assign pending_code[32*half +: 32] = pending_raw[half] ? {pending_check[half], pending_entry[half]} : encoded;
   end
 
   assign write_busy = pending_valid;
@@ -191,21 +191,27 @@ module tag_lookup
     .rdata (sram_rdata[3])
   );
 
-  // Correct all eight entries and register them
-  logic [6:0]       decode_set;
-  logic             bypass;
-  tag_entry_t [7:0] decoded_entry;
-  logic [7:0]       decoded_corrected;
-  logic [7:0]       decoded_uncorrectable;
-  logic [7:0][5:0]  decoded_check;
+  // Correct all eight entries and register them. The write issued in the
+  // decode cycle is one that the macro read missed, so it replaces its row's
+  // entries here rather than at compare.
+  logic [6:0] decode_set;
+  logic       bypass;
+
+  always_ff @(posedge clk) begin
+    decode_set <= read_set;
+  end
+
+  assign bypass = pending_valid && pending_set == decode_set;
 
   for (genvar way = 0; way < 8; way++) begin : g_decode
     logic [31:0] code;
     logic [25:0] data;
     logic        corrected;
     logic        uncorrectable;
+    logic        from_pending;
 
     assign code = sram_rdata[way / 2][32 * (way % 2) +: 32];
+    assign from_pending = bypass && pending_macro == 2'(way / 2);
 
     secded_32_26_dec u_decoder (
       .code          (code),
@@ -215,42 +221,16 @@ module tag_lookup
     );
 
     always_ff @(posedge clk) begin
-      decoded_entry[way] <= data;
-      decoded_corrected[way] <= corrected;
-      decoded_uncorrectable[way] <= uncorrectable;
-      decoded_check[way] <= code[31:26];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    decode_set <= read_set;
-  end
-
-  // Take the write issued in the decode cycle, which the macro read missed
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bypass <= 1'b0;
-    end else begin
-      bypass <= pending_valid && pending_set == decode_set;
-    end
-  end
-
-  for (genvar way = 0; way < 8; way++) begin : g_merge
-    logic from_pending;
-
-    assign from_pending = bypass && pending_macro == 2'(way / 2);
-
-    always_comb begin
       if (from_pending) begin
-        entry[way] = pending_entry[way % 2];
-        entry_corrected[way] = 1'b0;
-        entry_uncorrectable[way] = pending_raw[way % 2];
-        entry_check[way] = pending_check[way % 2];
+        entry[way] <= pending_entry[way % 2];
+        entry_corrected[way] <= 1'b0;
+        entry_uncorrectable[way] <= pending_raw[way % 2];
+        entry_check[way] <= pending_check[way % 2];
       end else begin
-        entry[way] = decoded_entry[way];
-        entry_corrected[way] = decoded_corrected[way];
-        entry_uncorrectable[way] = decoded_uncorrectable[way];
-        entry_check[way] = decoded_check[way];
+        entry[way] <= data;
+        entry_corrected[way] <= corrected;
+        entry_uncorrectable[way] <= uncorrectable;
+        entry_check[way] <= code[31:26];
       end
     end
   end

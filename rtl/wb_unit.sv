@@ -7,7 +7,7 @@ module wb_unit
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 tail_rst_n,
+  input  logic                 power_rst_n,
 
   output logic                 wb_valid,
   input  logic                 wb_ready,
@@ -31,6 +31,7 @@ module wb_unit
 
   output logic                 writeback_pending,
   output logic [LINE_BITS-1:0] writeback_line,
+  output logic                 tail_owed,
 
   output logic                 hold_ready,
   output logic                 hold_error,
@@ -69,7 +70,7 @@ module wb_unit
   assign depart = wb_valid && wb_ready;
 
   always_ff @(posedge clk) begin
-    if (!tail_rst_n) begin
+    if (!power_rst_n) begin
       tail_pending <= 1'b0;
     end else if (depart) begin
       tail_pending <= !wb_last;
@@ -208,7 +209,9 @@ module wb_unit
   end
 
   assign busy = state != LINE_FREE || (after_reset && tail_pending);
-  assign writeback_pending = (state == LINE_FILLING && writeback) || state == LINE_SENDING;
+  assign writeback_pending = (state == LINE_FILLING && writeback) || state == LINE_SENDING
+                             || state == LINE_TAIL || (after_reset && tail_pending);
+  assign tail_owed = tail_pending;
   assign writeback_line = wb_addr;
 
   assign hold_ready = state == LINE_HOLDING;

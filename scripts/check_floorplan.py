@@ -15,6 +15,7 @@ CLOCK_PIN_CENTRE_UM = 2.0
 TAG_CENTRE_UM = 5.0
 CHAIN_COUNT = 16
 CHAIN_SPREAD = 0.02
+SLVT_SHARE_MAX = 0.35
 
 NORTH = re.compile(r"^(req_|rsp_|clk$)")
 EAST = re.compile(r"^(fill_|wb_)")
@@ -81,6 +82,14 @@ class Checker:
         placed = placed_area / core_area
         self.result("placed_utilization", placed <= PLACED_UTILIZATION_MAX,
                     f"({100 * placed:.1f}%, at most {100 * PLACED_UTILIZATION_MAX:.0f}%)")
+
+    # Share of SLVT cells
+    def threshold_voltage(self):
+        cells = [inst for inst in self.block.getInsts() if re.search(r"_ASAP7_75t_(L|R|SL)$", inst.getMaster().getName())]
+        slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
+        share = slvt / max(len(cells), 1)
+        self.result("slvt_share", share <= SLVT_SHARE_MAX,
+                    f"({slvt} of {len(cells)} cells, {100 * share:.1f}%, at most {100 * SLVT_SHARE_MAX:.0f}%)")
 
     # Macro places and orientations
     def macro_places(self):
@@ -282,7 +291,9 @@ class Checker:
         loose = sum(1 for inst in scan_flops if enable is None or inst.findITerm("SE").getNet() != enable)
         self.result("scan_enable", loose == 0, f"({loose} scan flops off the scan enable)")
 
-        stitched = [inst for inst in scan_flops if inst.findITerm("SI").getNet() != inst.findITerm("D").getNet()]
+        scan_inputs = [self.block.findBTerm(f"scan_in[{index}]") for index in range(CHAIN_COUNT)]
+        stitched = [port for port in scan_inputs if port is not None and port.getNet() is not None
+                    and list(port.getNet().getITerms())]
         if not stitched:
             print("check_floorplan: scan_chains not stitched yet, lengths not checked")
             return
@@ -353,6 +364,7 @@ def main():
 
     checker = Checker(db.getChip().getBlock(), settings)
     checker.outline(synth_db.getChip().getBlock())
+    checker.threshold_voltage()
     checker.macro_places()
     checker.keep_outs()
     checker.pins()

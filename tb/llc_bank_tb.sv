@@ -132,16 +132,32 @@ module llc_bank_tb;
   int     clk_low_ps = 469;
   longint watchdog_cycles = 200000;
 
+  bit     options_ready = 0;
+
+  // Read the options before any other process starts
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.937;
     clk_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
     clk_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - clk_high_ps;
+    seed_random(seed);
+    bank_id = 8'(32'h5A + seed * 16'h25);
+    strap_bank_id = bank_id;
+    note($sformatf("test %s, seed %0d, clk period %0d ps, bank_id %h", test_name,
+                   seed, clk_high_ps + clk_low_ps, bank_id));
+    if (!(test_name inside {"workload", "latency", "mbist", "miss", "migrate", "errors", "resets",
+                            "apb", "backpressure", "hazards", "random"})) begin
+      $display("unknown test %s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    options_ready = 1;
   end
 
   // Generate clocks, with the slow clocks at a phase that follows the seed
   initial begin
+    wait (options_ready);
     #0.001;
     forever begin
       #(real'(clk_low_ps) / 1000.0) clk = 1;
@@ -150,11 +166,13 @@ module llc_bank_tb;
   end
 
   initial begin
+    wait (options_ready);
     #(real'((seed * 3137) % 10000) / 1000.0);
     forever #5.0 pclk = ~pclk;
   end
 
   initial begin
+    wait (options_ready);
     #(real'((seed * 7919) % 20000) / 1000.0);
     forever #10.0 tck = ~tck;
   end
@@ -176,22 +194,11 @@ module llc_bank_tb;
     $finish;
   end
 
-  // Run the test named by +test
-  // Each test starts from an initial block of its own, because Verilator inlines
-  // every task of one initial block into one function, which gcc then takes
-  // twenty minutes to compile.
+  // Start each test from an initial block of its own. Verilator makes one
+  // coroutine of everything that a single initial block calls, and the C++
+  // compiler takes over twenty minutes on it.
   initial begin
-    seed_random(seed);
-    bank_id = 8'(32'h5A + seed * 16'h25);
-    strap_bank_id = bank_id;
-    note($sformatf("test %s, seed %0d, clk period %0d ps, bank_id %h", test_name,
-                   seed, clk_high_ps + clk_low_ps, bank_id));
-    if (!(test_name inside {"workload", "latency", "mbist", "miss", "migrate", "errors", "resets", "apb", "backpressure", "hazards", "random"}))
-      fail($sformatf("unknown test %s", test_name));
-  end
-
-  initial begin
-    #0;
+    wait (options_ready);
     if (test_name == "workload") begin
       test_workload();
       finish_run();
@@ -199,7 +206,7 @@ module llc_bank_tb;
   end
 
   initial begin
-    #0;
+    wait (options_ready);
     if (test_name == "latency") begin
       test_latency();
       finish_run();
@@ -207,7 +214,7 @@ module llc_bank_tb;
   end
 
   initial begin
-    #0;
+    wait (options_ready);
     if (test_name == "mbist") begin
       test_mbist();
       finish_run();
@@ -215,7 +222,7 @@ module llc_bank_tb;
   end
 
   initial begin
-    #0;
+    wait (options_ready);
     if (test_name == "miss") begin
       test_miss();
       finish_run();
@@ -223,7 +230,7 @@ module llc_bank_tb;
   end
 
   initial begin
-    #0;
+    wait (options_ready);
     if (test_name == "migrate") begin
       test_migrate();
       finish_run();
@@ -231,7 +238,7 @@ module llc_bank_tb;
   end
 
   initial begin
-    #0;
+    wait (options_ready);
     if (test_name == "errors") begin
       test_errors();
       finish_run();
@@ -239,7 +246,7 @@ module llc_bank_tb;
   end
 
   initial begin
-    #0;
+    wait (options_ready);
     if (test_name == "resets") begin
       test_resets();
       finish_run();
@@ -247,7 +254,7 @@ module llc_bank_tb;
   end
 
   initial begin
-    #0;
+    wait (options_ready);
     if (test_name == "apb") begin
       test_apb();
       finish_run();
@@ -255,7 +262,7 @@ module llc_bank_tb;
   end
 
   initial begin
-    #0;
+    wait (options_ready);
     if (test_name == "backpressure") begin
       test_backpressure();
       finish_run();
@@ -263,7 +270,7 @@ module llc_bank_tb;
   end
 
   initial begin
-    #0;
+    wait (options_ready);
     if (test_name == "hazards") begin
       test_hazards();
       finish_run();
@@ -271,7 +278,7 @@ module llc_bank_tb;
   end
 
   initial begin
-    #0;
+    wait (options_ready);
     if (test_name == "random") begin
       test_random();
       finish_run();

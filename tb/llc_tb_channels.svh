@@ -30,9 +30,8 @@
   endfunction
 
   // Reset state seen by the channel logic
-  bit  checks_armed = 0;
-  bit  rst_n_last_edge = 0;
-  bit  power_up_seen = 0;
+  bit checks_armed = 0;
+  bit rst_n_last_edge = 0;
 
   // Mesh request side
   request_record send_queue [$];
@@ -52,8 +51,6 @@
   int            cut_response_id = 0;
   longint        responses_done = 0;
   longint        read_bytes = 0;
-  longint        last_response_cycle = 0;
-  bit            latency_trace = 0;
 
   // Memory controller
   fill_record fill_queue [$];
@@ -242,8 +239,8 @@
       if (request.policy[beat] == MUST_FAIL)
         fail($sformatf("%s: damaged data returned without rsp_err", where));
       else if (data != beat_of(request.data, beat))
-        fail($sformatf("%s: data %h, expected %h", where, data[63:0],
-                       beat_of(request.data, beat) >> 0));
+        fail($sformatf("%s: data %h, expected %h (low 64 bits)", where, data[63:0],
+                       beat_of(request.data, beat) & 256'hFFFF_FFFF_FFFF_FFFF));
     end
   endfunction
 
@@ -256,7 +253,6 @@
     id_busy[request.id] = 0;
     request.done = 1;
     responses_done++;
-    last_response_cycle = cycle;
     if (request.is_read()) read_bytes += 64;
   endfunction
 
@@ -306,9 +302,6 @@
     end
     request = outstanding[int'(rsp_id)];
     request.first_beat_cycle = cycle;
-    if (latency_trace)
-      note($sformatf("response %0d first beat %0d cycles after its request", request.id,
-                     cycle - request.transfer_cycle));
     if (!request.misrouted) remove_from_set_order(request);
     if (request.is_read()) begin
       if (rsp_last) fail($sformatf("beat 0 of read response %0d has rsp_last", request.id));
@@ -322,12 +315,13 @@
       fail($sformatf("response %0d has rsp_err %0d", request.id, rsp_err));
     if (request.op == OP_FLUSH && !request.misrouted) begin
       record = find_line(request.line);
-      for (int beat = 0; beat < 2; beat++) begin
-        if (!record.memory_poison[beat] && record.memory_version[beat] < request.version &&
-            !writeback_waiting(request.line))
+      for (int beat = 0; beat < 2; beat++)
+        if (!record.memory_poison[beat] && record.memory_version[beat] < request.version)
           fail($sformatf("flush %0d of line %h answered while memory holds a stale beat %0d",
                          request.id, request.line, beat));
-      end
+      if (writeback_waiting(request.line) || (wb_tail_expected && wb_tail_line == request.line))
+        fail($sformatf("flush %0d of line %h answered while its writeback waits", request.id,
+                       request.line));
     end
     retire_request(request);
   endfunction
@@ -342,6 +336,9 @@
     if (sync_outstanding)
       fail($sformatf("fill request (id %0d) while the synchronization request is unanswered",
                      fill_req_id));
+    if (wb_tail_expected)
+      fail($sformatf("fill request (id %0d) before the owed writeback beat of line %h",
+                     fill_req_id, wb_tail_line));
     if (fill_req_id > 3'd4) begin
       fail($sformatf("fill_req_id %0d is never sent", fill_req_id));
       return;
@@ -541,6 +538,9 @@
     end
     if (!sync_outstanding) sync_required = 1;
     forget_cache();
+
+    // The dirty beat 1 of a cut writeback is lost, whatever memory still holds
+    if (wb_tail_expected) find_line(wb_tail_line).policy[1] = MUST_FAIL;
   endfunction
 
   // Power-up clears the tails and the synchronization flag, and the memory
@@ -553,17 +553,22 @@
     fill_queue.delete();
     delivering = null;
     fill_valid <= 0;
-    power_up_seen = 1;
   endtask
 
-  // Every clk edge: count, observe the transfers of this edge, then drive
+  // Every clk edge: count, observe the transfers of this edge, then drive.
+  // Outputs are judged only once the power-up reset has held for four edges,
+  // because the design starts from a random state.
+  int power_up_edges = 0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     check_stable();
     check_in_reset();
-    monitor_response();
-    monitor_fill_request();
-    monitor_writeback();
+    if (checks_armed) begin
+      monitor_response();
+      monitor_fill_request();
+      monitor_writeback();
+    end
     drive_request();
     drive_fill();
     if (!rst_n && rst_n_last_edge) core_reset_edge();
@@ -572,5 +577,6 @@
     fill_req_ready <= next_ready(fill_req_ready_control, fill_req_ready);
     wb_ready <= next_ready(wb_ready_control, wb_ready);
     rst_n_last_edge = rst_n;
-    if (cycle >= 4) checks_armed = 1;
+    if (!rst_n && !checks_armed) power_up_edges++;
+    if (power_up_edges >= 4) checks_armed = 1;
   end

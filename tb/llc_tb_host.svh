@@ -3,7 +3,7 @@
   // APB master
   longint apb_accesses = 0;
   bit     apb_aborted = 0;
-  bit     presetn_last_edge = 0;
+  bit     presetn_last_edge = 1;
 
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] write_data,
                             output logic [31:0] read_data, output bit slverr, output int cycles);
@@ -112,10 +112,13 @@
     apb_read(REG_FMAP_LINES, value);
   endtask
 
-  // No APB ready once presetn has acted
+  // No APB ready once presetn has acted, judged after three power-up edges
+  int apb_power_up_edges = 0;
+
   always @(posedge pclk) begin
-    if (checks_armed && !presetn && !presetn_last_edge && apb_pready)
+    if (apb_power_up_edges >= 3 && !presetn && !presetn_last_edge && apb_pready)
       fail("apb_pready high while the APB slave is in reset");
+    if (!presetn && apb_power_up_edges < 3) apb_power_up_edges++;
     presetn_last_edge = presetn;
   end
 

@@ -254,6 +254,32 @@
     end while (cycle < until_cycle);
   endtask
 
+  task automatic spare_bit_exists(int entry, output bit exists);
+    logic [31:0] value;
+    fmap_command(FMAP_SPARE_BAD, 0, 0, entry);
+    apb_read(REG_FMAP_SPARE, value);
+    exists = value[entry];
+    fmap_command(FMAP_SPARE_GOOD, 0, 0, entry);
+  endtask
+
+  // Find SPARE_LINES from the spare bad bits that can be set, 16 to 32
+  task automatic find_spare_lines(output int count);
+    int low;
+    int high;
+    int middle;
+    bit exists;
+    low = 16;
+    high = 32;
+    while (low < high) begin
+      middle = (low + high + 1) / 2;
+      spare_bit_exists(middle - 1, exists);
+      if (exists) low = middle;
+      else high = middle - 1;
+    end
+    count = low;
+    note($sformatf("%0d spare entries", count));
+  endtask
+
   task automatic test_mbist();
     logic [3:0]  captured;
     logic [31:0] value;
@@ -271,6 +297,8 @@
     int     double_way;
     logic [7:0] expected_retired;
     int     checked_sets [4];
+    int     spare_lines;
+    logic [31:0] spare_expected;
 
     watchdog_cycles = 90000;
     start_bank();
@@ -290,6 +318,9 @@
     tap_read(IR_IDCODE, value);
     if (value != IDCODE_VALUE) fail($sformatf("IDCODE reads %h", value));
 
+    find_spare_lines(spare_lines);
+    spare_expected = (32'h1 << 4) | (32'h1 << 11) | (spare_lines > 20 ? 32'h1 << 20 : 32'h0);
+
     note("stuck cells in every macro kind");
     double_row = 11'h2A7;
     double_set = double_row >> 4;
@@ -301,6 +332,7 @@
     sram_fault_pkg::stick(sram_fault_pkg::TAG_MACRO + 1, 33, 40, 1);
     sram_fault_pkg::stick(sram_fault_pkg::TAG_MACRO + 2, -1, 7, 0);
     sram_fault_pkg::stick(sram_fault_pkg::SPARE_DATA_MACRO, 9, 100, 1);
+    sram_fault_pkg::stick(sram_fault_pkg::SPARE_CHECK_MACRO, 22, 5, 0);
     sram_fault_pkg::stick(sram_fault_pkg::SPARE_CHECK_MACRO, 40, 5, 0);
 
     // Leave a miss in flight, which BIST must wait for
@@ -376,13 +408,15 @@
         fail($sformatf("FMAP_LINES of set %0d is %h, expected retired %h and way 4 disabled",
                        set, lines_value, expected_retired));
     end
-    apb_expect(REG_FMAP_SPARE, (32'h1 << 4) | (32'h1 << 20));
+    apb_expect(REG_FMAP_SPARE, spare_expected);
     note($sformatf("MBIST_FAULTS %h, %0d retired lines in the fault map", faults, retired_total));
     if (int'(faults[10:0]) != retired_total)
       fail($sformatf("MBIST_FAULTS counts %0d retired lines, the fault map holds %0d",
                      faults[10:0], retired_total));
     if (faults[18:11] != 8'h10) fail($sformatf("MBIST_FAULTS ways disabled %h", faults[18:11]));
-    if (faults[24:19] != 6'd2) fail($sformatf("MBIST_FAULTS spare entries bad %0d", faults[24:19]));
+    if (int'(faults[24:19]) != popcount(spare_expected))
+      fail($sformatf("MBIST_FAULTS spare entries bad %0d, %0d expected", faults[24:19],
+                     popcount(spare_expected)));
     if (faults[31:25] != 7'd127)
       fail($sformatf("MBIST_FAULTS single-bit words %0d, a stuck column saturates it", faults[31:25]));
 

@@ -175,6 +175,7 @@
       if (writeback_log[i] == line_of(address)) fail("a victim with a damaged tag was written back");
     fmap_lines(7, value);
     if (!value[way]) fail($sformatf("damaged way %0d not retired (FMAP_LINES %h)", way, value));
+    expect_log(8, 7, way);
     apb_write(REG_LOSS_CLEAR, 32'd7);
     expect_tag_loss(7, 0);
     read_line(address);
@@ -183,6 +184,10 @@
     expect_tag_loss(7, 0);
 
     note("partner way of an uncorrectable tag keeps its raw bits");
+
+    // Stop the patrol, which would find the damaged entry between the clear
+    // and the check
+    apb_write(REG_CTRL, 32'h0);
     for (int i = 0; i < 8; i++) begin
       place_line(line_address(40 + i, 9), random_line(), way);
       way_tags[way] = 40 + i;
@@ -201,6 +206,7 @@
     expect_tag_loss(9, 1);
     find_line(line_of(line_address(way_tags[1], 9))).revert_to_memory();
     apb_write(REG_LOSS_CLEAR, 32'd9);
+    apb_write(REG_CTRL, 32'h1);
 
     note("errors in a spare line");
     address = line_address(50, 10);
@@ -343,4 +349,111 @@
                      value, spare_before));
     sram_fault_pkg::unstick_all();
     read_known_lines();
+
+    migrate_under_load(hot);
+    spare_commands_on_live_lines();
+  endtask
+
+  // Corrections and migrations must get slots within a stream of hits
+  task automatic migrate_under_load(line_addr_t hot [4]);
+    logic [43:0] address;
+    int way;
+    longint start;
+    bit stream_done;
+
+    note("a correction gets a slot within a stream of hits");
+    address = line_address(85, 40);
+    place_line(address, random_line(), way);
+    sram_fault_pkg::clear_activity();
+    flip_data(40, way, 0, 1, 39'h1 << 9);
+    stream_done = 0;
+    fork
+      begin
+        read_line(address);
+        for (int i = 0; i < 1600; i++) read_line({hot[i % 4], 6'b0});
+        wait_idle();
+        stream_done = 1;
+      end
+      begin
+        wait_cycles(800);
+        if (!sram_fault_pkg::written[sram_fault_pkg::DATA_MACRO + 1][data_row(40, way, 0)])
+          fail("the corrected word was not written back within 800 cycles of hits");
+        if (stream_done) fail("the stream of hits ended before the check");
+      end
+    join
+
+    note("a line migrates within a stream of hits");
+    address = line_address(86, 41);
+    place_line(address, random_line(), way);
+    clear_irq();
+    fork
+      begin
+        for (int round = 0; round < 5; round++) begin
+          flip_data(41, way, 1, round, 39'h1 << (round + 2));
+          read_line(address);
+          for (int i = 0; i < 200; i++) read_line({hot[i % 4], 6'b0});
+        end
+        for (int i = 0; i < 1600; i++) read_line({hot[i % 4], 6'b0});
+      end
+      begin
+        start = cycle;
+        wait_irq_bit(IRQ_MIGRATED, 6000);
+        if (!mesh_idle()) note($sformatf("migrated %0d cycles into the stream", cycle - start));
+        else fail("the stream of hits ended before the migration");
+      end
+    join
+    wait_idle();
+    read_line(address);
+    wait_idle();
+  endtask
+
+  // Spare bad on a live dirty spare line, then no free spare entry at all
+  task automatic spare_commands_on_live_lines();
+    logic [43:0] address;
+    logic [31:0] value;
+    logic [31:0] valid;
+    longint writebacks_before;
+    int way;
+    int entry;
+    int spare_lines;
+
+    note("spare bad on a live dirty spare line");
+    address = line_address(87, 42);
+    place_line(address, random_line(), way);
+    migrate_by_reads(address, way, entry);
+    write_line(address, random_line());
+    wait_idle();
+    writebacks_before = writebacks;
+    fmap_command(FMAP_SPARE_BAD, 0, 0, entry);
+    if (writebacks - writebacks_before != 1)
+      fail($sformatf("spare bad on entry %0d wrote back %0d lines", entry, writebacks - writebacks_before));
+    apb_read(REG_SPARE_VALID, valid);
+    if (valid[entry]) fail($sformatf("spare entry %0d still valid after spare bad", entry));
+    apb_read(REG_FMAP_SPARE, value);
+    if (!value[entry]) fail($sformatf("FMAP_SPARE %h after spare bad on entry %0d", value, entry));
+    read_line(address);
+    wait_idle();
+
+    note("migration with no free spare entry");
+    find_spare_lines(spare_lines);
+    apb_read(REG_SPARE_VALID, valid);
+    apb_read(REG_FMAP_SPARE, value);
+    for (int e = 0; e < spare_lines; e++)
+      if (!valid[e] && !value[e]) fmap_command(FMAP_SPARE_BAD, 0, 0, e);
+    address = line_address(88, 43);
+    place_line(address, random_line(), way);
+    clear_irq();
+    writebacks_before = writebacks;
+    for (int round = 0; round < 6; round++) begin
+      flip_data(43, way, 0, round, 39'h1 << (round + 11));
+      read_line(address);
+      wait_idle();
+    end
+    wait_irq_bit(IRQ_SPARE_EMPTY, 6000);
+    wait_idle();
+    fmap_lines(43, value);
+    if (!value[way]) fail($sformatf("line not retired when no spare entry was free (FMAP_LINES %h)", value));
+    if (writebacks == writebacks_before) fail("the dirty line was not written back when no spare was free");
+    read_line(address);
+    wait_idle();
   endtask

@@ -181,6 +181,8 @@
     end
     apb_write(REG_CTRL, 32'h1);
 
+    model_counterexamples();
+
     note("same-set and same-line mixes back to back");
     request_gap = 0;
     random_traffic(500, 120, 1, 3, 45, 10, 0, 50);
@@ -192,4 +194,102 @@
     set_readiness(100, 100, 100, 1);
     read_back(120, 1, 10);
     read_back(110, 2, 9);
+  endtask
+
+  // Leave only the ways in keep allocatable in a set
+  task automatic retire_ways_except(int set, logic [7:0] keep, int op);
+    for (int way = 0; way < 8; way++)
+      if (!keep[way]) fmap_command(op, set, way, 0);
+  endtask
+
+  task automatic model_counterexamples();
+    int way;
+    int way_tags [8];
+    logic [31:0] value;
+    logic [43:0] first;
+    line_addr_t victim;
+
+    note("partner tag write from a miss victim right after a write-line hit");
+    for (int i = 0; i < 2; i++) begin
+      place_line(line_address(1200 + i, 91), random_line(), way);
+      way_tags[i] = way;
+    end
+    if (way_tags[0] / 2 != way_tags[1] / 2) note("the two lines are not partner ways");
+    retire_ways_except(91, 8'(1 << way_tags[0]) | 8'(1 << way_tags[1]), FMAP_RETIRE_LINE);
+    write_line(line_address(1201, 91), random_line());
+    read_line(line_address(1202, 91));
+    wait_idle();
+    flush_line(line_address(1201, 91));
+    read_line(line_address(1201, 91));
+    read_line(line_address(1200, 91));
+    wait_idle();
+    retire_ways_except(91, 8'(1 << way_tags[0]) | 8'(1 << way_tags[1]), FMAP_RESTORE_LINE);
+
+    note("a correction for a way that a miss refills is cancelled");
+    first = line_address(1210, 92);
+    place_line(first, random_line(), way);
+    retire_ways_except(92, 8'(1 << way), FMAP_RETIRE_LINE);
+    flip_data(92, way, 0, 2, 39'h1 << 5);
+    read_line(first);
+    write_line(line_address(1211, 92), random_line());
+    for (int i = 0; i < 30; i++) read_line(line_address(950 + i % 8, 86));
+    read_line(line_address(1211, 92));
+    wait_idle();
+    wait_cycles(300);
+    read_line(line_address(1211, 92));
+    read_line(first);
+    wait_idle();
+    retire_ways_except(92, 8'(1 << way), FMAP_RESTORE_LINE);
+
+    note("dirty victims while wb_ready is held low");
+    for (int set = 93; set < 97; set++) fill_set_dirty(set, 1220, 8);
+    wait_idle();
+    wb_ready_control.percent = 0;
+    for (int set = 93; set < 97; set++) read_line(line_address(1230, set));
+    write_line(line_address(1231, 93), random_line());
+    read_line(line_address(1232, 94));
+    wait_cycles(600);
+    wb_ready_control.percent = 100;
+    wait_idle();
+    for (int set = 93; set < 97; set++)
+      for (int i = 0; i < 8; i++) read_line(line_address(1220 + i, set));
+    wait_idle();
+
+    note("fault-map retire of a way reserved by a miss");
+    for (int i = 0; i < 8; i++) begin
+      place_line(line_address(1240 + i, 97), random_line(), way);
+      way_tags[way] = 1240 + i;
+    end
+    point_lru_at(97, 3, way_tags);
+    wait_idle();
+    fill_hold = 1;
+    read_line(line_address(1250, 97));
+    wait_cycles(100);
+    apb_write(REG_FMAP_CMD, {14'b0, 5'd0, 3'd3, 7'd97, 3'(FMAP_RETIRE_LINE)});
+    wait_cycles(400);
+    fill_hold = 0;
+    release_fills();
+    wait_status(1, 0, 20000);
+    wait_idle();
+    sram_fault_pkg::clear_activity();
+    for (int i = 0; i < 10; i++) write_line(line_address(1260 + i, 97), random_line());
+    read_line(line_address(1250, 97));
+    wait_idle();
+    check_not_allocated(97, 3, "retired while reserved");
+    fmap_lines(97, value);
+    if (!value[3]) fail($sformatf("FMAP_LINES %h after retiring way 3 of set 97", value));
+    fmap_command(FMAP_RESTORE_LINE, 97, 3, 0);
+
+    note("flush of a line whose eviction writeback waits on wb_ready");
+    fill_set_dirty(98, 1270, 8);
+    wait_idle();
+    wb_ready_control.percent = 0;
+    read_line(line_address(1280, 98));
+    wait_writeback_offered(400, victim);
+    flush_line({victim, 6'b0});
+    wait_cycles(300);
+    wb_ready_control.percent = 100;
+    wait_idle();
+    read_line({victim, 6'b0});
+    wait_idle();
   endtask

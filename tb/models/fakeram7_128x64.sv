@@ -1,12 +1,12 @@
 // 128x64 SRAM model with fault injection
 
 module fakeram7_128x64 (
-  input  logic               clk,
-  input  logic               ce_in,
-  input  logic               we_in,
-  input  logic [6:0]  addr_in,
-  input  logic [63:0] wd_in,
-  output logic [63:0] rd_out
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [6:0]    addr_in,
+  input  logic [63:0]   wd_in,
+  output logic [63:0]   rd_out
 );
 
   logic [63:0] memory [128];

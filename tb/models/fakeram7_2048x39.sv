@@ -1,12 +1,12 @@
 // 2048x39 SRAM model with fault injection
 
 module fakeram7_2048x39 (
-  input  logic               clk,
-  input  logic               ce_in,
-  input  logic               we_in,
-  input  logic [10:0]  addr_in,
-  input  logic [38:0] wd_in,
-  output logic [38:0] rd_out
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [10:0]   addr_in,
+  input  logic [38:0]   wd_in,
+  output logic [38:0]   rd_out
 );
 
   logic [38:0] memory [2048];

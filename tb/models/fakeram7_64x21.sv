@@ -1,12 +1,12 @@
 // 64x21 SRAM model with fault injection
 
 module fakeram7_64x21 (
-  input  logic               clk,
-  input  logic               ce_in,
-  input  logic               we_in,
-  input  logic [5:0]  addr_in,
-  input  logic [20:0] wd_in,
-  output logic [20:0] rd_out
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [5:0]    addr_in,
+  input  logic [20:0]   wd_in,
+  output logic [20:0]   rd_out
 );
 
   logic [20:0] memory [64];

@@ -1,12 +1,12 @@
 // 64x256 SRAM model with fault injection
 
 module fakeram7_64x256 (
-  input  logic               clk,
-  input  logic               ce_in,
-  input  logic               we_in,
-  input  logic [5:0]  addr_in,
-  input  logic [255:0] wd_in,
-  output logic [255:0] rd_out
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [5:0]    addr_in,
+  input  logic [255:0]  wd_in,
+  output logic [255:0]  rd_out
 );
 
   logic [255:0] memory [64];
