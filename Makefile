@@ -10,12 +10,12 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: all test bench mutants model model-test early signoff clean
+.PHONY: all test bench mutants unit-tests model model-test early signoff clean
 
 all: place
 
 # Continuous integration: function checks, models' unit tests, placed flow
-test: bench model-test flow-ci early
+test: bench unit-tests model-test flow-ci early
 
 # Sign-off function checks on the RTL and bench
 bench:
@@ -23,6 +23,10 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+# Directed unit tests of the project's own
+unit-tests:
+	tests/scan_clock/run.sh
 
 # Protocol models, outside continuous integration
 model:

@@ -62,10 +62,14 @@ module fault_map
   input  logic [4:0]             load_spare_bad_entry,
 
   input  logic [6:0]             query_set,
-  output logic [16:0]            query_lines
+  output logic [16:0]            query_lines,
+
+  output logic [SETS*WAYS-1:0]   retired_lines
 );
 
   logic [SETS*WAYS-1:0]   retired;
+
+  assign retired_lines = retired;
   logic [SETS-1:0]        tag_loss;
   logic [SPARE_LINES-1:0] spare_closing;
 

@@ -168,6 +168,7 @@ module llc_bank
   logic [7:0]   load_disable_way;
   logic         load_spare_bad_valid;
   logic [4:0]   load_spare_bad_entry;
+  logic [1023:0] retired_lines;
   logic         bist_busy;
   logic         bist_done;
   logic         bist_fail;
@@ -277,6 +278,7 @@ module llc_bank
     .load_disable_way     (load_disable_way),
     .load_spare_bad_valid (load_spare_bad_valid),
     .load_spare_bad_entry (load_spare_bad_entry),
+    .retired_lines        (retired_lines),
     .bist_busy            (bist_busy),
     .bist_done            (bist_done),
     .bist_fail            (bist_fail),
@@ -546,7 +548,8 @@ module llc_bank
     .load_spare_bad_valid (load_spare_bad_valid),
     .load_spare_bad_entry (load_spare_bad_entry),
     .query_set            (fmap_sel),
-    .query_lines          (fmap_lines)
+    .query_lines          (fmap_lines),
+    .retired_lines        (retired_lines)
   );
 
   // Replacement

@@ -33,6 +33,7 @@ module mbist #(
   output logic [7:0]   load_disable_way,
   output logic         load_spare_bad_valid,
   output logic [4:0]   load_spare_bad_entry,
+  input  logic [1023:0] retired_lines,
   output logic         bist_busy,
   output logic         bist_done,
   output logic         bist_fail,
@@ -341,8 +342,9 @@ module mbist #(
     load_single <= data_single;
   end
 
-  // Find the lines and spare entries that the loads mark for the first time
-  logic [1023:0]          line_retired;
+  // Find the lines and spare entries that the loads mark for the first time.
+  // The fault map was cleared at the start, so its retired bits show which
+  // lines have been counted already.
   logic [SPARE_LINES-1:0] spare_marked;
   logic                   data_line_in_tag_load;
   logic [7:0]             tag_new;
@@ -359,8 +361,8 @@ module mbist #(
       spare_new <= 1'b0;
       single_found <= '0;
     end else begin
-      tag_new <= load_tag_retire & ~line_retired[8 * load_tag_set +: 8];
-      data_new <= load_retire_valid && !line_retired[load_retire_line] && !data_line_in_tag_load;
+      tag_new <= load_tag_retire & ~retired_lines[8 * load_tag_set +: 8];
+      data_new <= load_retire_valid && !retired_lines[load_retire_line] && !data_line_in_tag_load;
       spare_new <= load_spare_bad_valid && !spare_marked[ENTRY_BITS'(load_spare_bad_entry)];
 
       // Count words with one failing bit on the merge read, which sees both
@@ -371,13 +373,8 @@ module mbist #(
 
   always_ff @(posedge clk) begin
     if (start_accepted) begin
-      line_retired <= '0;
       spare_marked <= '0;
     end else begin
-      line_retired[8 * load_tag_set +: 8] <= line_retired[8 * load_tag_set +: 8] | load_tag_retire;
-      if (load_retire_valid) begin
-        line_retired[load_retire_line] <= 1'b1;
-      end
       if (load_spare_bad_valid) begin
         spare_marked[ENTRY_BITS'(load_spare_bad_entry)] <= 1'b1;
       end

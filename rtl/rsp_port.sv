@@ -55,8 +55,11 @@ module rsp_port
     return pointer == 3'(DEPTH - 1) ? 3'd0 : pointer + 3'd1;
   endfunction
 
+  // Write every pushed beat into the free entry, and count it only when it
+  // did not go straight to the output register. The credits guarantee a free
+  // entry, and rsp_ready then reaches only the pointers.
   always_ff @(posedge clk) begin
-    if (push_to_queue) begin
+    if (push_valid) begin
       queue_id[write_pointer] <= push_id;
       queue_err[write_pointer] <= push_err;
       queue_last[write_pointer] <= push_last;

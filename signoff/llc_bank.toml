@@ -58,3 +58,10 @@ reason = "scan flops are swapped in after floorplan and stitched after placement
 [power]
 workload = "test=workload"
 mode = "func"
+
+# Capture clock controller (design review R25): a third capture pulse must
+# fail the project's own test
+[[fault]]
+patch = "tests/faults/three_capture_pulses.patch"
+command = "tests/scan_clock/run.sh"
+says = "SCAN_CLOCK_CTRL FAIL"

@@ -63,9 +63,8 @@
       fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
   endtask
 
-  // The interface does not say how an access that starts as presetn ends is
-  // answered, so a first access may fail with pslverr, and must then have had
-  // no effect; a read that succeeds must return the register
+  // Accept pslverr on the first access after presetn, which the interface
+  // leaves open, and require a retry to return the register
   task automatic apb_first_access(logic [11:0] address, logic [31:0] expected,
                                   logic [31:0] mask);
     logic [31:0] data;

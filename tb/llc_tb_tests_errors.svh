@@ -59,7 +59,6 @@
     logic [43:0] address;
     logic [43:0] other;
     request_record request;
-    line_record record;
     longint fills_before;
     int way;
     int way_other;

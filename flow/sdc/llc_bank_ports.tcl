@@ -1,4 +1,4 @@
-# LLC bank port budgets and crossings
+# LLC bank port budgets
 
 # Mesh interface
 set core_ref [at_mean_arrival clk]
