@@ -110,6 +110,15 @@ module llc_bank
     .rst_sync_n (power_rst_n)
   );
 
+  // Register the bank strap
+  // The strap is static, so one register in front of every use takes it off
+  // the address compares' timing, which would otherwise start at the pin.
+  logic [7:0] bank_id_q;
+
+  always_ff @(posedge core_clk) begin
+    bank_id_q <= bank_id;
+  end
+
   // Configuration and events
   logic        cfg_scrub_en;
   logic [15:0] cfg_scrub_interval;
@@ -319,7 +328,7 @@ module llc_bank
   req_port u_req_port (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
-    .bank_id       (bank_id),
+    .bank_id       (bank_id_q),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
     .req_op        (req_op),
@@ -694,7 +703,7 @@ module llc_bank
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .power_rst_n       (power_rst_n),
-    .bank_id           (bank_id),
+    .bank_id           (bank_id_q),
     .fill_req_valid    (fill_req_valid),
     .fill_req_ready    (fill_req_ready),
     .fill_req_id       (fill_req_id),
@@ -892,7 +901,7 @@ module llc_bank
   access_pipe u_access_pipe (
     .clk                       (core_clk),
     .rst_n                     (core_rst_n),
-    .bank_id                   (bank_id),
+    .bank_id                   (bank_id_q),
     .init_done                 (init_done),
     .bist_hold                 (bist_hold),
     .bist_active               (bist_active),
