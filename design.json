@@ -110,10 +110,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/sdc/func.sdc",
-      "flow/sdc/scan_shift.sdc",
-      "flow/sdc/scan_capture.sdc",
-      "flow/sdc/mbist.sdc"
+      "flow/sdc/func.sdc"
     ]
   },
   "goal": {

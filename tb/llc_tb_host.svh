@@ -234,6 +234,16 @@
     note("tag arrays initialized");
   endtask
 
+  // Runs without injected faults must log no corrected or uncorrectable error
+  task automatic expect_no_errors();
+    logic [31:0] value;
+    apb_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_CE] || value[IRQ_UE] || value[IRQ_MIGRATED] || value[IRQ_TAGLOSS])
+      fail($sformatf("IRQ_STATUS %h after a run without injected faults", value));
+    apb_expect(REG_LOG_COUNT, 32'h0);
+    apb_expect(REG_STATUS, 32'h0, 32'h3F00);
+  endtask
+
   task automatic finish_run();
     wait_idle();
     if (cut_response_expected) fail("the cut response never finished");

@@ -65,6 +65,7 @@
     int way_tags [8];
     int entry;
     bit seen;
+    longint writebacks_before;
 
     watchdog_cycles = 80000;
     start_bank();
@@ -79,6 +80,20 @@
     wait_idle();
     check_irq(7'h01, 7'h03);
     expect_log(3, 2, way);
+
+    note("single-bit tag errors in every bit of every way");
+    for (int i = 0; i < 8; i++) begin
+      place_line(line_address(120 + i, 22), random_line(), way);
+      way_tags[way] = 120 + i;
+    end
+    for (int column = 0; column < 32; column++) begin
+      flip_tag(22, column % 8, 32'h1 << column);
+      read_line(line_address(way_tags[column % 8], 22));
+      wait_idle();
+      wait_cycles(600);
+    end
+    for (int i = 0; i < 8; i++) flush_line(line_address(120 + i, 22));
+    wait_idle();
 
     note("single-bit data error");
     address = line_address(12, 3);
@@ -181,6 +196,28 @@
     read_line(line_address(19, 7));
     wait_idle();
     expect_tag_loss(7, 0);
+
+    note("a damaged tag in each way is retired as a victim without a writeback");
+    for (int target = 0; target < 8; target++) begin
+      for (int i = 0; i < 8; i++) begin
+        place_line(line_address(130 + i, 100 + target), random_line(), way);
+        way_tags[way] = 130 + i;
+      end
+      address = line_address(way_tags[target], 100 + target);
+      flip_tag(100 + target, target, 32'h0000_0102 << target);
+      read_line(line_address(way_tags[target ^ 4], 100 + target));
+      wait_idle();
+      find_line(line_of(address)).revert_to_memory();
+      writebacks_before = writebacks;
+      for (int i = 0; i < 16; i++) write_line(line_address(140 + i, 100 + target), random_line());
+      wait_idle();
+      for (longint i = writebacks_before; i < writebacks; i++)
+        if (writeback_log[i] == line_of(address)) fail("a victim with a damaged tag was written back");
+      fmap_lines(100 + target, value);
+      if (value[7:0] != 8'(1 << target))
+        fail($sformatf("damaged way %0d of set %0d: FMAP_LINES %h", target, 100 + target, value));
+      apb_write(REG_LOSS_CLEAR, 32'(100 + target));
+    end
 
     note("partner way of an uncorrectable tag keeps its raw bits");
 

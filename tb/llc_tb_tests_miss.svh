@@ -109,6 +109,7 @@
     fill_latency_max = 120;
     random_traffic(600, 0, 128, 3, 30, 5, 0);
     wait_idle();
+    expect_no_errors();
   endtask
 
   // Touch every way of a set but one, in an order that leaves tree
@@ -194,6 +195,7 @@
     set_readiness(100, 100, 100, 1);
     read_back(120, 1, 10);
     read_back(110, 2, 9);
+    expect_no_errors();
   endtask
 
   // Leave only the ways in keep allocatable in a set

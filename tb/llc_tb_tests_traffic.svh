@@ -80,6 +80,7 @@
     if (bytes_per_cycle < 31.9)
       fail($sformatf("sustained read hits deliver %.3f bytes a cycle, below one line every two cycles",
                      bytes_per_cycle));
+    expect_no_errors();
   endtask
 
   task automatic test_latency();
@@ -115,6 +116,7 @@
     if (worst[0] == 0 || worst[1] == 0) fail("both arrival phases were not measured");
     $display("FIGURE hit_latency_cycles %0d", worst[0] > worst[1] ? worst[0] : worst[1]);
     if (worst[0] > 8 || worst[1] > 8) fail("hit latency above 8 cycles");
+    expect_no_errors();
   endtask
 
   task automatic test_backpressure();
@@ -141,6 +143,7 @@
     set_readiness(100, 100, 100, 1);
     read_back(20, 10, 14);
     read_back(40, 6, 12);
+    expect_no_errors();
   endtask
 
   task automatic test_random();
@@ -167,4 +170,5 @@
 
     // Compare the whole pool with the scoreboard
     read_known_lines();
+    expect_no_errors();
   endtask
