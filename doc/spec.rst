@@ -535,12 +535,12 @@ An uncorrectable tag entry in a way that is neither retired nor disabled
 means that the bank no longer knows which line that way held. It may have
 been a dirty line of any address in the set, and memory then holds a stale
 copy of it. The compare that finds such an entry sets the set's tag-loss
-flag, raises ``IRQ_STATUS.TAGLOSS`` and ``IRQ_STATUS.UE``, and retires the
-way at once without a writeback, since its address cannot be trusted.
-Retiring it when it is found, rather than when it is next chosen as a
-victim, also keeps the same entry from raising the flag again after it has
-been cleared. The event is logged as kind 8 when the finding slot is a
-request that missed, and as kind 4 otherwise.
+flag and raises ``IRQ_STATUS.TAGLOSS`` and ``IRQ_STATUS.UE`` (log kind 4).
+The way keeps its damaged entry until it is chosen as a victim. It is then
+retired without a writeback, since its address cannot be trusted, and the
+event is logged as kind 8. Note that a lookup of the set after
+``LOSS_CLEAR`` finds the damaged entry again and sets the flag again, until
+the way has been retired (a fault-map retire command retires it at once).
 
 While the flag is set, a read that misses in the set is answered with
 ``rsp_err`` on both beats and data 0, and no fill is made. The same holds for

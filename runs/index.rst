@@ -51,3 +51,23 @@ routing.
      - --
      - 41,788 (54%)
      - `First placement <place_base.rst>`_
+   * - p2
+     - 39a022e
+     - 3_5_place_dp
+     - -150
+     - -234
+     - --
+     - --
+     - --
+     - 40,650 (54%)
+     - `Placement after the RTL fixes <place_p2.rst>`_
+   * - p2
+     - 39a022e
+     - 3_6_place_repair_timing
+     - -2.9
+     - -0.011
+     - +0.25
+     - --
+     - --
+     - 40,671 (54%)
+     - `Placement after the RTL fixes <place_p2.rst>`_

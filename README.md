@@ -8,9 +8,9 @@ whose corrected errors pass a threshold. It is built in ASAP7 at 1.067 GHz
 production test through an IEEE 1149.1 TAP (March C- memory BIST and 16 scan
 chains).
 
-<img src="runs/place_base.png" width="320" alt="placement density of the first placed run">
+<img src="runs/place_p2.png" width="320" alt="placement density of run p2">
 
-*First placement (run `base`): data macros in MY/R0 pairs along the south
+*Placement of run `p2`: data macros in MY/R0 pairs along the south
 edge, tag and spare macros in the north band, placement density in colour.*
 
 ## Targets and results
@@ -20,10 +20,10 @@ edge, tag and spare macros in the north band, placement density in colour.*
 | read bandwidth, sustained hits with the scrubber on | at least 34.0 GB/s | 34.12 GB/s | bench `test=workload`, 39a022e |
 | read-hit latency, first beat | at most 8 cycles | 7 cycles, both slot phases | bench `test=latency`, 39a022e |
 | March C- through the TAP | at most 25,000 cycles | 22,778 cycles | bench `test=mbist`, 39a022e |
-| cells | about 50,000 (limit 100,000) | 75,758 at synthesis | `count16`, see runs/spare_lines.rst |
-| placed setup slack at SS (func, scan_capture, mbist) | no worse than -47 ps | -127 ps | `base`, runs/place_base.rst |
-| SLVT share | at most 35% | 4.1% | `base` |
-| outline | square, 52% starting utilization | 277 um square, 52.1% | `base` |
+| cells | about 50,000 (limit 100,000) | 67,857 at synthesis | `p2`, 39a022e (SPARE_LINES chosen in runs/spare_lines.rst) |
+| placed setup slack at SS (func, scan_capture, mbist) | no worse than -47 ps | -2.9 ps (TNS -11 ps), hold +0.25 ps | `p2`, 39a022e, runs/place_p2.rst |
+| SLVT share | at most 35% | 6.8% | `p2` |
+| outline | square, 52% starting utilization | 277 um square, 52% (54% placed) | `p2` |
 | static IR drop, clock tree, routing, DRC, LVS, power | see the specification | not run yet | -- |
 
 ## Status
@@ -33,8 +33,7 @@ passing on the RTL), the protocol models and the reference model, the
 constraints of the four modes, and the flow through placement on the
 designed floorplan, with its checks.
 
-Open: placed setup slack is outside the 5% window (RTL timing work goes on);
-the scan chains are not stitched; clock tree, routing, GDS and the whole
+Open: the scan chains are not stitched; clock tree, routing, GDS and the whole
 sign-off have not been run; the mutant score is below the bar (the open
 items stand in `signoff/pending`). The design is not signed off.
 
