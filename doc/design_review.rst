@@ -215,8 +215,10 @@ models, and ``signoff`` checks are named by their group.
      - A capture clock controller in each domain passes two pulses after
        four settle cycles, and its root mux switches only while both clocks
        are gated off.
-     - ``signoff`` timing in ``scan_shift`` and ``scan_capture``. Scan shift
-       simulation through every chain: planned.
+     - ``tests/scan_clock/run.sh`` in ``make test`` (400 capture windows a
+       run at both clock rates; a planted third pulse fails it), ``signoff``
+       timing in ``scan_shift`` and ``scan_capture``. Scan shift simulation
+       through every chain: planned.
    * - R26
      - After two core resets the one-bit epoch is back at its old value, so
        a fill requested before the first reset is accepted as the data of a

@@ -577,6 +577,6 @@
     fill_req_ready <= next_ready(fill_req_ready_control, fill_req_ready);
     wb_ready <= next_ready(wb_ready_control, wb_ready);
     rst_n_last_edge = rst_n;
-    if (!rst_n && !checks_armed) power_up_edges++;
+    if (!rst_n && !checks_armed && !test_mode) power_up_edges++;
     if (power_up_edges >= 4) checks_armed = 1;
   end

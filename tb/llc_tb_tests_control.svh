@@ -51,6 +51,9 @@
     int cycles;
     int way;
     int corrected_way;
+    int way_tags [8];
+    line_addr_t way_two_lines [4];
+    bit seen;
     longint writebacks_before;
     logic [43:0] address;
     logic [11:0] unmapped [5] = '{12'h03C, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
@@ -191,6 +194,33 @@
     fmap_lines(60, value);
     if (value[15:8] != 8'h00) fail($sformatf("FMAP_LINES %h after enabling way 5", value));
 
+    note("disable way 2 writes back exactly the dirty lines of way 2");
+    for (int set = 72; set < 76; set++) begin
+      for (int i = 0; i < 8; i++) begin
+        place_line(line_address(220 + i, set), random_line(), way);
+        way_tags[way] = 220 + i;
+      end
+      way_two_lines[set - 72] = line_of(line_address(way_tags[2], set));
+    end
+    writebacks_before = writebacks;
+    fmap_command(FMAP_DISABLE_WAY, 0, 2, 0);
+    for (int set = 72; set < 76; set++) begin
+      seen = 0;
+      for (longint i = writebacks_before; i < writebacks; i++) begin
+        if (writeback_log[i] == way_two_lines[set - 72]) seen = 1;
+        else if (set_of_line(writeback_log[i]) == set)
+          fail($sformatf("disable way 2 wrote back line %h of set %0d from another way",
+                         writeback_log[i], set));
+      end
+      if (!seen) fail($sformatf("disable way 2 did not write back line %h", way_two_lines[set - 72]));
+    end
+    for (int set = 72; set < 76; set++) fill_set_dirty(set, 240, 9);
+    wait_idle();
+    for (int set = 72; set < 76; set++)
+      for (int i = 0; i < 8; i++) read_line(line_address(220 + i, set));
+    wait_idle();
+    fmap_command(FMAP_ENABLE_WAY, 0, 2, 0);
+
     note("retire and restore one dirty line");
     address = line_address(400, 90);
     place_line(address, random_line(), way);
@@ -330,7 +360,7 @@
     sram_fault_pkg::stick(sram_fault_pkg::DATA_MACRO + 5, double_row, 30, 1);
     sram_fault_pkg::stick(sram_fault_pkg::DATA_MACRO + 6, -1, 17, 0);
     sram_fault_pkg::stick(sram_fault_pkg::TAG_MACRO + 1, 33, 40, 1);
-    sram_fault_pkg::stick(sram_fault_pkg::TAG_MACRO + 2, -1, 7, 0);
+    sram_fault_pkg::stick(sram_fault_pkg::TAG_MACRO + 2, -1, 39, 0);
     sram_fault_pkg::stick(sram_fault_pkg::SPARE_DATA_MACRO, 9, 100, 1);
     sram_fault_pkg::stick(sram_fault_pkg::SPARE_CHECK_MACRO, 22, 5, 0);
     sram_fault_pkg::stick(sram_fault_pkg::SPARE_CHECK_MACRO, 40, 5, 0);
@@ -403,9 +433,9 @@
       expected_retired = 8'h00;
       if (set == 33) expected_retired[3] = 1;
       if (set == double_set) expected_retired[double_way] = 1;
-      if ((lines_value[7:0] & 8'hEF) != expected_retired || lines_value[15:8] != 8'h10 ||
+      if ((lines_value[7:0] & 8'hDF) != expected_retired || lines_value[15:8] != 8'h20 ||
           lines_value[16])
-        fail($sformatf("FMAP_LINES of set %0d is %h, expected retired %h and way 4 disabled",
+        fail($sformatf("FMAP_LINES of set %0d is %h, expected retired %h and way 5 disabled",
                        set, lines_value, expected_retired));
     end
     apb_expect(REG_FMAP_SPARE, spare_expected);
@@ -413,7 +443,7 @@
     if (int'(faults[10:0]) != retired_total)
       fail($sformatf("MBIST_FAULTS counts %0d retired lines, the fault map holds %0d",
                      faults[10:0], retired_total));
-    if (faults[18:11] != 8'h10) fail($sformatf("MBIST_FAULTS ways disabled %h", faults[18:11]));
+    if (faults[18:11] != 8'h20) fail($sformatf("MBIST_FAULTS ways disabled %h", faults[18:11]));
     if (int'(faults[24:19]) != popcount(spare_expected))
       fail($sformatf("MBIST_FAULTS spare entries bad %0d, %0d expected", faults[24:19],
                      popcount(spare_expected)));
@@ -434,7 +464,7 @@
     wait_idle();
     check_not_allocated(33, 3, "retired line");
     check_not_allocated(double_set, double_way, "retired line");
-    foreach (checked_sets[i]) check_not_allocated(checked_sets[i], 4, "disabled way");
+    foreach (checked_sets[i]) check_not_allocated(checked_sets[i], 5, "disabled way");
     if (ways_written(0) != 7 || ways_written(77) != 7)
       fail($sformatf("sets 0 and 77 used %0d and %0d ways, seven are allocatable",
                      ways_written(0), ways_written(77)));

@@ -82,18 +82,21 @@
     expect_log(3, 2, way);
 
     note("single-bit tag errors in every bit of every way");
-    for (int i = 0; i < 8; i++) begin
-      place_line(line_address(120 + i, 22), random_line(), way);
-      way_tags[way] = 120 + i;
-    end
+
+    // Flip one column in every way, then flush and place new lines, so that
+    // no word gathers two errors while its correction waits to be written back
     for (int column = 0; column < 32; column++) begin
-      flip_tag(22, column % 8, 32'h1 << column);
-      read_line(line_address(way_tags[column % 8], 22));
+      for (int i = 0; i < 8; i++) begin
+        place_line(line_address(300 + 8 * column + i, 22 + column % 4), random_line(), way);
+        way_tags[way] = 300 + 8 * column + i;
+      end
+      for (int way_index = 0; way_index < 8; way_index++) begin
+        flip_tag(22 + column % 4, way_index, 32'h1 << column);
+        read_line(line_address(way_tags[way_index], 22 + column % 4));
+      end
+      for (int i = 0; i < 8; i++) flush_line(line_address(300 + 8 * column + i, 22 + column % 4));
       wait_idle();
-      wait_cycles(600);
     end
-    for (int i = 0; i < 8; i++) flush_line(line_address(120 + i, 22));
-    wait_idle();
 
     note("single-bit data error");
     address = line_address(12, 3);
@@ -307,8 +310,10 @@
 
     note("reads and writes of the spare copy");
     sram_fault_pkg::clear_activity();
+    clear_irq();
     for (int i = 0; i < 3; i++) read_line(address, i == 1 ? OP_READ_UNIQUE : OP_READ_SHARED);
     wait_idle();
+    check_irq(7'h00, 7'h03);
     if (sram_fault_pkg::read_count[sram_fault_pkg::SPARE_DATA_MACRO] == 0)
       fail("reads of a migrated line did not read the spare macros");
     write_line(address, random_line());
@@ -387,7 +392,46 @@
     read_known_lines();
 
     migrate_under_load(hot);
+    separate_error_counts();
     spare_commands_on_live_lines();
+    read_known_lines();
+  endtask
+
+  // Corrected errors on eight lines at once stay apart in the error table
+  task automatic separate_error_counts();
+    logic [31:0] valid_before;
+    logic [31:0] value;
+    int ways [8];
+
+    note("the error table counts eight lines apart");
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_ERR_THRESHOLD, 32'd3);
+    for (int k = 0; k < 8; k++) place_line(line_address(89, 44 + k), random_line(), ways[k]);
+    apb_read(REG_SPARE_VALID, valid_before);
+    clear_irq();
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        flip_data(44 + k, ways[k], (round + k) % 2, (round + 2 * k) % 8, 39'h1 << (3 * round + k));
+        read_line(line_address(89, 44 + k));
+        wait_idle();
+      end
+    end
+    wait_cycles(300);
+    apb_read(REG_SPARE_VALID, value);
+    if (value != valid_before) fail("a line migrated with three corrected errors against a threshold of 3");
+    flip_data(46, ways[2], 1, 5, 39'h1 << 31);
+    read_line(line_address(89, 46));
+    wait_idle();
+    wait_irq_bit(IRQ_MIGRATED, 3000);
+    for (int k = 0; k < 8; k++) begin
+      fmap_lines(44 + k, value);
+      if (value[7:0] != (k == 2 ? 8'(1 << ways[k]) : 8'h00))
+        fail($sformatf("FMAP_LINES of set %0d is %h after only set 46 passed the threshold", 44 + k,
+                       value));
+    end
+    for (int k = 0; k < 8; k++) read_line(line_address(89, 44 + k));
+    wait_idle();
+    apb_write(REG_CTRL, 32'h1);
   endtask
 
   // Corrections and migrations must get slots within a stream of hits

@@ -183,6 +183,8 @@
     apb_write(REG_CTRL, 32'h1);
 
     model_counterexamples();
+    clear_irq();
+    apb_write(REG_LOG_COUNT, 32'h0);
 
     note("same-set and same-line mixes back to back");
     request_gap = 0;

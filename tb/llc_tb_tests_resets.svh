@@ -273,4 +273,77 @@
     read_line(line_address(1153, 37));
     wait_idle();
     note($sformatf("%0d synchronization requests", sync_requests));
+
+    scan_clock_check();
+    note("power-up after scan test");
+    start_bank();
+    background_traffic(200, 90);
+    wait_idle();
+    read_back(90, 6, 10);
+  endtask
+
+  task automatic tck_high_edge(int count);
+    repeat (count) @(posedge tck);
+    #2.0;
+  endtask
+
+  // Check the scan clocks from outside. In shift the core runs on tck and
+  // clears its tag arrays. In capture it gets two clk pulses after each fall
+  // of scan_en, too few to finish.
+  task automatic scan_clock_check();
+    int shift_cycles;
+
+    note("scan clocks: shift runs the core on tck, capture stops it after two pulses");
+    wait_idle();
+    checks_armed = 0;
+    power_up_edges = 0;
+    tck_high_edge(1);
+    test_mode = 1;
+    scan_en = 1;
+    tck_high_edge(8);
+    rst_n = 0;
+    tck_high_edge(4);
+    scan_en = 0;
+    tck_high_edge(1);
+    rst_n = 1;
+
+    // Hold capture longer than the initialization takes on tck, and try an
+    // APB access once the two capture pulses have passed; it must not end
+    // while its clocks are stopped
+    tck_high_edge(20);
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_paddr = REG_ID;
+    apb_pwrite = 0;
+    @(negedge pclk);
+    apb_penable = 1;
+    repeat (400) begin
+      @(posedge pclk);
+      if (apb_pready) begin
+        fail("an APB access ended while scan capture had stopped the clocks");
+        break;
+      end
+    end
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+    tck_high_edge(1);
+    if (req_ready) fail("the core left its reset initialization in scan capture");
+
+    scan_en = 1;
+    shift_cycles = 0;
+    while (!req_ready && shift_cycles < 600) begin
+      tck_high_edge(1);
+      shift_cycles++;
+    end
+    note($sformatf("ready after %0d tck cycles of shift", shift_cycles));
+    if (!req_ready) fail("the core did not finish its reset initialization on the shift clock");
+    else if (shift_cycles < 100) fail("the core finished its initialization in too few shift cycles");
+
+    scan_en = 0;
+    tck_high_edge(12);
+    scan_en = 1;
+    tck_high_edge(2);
+    test_mode = 0;
+    scan_en = 0;
   endtask
