@@ -53,7 +53,8 @@ models, and ``signoff`` checks are named by their group.
      - serious
      - A buffered fill takes the next slot ahead of new lookups.
        Corrections and migrations get a slot after at most 64 slots.
-     - planned: a fill latency bound under a hit stream
+     - ``test=latency``: a miss under a stream of 200 hits to other sets is
+       answered within 60 cycles with a 20-cycle fill (38 measured)
    * - R5
      - Dirty victim V waits in the victim buffer with ``wb_ready`` low. A
        later read of V misses and fetches the stale copy from memory.

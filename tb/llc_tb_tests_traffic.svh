@@ -85,6 +85,9 @@
 
   task automatic test_latency();
     request_record request;
+    request_record miss;
+    logic [43:0] miss_address;
+    longint fills_before;
     int worst [2];
     int latency;
     int phase;
@@ -116,6 +119,27 @@
     if (worst[0] == 0 || worst[1] == 0) fail("both arrival phases were not measured");
     $display("FIGURE hit_latency_cycles %0d", worst[0] > worst[1] ? worst[0] : worst[1]);
     if (worst[0] > 8 || worst[1] > 8) fail("hit latency above 8 cycles");
+
+    // Bound a miss under a stream of hits to other sets (design review R4).
+    // The buffered fill must take the next slot, so the miss is answered
+    // within the fill latency and a few slots, not after the stream ends.
+    note("a miss under a stream of read hits");
+    fill_latency_min = 20;
+    fill_latency_max = 20;
+    for (int i = 0; i < 40; i++) read_line(line_address(40 + i % 4, 7 + i % 4));
+    miss_address = line_address(60, 20);
+    miss = new(OP_READ_SHARED, miss_address, '0);
+    fills_before = fill_requests;
+    send(miss);
+    for (int i = 0; i < 160; i++) read_line(line_address(40 + i % 4, 7 + i % 4));
+    wait_idle();
+    latency = int'(miss.first_beat_cycle - miss.transfer_cycle);
+    note($sformatf("miss under hits: first beat %0d cycles after the request, %0d hits behind it",
+                   latency, 160));
+    if (fill_requests != fills_before + 1)
+      fail($sformatf("%0d fill requests for one miss", fill_requests - fills_before));
+    if (latency > 60)
+      fail($sformatf("a miss under a hit stream waited %0d cycles for its fill", latency));
     expect_no_errors();
   endtask
 
