@@ -34,8 +34,9 @@ constraints of the four modes, and the flow through placement on the
 designed floorplan, with its checks.
 
 Open: the scan chains are not stitched; clock tree, routing, GDS and the whole
-sign-off have not been run; the mutant score is below the bar (the open
-items stand in `signoff/pending`). The design is not signed off.
+sign-off have not been run; the benches catch 22 of 30 mutants drawn over all
+modules, below the bar of 26 (listed in `signoff/pending`). RTL line and
+branch coverage is 95.9% and 92.3% (signoff coverage, bench of 03:10). The design is not signed off.
 
 ## Using the repository
 
