@@ -36,7 +36,8 @@ designed floorplan, with its checks.
 Open: the scan chains are not stitched; clock tree, routing, GDS and the whole
 sign-off have not been run; the benches catch 22 of 30 mutants drawn over all
 modules, below the bar of 26 (listed in `signoff/pending`). RTL line and
-branch coverage is 95.9% and 92.3% (signoff coverage, bench of 03:10). The design is not signed off.
+branch coverage is 97.6% and 94.9% (signoff coverage on commit f5948d6,
+passing; not yet in CI). The design is not signed off.
 
 ## Using the repository
 
