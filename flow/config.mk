@@ -7,6 +7,7 @@ export DESIGN_NICKNAME = llc_bank
 
 PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_DIR = $(PROJECT_ROOT)/flow
+export LLC_FLOW_DIR = $(FLOW_DIR)
 SRAM_LIB_DIR ?= $(PROJECT_ROOT)/build/flow/sram
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 
@@ -56,6 +57,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/stitch.tcl
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.010
@@ -64,6 +66,7 @@ export TNS_END_PERCENT = 100
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/hooks/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/cts.tcl
 export LLC_FLOW_SDC = $(SDC_FILE)
 
@@ -79,4 +82,5 @@ STAGE_RESULTS = $(WORK_HOME)/results/asap7/llc_bank/$(FLOW_VARIANT)
 $(STAGE_RESULTS)/1_2_yosys.v: $(SYNTH_SCRIPT)
 $(STAGE_RESULTS)/1_synth.odb: $(wildcard $(FLOW_DIR)/sdc/*)
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOORPLAN_PY) $(FOOTPRINT_TCL) $(POST_FLOORPLAN_TCL)
-$(STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL)
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/hooks/clock_domain.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)

@@ -19,6 +19,8 @@ module access_pipe
   input  logic [LINE_BITS-1:0]       head_line,
   input  logic                       head_misroute,
   input  logic [1:0]                 head_index,
+  input  logic [4:0]                 head_pick,
+  input  logic [6:0]                 candidate_set   [5],
   output logic                       issue,
   output logic                       retire,
   output logic                       replay,
@@ -74,10 +76,9 @@ module access_pipe
 
   // Fault map
   output logic [6:0]                 map_read_set,
-  input  logic [7:0]                 set_retired,
+  input  logic [7:0]                 set_live,
+  input  logic [7:0]                 set_allocatable,
   input  logic                       set_tag_loss,
-  input  logic [7:0]                 way_disabled,
-  input  logic [7:0]                 way_closing,
   output logic                       map_retire_enable,
   output logic [6:0]                 map_retire_set,
   output logic [7:0]                 map_retire_ways,
@@ -259,16 +260,25 @@ module access_pipe
   assign head_set = head_line[6:0];
   assign head_credits = (head_op == OP_READ_SHARED || head_op == OP_READ_UNIQUE) ? 2'd2 : 2'd1;
 
+  // Check the set of every possible head and pick the result afterwards,
+  // which keeps the head select out of the compares in front of the tag
+  // address
+  logic [4:0] candidate_busy;
+
   always_comb begin
-    head_set_busy = (migrate_active && migrate_set == head_set)
-                    || (hold_valid && hold_set == head_set)
-                    || (ack_hold && ack_set == head_set);
-    for (int index = 0; index < MISS_ENTRIES; index++) begin
-      if (miss_valid[index] && miss_set[index] == head_set) begin
-        head_set_busy = 1'b1;
+    for (int candidate = 0; candidate < 5; candidate++) begin
+      candidate_busy[candidate] = (migrate_active && migrate_set == candidate_set[candidate])
+                                  || (hold_valid && hold_set == candidate_set[candidate])
+                                  || (ack_hold && ack_set == candidate_set[candidate]);
+      for (int index = 0; index < MISS_ENTRIES; index++) begin
+        if (miss_valid[index] && miss_set[index] == candidate_set[candidate]) begin
+          candidate_busy[candidate] = 1'b1;
+        end
       end
     end
   end
+
+  assign head_set_busy = |(candidate_busy & head_pick);
 
   // Arbitration
   logic take_fill;
@@ -446,12 +456,12 @@ module access_pipe
   logic       reserved;
 
   for (genvar way = 0; way < 8; way++) begin : g_way
-    assign live[way] = !set_retired[way] && !way_disabled[way];
+    assign live[way] = set_live[way];
     assign way_valid[way] = live[way] && !tag_uncorrectable[way] && tag_entry[way].state != MESI_I;
     assign way_hit[way] = way_valid[way] && tag_entry[way].tag == slot2.tag;
     assign damaged[way] = live[way] && tag_uncorrectable[way];
     assign empty[way] = !tag_uncorrectable[way] && tag_entry[way].state == MESI_I;
-    assign allocatable[way] = live[way] && !way_closing[way];
+    assign allocatable[way] = set_allocatable[way];
   end
 
   assign lru_allocatable = allocatable;
@@ -1153,7 +1163,8 @@ module access_pipe
     end
   end
 
-  // Write beats: beat 0 is encoded in the compare cycle, beat 1 a cycle later
+  // Write beats. The stage registers in the slices load beat 0 at compare
+  // and beat 1 a cycle later.
   logic       stage_beat;
   slot_t      stage_slot;
   logic       stage_data_kind;
@@ -1170,25 +1181,42 @@ module access_pipe
                                 || stage_slot.kind == SLOT_MIGRATE_WRITE);
   assign stage_load = stage_data_kind;
   assign spare_stage_load = stage_spare_kind;
-  assign beat_index = stage_slot.port_index + 2'(stage_beat);
+
+  // Select each write beat a cycle ahead and register it, so that the
+  // encoders in the slices start from a flop. The sources hold their beats
+  // until the slot has left compare.
+  logic         early_beat;
+  slot_t        early_slot;
+  logic [255:0] early_data;
+  logic         early_poison;
+
+  assign early_beat = !(slot1.valid && (slot1.kind == SLOT_REQUEST || slot1.kind == SLOT_FILL
+                                        || slot1.kind == SLOT_CORRECT || slot1.kind == SLOT_MIGRATE_WRITE));
+  assign early_slot = early_beat ? slot2 : slot1;
+  assign beat_index = early_slot.port_index + 2'(early_beat);
 
   always_comb begin
-    stage_poison = 1'b0;
-    case (stage_slot.kind)
+    early_poison = 1'b0;
+    case (early_slot.kind)
       SLOT_FILL: begin
-        stage_data = fill_beat[stage_beat];
-        stage_poison = fill_beat_error[stage_beat];
+        early_data = fill_beat[early_beat];
+        early_poison = fill_beat_error[early_beat];
       end
       SLOT_CORRECT: begin
-        stage_data = correct_beat[stage_beat];
+        early_data = correct_beat[early_beat];
       end
       SLOT_MIGRATE_WRITE: begin
-        stage_data = hold_beat[stage_beat];
+        early_data = hold_beat[early_beat];
       end
       default: begin
-        stage_data = request_beat;
+        early_data = request_beat;
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    stage_data <= early_data;
+    stage_poison <= early_poison;
   end
 
   // Data stages

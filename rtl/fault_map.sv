@@ -12,10 +12,10 @@ module fault_map
   input  logic                   clear,
 
   input  logic [6:0]             read_set,
-  output logic [7:0]             set_retired,
+  output logic [7:0]             read_allocatable,
+  output logic [7:0]             set_live,
+  output logic [7:0]             set_allocatable,
   output logic                   set_tag_loss,
-  output logic [7:0]             way_disabled,
-  output logic [7:0]             way_closing,
 
   input  logic                   retire_enable,
   input  logic [6:0]             retire_set,
@@ -68,6 +68,8 @@ module fault_map
 );
 
   logic [SETS*WAYS-1:0]   retired;
+  logic [7:0]             way_disabled;
+  logic [7:0]             way_closing;
 
   assign retired_lines = retired;
   logic [SETS-1:0]        tag_loss;
@@ -203,45 +205,53 @@ module fault_map
                         || (state == MAINT_SPARE_CHECK && {27'd0, entry} < SPARE_LINES
                             && !entry_migrating && !entry_valid);
 
-  // Retired lines. The pipeline and the BIST data load share one port,
-  // because the pipeline is idle while BIST runs.
-  logic       mark_valid;
-  logic [6:0] mark_set;
-  logic [7:0] mark_ways;
+  // Retired lines. A retire decided at compare is held for a cycle and
+  // applied below a restore of the same cycle, which keeps the order of the
+  // unheld design while the decode to 1,024 bits stays off the compare path.
+  // The set view and the query merge the held retire.
+  logic       held_valid;
+  logic [6:0] held_set;
+  logic [7:0] held_ways;
   logic       restore_valid;
   logic [7:0] restore_ways;
+  logic [7:0] load_ways;
 
-  always_comb begin
-    mark_ways = '0;
-    if (load_retire_valid) begin
-      mark_valid = 1'b1;
-      mark_set = load_retire_line[9:3];
-      mark_ways[load_retire_line[2:0]] = 1'b1;
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      held_valid <= 1'b0;
     end else begin
-      mark_valid = retire_enable;
-      mark_set = retire_set;
-      mark_ways = retire_ways;
+      held_valid <= retire_enable && !load_retire_valid;
     end
   end
 
+  always_ff @(posedge clk) begin
+    held_set <= retire_set;
+    held_ways <= retire_ways;
+  end
+
+  assign load_ways = 8'(1) << load_retire_line[2:0];
   assign restore_valid = state == MAINT_HOLD && op == 3'd4;
   assign restore_ways = 8'(1) << way;
 
   for (genvar set = 0; set < SETS; set++) begin : g_set
+    logic held_row;
     logic mark_row;
     logic load_row;
     logic restore_row;
 
-    assign mark_row = mark_valid && mark_set == 7'(set);
+    assign held_row = held_valid && held_set == 7'(set);
+    assign mark_row = load_retire_valid && load_retire_line[9:3] == 7'(set);
     assign load_row = load_tag_set == 7'(set);
     assign restore_row = restore_valid && walk_set == 7'(set);
 
     for (genvar bit_index = 0; bit_index < WAYS; bit_index++) begin : g_way
       logic line_set;
       logic line_clear;
+      logic line_held;
 
-      assign line_set = (mark_row && mark_ways[bit_index]) || (load_row && load_tag_retire[bit_index]);
+      assign line_set = (mark_row && load_ways[bit_index]) || (load_row && load_tag_retire[bit_index]);
       assign line_clear = restore_row && restore_ways[bit_index];
+      assign line_held = held_row && held_ways[bit_index];
 
       always_ff @(posedge clk) begin
         if (!rst_n || clear) begin
@@ -250,6 +260,8 @@ module fault_map
           retired[WAYS*set + bit_index] <= 1'b1;
         end else if (line_clear) begin
           retired[WAYS*set + bit_index] <= 1'b0;
+        end else if (line_held) begin
+          retired[WAYS*set + bit_index] <= 1'b1;
         end
       end
     end
@@ -313,12 +325,26 @@ module fault_map
   assign spare_unusable = spare_bad | spare_closing;
 
   // Set view for the compare stage
+  logic [7:0] read_held;
+  logic [7:0] query_held;
+
+  assign read_held = held_valid && held_set == read_set ? held_ways : 8'd0;
+  assign query_held = held_valid && held_set == query_set ? held_ways : 8'd0;
+
+  // Register the set's live and allocatable ways for compare. A way
+  // disabled, enabled or closed in the read cycle is seen by the next slot.
+  logic [7:0] read_retired;
+
+  assign read_retired = retired[WAYS*read_set +: WAYS] | read_held;
+  assign read_allocatable = ~read_retired & ~way_disabled & ~way_closing;
+
   always_ff @(posedge clk) begin
-    set_retired <= retired[WAYS*read_set +: WAYS];
+    set_live <= ~read_retired & ~way_disabled;
+    set_allocatable <= read_allocatable;
     set_tag_loss <= tag_loss[read_set];
   end
 
-  assign query_lines = {tag_loss[query_set], way_disabled, retired[WAYS*query_set +: WAYS]};
+  assign query_lines = {tag_loss[query_set], way_disabled, retired[WAYS*query_set +: WAYS] | query_held};
 
 endmodule
 

@@ -319,6 +319,8 @@ module llc_bank
   logic [LINE_BITS-1:0] head_line;
   logic                 head_misroute;
   logic [1:0]           head_index;
+  logic [4:0]           head_pick;
+  logic [6:0]           candidate_set [5];
   logic                 issue;
   logic                 retire;
   logic                 replay;
@@ -342,6 +344,8 @@ module llc_bank
     .head_line     (head_line),
     .head_misroute (head_misroute),
     .head_index    (head_index),
+    .head_pick     (head_pick),
+    .candidate_set (candidate_set),
     .issue         (issue),
     .retire        (retire),
     .replay        (replay),
@@ -489,10 +493,10 @@ module llc_bank
 
   // Fault map
   logic [6:0] map_read_set;
-  logic [7:0] set_retired;
+  logic [7:0] read_allocatable;
+  logic [7:0] set_live;
+  logic [7:0] set_allocatable;
   logic       set_tag_loss;
-  logic [7:0] way_disabled;
-  logic [7:0] way_closing;
   logic       map_retire_enable;
   logic [6:0] map_retire_set;
   logic [7:0] map_retire_ways;
@@ -515,10 +519,10 @@ module llc_bank
     .rst_n                (core_rst_n),
     .clear                (bist_clear),
     .read_set             (map_read_set),
-    .set_retired          (set_retired),
+    .read_allocatable     (read_allocatable),
+    .set_live             (set_live),
+    .set_allocatable      (set_allocatable),
     .set_tag_loss         (set_tag_loss),
-    .way_disabled         (way_disabled),
-    .way_closing          (way_closing),
     .retire_enable        (map_retire_enable),
     .retire_set           (map_retire_set),
     .retire_ways          (map_retire_ways),
@@ -576,8 +580,9 @@ module llc_bank
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .clear         (bist_clear),
-    .read_set      (lru_read_set),
-    .allocatable   (lru_allocatable),
+    .read_set         (lru_read_set),
+    .read_allocatable (read_allocatable),
+    .allocatable      (lru_allocatable),
     .empty         (lru_empty),
     .damaged       (lru_damaged),
     .victim_valid  (victim_valid),
@@ -911,6 +916,8 @@ module llc_bank
     .head_line                 (head_line),
     .head_misroute             (head_misroute),
     .head_index                (head_index),
+    .head_pick                 (head_pick),
+    .candidate_set             (candidate_set),
     .issue                     (issue),
     .retire                    (retire),
     .replay                    (replay),
@@ -958,10 +965,9 @@ module llc_bank
     .cam_invalidate_enable     (cam_invalidate_enable),
     .cam_invalidate_entry      (cam_invalidate_entry),
     .map_read_set              (map_read_set),
-    .set_retired               (set_retired),
+    .set_live                  (set_live),
+    .set_allocatable           (set_allocatable),
     .set_tag_loss              (set_tag_loss),
-    .way_disabled              (way_disabled),
-    .way_closing               (way_closing),
     .map_retire_enable         (map_retire_enable),
     .map_retire_set            (map_retire_set),
     .map_retire_ways           (map_retire_ways),

@@ -195,8 +195,10 @@ module miss_unit
       end
     end
 
+    // Load the fields of a free entry in every cycle, so that the
+    // allocation decision at compare drives no enables
     always_ff @(posedge clk) begin
-      if (chosen) begin
+      if (!entry_valid[index]) begin
         entry_set[index] <= alloc_set;
         entry_tag[index] <= alloc_tag;
         entry_way[index] <= alloc_way;

@@ -10,6 +10,7 @@ module replacement
   input  logic       clear,
 
   input  logic [6:0] read_set,
+  input  logic [7:0] read_allocatable,
 
   input  logic [7:0] allocatable,
   input  logic [7:0] empty,
@@ -23,7 +24,6 @@ module replacement
 );
 
   logic [7*SETS-1:0] tree;
-  logic [6:0]        set_tree;
 
   // Hold the update for a cycle, so that its decode to every set is off the
   // compare path
@@ -78,17 +78,43 @@ module replacement
     end
   end
 
-  // Read the set with the held update applied
+  // Read the set with the held update applied, and choose the tree's way
+  // in the read cycle so that only the empty and damaged ways are left for
+  // compare
   logic [6:0] stored_tree;
+  logic [6:0] read_tree;
+  logic [2:0] read_tree_way;
+  logic [2:0] tree_way;
 
   assign stored_tree = tree[7*read_set +: 7];
+  assign read_tree = pending_valid && pending_set == read_set
+                     ? (stored_tree & ~path_mask) | (path_value & path_mask) : stored_tree;
+
+  always_comb begin
+    logic left_free;
+    logic right_free;
+    logic half;
+    logic low_free;
+    logic high_free;
+    logic quarter;
+    logic even_free;
+    logic odd_free;
+
+    left_free = |read_allocatable[3:0];
+    right_free = |read_allocatable[7:4];
+    half = right_free && (read_tree[0] || !left_free);
+
+    low_free = |read_allocatable[4*half +: 2];
+    high_free = |read_allocatable[4*half + 2 +: 2];
+    quarter = high_free && (read_tree[1 + half] || !low_free);
+
+    even_free = read_allocatable[{half, quarter, 1'b0}];
+    odd_free = read_allocatable[{half, quarter, 1'b1}];
+    read_tree_way = {half, quarter, odd_free && (read_tree[3 + {half, quarter}] || !even_free)};
+  end
 
   always_ff @(posedge clk) begin
-    if (pending_valid && pending_set == read_set) begin
-      set_tree <= (stored_tree & ~path_mask) | (path_value & path_mask);
-    end else begin
-      set_tree <= stored_tree;
-    end
+    tree_way <= read_tree_way;
   end
 
   // Victim: a way whose tag entry is lost first, so that it is retired
@@ -98,7 +124,6 @@ module replacement
   logic [7:0] damaged_candidates;
   logic [2:0] empty_way;
   logic [2:0] damaged_way;
-  logic [2:0] tree_way;
 
   assign empty_candidates = empty & allocatable;
   assign damaged_candidates = damaged & allocatable;
@@ -114,29 +139,6 @@ module replacement
         damaged_way = 3'(way);
       end
     end
-  end
-
-  always_comb begin
-    logic left_free;
-    logic right_free;
-    logic half;
-    logic low_free;
-    logic high_free;
-    logic quarter;
-    logic even_free;
-    logic odd_free;
-
-    left_free = |allocatable[3:0];
-    right_free = |allocatable[7:4];
-    half = right_free && (set_tree[0] || !left_free);
-
-    low_free = |allocatable[4*half +: 2];
-    high_free = |allocatable[4*half + 2 +: 2];
-    quarter = high_free && (set_tree[1 + half] || !low_free);
-
-    even_free = allocatable[{half, quarter, 1'b0}];
-    odd_free = allocatable[{half, quarter, 1'b1}];
-    tree_way = {half, quarter, odd_free && (set_tree[3 + {half, quarter}] || !even_free)};
   end
 
   assign victim_valid = |allocatable;

@@ -24,6 +24,8 @@ module req_port
   output logic [LINE_BITS-1:0] head_line,
   output logic                 head_misroute,
   output logic [1:0]           head_index,
+  output logic [4:0]           head_pick,
+  output logic [6:0]           candidate_set [5],
 
   input  logic                 issue,
   input  logic                 retire,
@@ -119,6 +121,17 @@ module req_port
   end
 
   assign head_index = issue_pointer;
+
+  // Sets of every possible head (the entries, then the capture register) and
+  // the one-hot choice among them, so that the pipeline can check each set
+  // before the head is known
+  for (genvar index = 0; index < DEPTH; index++) begin : g_candidate
+    assign candidate_set[index] = entry_line[index][6:0];
+    assign head_pick[index] = !head_from_capture && issue_pointer == 2'(index);
+  end
+
+  assign candidate_set[DEPTH] = capture_addr[12:6];
+  assign head_pick[DEPTH] = head_from_capture;
 
   // Pointer update
   logic [1:0] issue_size;

@@ -163,12 +163,19 @@ module rsp_port
 
   // Credits: one for each beat that the queue and output register can hold.
   // A tail beat holds the output register without a credit, so take one
-  // away for it.
+  // away for it. The count is formed without the departing beat and then
+  // selected by it, so that rsp_ready only drives the last mux.
+  logic [3:0] credits_kept;
+
+  assign credits_kept = credits - 4'(credit_take) + 4'(credit_give);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 4'(RSP_CREDITS) - 4'(tail_pending);
+    end else if (depart) begin
+      credits <= credits_kept + 4'd1;
     end else begin
-      credits <= credits - 4'(credit_take) + 4'(credit_give) + 4'(depart);
+      credits <= credits_kept;
     end
   end
 

@@ -6,7 +6,8 @@ module secded_137_128_dec (
   input  logic [136:0] code,
   output logic [127:0] data,
   output logic         corrected,
-  output logic         uncorrectable
+  output logic         uncorrectable,
+  output logic [8:0]   syndrome
 );
 
   // Same matrix as secded_137_128_enc
@@ -29,7 +30,6 @@ module secded_137_128_dec (
     9'h11d, 9'h1e4, 9'h03b, 9'h1c6, 9'h079, 9'h18d, 9'h172, 9'h097
   };
 
-  logic [8:0] syndrome;
   logic [127:0] flip;
   logic [8:0] check_hit;
 

@@ -153,23 +153,34 @@ module spare_store (
 
   for (genvar half = 0; half < 2; half++) begin : g_decode
     logic [127:0] data;
-    logic         corrected;
-    logic         uncorrectable;
+    logic [8:0]   syndrome;
+    logic [8:0]   read_syndrome;
 
     secded_137_128_dec u_decoder (
       .code          ({check_rdata[9*half +: 9], data_rdata[128*half +: 128]}),
       .data          (data),
-      .corrected     (corrected),
-      .uncorrectable (uncorrectable)
+      .corrected     (),
+      .uncorrectable (),
+      .syndrome      (syndrome)
     );
 
     always_ff @(posedge clk) begin
       if (deliver_q) begin
         read_data[128*half +: 128] <= data;
-        read_corrected[half] <= corrected;
-        read_uncorrectable[half] <= uncorrectable;
+        read_syndrome <= syndrome;
       end
     end
+
+    // Judge the registered syndrome in the merge cycle, to keep the match
+    // against all 137 columns off the SRAM read path. A code word with zero
+    // data and the syndrome as its check bits has that same syndrome.
+    secded_137_128_dec u_judge (
+      .code          ({read_syndrome, 128'd0}),
+      .data          (),
+      .corrected     (read_corrected[half]),
+      .uncorrectable (read_uncorrectable[half]),
+      .syndrome      ()
+    );
   end
 
 endmodule

@@ -69,14 +69,14 @@ module tag_lookup
     end
   end
 
+  // Load the write fields in every cycle, because they are used only in
+  // the cycle after write_enable. This keeps write_enable off their enables.
   always_ff @(posedge clk) begin
-    if (write_enable) begin
-      pending_macro <= write_macro;
-      pending_set <= write_set;
-      pending_entry <= write_entry;
-      pending_raw <= write_raw;
-      pending_check <= write_check;
-    end
+    pending_macro <= write_macro;
+    pending_set <= write_set;
+    pending_entry <= write_entry;
+    pending_raw <= write_raw;
+    pending_check <= write_check;
   end
 
   for (genvar half = 0; half < 2; half++) begin : g_encode

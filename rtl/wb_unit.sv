@@ -77,14 +77,17 @@ module wb_unit
     end
   end
 
+  // Load the claim fields in every cycle while the buffer is free, so
+  // that the claim decision at compare drives no enables. They are read
+  // only while the buffer is busy.
   always_ff @(posedge clk) begin
-    if (claim_enable) begin
+    if (!busy) begin
       wb_addr <= claim_line;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (claim_enable) begin
+    if (!busy) begin
       ack_id <= claim_ack_id;
       ack_set <= claim_ack_set;
     end
