@@ -77,6 +77,12 @@ export MAX_ROUTING_LAYER = M7
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/layer_rc.tcl
 
+# Reports
+# With the tree built, the port delays refer to the clock pin of a register
+# behind the test clock mux, and report_checks -from a port then never ends.
+# The stage reports are written by flow/check_mode.tcl instead.
+export SKIP_REPORT_METRICS = 1
+
 # Stage dependencies on the project's own scripts
 STAGE_RESULTS = $(WORK_HOME)/results/asap7/llc_bank/$(FLOW_VARIANT)
 $(STAGE_RESULTS)/1_2_yosys.v: $(SYNTH_SCRIPT)
