@@ -9,23 +9,24 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include tests/tests.mk
 
-.PHONY: all test bench mutants unit-tests model model-test early signoff clean
+.PHONY: all test bench mutants unit-tests model model-test scan-ci early signoff own-checks clean
 
 all: place
 
 # Continuous integration: function checks, models' unit tests, placed flow
-test: bench unit-tests model-test flow-ci early
+test: bench unit-tests model-test flow-ci scan-ci early
 
 # Sign-off function checks on the RTL and bench
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_OUT)/mutants
 
 # Directed unit tests of the project's own
-unit-tests:
+unit-tests: reset-x-rtl
 	tests/scan_clock/run.sh
 
 # Protocol models, outside continuous integration
@@ -35,13 +36,27 @@ model:
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
+# Scan shift through the chains of the placed netlist, and a broken copy
+scan-ci: $(FLOW_RESULTS)/3_3_place_gp.v
+	$(MAKE) --no-print-directory scan-shift NETLIST=$<
+	$(MAKE) --no-print-directory scan-shift-bad NETLIST=$<
+
 # Constraints and taps on the placed database
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
-# Whole sign-off on the final layout
+# Whole sign-off on the final layout, then the project's own checks
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full
+	$(MAKE) --no-print-directory own-checks
+
+# Own checks on the final layout: floorplan and scan targets, SLVT share,
+# utilization, scan shift and the four-state reset on the final netlist
+own-checks:
+	openroad -python -exit scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb \
+	  --synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory reset-x NETLIST=$(FLOW_RESULTS)/6_final.v
 
 clean:
 	rm -rf build/*

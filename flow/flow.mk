@@ -77,3 +77,8 @@ check-floorplan-bad: place
 	else echo "check-floorplan-bad: the check failed as expected"; fi
 
 flow-ci: flow-checks check-floorplan check-floorplan-bad
+
+# Write the placed netlist for the scan shift simulation
+$(FLOW_RESULTS)/3_3_place_gp.v: place
+	echo 'read_db $(FLOW_RESULTS)/3_3_place_gp.odb; write_verilog $@' > $(FLOW_WORK)/write_place_netlist.tcl
+	openroad -no_init -exit $(FLOW_WORK)/write_place_netlist.tcl

@@ -271,6 +271,68 @@
     apb_expect(REG_SCRUB_INTERVAL, 32'h100, 32'hFFFF);
     apb_expect(REG_ERR_THRESHOLD, 32'h3, 32'hF);
     read_known_lines();
+
+    disable_every_way();
+  endtask
+
+  // Disable the ways one at a time, highest first, so that each command
+  // shows its own bit. With every way disabled, misses are forwarded and a
+  // write-line goes to memory. Enable the ways again, highest first, while
+  // four of those misses wait for their fills. Those fills must still not be
+  // allocated.
+  task automatic disable_every_way();
+    logic [31:0] value;
+    logic [7:0]  expected;
+    longint      fills_before;
+    longint      writebacks_before;
+
+    watchdog_cycles = cycle + 40000;
+    note("disable every way in turn");
+    expected = 8'h00;
+    for (int way = 7; way >= 0; way--) begin
+      fmap_command(FMAP_DISABLE_WAY, 0, way, 0);
+      expected[way] = 1'b1;
+      fmap_lines(16 * way + 5, value);
+      if (value[15:8] != expected)
+        fail($sformatf("FMAP_LINES %h after disabling way %0d, disabled ways %h expected", value, way,
+                       expected));
+    end
+
+    note("a write-line and four misses with every way disabled");
+    sram_fault_pkg::clear_activity();
+    fills_before = fill_requests;
+    writebacks_before = writebacks;
+    write_line(line_address(2400, 24), random_line());
+    wait_idle();
+    if (writebacks != writebacks_before + 1)
+      fail("a write-line with every way disabled was not sent to the writeback channel");
+    fill_hold = 1;
+    for (int i = 0; i < 4; i++) read_line(line_address(2410 + i, 20 + i));
+    wait_cycles(200);
+    if (line_fills_outstanding() != 4)
+      fail($sformatf("%0d line fills outstanding, four misses were sent", line_fills_outstanding()));
+
+    note("enable every way in turn while the fills are held");
+    for (int way = 7; way >= 0; way--) begin
+      fmap_command(FMAP_ENABLE_WAY, 0, way, 0);
+      expected[way] = 1'b0;
+      fmap_lines(16 * way + 9, value);
+      if (value[15:8] != expected)
+        fail($sformatf("FMAP_LINES %h after enabling way %0d, disabled ways %h expected", value, way,
+                       expected));
+    end
+    fill_hold = 0;
+    release_fills();
+    wait_idle();
+    for (int set = 20; set < 25; set++)
+      for (int way = 0; way < 8; way++) check_not_allocated(set, way, "miss with every way disabled");
+
+    // Read the forwarded lines again, which must miss
+    for (int i = 0; i < 4; i++) read_line(line_address(2410 + i, 20 + i));
+    read_line(line_address(2400, 24));
+    wait_idle();
+    if (fill_requests - fills_before != 9)
+      fail($sformatf("%0d fill requests for nine misses", fill_requests - fills_before));
   endtask
 
   // Poll MBIST_STATUS until done, keeping the capture cycle of the last poll

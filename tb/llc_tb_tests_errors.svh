@@ -64,6 +64,7 @@
     int way_other;
     int way_tags [8];
     int entry;
+    int spare_lines;
     bit seen;
     longint writebacks_before;
 
@@ -268,6 +269,141 @@
     expect_log(6, 10, -1);
     write_line(address, random_line());
     read_line(address);
+    wait_idle();
+
+    watchdog_cycles = cycle + 70000;
+    fill_errors_on_both_beats();
+    fill_every_spare_entry(spare_lines);
+    spare_bad_during_migration(spare_lines);
+  endtask
+
+  // A fill beat with fill_err answers rsp_err, whichever data macro holds
+  // the damaged word, both on the fill and on later reads
+  task automatic fill_errors_on_both_beats();
+    logic [43:0] address;
+    request_record request;
+
+    note("fill_err on both beats of twelve lines");
+    clear_irq();
+    for (int i = 0; i < 12; i++) begin
+      address = line_address(2000 + i, 110 + i);
+      fill_error_beats[line_of(address)] = 3;
+      read_expecting(address, MUST_FAIL, MUST_FAIL, 0, request);
+    end
+    wait_idle();
+    check_irq(7'h02, 7'h02);
+    for (int i = 0; i < 12; i++)
+      read_expecting(line_address(2000 + i, 110 + i), MUST_FAIL, MUST_FAIL, 0, request);
+    wait_idle();
+    for (int i = 0; i < 12; i++) begin
+      write_line(line_address(2000 + i, 110 + i), random_line());
+      read_line(line_address(2000 + i, 110 + i));
+    end
+    wait_idle();
+  endtask
+
+  // Move a dirty line into every spare entry, one corrected error each, and
+  // check that each entry keeps its own line through reads and writes
+  task automatic fill_every_spare_entry(output int spare_lines);
+    logic [31:0] valid_before;
+    logic [31:0] valid;
+    logic [31:0] all_entries;
+    logic [43:0] address;
+    longint start;
+    int way;
+    int entry;
+
+    note("a dirty line in every spare entry");
+
+    // Start from an empty spare CAM and error table
+    core_reset();
+    wait_init_done();
+    find_spare_lines(spare_lines);
+    all_entries = (32'h1 << spare_lines) - 1;
+    apb_write(REG_ERR_THRESHOLD, 32'd0);
+    for (int e = 0; e < spare_lines; e++) begin
+      address = line_address(2200 + e, 80 + e);
+      place_line(address, random_line(), way);
+      apb_read(REG_SPARE_VALID, valid_before);
+      flip_data(80 + e, way, e % 2, e % 8, 39'h1 << (e + 4));
+      read_line(address);
+      wait_idle();
+      start = cycle;
+      do apb_read(REG_SPARE_VALID, valid); while (valid == valid_before && cycle - start < 3000);
+      entry = single_spare_entry(valid & ~valid_before);
+      if (entry < 0) fail($sformatf("line %h did not move to a spare entry", address));
+    end
+    if (valid != all_entries) fail($sformatf("SPARE_VALID %h with every entry used", valid));
+
+    // Read, write and read again every spare line
+    for (int e = 0; e < spare_lines; e++) read_line(line_address(2200 + e, 80 + e));
+    wait_idle();
+    for (int e = 0; e < spare_lines; e++) begin
+      write_line(line_address(2200 + e, 80 + e), random_line());
+      read_line(line_address(2200 + e, 80 + e), OP_READ_UNIQUE);
+    end
+    wait_idle();
+    for (int e = 0; e < spare_lines; e++) read_line(line_address(2200 + e, 80 + e));
+    wait_idle();
+    apb_read(REG_SPARE_VALID, valid);
+    if (valid != all_entries) fail($sformatf("SPARE_VALID %h after reads and writes of the spare lines", valid));
+  endtask
+
+  // Spare bad on the entry that a migration is filling waits for the
+  // migration and then evicts the line. The entry must never end valid and
+  // bad. A stream of hits makes the migration wait for its slots, so that the
+  // command lands while it runs.
+  task automatic spare_bad_during_migration(int spare_lines);
+    logic [31:0] valid;
+    logic [31:0] bad;
+    logic [31:0] status;
+    logic [43:0] address;
+    logic [43:0] hot [4];
+    int          delays [4] = '{0, 40, 80, 120};
+    int          way;
+    int          free_entry;
+
+    note("spare bad on the entry that a migration is filling");
+    for (int i = 0; i < 4; i++) begin
+      hot[i] = line_address(2250 + i, 60 + i);
+      write_line(hot[i], random_line());
+    end
+    flush_line(line_address(2200, 80));
+    wait_idle();
+    apb_read(REG_SPARE_VALID, valid);
+    free_entry = single_spare_entry(~valid & ((32'h1 << spare_lines) - 1));
+    if (free_entry < 0) fail($sformatf("no spare entry freed by a flush (SPARE_VALID %h)", valid));
+    foreach (delays[trial]) begin
+      address = line_address(2260 + trial, 96 + trial);
+      place_line(address, random_line(), way);
+      clear_irq();
+      flip_data(96 + trial, way, 0, trial, 39'h1 << (trial + 9));
+      fork
+        begin
+          read_line(address);
+          for (int i = 0; i < 300; i++) read_line(hot[i % 4]);
+        end
+        begin
+          wait_cycles(delays[trial]);
+          fmap_command(FMAP_SPARE_BAD, 0, 0, free_entry);
+        end
+      join
+      wait_idle();
+      wait_cycles(300);
+      apb_read(REG_SPARE_VALID, valid);
+      apb_read(REG_FMAP_SPARE, bad);
+      apb_read(REG_IRQ_STATUS, status);
+      note($sformatf("trial %0d: SPARE_VALID %h, FMAP_SPARE %h, IRQ_STATUS %h", trial, valid, bad,
+                     status));
+      if ((valid & bad) != 0) fail($sformatf("spare entries %h are valid and bad", valid & bad));
+      if (!bad[free_entry]) fail($sformatf("spare bad did not mark entry %0d", free_entry));
+      if (!status[IRQ_MIGRATED] && !status[IRQ_SPARE_EMPTY])
+        fail("the corrected line neither migrated nor found the spare entries empty");
+      fmap_command(FMAP_SPARE_GOOD, 0, 0, free_entry);
+      read_line(address);
+      wait_idle();
+    end
+    for (int e = 0; e < spare_lines; e++) read_line(line_address(2200 + e, 80 + e));
     wait_idle();
   endtask
 

@@ -274,76 +274,129 @@
     wait_idle();
     note($sformatf("%0d synchronization requests", sync_requests));
 
-    scan_clock_check();
-    note("power-up after scan test");
+    scan_capture_count();
+    note("power-up after the capture count");
     start_bank();
-    background_traffic(200, 90);
+    background_traffic(100, 96);
     wait_idle();
-    read_back(90, 6, 10);
+    read_back(96, 6, 10);
   endtask
 
-  task automatic tck_high_edge(int count);
-    repeat (count) @(posedge tck);
-    #2.0;
+  // Wait for an instant at which clk, pclk and tck are all low
+  task automatic wait_clocks_low();
+    forever begin
+      @(negedge clk);
+      if (!pclk && !tck) break;
+    end
   endtask
 
-  // Check the scan clocks from outside. In shift the core runs on tck and
-  // clears its tag arrays. In capture it gets two clk pulses after each fall
-  // of scan_en, too few to finish.
-  task automatic scan_clock_check();
-    int shift_cycles;
+  // Give one capture. Raise scan_en after a falling tck edge and drop it
+  // before the next one, so that the shift gate never opens. At gate level a
+  // shift pulse would move the chains instead of clocking the logic.
+  task automatic capture_once();
+    @(negedge tck);
+    #1.0;
+    scan_en = 1;
+    #16.0;
+    scan_en = 0;
+    repeat (13) @(posedge tck);
+    #1.0;
+  endtask
 
-    note("scan clocks: shift runs the core on tck, capture stops it after two pulses");
+  // Give captures until apb_irq (apb 1) or req_ready (apb 0) is high
+  task automatic captures_until_high(bit apb, int limit, output int count);
+    count = 0;
+    while (!(apb ? apb_irq : req_ready) && count < limit) begin
+      capture_once();
+      count++;
+    end
+  endtask
+
+  // Count capture pulses against edges measured in functional mode. A
+  // synchronizer release takes two edges there and none in scan test. With
+  // two pulses a capture, a count of edges after a reset is reached after
+  // (edges - 2) / 2 captures, rounded up.
+  task automatic scan_capture_count();
+    int core_edges;
+    int apb_edges;
+    int expected;
+    int captures;
+    logic [43:0] address;
+
+    watchdog_cycles = cycle + 60000;
+    set_readiness(100, 100, 100, 1);
     wait_idle();
+
+    note("functional reference: core edges from rst_n release to req_ready");
+    @(posedge clk);
+    core_reset();
+    core_edges = 0;
+    while (!req_ready && core_edges < 400) begin
+      @(posedge clk);
+      #0.05;
+      core_edges++;
+    end
+    note($sformatf("req_ready %0d clk edges after rst_n release", core_edges));
+    if (!req_ready) fail("req_ready did not rise after a core reset");
+    wait_init_done();
+
+    note("functional reference: pclk edges from presetn release to apb_irq");
+    apb_write(REG_IRQ_ENABLE, 32'h20);
+    address = line_address(5, 12);
+    address[20:13] = ~bank_id;
+    read_line(address);
+    wait_idle();
+    wait_irq_pin(1);
+    @(posedge pclk);
+    apb_reset();
+    apb_edges = 0;
+    while (!apb_irq && apb_edges < 40) begin
+      @(posedge pclk);
+      #0.05;
+      apb_edges++;
+    end
+    note($sformatf("apb_irq %0d pclk edges after presetn release", apb_edges));
+    if (!apb_irq) fail("apb_irq did not return after presetn");
+
+    note("scan capture: each fall of scan_en gives two pulses, and the clocks stop between");
     checks_armed = 0;
     power_up_edges = 0;
-    tck_high_edge(1);
+    wait_clocks_low();
     test_mode = 1;
-    scan_en = 1;
-    tck_high_edge(8);
+    repeat (8) @(posedge tck);
+
+    // Clear apb_irq by presetn at one capture, then count captures until it returns
+    presetn = 0;
+    repeat (20) @(posedge tck);
+    if (apb_irq !== 1) fail("apb_irq changed while the APB clock was stopped in scan capture");
+    capture_once();
+    if (apb_irq !== 0) fail("presetn did not clear apb_irq at the capture pulses");
+    presetn = 1;
+    repeat (20) @(posedge tck);
+    if (apb_irq !== 0) fail("apb_irq rose while the APB clock was stopped in scan capture");
+    captures_until_high(1, 10, captures);
+    expected = (apb_edges - 2 + 1) / 2;
+    note($sformatf("apb_irq back after %0d captures, %0d expected", captures, expected));
+    if (captures != expected)
+      fail($sformatf("apb_irq back after %0d captures, two pulses a capture give %0d", captures,
+                     expected));
+
+    // Reset the core at one capture, then count captures until the tag arrays are clear
     rst_n = 0;
-    tck_high_edge(4);
-    scan_en = 0;
-    tck_high_edge(1);
+    repeat (20) @(posedge tck);
+    if (req_ready !== 1) fail("req_ready changed while the core clock was stopped in scan capture");
+    capture_once();
+    if (req_ready !== 0) fail("rst_n did not clear req_ready at the capture pulses");
     rst_n = 1;
+    repeat (20) @(posedge tck);
+    if (req_ready !== 0) fail("req_ready rose while the core clock was stopped in scan capture");
+    captures_until_high(0, 200, captures);
+    expected = (core_edges - 2 + 1) / 2;
+    note($sformatf("req_ready after %0d captures, %0d expected", captures, expected));
+    if (captures != expected)
+      fail($sformatf("req_ready after %0d captures, two pulses a capture give %0d", captures,
+                     expected));
 
-    // Hold capture longer than the initialization takes on tck, and try an
-    // APB access once the two capture pulses have passed; it must not end
-    // while its clocks are stopped
-    tck_high_edge(20);
-    @(negedge pclk);
-    apb_psel = 1;
-    apb_paddr = REG_ID;
-    apb_pwrite = 0;
-    @(negedge pclk);
-    apb_penable = 1;
-    repeat (400) begin
-      @(posedge pclk);
-      if (apb_pready) begin
-        fail("an APB access ended while scan capture had stopped the clocks");
-        break;
-      end
-    end
-    @(negedge pclk);
-    apb_psel = 0;
-    apb_penable = 0;
-    tck_high_edge(1);
-    if (req_ready) fail("the core left its reset initialization in scan capture");
-
-    scan_en = 1;
-    shift_cycles = 0;
-    while (!req_ready && shift_cycles < 600) begin
-      tck_high_edge(1);
-      shift_cycles++;
-    end
-    note($sformatf("ready after %0d tck cycles of shift", shift_cycles));
-    if (!req_ready) fail("the core did not finish its reset initialization on the shift clock");
-    else if (shift_cycles < 100) fail("the core finished its initialization in too few shift cycles");
-
-    scan_en = 0;
-    tck_high_edge(12);
-    scan_en = 1;
-    tck_high_edge(2);
+    wait_clocks_low();
     test_mode = 0;
-    scan_en = 0;
   endtask

@@ -1,0 +1,28 @@
+# Scan shift and reset simulations
+
+SCAN_SHIFT_OUT := build/tests/scan_shift
+
+.PHONY: scan-shift scan-shift-bad reset-x-rtl reset-x
+
+# Shift through every chain of a gate netlist
+scan-shift:
+	@test -n "$(NETLIST)" || { echo "scan-shift: give NETLIST=path/to/netlist.v"; exit 1; }
+	tests/scan_shift/run.sh $(NETLIST) --out $(SCAN_SHIFT_OUT)
+
+# The same simulation on a copy with one SI pin moved onto another chain must fail
+scan-shift-bad:
+	@test -n "$(NETLIST)" || { echo "scan-shift-bad: give NETLIST=path/to/netlist.v"; exit 1; }
+	mkdir -p $(SCAN_SHIFT_OUT)/bad
+	python3 tests/cases/broken_scan_chain.py $(NETLIST) --out $(SCAN_SHIFT_OUT)/bad/broken.v
+	bash -o pipefail -c '! tests/scan_shift/run.sh $(SCAN_SHIFT_OUT)/bad/broken.v --out $(SCAN_SHIFT_OUT)/bad | tee $(SCAN_SHIFT_OUT)/bad/run.log'
+	grep -q "^SCAN_SHIFT FAIL .*chain 3 pattern" $(SCAN_SHIFT_OUT)/bad/run.log
+	@echo "scan-shift-bad: the broken chain was caught"
+
+# Four-state reset on the RTL
+reset-x-rtl:
+	tests/reset_x/run.sh --rtl
+
+# Four-state reset on a gate netlist
+reset-x:
+	@test -n "$(NETLIST)" || { echo "reset-x: give NETLIST=path/to/netlist.v"; exit 1; }
+	tests/reset_x/run.sh $(NETLIST)
