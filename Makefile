@@ -10,6 +10,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include tests/tests.mk
+include scripts/reports.mk
 
 .PHONY: all test bench mutants unit-tests model model-test scan-ci early signoff own-checks clean
 
@@ -51,12 +52,15 @@ signoff: final
 	$(MAKE) --no-print-directory own-checks
 
 # Own checks on the final layout: floorplan and scan targets, SLVT share,
-# utilization, scan shift and the four-state reset on the final netlist
+# utilization, scan shift and the four-state reset on the final netlist,
+# clock skew and insertion delay in every mode and corner
 own-checks:
 	openroad -python -exit scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb \
 	  --synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory reset-x NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_ODB=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory clock-report-bad CLOCK_REPORT_ODB=$(FLOW_RESULTS)/6_final.odb
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,70 @@
+Test note
+=========
+
+``llc_bank`` is tested in production by 16 full-scan chains and by the
+memory BIST of its 14 SRAM macros. The pins and registers named here are
+defined in the LLC bank interface.
+
+Scan chains
+-----------
+
+Every flop of the bank is a mux-D scan flop on one of 16 chains, from
+``scan_in[i]`` to ``scan_out[i]``. The flops left off the chains are those
+with an asynchronous reset: the reset and handshake synchronizers, the TAP and
+the two clock controllers. The chains are ordered by placement. Each scan flop
+has an inverting output, so a chain of N flops inverts its data N times. The
+one lockup latch does not invert.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - lockup latch
+   * - 0 to 11
+     - 801
+     - none
+   * - 12 to 14
+     - 800
+     - none
+   * - 15
+     - 800
+     - one, where the chain passes from the APB domain to the core domain
+
+The chains hold 12,812 flops in all. The lengths are measured by the scan
+shift simulation (``make scan-shift``), which shifts a marker through every
+chain of a gate netlist and then compares a random pattern at every
+``scan_out``.
+
+Shift and capture
+-----------------
+
+You run scan test with ``test_mode`` high. ``scan_en`` high selects ``tck`` as
+the clock of every domain, and shifts the chains by one bit on each rising
+edge of ``tck``, at up to 50 MHz. Outside shift, ``scan_in`` reaches no flop
+and ``scan_out`` is held low.
+
+1. Hold ``test_mode`` low for a while after power-up, because it is the
+   asynchronous reset of the clock controllers.
+2. Raise ``test_mode`` and ``scan_en``, and keep ``clk`` and ``pclk`` running
+   for at least four cycles of each, so that the controllers hand their
+   domains to ``tck``. The shift clock passes after two further edges of
+   ``tck``.
+3. Shift the pattern in while ``scan_en`` is high.
+4. Drop ``scan_en`` while ``tck`` is high. After four cycles of its own clock,
+   each domain gets exactly two pulses (launch and capture) and then stops
+   until ``scan_en`` rises again.
+5. Raise ``scan_en`` and shift the result out while the next pattern goes in.
+
+The reset synchronizers are bypassed while ``test_mode`` is high, so
+``rst_n`` and ``presetn`` act at a capture pulse like any other input.
+
+Memory BIST
+-----------
+
+The BIST runs March C- with its third element extended to r1, w0, r0 on all
+14 macros at once. You start it by ``MBIST_START`` and read its result in
+``MBIST_STATUS`` and ``MBIST_FAULTS`` through the TAP. The bank stops taking
+requests for the run and loads every failing line into its fault map, as the
+LLC bank interface describes. A run takes 22,778 core clock cycles from start
+to done (bench run ``test=mbist``), against the specification's 25,000.
