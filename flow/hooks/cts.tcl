@@ -9,64 +9,50 @@ set ::clock_tree_built 1
 read_sdc $::env(LLC_FLOW_SDC)
 estimate_parasitics -placement
 
-# Find the mean register arrival of the core clock
-set total 0.0
-set count 0
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  if {[string match fakeram7_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
+# Find the driver of a net
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
   }
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  incr count
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
-set mean_arrival [expr {$total / $count}]
-set target [expr {$mean_arrival - $sram_lead}]
-puts "cts: $count core registers, mean clock arrival [format %.1f $mean_arrival] ps, SRAM target [format %.1f $target] ps"
 
-# Find the ungated core tree buffers
-# A tap must be reached from the core clock controller through buffers
-# only, so that no other enable gates the macro clock.
-proc ungated_core_tap {inst} {
+# Tell whether an instance hangs on the core tree through buffers only
+proc on_core_tree {inst} {
   for {set depth 0} {$depth < 32} {incr depth} {
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return 0
-    }
-    set driver ""
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    if {[string match u_core_clock.* [$driver getName]]} {
+    if {[string match u_core_clock.* [$inst getName]]} {
       return 1
     }
-    if {![string match BUF* [[$driver getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
       return 0
     }
-    set inst $driver
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set inst [net_driver $net]
+    if {$inst eq ""} {
+      return 0
+    }
   }
   return 0
 }
 
-set taps {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]] && [ungated_core_tap $inst]} {
-    lappend taps $inst
+# Mean clock arrival over a list of pins
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
-}
-puts "cts: [llength $taps] ungated core tree buffers"
-
-# Read the arrival at every tap
-set tap_arrivals {}
-foreach tap $taps {
-  lappend tap_arrivals [get_property [get_pins [$tap getName]/Y] arrival_max_rise]
+  return [expr {$total / [llength $pins]}]
 }
 
-# Pick the tap that brings a macro closest to the target
+# Pick the tap that brings a gate's loads closest to a target
 # The gate and its wire are taken to add a fixed delay, plus 0.5 ps/um of
 # wire from the tap.
 proc pick_tap {taps tap_arrivals gate gate_delay target tried} {
@@ -91,87 +77,161 @@ proc pick_tap {taps tap_arrivals gate gate_delay target tried} {
   return $best
 }
 
-# Hang the SRAM clock gates on the register tree
-# All gates move together in each round, since every timing update of the
-# clock network takes tens of seconds. Each round corrects a gate's delay
-# by what the last one measured, and a gate still off the target tries a
-# tap it has not tried yet.
-set gate_delays {}
-set kept {}
-set tried {}
-foreach entry $::sram_clock_gates {
-  lappend gate_delays 45.0
-  lappend kept [list "" 1e9]
-  lappend tried {}
+# List the ungated core tree buffers with their arrivals
+proc core_taps {} {
+  set taps {}
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf* [$inst getName]] && [on_core_tree $inst]} {
+      lappend taps $inst
+      lappend arrivals [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    }
+  }
+  return [list $taps $arrivals]
 }
-for {set round 0} {$round < 6} {incr round} {
-  set picks {}
-  foreach entry $::sram_clock_gates gate_delay $gate_delays gate_tried $tried best $kept {
-    set gate [$block findInst [lindex $entry 0]]
-    if {[lindex $best 1] < 5.0} {
-      set pick [list [lindex $best 0] 0.0 0.0]
-      lappend picks $pick
+
+# Hang gates on the register tree
+# Each item is a gate, the clock pins it feeds and their target arrival. All
+# gates move together in each round, since every timing update of the clock
+# network takes tens of seconds. Each round corrects a gate's delay by what
+# the last one measured, a gate still off its target tries a tap it has not
+# tried yet, and the best tap any round measured is kept.
+proc hang_gates {items initial_delay rounds label} {
+  lassign [core_taps] taps tap_arrivals
+  set delays {}
+  set kept {}
+  set tried {}
+  foreach item $items {
+    lappend delays $initial_delay
+    lappend kept [list "" 1e9]
+    lappend tried {}
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set picks {}
+    foreach item $items delay $delays best $kept gate_tried $tried {
+      lassign $item gate pins target
+      if {[lindex $best 1] < 5.0} {
+        set pick [list [lindex $best 0] 0.0 0.0]
+      } else {
+        set pick [pick_tap $taps $tap_arrivals $gate $delay $target $gate_tried]
+        if {$pick eq ""} {
+          error "cts: no register tree buffer near [$gate getName]"
+        }
+      }
       set clock_in [$gate findITerm CLK]
-      $clock_in disconnect
+      if {[$clock_in getNet] ne "NULL"} {
+        $clock_in disconnect
+      }
       $clock_in connect [[[lindex $pick 0] findITerm Y] getNet]
-      continue
+      lappend picks $pick
     }
-    set pick [pick_tap $taps $tap_arrivals $gate $gate_delay $target $gate_tried]
-    if {$pick eq ""} {
-      error "cts: no register tree buffer near [lindex $entry 0]"
+    estimate_parasitics -placement
+    set new_delays {}
+    set new_kept {}
+    set new_tried {}
+    set worst 0.0
+    foreach item $items pick $picks best $kept delay $delays gate_tried $tried {
+      lassign $item gate pins target
+      lassign $pick tap tap_arrival distance
+      set arrival [mean_arrival $pins]
+      set error [expr {abs($arrival - $target)}]
+      set worst [expr {max($worst, $error)}]
+      if {[lindex $best 1] < 5.0} {
+        lappend new_delays $delay
+        lappend new_kept $best
+        lappend new_tried $gate_tried
+        continue
+      }
+      lappend new_delays [expr {$arrival - $tap_arrival - 0.5 * $distance}]
+      lappend new_kept [expr {$error < [lindex $best 1] ? [list $tap $error] : $best}]
+      lappend new_tried [concat $gate_tried [list $tap]]
     }
-    set clock_in [$gate findITerm CLK]
-    if {[$clock_in getNet] ne "NULL"} {
-      $clock_in disconnect
+    set delays $new_delays
+    set kept $new_kept
+    set tried $new_tried
+    puts "cts: $label round $round, worst [format %.1f $worst] ps from the target"
+    if {$round == 0} {
+      remove_idle_buffers
+      lassign [core_taps] taps tap_arrivals
     }
-    $clock_in connect [[[lindex $pick 0] findITerm Y] getNet]
-    lappend picks $pick
+  }
+  foreach item $items best $kept {
+    set clock_in [[lindex $item 0] findITerm CLK]
+    $clock_in disconnect
+    $clock_in connect [[[lindex $best 0] findITerm Y] getNet]
   }
   estimate_parasitics -placement
-  set new_delays {}
-  set new_kept {}
-  set new_tried {}
-  set worst 0.0
-  foreach entry $::sram_clock_gates pick $picks best $kept gate_delay $gate_delays gate_tried $tried {
-    lassign $pick tap tap_arrival distance
-    set arrival [get_property [get_pins [lindex $entry 2]/clk] arrival_max_rise]
-    set error [expr {abs($arrival - $target)}]
-    set worst [expr {max($worst, $error)}]
-    if {[lindex $best 1] < 5.0} {
-      lappend new_delays $gate_delay
-      lappend new_kept $best
-      lappend new_tried $gate_tried
-      continue
+}
+
+# Remove tree buffers left without loads
+proc remove_idle_buffers {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set again 1
     }
-    lappend new_delays [expr {$arrival - $tap_arrival - 0.5 * $distance}]
-    lappend new_kept [expr {$error < [lindex $best 1] ? [list $tap $error] : $best}]
-    lappend new_tried [concat $gate_tried [list $tap]]
   }
-  set gate_delays $new_delays
-  set kept $new_kept
-  set tried $new_tried
-  puts "cts: round $round, worst SRAM clock [format %.1f $worst] ps from the target"
+  puts "cts: $removed idle tree buffers removed"
 }
 
-# Keep the best tap that any round measured
-foreach entry $::sram_clock_gates best $kept {
-  set clock_in [[$block findInst [lindex $entry 0]] findITerm CLK]
-  $clock_in disconnect
-  $clock_in connect [[[lindex $best 0] findITerm Y] getNet]
+# Find the mean register arrival of the core clock
+set registers {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {![string match fakeram7_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend registers $pin
+  }
 }
-estimate_parasitics -placement
+set mean_arrival [mean_arrival $registers]
+set target [expr {$mean_arrival - $sram_lead}]
+puts "cts: [llength $registers] core registers, mean clock arrival [format %.1f $mean_arrival] ps, SRAM target [format %.1f $target] ps"
 
-# Report the macro clock arrivals
+# Hang the SRAM clock gates
+set items {}
+foreach entry $::sram_clock_gates {
+  lassign $entry gate_name old_net macro_name
+  lappend items [list [$block findInst $gate_name] [list [get_pins $macro_name/clk]] $target]
+}
+hang_gates $items 45.0 6 "SRAM gates"
+
+# Report the clock arrivals
 foreach entry $::sram_clock_gates {
   lassign $entry gate_name old_net macro_name
   set macro_pin [get_pins $macro_name/clk]
   set arrival [get_property $macro_pin arrival_max_rise]
-  set net [[[[ord::get_db_block] findInst $gate_name] findITerm CLK] getNet]
+  set net [[[$block findInst $gate_name] findITerm CLK] getNet]
   puts "cts: $macro_name on [$net getName], arrival [format %.1f $arrival] ps, [format %.1f [expr {$mean_arrival - $arrival}]] ps early, slew [format %.1f [get_property $macro_pin slew_max]] ps"
 }
+set low 1e9
+set high 0.0
+foreach pin $registers {
+  set arrival [get_property $pin arrival_max_rise]
+  set low [expr {min($low, $arrival)}]
+  set high [expr {max($high, $arrival)}]
+}
+puts "cts: core register arrivals [format %.1f $low] to [format %.1f $high] ps, mean [format %.1f [mean_arrival $registers]] ps"
+
+# Keep the built tree and list the setup violators before repair
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+report_checks -path_delay max -group_path_count 2000 -format end > $::env(REPORTS_DIR)/cts_violators.txt
 
 # Repair timing against the port budgets
+# The clock gate enables miss by hundreds of ps here, which no repair can
+# recover, so only the worst quarter of the endpoints is worked on.
+set ::env(TNS_END_PERCENT) 25
 repair_timing_helper
-
 detailed_placement
 check_placement -verbose

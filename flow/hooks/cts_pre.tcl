@@ -32,97 +32,68 @@ foreach inst [$block getInsts] {
 }
 puts "cts_pre: [llength $::sram_clock_gates] SRAM clock gates taken off the tree"
 
-# Split the register clock gates
-# A gate that feeds hundreds of flops needs a subtree of its own, which the
-# tree builder balances by clocking the gate far ahead of the registers, and
-# its enable then loses that time. Each gate is cloned so that every copy
-# drives one leaf cluster of nearby flops directly.
-set leaf_size 24
-set clone_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+# Gate the scan ports with the scan enable
+# Outside shift, scan_in then reaches no SI pin and scan_out is held low, so
+# the test ports form no path into or out of the functional clocks.
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [$block findNet scan_enable]
 
-proc split_sinks {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lassign [[$sink getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set keyed {}
-  foreach sink $sinks x $xs y $ys {
-    lappend keyed [list [expr {$wide ? $x : $y}] $sink]
-  }
-  set ordered {}
-  foreach item [lsort -integer -index 0 $keyed] {
-    lappend ordered [lindex $item 1]
-  }
-  set half [expr {[llength $ordered] / 2}]
-  return [concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]] $size] \
-    [split_sinks [lrange $ordered $half end] $size]]
-}
-
-set split_gates 0
-set clones 0
-foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
-    continue
-  }
-  set clock_net [[$gate findITerm CLK] getNet]
-  if {[llength [$clock_net getBTerms]] > 0} {
-    continue
-  }
-  $gate swapMaster $clone_master
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$gated_net getITerms] {
+proc single_load {net} {
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
+      return $iterm
     }
   }
-  set groups [split_sinks $sinks $leaf_size]
-  if {[llength $groups] < 2} {
-    continue
-  }
-  incr split_gates
-  set enable [[$gate findITerm ENA] getNet]
-  set test_enable [[$gate findITerm SE] getNet]
-  set index 0
-  foreach group [lrange $groups 1 end] {
-    incr index
-    set name "[$gate getName]_split_$index"
-    set clone [odb::dbInst_create $block $clone_master $name]
-    set net [odb::dbNet_create $block "${name}_gclk"]
-    $net setSigType CLOCK
-    [$clone findITerm CLK] connect $clock_net
-    [$clone findITerm ENA] connect $enable
-    [$clone findITerm SE] connect $test_enable
-    [$clone findITerm GCLK] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach sink $group {
-      lassign [[$sink getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      $sink disconnect
-      $sink connect $net
-    }
-    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $clone setPlacementStatus PLACED
-    incr clones
-  }
-
-  # Move the original gate to its own group
-  set sum_x 0
-  set sum_y 0
-  foreach sink [lindex $groups 0] {
-    lassign [[$sink getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $gate setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
+  return "NULL"
 }
-puts "cts_pre: $split_gates clock gates split into $clones more copies"
+
+proc gate_with_enable {block master enable name iterm_to_feed} {
+  set source [$iterm_to_feed getNet]
+  set gate [odb::dbInst_create $block $master $name]
+  lassign [[$iterm_to_feed getInst] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set gated [odb::dbNet_create $block "${name}_y"]
+  $iterm_to_feed disconnect
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect $enable
+  [$gate findITerm Y] connect $gated
+  $iterm_to_feed connect $gated
+}
+
+for {set chain 0} {$chain < 16} {incr chain} {
+  # Follow the input buffers to the chain's first SI pin
+  set load [single_load [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {$load ne "NULL" && [$load getMTerm] ne "NULL" && [[$load getMTerm] getName] ne "SI"} {
+    set load [single_load [[[$load getInst] findITerm Y] getNet]]
+  }
+  if {$load eq "NULL"} {
+    error "cts_pre: scan_in\[$chain\] reaches no SI pin"
+  }
+  gate_with_enable $block $and_master $scan_enable "scan_in_gate_$chain" $load
+
+  # Gate the net that drives scan_out, ahead of any output buffer
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set driver ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    gate_with_enable $block $and_master $scan_enable "scan_out_gate_$chain" [[$driver getInst] findITerm A]
+  } else {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+    lassign [[$driver getInst] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set gated [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+    $port disconnect
+    [$gate findITerm A] connect $out_net
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated
+    $port connect $gated
+  }
+}
+puts "cts_pre: scan ports gated by the scan enable"
