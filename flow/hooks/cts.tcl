@@ -229,9 +229,11 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 report_checks -path_delay max -group_path_count 2000 -format end > $::env(REPORTS_DIR)/cts_violators.txt
 
 # Repair timing against the port budgets
-# The clock gate enables miss by hundreds of ps here, which no repair can
-# recover, so only the worst quarter of the endpoints is worked on.
+# Paths that ideal clocks hid miss by up to 220 ps here, which sizing cannot
+# recover, so setup repair works on the worst quarter of the endpoints and
+# stops after 100 moves.
 set ::env(TNS_END_PERCENT) 25
-repair_timing_helper
+repair_timing_helper -setup -max_iterations 100
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

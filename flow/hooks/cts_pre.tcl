@@ -97,3 +97,72 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
 }
 puts "cts_pre: scan ports gated by the scan enable"
+
+# Buffer the scan enable
+# Every mode holds scan_enable constant, so the resizer leaves it as one net
+# of about 13,000 pins. It gets a tree of buffers here, each driving one
+# cluster of nearby pins.
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach sink $sinks x $xs y $ys {
+    lappend keyed [list [expr {$wide ? $x : $y}] $sink]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend ordered [lindex $item 1]
+  }
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]] $size] \
+    [split_sinks [lrange $ordered $half end] $size]]
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+set level 0
+set buffers 0
+set group_size 24
+while {[llength $loads] > $group_size} {
+  set next {}
+  set index 0
+  foreach group [split_sinks $loads $group_size] {
+    set name "scan_enable_buffer_${level}_$index"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $scan_enable
+    lappend next [$buffer findITerm A]
+    incr index
+    incr buffers
+  }
+  set loads $next
+  set group_size 16
+  incr level
+}
+puts "cts_pre: scan enable buffered by $buffers buffers in $level levels"

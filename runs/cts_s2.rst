@@ -1,0 +1,97 @@
+Clock tree of run s2
+====================
+
+Run ``s2`` is the first to pass the clock tree, on the RTL of commit 8a49e2d
+with its scan chains stitched after global placement (16 chains of 800 and
+801 flops, one lockup latch). The tree took five attempts. Each was judged at
+the tree stage, before timing repair, from ``cts_violators.txt`` and the
+hook's own lines in ``4_1_cts.log``. Slacks are at SS in the functional mode
+with parasitics estimated from placement.
+
+SRAM clock gates
+----------------
+
+The plan hangs the SRAM clock pins on the register tree 30 to 40 ps early. The
+gates of the wrappers are taken off the tree before it is built and hung on a
+tree buffer after it. On a trial tree (run ``ct``, the placement of ``p2``),
+the wrappers' ``ICGx2_ASAP7_75t_R`` took 110 ps from its clock pin to the
+macro and gave 150 ps of slew there::
+
+    probe:  on clkbuf_1_1__f_tck: ... gate 153.9 macro 265.1 slew 149.8
+
+Each SRAM gate is therefore swapped for ``ICGx5_ASAP7_75t_L`` before the
+tree is built, and the macro slew fell to 51 to 58 ps at SS. A tap is picked
+for each gate by its measured arrival, in rounds that move all 14 gates
+together, since each timing update of the clock network takes about 50 s.
+Trying each tap alone took over five minutes for the first gate.
+
+Register clock gates
+--------------------
+
+The tree builder puts the 67 register clock gates on a tree of their own
+("Clock net core_clk for macros has 66 sinks") and clocks them about 300 ps
+ahead of the registers, so their enables lose that time. Three fixes were
+tried on the ``s2`` placement and none was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - WNS ps
+     - TNS ns
+     - hold ps
+     - core register arrivals ps
+   * - tree builder alone (trial ``ct``, ``p2`` RTL)
+     - -238
+     - -268
+     - --
+     - --
+   * - gates split into 464 copies of at most 24 flops each
+     - -489
+     - --
+     - --
+     - --
+   * - split, then hung on the register tree
+     - -536
+     - -79.1
+     - -240
+     - 567 to 842
+   * - split, subtrees removed, then hung
+     - -458
+     - -75.9
+     - -287
+     - 600 to 865
+   * - the same inside the flow
+     - --
+     - --
+     - --
+     - 476 to 925
+   * - tree builder alone, SRAM gates hung (kept)
+     - -224
+     - -110
+     - --
+     - 521 to 719
+
+The split copies went onto the gates' own tree in clusters up to 333 um
+across, and moving hundreds of gates at once shifted the taps' arrivals from
+round to round, so the rounds did not settle. The kept tree leaves the
+register clock gates to the tree builder. The SRAM leads of the kept tree
+are 13 to 52 ps (9 of the 14 within 30 to 40 ps).
+
+Scan ports
+----------
+
+The first tree showed 16 endpoints at -8.7 ns: the stitched ``scan_in`` pins
+reach SI pins of core flops, and the tck-referenced 9 ns input budget then
+counts against the one-period bound of the crossing. The scan ports are now
+gated by the scan enable (an AND2 on each ``scan_in`` and ``scan_out``), so
+outside shift they form no path into or out of the functional clocks.
+
+What this calls for
+-------------------
+
+The worst paths of every attempt are RTL paths that ideal clocks hid:
+``rsp_ready`` (610 ps outside) into the clock gate enable of the response
+register, through an inverter that drives 18 gate enables, and the tag
+lookup's pending checks from ``bank_id_q``. They are left for the next RTL
+change, together with the register clock gate handling of the tree.
