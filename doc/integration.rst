@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``llc_bank`` is handed to the LLC slice as a hardened block, placed eight
-times in each slice. It is a 265 um square with 14 SRAM macros inside,
+times in each slice. It is a 279.8 um square (run s2) with 14 SRAM macros inside,
 signals on M1 to M7 and its power mesh on M8 and M9. The ports and registers
 are defined in the LLC bank interface, and the design in the LLC bank
 specification.

@@ -74,6 +74,12 @@ export LLC_FLOW_SDC = $(SDC_FILE)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# The ASAP7 technology LEF has no antenna rules, so there is nothing to
+# repair. repair_antennas still ran for over 25 minutes on this block without
+# output, so both of its passes are skipped.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/layer_rc.tcl
 
