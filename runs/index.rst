@@ -2,11 +2,13 @@ Runs
 ====
 
 Each row is one flow run of ``llc_bank`` on ``flow/config.mk``. Slacks are
-at SS with 5% OCV and the specification's uncertainty, parasitics estimated
-from placement, ideal clocks; hold at FF. WNS and TNS are the worst over
-func, scan_capture and mbist (scan_shift has positive setup slack in every
-run). Overflow and DRC count are for runs that reached global and detailed
-routing.
+at SS with 5% OCV and the specification's uncertainty; up to placement with
+parasitics estimated from placement and ideal clocks, hold at FF, and WNS and
+TNS the worst over func, scan_capture and mbist (scan_shift has positive
+setup slack in every run). From the clock tree on, the figures are the
+functional mode's from the flow's own repair log, with propagated clocks and
+both corners loaded. Overflow and DRC count are for runs that reached global
+and detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +73,43 @@ routing.
      - --
      - 40,671 (54%)
      - `Placement after the RTL fixes <place_p2.rst>`_
+   * - s2
+     - 8a49e2d
+     - 4_1_cts, tree built, before repair
+     - -224
+     - -62.8
+     - --
+     - --
+     - --
+     - --
+     - `Clock tree of run s2 <cts_s2.rst>`_
+   * - s2
+     - 8a49e2d
+     - 4_1_cts, after repair (2,649 hold buffers)
+     - -95.5
+     - -8.6
+     - -96.3
+     - --
+     - --
+     - +2.4% area
+     - `Clock tree of run s2 <cts_s2.rst>`_
+   * - s2
+     - 8a49e2d
+     - 5_1_grt, before repair
+     - -105
+     - -28.6
+     - --
+     - --
+     - --
+     - --
+     - `Clock tree of run s2 <cts_s2.rst>`_
+   * - s2q
+     - 8a49e2d
+     - 5_1_grt from the s2 tree before its repair, no repair
+     - --
+     - --
+     - --
+     - 0 (13.7% of M2 to M7)
+     - --
+     - --
+     - `Clock tree of run s2 <cts_s2.rst>`_
