@@ -87,11 +87,67 @@ counts against the one-period bound of the crossing. The scan ports are now
 gated by the scan enable (an AND2 on each ``scan_in`` and ``scan_out``), so
 outside shift they form no path into or out of the functional clocks.
 
+Clock report after repair
+-------------------------
+
+``make clock-report`` on ``4_cts.odb`` of ``s2`` after its repair, with
+parasitics estimated from placement (``scripts/clock_report.py``, 12
+sessions in 658 s), ends ``CLOCK_REPORT FAIL`` with 56 targets met and 40
+missed. The functional mode's core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion ps (min, mean, max)
+     - skew ps
+     - clock slew ps
+     - worst port register ps
+     - SRAM lead ps
+   * - slow
+     - 521, 632, 769
+     - 248
+     - 120
+     - -110
+     - 21 to 60
+   * - typical
+     - 392, 480, 573
+     - 181
+     - 119
+     - -88
+     - 19 to 49
+   * - fast
+     - 320, 397, 469
+     - 149
+     - 120
+     - -77
+     - 19 to 43
+
+The port register that misses 46 ps by the most is
+``u_miss_unit.fill_beat[130]``. The clock slew of 119 ps at typical (limit
+60 ps) is at ``u_miss_unit.entry_way[10]``. The SRAM leads differ from the
+hook's own figures (13 to 52 ps), which were taken before repair and against
+the mean before the gates were hung. None of these is met yet. In scan shift the mean of ``tck`` lies on the core registers behind
+the test clock mux, so the TAP's own registers stand 776 ps before it at SS.
+
+::
+
+    FAIL port registers func slow clk: 1472 registers, worst -110.2 ps from the mean at u_miss_unit.fill_beat[130]$_DFFE_PP_/CLK, limit 46 ps
+    FAIL clock slew func typical registers: worst 118.5 ps at u_miss_unit.entry_way[10]$_DFFE_PN_/CLK, limit 60 ps
+
 What this calls for
 -------------------
 
-The worst paths of every attempt are RTL paths that ideal clocks hid:
+Run ``s2`` went from detailed placement straight to the tree, without the
+placement repair (``3_6_place_repair_timing``) that took ``p2`` from -150 to
+-2.9 ps, so the tree's repair started from -224 ps. The flow must run that
+repair before the tree. The worst paths left are RTL paths that ideal clocks
+hid:
 ``rsp_ready`` (610 ps outside) into the clock gate enable of the response
 register, through an inverter that drives 18 gate enables, and the tag
 lookup's pending checks from ``bank_id_q``. They are left for the next RTL
 change, together with the register clock gate handling of the tree.
+
+.. image:: cts_s2.png
+   :width: 320
+   :alt: placement density of run s2 after the clock tree
