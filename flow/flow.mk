@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_MODES = func scan_shift scan_capture mbist
 
-.PHONY: sram-libs synth floorplan place place-repair cts route final
+.PHONY: sram-libs synth floorplan place cts route final
 .PHONY: flow-checks check-floorplan check-floorplan-bad flow-ci
 
 # Build run-time SRAM views
@@ -45,16 +45,7 @@ floorplan: synth
 place: floorplan
 	cd $(FLOW_ROOT) && $(ORFS) 3_3_place_gp
 
-# Repair timing on the placed design before the tree
-# ORFS builds the tree from 3_place.odb, a copy of detailed placement, and
-# runs the placement repair only as a target of its own. Its result takes
-# the copy's place, with its own date, so that a repeated make keeps the tree.
-place-repair: place
-	cd $(FLOW_ROOT) && $(ORFS) place
-	cd $(FLOW_ROOT) && $(ORFS) place_repair_timing
-	cp -p $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
-
-cts: place-repair
+cts: place
 	cd $(FLOW_ROOT) && $(ORFS) cts
 
 route: cts
