@@ -141,7 +141,10 @@ What this calls for
 Run ``s2`` went from detailed placement straight to the tree, without the
 placement repair (``3_6_place_repair_timing``) that took ``p2`` from -150 to
 -2.9 ps, so the tree's repair started from -224 ps. The flow must run that
-repair before the tree. The worst paths left are RTL paths that ideal clocks
+repair before the tree. A first try of it on ``s2`` began at -8,566 ps on
+``scan_out[14]``, because the scan ports are gated only at the tree stage,
+so the gating and the scan enable's buffers must move into the stitcher
+first. It was stopped there. The worst paths left are RTL paths that ideal clocks
 hid:
 ``rsp_ready`` (610 ps outside) into the clock gate enable of the response
 register, through an inverter that drives 18 gate enables, and the tag
