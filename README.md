@@ -20,7 +20,7 @@ edge, tag and spare macros in the north band, placement density in colour.*
 | read bandwidth, sustained hits with the scrubber on | at least 34.0 GB/s | 34.12 GB/s | bench `test=workload`, 39a022e |
 | read-hit latency, first beat | at most 8 cycles | 7 cycles, both slot phases | bench `test=latency`, 39a022e |
 | March C- through the TAP | at most 25,000 cycles | 22,778 cycles | bench `test=mbist`, 39a022e |
-| cells | about 50,000 (limit 100,000) | 69,575 at synthesis | `s2`, 8a49e2d (SPARE_LINES chosen in runs/spare_lines.rst) |
+| cells | about 50,000 (limit 100,000) | 69,561 at synthesis (signoff `size` passes) | `s2`, 8a49e2d (SPARE_LINES chosen in runs/spare_lines.rst) |
 | placed setup slack at SS (func, scan_capture, mbist) | no worse than -47 ps | -2.9 ps (TNS -11 ps), hold +0.25 ps | `p2`, 39a022e, runs/place_p2.rst |
 | setup and hold slack after the clock tree, func at SS | not negative | setup -95.5 ps (TNS -8.6 ns), hold -96.3 ps, flow's own figures | `s2`, 8a49e2d, runs/cts_s2.rst |
 | port registers from the mean clock arrival | within 46 ps at every corner | -110 ps (SS), -88 ps (TT), -77 ps (FF) | `s2` clock report, runs/cts_s2.rst |
