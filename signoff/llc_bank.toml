@@ -65,6 +65,56 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each holds a chain's bit for half a shift cycle where the chain passes between clock trees"
 
+# Clock domain crossings
+# In scan capture the reset synchronizers are bypassed, so the resets and
+# the TAP reset act on the registers as data at the capture pulses.
+[[crossing]]
+scheme = "other"
+modes = ["scan_capture"]
+from = ["presetn", "rst_n", "trst_n", "u_apb_regs.request_index", "u_apb_regs.request_wdata", "u_apb_regs.request_write"]
+reason = "test_mode bypasses the reset synchronizers; scan capture gives each domain two pulses with all inputs held"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_clock.grant_seen", "u_apb_clock.shift_grant", "u_apb_regs.acknowledge", "u_apb_regs.irq_level", "u_apb_regs.request", "u_core_clock.grant_seen", "u_core_clock.shift_grant", "u_jtag_tap.start_acknowledge", "u_jtag_tap.start_request", "u_mbist.bist_done", "u_mbist.bist_hold"]
+reason = "four-phase APB and TAP handshakes, the interrupt level and the scan clock grants, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn", "rst_n"]
+reason = "asserted asynchronously and released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_index", "u_apb_regs.request_wdata", "u_apb_regs.request_write", "u_apb_regs.response_rdata", "u_apb_regs.response_error"]
+reason = "held stable from before the handshake's request or acknowledge is raised until it is seen through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.bist_cycles", "u_mbist.bist_fail", "u_mbist.bist_lines_retired", "u_mbist.bist_single_words", "u_mbist.bist_spares_bad", "u_mbist.bist_ways_disabled"]
+reason = "BIST results are final before bist_done rises, and the TAP reads them only after done is seen through its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["bank_id"]
+reason = "strap that is tied for each bank and never changes while the bank runs"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TAP reset, which clears the TAP flops asynchronously; the BIST start handshake's TAP end is among them"
+
+# Inputs that the interface defines but the bank does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]"]
+reason = "APB registers are word aligned, and requests address whole 64-byte lines"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "no writable register field lies in bits 18 to 30"
+
 # Power from the workload run, fed from the bumps of the plan
 [power]
 workload = "test=workload"
