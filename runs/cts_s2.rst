@@ -135,6 +135,49 @@ the test clock mux, so the TAP's own registers stand 776 ps before it at SS.
     FAIL port registers func slow clk: 1472 registers, worst -110.2 ps from the mean at u_miss_unit.fill_beat[130]$_DFFE_PP_/CLK, limit 46 ps
     FAIL clock slew func typical registers: worst 118.5 ps at u_miss_unit.entry_way[10]$_DFFE_PN_/CLK, limit 60 ps
 
+Sign-off checks before routing
+------------------------------
+
+Some of signoff's checks were run on the databases of ``s2`` before routing,
+each in a folder of its own. ``files.odb`` pointed at the stage's database
+through a variant folder of links, so these are not runs on a final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - checks
+     - result
+   * - synthesized netlist
+     - gatesim (synthesized half), size
+     - every bench run passes from three random starts and from all ones;
+       69,561 cells
+   * - ``3_3_place_gp`` (stitched)
+     - ``--early``, equiv
+     - pass (sdc 44 of 44, constrained 33 of 33); equiv 6 of 6
+   * - ``3_5_place_dp``
+     - equiv
+     - 6 of 6
+   * - ``4_1_cts_tree`` and ``4_cts``
+     - equiv
+     - fails on one register
+   * - ``4_cts``
+     - structure, crossings
+     - pass, once the crossings and unread inputs were listed with reasons
+
+The failing register is the last flop of chain 2::
+
+    fail registers: 1 of 12950 registers' next states differ from the synthesised netlist: u_fault_map.retired_lines[205]
+
+Its D input and the loads of its output are the same at ``3_5_place_dp`` and
+after the tree, apart from the AND gate that now takes its output to
+``scan_out[2]``, so the clock tree stage's hooks are the suspects. The cause
+is not found yet.
+
+Run ``s2q`` took the ``s2`` tree before its repair through global routing
+(no overflow) into detailed routing, which ended its first pass with
+28,598 violations. It was not carried further.
+
 What this calls for
 -------------------
 
