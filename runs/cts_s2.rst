@@ -169,10 +169,18 @@ The failing register is the last flop of chain 2::
 
     fail registers: 1 of 12950 registers' next states differ from the synthesised netlist: u_fault_map.retired_lines[205]
 
-Its D input and the loads of its output are the same at ``3_5_place_dp`` and
-after the tree, apart from the AND gate that now takes its output to
-``scan_out[2]``, so the clock tree stage's hooks are the suspects. The cause
-is not found yet.
+The scan port gating of the tree stage's first hook caused it. A long-wire
+buffer that the resizer had put after this flop drove both ``scan_out[2]``
+and functional loads of the flop, and the hook gated that buffer's input
+with the scan enable, which held those loads low outside shift. Equiv on
+the database after that hook alone, and after the hook with only the
+gating, showed the same register; the scan enable's buffers alone did not.
+The hook now gates each ``scan_out`` between the port and its net, and
+renames the net, since the netlist would otherwise read a net named
+``scan_out[2]`` as the port (equiv then found a loop through every
+``scan_out``). With the fix, equiv after the hook differs only at the 14
+SRAM clock gates, which the hook takes off the tree until they are hung
+again after it. The ``s2`` databases predate the fix.
 
 Run ``s2q`` took the ``s2`` tree before its repair through global routing
 (no overflow) into detailed routing, which ended its first pass with

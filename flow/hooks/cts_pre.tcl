@@ -72,29 +72,23 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   gate_with_enable $block $and_master $scan_enable "scan_in_gate_$chain" $load
 
-  # Gate the net that drives scan_out, ahead of any output buffer
-  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set driver ""
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    gate_with_enable $block $and_master $scan_enable "scan_out_gate_$chain" [[$driver getInst] findITerm A]
-  } else {
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
-    lassign [[$driver getInst] getLocation] x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    set gated [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
-    $port disconnect
-    [$gate findITerm A] connect $out_net
-    [$gate findITerm B] connect $scan_enable
-    [$gate findITerm Y] connect $gated
-    $port connect $gated
-  }
+  # Gate scan_out at the port
+  # A buffer ahead of the port can also feed functional loads of the last
+  # flop, so the gate goes between the port and its net. The net loses the
+  # port's name, which the netlist would otherwise read as the port.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [$port getNet]
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  lassign [$port getFirstPinLocation] found x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set gated [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  $port disconnect
+  $out_net rename "scan_out_${chain}_ungated"
+  [$gate findITerm A] connect $out_net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  $port connect $gated
 }
 puts "cts_pre: scan ports gated by the scan enable"
 
