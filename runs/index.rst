@@ -113,3 +113,13 @@ and detailed routing.
      - --
      - --
      - `Clock tree of run s2 <cts_s2.rst>`_
+   * - s2q
+     - 8a49e2d
+     - 5_2_route, first pass, stopped
+     - --
+     - --
+     - --
+     - 0
+     - 28,598
+     - --
+     - `Clock tree of run s2 <cts_s2.rst>`_

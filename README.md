@@ -49,9 +49,13 @@ after repair, on paths that ideal clocks hid at placement (runs/cts_s2.rst),
 and its tree leaves the register clock gates about 300 ps early. The RTL is
 not frozen. Detailed routing, the GDS and the whole sign-off were not reached
 in this pass: run `s2q` (the `s2` tree before repair, globally routed without
-overflow) was in detailed routing when the work stopped. `signoff/pending`
-lists the slack and clock misses with their figures. The design is not
-signed off.
+overflow) ended its first detailed routing pass with 28,598 violations and
+was stopped. Signoff's size, gatesim (synthesized netlist), early, equiv,
+structure and crossings checks were run on the databases before routing
+(runs/cts_s2.rst); equiv found a register cut off by the tree hook's scan
+port gating, which is fixed in the hook but not yet rebuilt.
+`signoff/pending` lists the slack, clock and equiv misses with their
+figures. The design is not signed off.
 
 ## Using the repository
 
