@@ -58,6 +58,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/place_repair.tcl
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.010
@@ -73,12 +74,19 @@ export LLC_FLOW_SDC = $(SDC_FILE)
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The first pass of s2q took 72 minutes and left 28,598 markers, so the router
+# is bounded: a non-converging run ends with its database and report written.
+export DETAILED_ROUTE_END_ITERATION = 24
 
 # The ASAP7 technology LEF has no antenna rules, so there is nothing to
 # repair. repair_antennas still ran for over 25 minutes on this block without
 # output, so both of its passes are skipped.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# GDS: the kit ships the fakeram LEFs with no layout, so the SRAMs stay
+# black boxes in the merged GDS.
+export GDS_ALLOW_EMPTY = fakeram7_.*
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/layer_rc.tcl
@@ -94,5 +102,6 @@ STAGE_RESULTS = $(WORK_HOME)/results/asap7/llc_bank/$(FLOW_VARIANT)
 $(STAGE_RESULTS)/1_2_yosys.v: $(SYNTH_SCRIPT)
 $(STAGE_RESULTS)/1_synth.odb: $(wildcard $(FLOW_DIR)/sdc/*)
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOORPLAN_PY) $(FOOTPRINT_TCL) $(POST_FLOORPLAN_TCL)
-$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/hooks/clock_domain.tcl
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/hooks/clock_domain.tcl $(FLOW_DIR)/hooks/scan_enable.tcl
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)

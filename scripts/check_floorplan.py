@@ -22,6 +22,8 @@ EAST = re.compile(r"^(fill_|wb_)")
 WEST = re.compile(r"^(apb_|tck$|tms$|tdi$|tdo$|trst_n$|scan_|test_mode$|rst_n$|presetn$|pclk$|bank_id)")
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_")
 PLAIN_FLOP = re.compile(r"^DFFHQNx\d_ASAP7_75t_")
+BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
+CONTROLLER = re.compile(r"^(u_core_clock|u_apb_clock)\.")
 
 
 class Checker:
@@ -30,6 +32,7 @@ class Checker:
         self.settings = settings
         self.dbu = block.getDbUnitsPerMicron()
         self.failures = []
+        self.domains = {}
 
     def um(self, value):
         return value / self.dbu
@@ -287,9 +290,15 @@ class Checker:
                     plain += 1
         self.result("scan_flops", scan_flops and plain == 0,
                     f"({len(scan_flops)} scan flops, {plain} plain flops off a raw clock)")
-        enable = self.block.findNet("scan_enable")
-        loose = sum(1 for inst in scan_flops if enable is None or inst.findITerm("SE").getNet() != enable)
-        self.result("scan_enable", loose == 0, f"({loose} scan flops off the scan enable)")
+
+        tree, buffers = self.enable_tree(self.block.findNet("scan_enable"))
+        loose = 0
+        for inst in scan_flops:
+            net = inst.findITerm("SE").getNet()
+            if net is None or net.getId() not in tree:
+                loose += 1
+        self.result("scan_enable", loose == 0,
+                    f"({loose} scan flops off the scan enable, {buffers} buffers in its tree)")
 
         scan_inputs = [self.block.findBTerm(f"scan_in[{index}]") for index in range(CHAIN_COUNT)]
         stitched = [port for port in scan_inputs if port is not None and port.getNet() is not None
@@ -302,41 +311,129 @@ class Checker:
             output = inst.findITerm("QN").getNet()
             if output is not None:
                 driver_of[output.getId()] = inst
+
         lengths = []
+        ungated = []
+        crossings = 0
+        unlatched = 0
+        latches = 0
+        unclocked = 0
         for index in range(CHAIN_COUNT):
-            port = self.block.findBTerm(f"scan_out[{index}]")
-            length = 0
-            net = port.getNet() if port else None
-            seen = set()
-            while net is not None and net.getId() not in seen:
-                seen.add(net.getId())
-                flop = self.chain_driver(net, driver_of)
-                if flop is None:
-                    break
-                length += 1
-                net = flop.findITerm("SI").getNet()
-            lengths.append(length)
+            flops, in_gated, out_gated, start = self.trace_chain(index, tree, driver_of)
+            lengths.append(len(flops))
+            if not (in_gated and out_gated and start == f"scan_in[{index}]"):
+                ungated.append(str(index))
+
+            # Lockup latches where the chain changes clock domain
+            domains = [self.clock_domain(flop.findITerm("CLK").getNet()) for flop, _ in flops]
+            unclocked += domains.count("")
+            latches += sum(1 for _, latched in flops if latched)
+            for position in range(1, len(flops)):
+                if domains[position] != domains[position - 1]:
+                    crossings += 1
+                    if not flops[position][1]:
+                        unlatched += 1
+
         spread = (max(lengths) - min(lengths)) / max(max(lengths), 1)
         self.result("scan_chains", min(lengths) > 0 and spread <= CHAIN_SPREAD and sum(lengths) == len(scan_flops),
                     f"({CHAIN_COUNT} chains, {min(lengths)} to {max(lengths)} flops, {sum(lengths)} of {len(scan_flops)})")
+        self.result("scan_ports", not ungated,
+                    f"({CHAIN_COUNT - len(ungated)} of {CHAIN_COUNT} chains run from their own scan_in to scan_out "
+                    f"through gates on the scan enable" + (f", not chains {' '.join(ungated)}" if ungated else "") + ")")
+        self.result("scan_lockups", unlatched == 0 and unclocked == 0,
+                    f"({crossings} clock domain changes, {unlatched} without a lockup latch, {latches} latches, "
+                    f"{unclocked} flops without a clock controller)")
 
-    def chain_driver(self, net, driver_of):
-        # Follow buffers and lockup latches back to the scan flop that drives the net
-        for _ in range(8):
+    def enable_tree(self, enable):
+        # Collect the scan enable net and every net below it through buffers
+        tree = set()
+        buffers = 0
+        pending = [enable] if enable is not None else []
+        while pending:
+            net = pending.pop()
+            tree.add(net.getId())
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                if not iterm.isInputSignal() or not BUFFER.match(inst.getMaster().getName()):
+                    continue
+                output = inst.findITerm("Y").getNet()
+                if output is not None and output.getId() not in tree:
+                    buffers += 1
+                    pending.append(output)
+        return tree, buffers
+
+    def trace_chain(self, index, tree, driver_of):
+        # Walk one chain from its scan_out port back to its scan_in port
+        # Buffers, hold cells and lockup latches pass the bit on, and an AND
+        # whose other input is on the scan enable tree is a port gate. Each
+        # flop is listed from the chain end, with whether a lockup latch lies
+        # between it and the flop listed before it.
+        flops = []
+        gates_before_flops = 0
+        gates_since_flop = 0
+        latched = False
+        port = self.block.findBTerm(f"scan_out[{index}]")
+        net = port.getNet() if port else None
+        seen = set()
+        while net is not None and net.getId() not in seen:
+            seen.add(net.getId())
             if net.getId() in driver_of:
-                return driver_of[net.getId()]
+                flop = driver_of[net.getId()]
+                flops.append((flop, latched))
+                latched = False
+                gates_since_flop = 0
+                net = flop.findITerm("SI").getNet()
+                continue
             source = None
             for iterm in net.getITerms():
                 if iterm.isOutputSignal():
                     source = iterm.getInst()
             if source is None:
-                return None
+                break
             inputs = [iterm for iterm in source.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None
-                      and iterm.getNet().getSigType() == "SIGNAL" and iterm.getMTerm().getName() not in ("CLK",)]
-            if len(inputs) != 1:
-                return None
-            net = inputs[0].getNet()
-        return None
+                      and iterm.getNet().getSigType() == "SIGNAL" and iterm.getMTerm().getName() != "CLK"]
+            data = [iterm for iterm in inputs if iterm.getNet().getId() not in tree]
+            if len(data) != 1:
+                break
+            master = source.getMaster().getName()
+            if master.startswith("AND") and len(inputs) == 2:
+                gates_since_flop += 1
+                if not flops:
+                    gates_before_flops += 1
+            elif master.startswith("DLL"):
+                latched = True
+            elif len(inputs) != 1:
+                break
+            net = data[0].getNet()
+        start = None
+        if net is not None and flops and net.getBTerms():
+            start = net.getBTerms()[0].getName()
+        return flops, gates_since_flop > 0, gates_before_flops > 0, start
+
+    def clock_domain(self, net):
+        # Walk up a clock net through buffers and gates to its clock controller
+        first = net
+        if first is not None and first.getId() in self.domains:
+            return self.domains[first.getId()]
+        domain = ""
+        for _ in range(32):
+            if net is None:
+                break
+            driver = None
+            for iterm in net.getITerms():
+                if iterm.isOutputSignal():
+                    driver = iterm.getInst()
+            if driver is None:
+                break
+            match = CONTROLLER.match(driver.getName())
+            if match:
+                domain = match.group(1)
+                break
+            clock_in = driver.findITerm("CLK") or driver.findITerm("A")
+            net = clock_in.getNet() if clock_in is not None else None
+        if first is not None:
+            self.domains[first.getId()] = domain
+        return domain
 
 
 def read_settings(path):

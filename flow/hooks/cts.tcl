@@ -188,6 +188,69 @@ proc remove_idle_buffers {} {
   puts "cts: $removed idle tree buffers removed"
 }
 
+# Setup and hold TNS, in ps, and their sum with setup counted twice
+# Setup misses need sizing that repair cannot always find, while hold misses
+# take only buffers.
+proc slack_total {} {
+  estimate_parasitics -placement
+  set setup [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::total_negative_slack_cmd min] * 1e12}]
+  return [list [expr {2.0 * $setup + $hold}] $setup $hold]
+}
+
+# Move buffers of the register tree's root chain onto the gate tree
+# The tree builder delays the ungated registers behind a chain of buffers
+# at the root, while the registers behind clock gates come out about 90 ps
+# earlier on average, which costs hold buffers and setup alike. Each step
+# moves the chain's last buffer in front of the gate tree's root, shifting
+# the two groups towards each other, and the count with the least weighted
+# TNS is kept.
+set root_net [$block findNet core_clk]
+set gate_root [$block findInst clkbuf_0_core_clk]
+set register_root [$block findInst clkbuf_regs_1_clk]
+set chain {}
+if {$root_net ne "NULL" && $gate_root ne "NULL" && $register_root ne "NULL"} {
+  set inst $register_root
+  while {[[[$inst findITerm A] getNet] getName] ne "core_clk"} {
+    set inst [net_driver [[$inst findITerm A] getNet]]
+    if {$inst eq "" || ![string match delaybuf* [$inst getName]]} {
+      set chain {}
+      break
+    }
+    set chain [linsert $chain 0 $inst]
+  }
+}
+set moved {}
+set best [slack_total]
+puts "cts: register root chain of [llength $chain] buffers, setup TNS [format %.0f [lindex $best 1]] ps, hold TNS [format %.0f [lindex $best 2]] ps"
+foreach buffer [lreverse $chain] {
+  set buffer_in [[$buffer findITerm A] getNet]
+  set buffer_out [[$buffer findITerm Y] getNet]
+  set head [expr {[llength $moved] ? [lindex $moved 0] : $gate_root}]
+  [$register_root findITerm A] disconnect
+  [$register_root findITerm A] connect $buffer_in
+  [$head findITerm A] disconnect
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $root_net
+  [$head findITerm A] connect $buffer_out
+  set result [slack_total]
+  puts "cts: [expr {[llength $moved] + 1}] buffers moved, setup TNS [format %.0f [lindex $result 1]] ps, hold TNS [format %.0f [lindex $result 2]] ps"
+  if {[lindex $result 0] <= [lindex $best 0]} {
+    # Undo the last move
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $root_net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $buffer_in
+    [$register_root findITerm A] disconnect
+    [$register_root findITerm A] connect $buffer_out
+    break
+  }
+  set best $result
+  set moved [linsert $moved 0 $buffer]
+}
+estimate_parasitics -placement
+puts "cts: [llength $moved] register root buffers moved onto the gate tree"
+
 # Find the mean register arrival of the core clock
 set registers {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {

@@ -93,6 +93,8 @@ puts "stitch: [llength $flops(u_core_clock)] core and [llength $flops(u_apb_cloc
 
 # Split into chains whose lengths differ by one at most
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set and_master [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [$block findNet scan_enable]
 set lockups 0
 set start 0
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -114,8 +116,21 @@ for {set chain 0} {$chain < $::chain_count} {incr chain} {
     set in_net [odb::dbNet_create $block "scan_in_$chain"]
     $in_port connect $in_net
   }
+
+  # Gate scan_in at the first flop
+  # Outside shift the gate holds the first SI pin low, so that the test
+  # port's budget forms no path into the functional clocks.
+  set first [lindex $members 0]
+  set gate [odb::dbInst_create $block $and_master "scan_in_gate_$chain"]
+  lassign [$first getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $in_net
+  [$gate findITerm B] connect $scan_enable
+  set feed [odb::dbNet_create $block "scan_in_gate_${chain}_y"]
+  [$gate findITerm Y] connect $feed
+
   set previous ""
-  set feed $in_net
   foreach flop $members {
     set domain [dict get $domain_of [$flop getName]]
 
@@ -141,13 +156,28 @@ for {set chain 0} {$chain < $::chain_count} {incr chain} {
     set previous $flop
   }
 
-  # Drive scan_out from the last flop
+  # Drive scan_out from the last flop through a gate at the port
+  # The last flop's output can also have functional loads, so the gate goes
+  # between the port and that net, and only the port is held low outside
+  # shift. The net is renamed to mark the chain end in the netlists.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$out_port getNet]
   $out_port disconnect
-  $out_port connect $feed
   drop_if_unread $tie_net
+  $feed rename "scan_out_${chain}_ungated"
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  lassign [$out_port getFirstPinLocation] found x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $feed
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  [$gate findITerm Y] connect $gated
+  $out_port connect $gated
   puts $report "chain $chain length $length first [[lindex $members 0] getName] last [[lindex $members end] getName]"
 }
 close $report
 puts "stitch: $total flops in $::chain_count chains, $lockups lockup latches"
+puts "stitch: scan_in and scan_out of every chain gated by the scan enable"
+
+source $::env(LLC_FLOW_DIR)/hooks/scan_enable.tcl

@@ -38,6 +38,33 @@ def main():
     odb.dbBox_create(pin, layer, die.xMin(), y, die.xMin() + height, y + width)
     print("bad_floorplan: req_data[0] moved to the west edge")
 
+    # Bypass the scan_out gate of chain 0
+    gate = block.findInst("scan_out_gate_0")
+    ungated = gate.findITerm("A").getNet()
+    gated = gate.findITerm("Y").getNet()
+    for bterm in list(gated.getBTerms()):
+        bterm.disconnect()
+        bterm.connect(ungated)
+    for iterm in list(gated.getITerms()):
+        if iterm.isInputSignal():
+            iterm.disconnect()
+            iterm.connect(ungated)
+    odb.dbInst_destroy(gate)
+    odb.dbNet_destroy(gated)
+    print("bad_floorplan: scan_out_gate_0 removed, scan_out[0] driven ungated")
+
+    # Remove the lockup latches
+    for latch in [inst for inst in block.getInsts() if inst.getName().startswith("scan_lockup_")]:
+        held = latch.findITerm("Q").getNet()
+        source = latch.findITerm("D").getNet()
+        for iterm in list(held.getITerms()):
+            if iterm.isInputSignal():
+                iterm.disconnect()
+                iterm.connect(source)
+        print(f"bad_floorplan: lockup latch {latch.getName()} removed")
+        odb.dbInst_destroy(latch)
+        odb.dbNet_destroy(held)
+
     odb.write_db(db, args.out)
     print(f"bad_floorplan: wrote {args.out}")
 

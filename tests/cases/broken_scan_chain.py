@@ -9,7 +9,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", r
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 
 # Cells that pass a chain's bit on unchanged or inverted, and their input
-PASS_THROUGH = {"BUF": "A", "INV": "A", "HB": "A", "DLL": "D"}
+PASS_THROUGH = {"BUF": "A", "INV": "A", "HB": "A", "DLL": "D", "AND2": "A"}
 
 
 def read_instances(text):
