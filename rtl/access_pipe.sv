@@ -533,6 +533,14 @@ module access_pipe
   tag_entry_t           slot_entry;
 
   assign request_line = {slot2.tag, bank_id, slot2.set};
+
+  // Match the buffered line by tag and set alone. Every line held here has
+  // bank_id in its select bits, and leaving the strap out keeps its
+  // register, which is placed by the west pins, off the compare.
+  logic flush_buffered;
+
+  assign flush_buffered = writeback_line[37:15] == slot2.tag && writeback_line[6:0] == slot2.set;
+
   assign victim_entry = tag_entry[victim_way];
   assign victim_line = {victim_entry.tag, bank_id, slot2.set};
   assign probe_line = {probe_tag, bank_id, probe_set};
@@ -759,7 +767,7 @@ module access_pipe
               OP_FLUSH: begin
                 // Memory must hold the line when the response leaves, so
                 // wait for a writeback of it still in the line buffer
-                if (writeback_pending && writeback_line == request_line) begin
+                if (writeback_pending && flush_buffered) begin
                   do_replay = 1'b1;
                   do_wait_buffer = 1'b1;
                 end else if (hit) begin

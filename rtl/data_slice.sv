@@ -120,6 +120,10 @@ module data_slice #(
     end
   end
 
+  // Keep these registers in every slice. Synthesis would otherwise merge
+  // the four copies into one, which then drives the channel registers and
+  // decoder inputs of all slices across the width of the bank.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deliver_q <= 1'b0;

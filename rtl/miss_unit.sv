@@ -93,14 +93,15 @@ module miss_unit
   logic [1:0]              request_index;
   logic                    request_taken;
 
+  // Hold a fill request behind the writeback of the same line. Tag and set
+  // are enough, because every line held here has bank_id in its select
+  // bits, and the strap register then stays off the compare.
   for (genvar index = 0; index < MISS_ENTRIES; index++) begin : g_candidate
-    logic [LINE_BITS-1:0] line;
+    logic buffered;
 
-    assign line = {entry_tag[index], bank_id, entry_set[index]};
-
-    // Hold a fill request behind the writeback of the same line
+    assign buffered = writeback_line[37:15] == entry_tag[index] && writeback_line[6:0] == entry_set[index];
     assign request_candidate[index] = entry_valid[index] && !entry_requested[index]
-                                      && !(writeback_pending && writeback_line == line);
+                                      && !(writeback_pending && buffered);
   end
 
   always_comb begin
