@@ -88,7 +88,10 @@ class Checker:
 
     # Share of SLVT cells
     def threshold_voltage(self):
-        cells = [inst for inst in self.block.getInsts() if re.search(r"_ASAP7_75t_(L|R|SL)$", inst.getMaster().getName())]
+        # Count logic cells only, since fill and taps carry no threshold choice
+        physical = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL")
+        cells = [inst for inst in self.block.getInsts() if re.search(r"_ASAP7_75t_(L|R|SL)$", inst.getMaster().getName())
+                 and inst.getMaster().getType() not in physical]
         slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
         share = slvt / max(len(cells), 1)
         self.result("slvt_share", share <= SLVT_SHARE_MAX,
@@ -268,12 +271,15 @@ class Checker:
 
     def wire_layers(self, wire):
         layers = set()
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(wire)
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            if not shape.isVia():
-                layers.add(shape.getTechLayer().getName())
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            if layer is not None:
+                layers.add(layer.getName())
         return layers
 
     # Scan flops, enables and chains

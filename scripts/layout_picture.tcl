@@ -10,9 +10,7 @@ set picture_script [file join [file dirname $::env(PICTURE)] picture_body.tcl]
 set body [open $picture_script w]
 puts $body {gui::set_display_controls "Nets/Power" visible false}
 puts $body {gui::set_display_controls "Nets/Ground" visible false}
-if {[info exists ::env(ROUTED)]} {
-  puts $body {gui::set_display_controls "Instances/Physical" visible false}
-} else {
+if {![info exists ::env(ROUTED)]} {
   puts $body {gui::set_display_controls "Nets/Signal" visible false}
   puts $body {gui::set_display_controls "Nets/Clock" visible false}
   puts $body {gui::set_display_controls "Heat Maps/Placement Density" visible true}
