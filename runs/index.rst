@@ -123,3 +123,83 @@ and detailed routing.
      - 28,598
      - --
      - `Clock tree of run s2 <cts_s2.rst>`_
+   * - f3h
+     - 8a49e2d, flow of 0da153e without the root buffer move
+     - 4_1_cts, after repair (2,164 hold buffers)
+     - -128.5
+     - -0.98
+     - -93.6
+     - --
+     - --
+     - --
+     - `Scan gating at placement and the clock gate tree <flow_f3.rst>`_
+   * - f3
+     - 8a49e2d, flow of 0da153e
+     - 3_5_place_dp, after placement repair
+     - -5.0
+     - -0.014
+     - -9.7
+     - --
+     - --
+     - --
+     - `Scan gating at placement and the clock gate tree <flow_f3.rst>`_
+   * - f3
+     - 8a49e2d, flow of 0da153e
+     - 4_1_cts, after repair (14,057 hold buffers)
+     - -132.2
+     - -1.40
+     - -15.7
+     - --
+     - --
+     - +2.5% area
+     - `Scan gating at placement and the clock gate tree <flow_f3.rst>`_
+   * - s4
+     - 8a49e2d, s2 placement, tree hook of 0da153e
+     - 4_1_cts, after repair (13,309 hold buffers)
+     - -100.4
+     - -9.26
+     - -22.7
+     - --
+     - --
+     - +2.3% area
+     - `Scan gating at placement and the clock gate tree <flow_f3.rst>`_
+   * - s3
+     - 8a49e2d, s2 placement, flow of b1dc448
+     - 5_1_grt, after repair (2,649 + 352 hold buffers)
+     - -103.4
+     - -0.24
+     - -88.7
+     - 0 (14.6% of M2 to M7)
+     - --
+     - --
+     - `First routed pass, run s3 <route_s3.rst>`_
+   * - s5
+     - 4c4513b (RTL of 340557e)
+     - 3_5_place_dp, after placement repair
+     - -2.1
+     - -0.004
+     - -9.9
+     - --
+     - --
+     - --
+     - `Scan gating at placement and the clock gate tree <flow_f3.rst>`_
+   * - s5
+     - 4c4513b (RTL of 340557e)
+     - 4_1_cts, after setup repair, hold repair running
+     - -35.4
+     - -0.51
+     - --
+     - --
+     - --
+     - --
+     - `Scan gating at placement and the clock gate tree <flow_f3.rst>`_
+   * - s3
+     - 8a49e2d, s2 placement, flow of b1dc448
+     - 6_final, routed, signoff (func SS setup, FF hold)
+     - -96.5
+     - -2.74
+     - -87.0
+     - 0
+     - 0
+     - 91,707 cells
+     - `First routed pass, run s3 <route_s3.rst>`_
