@@ -71,6 +71,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/hooks/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/cts.tcl
 export LLC_FLOW_SDC = $(SDC_FILE)
 
+# Global route
+# On s3 the repair after global routing took 83 of the stage's 93 minutes,
+# mostly in hold repair, and left setup at -103 ps against -96 ps before it.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -291,12 +291,29 @@ puts "cts: core register arrivals [format %.1f $low] to [format %.1f $high] ps, 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 report_checks -path_delay max -group_path_count 2000 -format end > $::env(REPORTS_DIR)/cts_violators.txt
 
+# Repair the test nets
+# The case analysis on test_mode and scan_en makes their nets constant, and
+# the resizer leaves constant nets alone, so the root mux selects, the clock
+# controllers' resets and the scan enable tree reached 947 ps of slew on s3.
+# The case analysis is lifted for this one repair.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
 # Repair timing against the port budgets
 # Paths that ideal clocks hid miss by up to 220 ps here, which sizing cannot
 # recover, so setup repair works on the worst quarter of the endpoints and
 # stops after 100 moves.
 set ::env(TNS_END_PERCENT) 25
 repair_timing_helper -setup -max_iterations 100
+
+# Repair hold with the hold buffers allowed
+# About 5,000 scan-in pins miss hold by up to 120 ps at the fast corner, and
+# repair with the plain buffers alone was still running after half an hour
+# on s5.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -8,3 +8,18 @@ set_input_delay {*}$shift_ref -max 9000 $shift_inputs
 set_input_delay {*}$shift_ref -min 0 $shift_inputs
 set_output_delay {*}$shift_ref -max 9000 $shift_outputs
 set_output_delay {*}$shift_ref -min 0 $shift_outputs
+
+# Asynchronous inputs
+# Shift keeps the functional treatment of rst_n, presetn, trst_n and bank_id.
+# Their releases enter through synchronizers, so a removal or hold miss only
+# moves the release by one edge. On s3 these missed removal by up to 178 ps
+# against the deep tck tree.
+set_false_path -hold -from $async_inputs
+
+# Synchronizer first stages
+# In shift every domain runs on tck, so the handshake crossings into the
+# two-flop synchronizers are timed as single-clock paths, and the TAP's
+# stages on the short tck tree missed hold by up to 794 ps on s3. These
+# stages take asynchronous data in normal use, are kept off the chains, and
+# settle either way, which the crossings check confirms cell by cell.
+set_false_path -hold -to [get_pins -of_objects [get_cells *_sync.meta*] -filter "direction == input && name == D"]
