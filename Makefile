@@ -12,7 +12,7 @@ include flow/flow.mk
 include tests/tests.mk
 include scripts/reports.mk
 
-.PHONY: all test bench mutants unit-tests model model-test scan-ci early signoff own-checks clean
+.PHONY: all test bench mutants unit-tests model model-test scan-ci early signoff own-checks check-routing-bad clean
 
 all: place
 
@@ -49,7 +49,7 @@ early: place
 # Whole sign-off on the final layout, then the project's own checks
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory -k own-checks
 
 # Own checks on the final layout: floorplan and scan targets, SLVT share,
 # utilization, scan shift and the four-state reset on the final netlist,
@@ -61,6 +61,16 @@ own-checks:
 	$(MAKE) --no-print-directory reset-x NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_ODB=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory clock-report-bad CLOCK_REPORT_ODB=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-routing-bad
+
+# Show the layer check failing on a signal wire above M7
+check-routing-bad:
+	openroad -python -exit tests/cases/bad_routing.py --odb $(FLOW_RESULTS)/6_final.odb \
+	  --out $(FLOW_WORK)/bad_routing.odb
+	! openroad -python -exit scripts/check_floorplan.py --odb $(FLOW_WORK)/bad_routing.odb \
+	  --synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk | tee $(FLOW_WORK)/bad_routing.log
+	grep -q "signal_layers FAILED" $(FLOW_WORK)/bad_routing.log
+	@echo "check-routing-bad: the check failed as expected"
 
 clean:
 	rm -rf build/*

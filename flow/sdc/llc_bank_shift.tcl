@@ -2,18 +2,19 @@
 
 # Every port against tck
 set shift_ref [at_mean_arrival tck]
-set shift_inputs [concat $mesh_inputs $memory_inputs $apb_inputs $test_inputs $async_inputs]
+set shift_inputs [concat $mesh_inputs $memory_inputs $apb_inputs $test_inputs]
 set shift_outputs [concat $mesh_outputs $memory_outputs $apb_outputs $test_outputs]
 set_input_delay {*}$shift_ref -max 9000 $shift_inputs
 set_input_delay {*}$shift_ref -min 0 $shift_inputs
 set_output_delay {*}$shift_ref -max 9000 $shift_outputs
 set_output_delay {*}$shift_ref -min 0 $shift_outputs
 
-# Asynchronous inputs
-# Shift keeps the functional treatment of rst_n, presetn, trst_n and bank_id.
+# Resets and strap
+# Shift keeps the functional bound on rst_n, presetn, trst_n and bank_id.
 # Their releases enter through synchronizers, so a removal or hold miss only
-# moves the release by one edge. On s3 these missed removal by up to 178 ps
-# against the deep tck tree.
+# moves the release by one edge. Timed against tck with no hold cut, they
+# missed removal by up to 178 ps on s3.
+set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # Synchronizer first stages
