@@ -71,6 +71,13 @@ export PRE_CTS_TCL = $(FLOW_DIR)/hooks/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/cts.tcl
 export LLC_FLOW_SDC = $(SDC_FILE)
 
+# The default sink clusters left leaf nets of the clock gates' subtrees up to
+# 108 um long, at 207 ps of register clock slew at TT on s6. Clusters of at
+# most 16 sinks within 30 um gave 70 ps on s7, with setup and hold within
+# 2 ps of s6.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 30
+
 # Global route
 # On s3 the repair after global routing took 83 of the stage's 93 minutes,
 # mostly in hold repair, and left setup at -103 ps against -96 ps before it.
