@@ -10,6 +10,9 @@ functional mode's from the flow's own repair log, with propagated clocks and
 both corners loaded. Overflow and DRC count are for runs that reached global
 and detailed routing.
 
+The RTL is frozen at commit 340557e, which runs ``s5`` to ``s8`` use. A
+later RTL change needs a reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
 
@@ -174,7 +177,7 @@ and detailed routing.
      - --
      - `First routed pass, run s3 <route_s3.rst>`_
    * - s5
-     - 4c4513b (RTL of 340557e)
+     - 8372f5a (RTL of 340557e)
      - 3_5_place_dp, after placement repair
      - -2.1
      - -0.004
@@ -184,7 +187,7 @@ and detailed routing.
      - --
      - `Scan gating at placement and the clock gate tree <flow_f3.rst>`_
    * - s5
-     - 4c4513b (RTL of 340557e)
+     - 8372f5a (RTL of 340557e)
      - 4_1_cts, after setup repair, hold repair running
      - -35.4
      - -0.51
@@ -203,3 +206,43 @@ and detailed routing.
      - 0
      - 91,707 cells
      - `First routed pass, run s3 <route_s3.rst>`_
+   * - s6
+     - s5 placement, tree of 546e90f
+     - 4_1_cts, after repair (HB hold buffers allowed)
+     - -32.9
+     - -0.32
+     - -57.1
+     - --
+     - --
+     - +1.5% area
+     - `Routed pass on the current RTL, run s6 <route_s6.rst>`_
+   * - s7
+     - s5 placement, sink clusters 16 / 30 um
+     - 4_1_cts, after repair
+     - -34.2
+     - -0.43
+     - -57.6
+     - --
+     - --
+     - +1.5% area
+     - `Routed pass on the current RTL, run s6 <route_s6.rst>`_
+   * - s8
+     - s5 placement, sink clusters 10 / 20 um
+     - 4_1_cts, after repair
+     - -38.8
+     - -0.76
+     - -59.8
+     - --
+     - --
+     - +1.5% area
+     - `Routed pass on the current RTL, run s6 <route_s6.rst>`_
+   * - s6
+     - s5 placement, flow of 546e90f
+     - 6_final, routed, signoff (func SS setup, FF hold)
+     - -88.6
+     - -6.80
+     - -55.7
+     - 0 (14.07% of M2 to M7)
+     - 0
+     - 78,141 cells
+     - `Routed pass on the current RTL, run s6 <route_s6.rst>`_
