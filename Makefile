@@ -12,7 +12,7 @@ include flow/flow.mk
 include tests/tests.mk
 include scripts/reports.mk
 
-.PHONY: all test bench mutants unit-tests model model-test scan-ci early signoff own-checks check-routing-bad clean
+.PHONY: all test bench mutants unit-tests model model-test scan-ci early signoff own-checks clean
 
 all: place
 
@@ -54,14 +54,28 @@ signoff: final
 # Own checks on the final layout: floorplan and scan targets, SLVT share,
 # utilization, scan shift and the four-state reset on the final netlist,
 # clock skew and insertion delay in every mode and corner
-own-checks:
+# Each is a target of its own, so that make -k runs the rest after a miss.
+OWN_CHECKS = own-floorplan own-scan-shift own-reset-x own-clock-report own-clock-report-bad check-routing-bad
+
+.PHONY: $(OWN_CHECKS)
+
+own-checks: $(OWN_CHECKS)
+
+own-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb \
 	  --synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk
+
+own-scan-shift:
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_RESULTS)/6_final.v
+
+own-reset-x:
 	$(MAKE) --no-print-directory reset-x NETLIST=$(FLOW_RESULTS)/6_final.v
+
+own-clock-report:
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_ODB=$(FLOW_RESULTS)/6_final.odb
+
+own-clock-report-bad:
 	$(MAKE) --no-print-directory clock-report-bad CLOCK_REPORT_ODB=$(FLOW_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory check-routing-bad
 
 # Show the layer check failing on a signal wire above M7
 check-routing-bad:
