@@ -79,9 +79,12 @@ export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 30
 
 # Global route
-# On s3 the repair after global routing took 83 of the stage's 93 minutes,
-# mostly in hold repair, and left setup at -103 ps against -96 ps before it.
+# On s3 the stock repair after global routing took 83 of the stage's 93
+# minutes, mostly in hold repair, and left setup at -103 ps against -96 ps
+# before it. The hook repairs design rules and setup only (s6g: setup -73.2
+# to -21.8 ps, hold -65.9 to -70.3 ps, with routing parasitics).
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/grt_repair.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -117,3 +120,4 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOORPLAN_PY) $(FOOTPRINT_TCL) $(POST_FLOO
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/hooks/clock_domain.tcl $(FLOW_DIR)/hooks/scan_enable.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(STAGE_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)

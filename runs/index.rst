@@ -246,3 +246,13 @@ later RTL change needs a reason from a report, a review or a failing test.
      - 0
      - 78,141 cells
      - `Routed pass on the current RTL, run s6 <route_s6.rst>`_
+   * - s6g
+     - s6 tree, repair of design rules and setup after global routing
+     - 5_1_grt, after repair (routing parasitics)
+     - -21.8
+     - -0.13
+     - -70.3
+     - 0 before the repair
+     - --
+     - 120 buffers added
+     - `Routed pass on the current RTL, run s6 <route_s6.rst>`_
