@@ -218,9 +218,10 @@ design rules and setup, not hold, with routing parasitics
 The repair took 46 minutes and the stage 1 h 18 min, of which 28 minutes
 were pin access on two threads. Setup went from -73.2 to -21.8 ps, against
 -88.6 ps routed without it on ``s6``, and hold lost 4.4 ps. The hook is now in
-``flow/config.mk``. ``s6g`` has not been through detailed routing, so the
-routed effect and the router's use of the rewritten guides are not yet
-measured.
+``flow/config.mk``. A start of detailed routing on ``s6g`` read the
+rewritten guides and began its first iteration with no guide warning
+(``guideIn read 300000 guides``), and was then stopped, so the routed
+effect of the hook is not yet measured.
 
 What this calls for
 -------------------
