@@ -22,5 +22,6 @@ set_false_path -hold -from $async_inputs
 # two-flop synchronizers are timed as single-clock paths, and the TAP's
 # stages on the short tck tree missed hold by up to 794 ps on s3. These
 # stages take asynchronous data in normal use, are kept off the chains, and
-# settle either way, which the crossings check confirms cell by cell.
+# settle either way. The crossings check confirms each synchronizer's
+# structure in the functional mode; it does not search scan shift.
 set_false_path -hold -to [get_pins -of_objects [get_cells *_sync.meta*] -filter "direction == input && name == D"]
