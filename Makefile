@@ -47,9 +47,11 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
 # Whole sign-off on the final layout, then the project's own checks
+# The own checks run after any verdict; the target fails if either fails.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full
-	$(MAKE) --no-print-directory -k own-checks
+	rc=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full || rc=$$?; \
+	$(MAKE) --no-print-directory -k own-checks || rc=1; \
+	exit $$rc
 
 # Own checks on the final layout: floorplan and scan targets, SLVT share,
 # utilization, scan shift and the four-state reset on the final netlist,
