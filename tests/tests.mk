@@ -2,7 +2,7 @@
 
 SCAN_SHIFT_OUT := build/tests/scan_shift
 
-.PHONY: scan-shift scan-shift-bad reset-x-rtl reset-x
+.PHONY: scan-shift scan-shift-bad scan-shift-stages scan-shift-stages-bad reset-x-rtl reset-x
 
 # Shift through every chain of a gate netlist
 scan-shift:
@@ -17,6 +17,25 @@ scan-shift-bad:
 	bash -o pipefail -c '! tests/scan_shift/run.sh $(SCAN_SHIFT_OUT)/bad/broken.v --out $(SCAN_SHIFT_OUT)/bad | tee $(SCAN_SHIFT_OUT)/bad/run.log'
 	grep -q "^SCAN_SHIFT FAIL .*chain 3 pattern" $(SCAN_SHIFT_OUT)/bad/run.log
 	@echo "scan-shift-bad: the broken chain was caught"
+
+# Shift with X on every synchronizer first stage whose data input moves in
+# shift: the support for the hold exception into those stages in the scan
+# shift constraints
+SYNC_FIRST_STAGES := _sync\.meta\$$
+
+scan-shift-stages:
+	@test -n "$(NETLIST)" || { echo "scan-shift-stages: give NETLIST=path/to/netlist.v"; exit 1; }
+	tests/scan_shift/run.sh $(NETLIST) --out $(SCAN_SHIFT_OUT)/stages --stages '$(SYNC_FIRST_STAGES)'
+
+# The same watcher on flops of the APB registers, which sit on the chains,
+# must fail
+scan-shift-stages-bad:
+	@test -n "$(NETLIST)" || { echo "scan-shift-stages-bad: give NETLIST=path/to/netlist.v"; exit 1; }
+	mkdir -p $(SCAN_SHIFT_OUT)/stages_bad
+	bash -o pipefail -c "! tests/scan_shift/run.sh $(NETLIST) --out $(SCAN_SHIFT_OUT)/stages_bad --stages '^u_apb_regs\.' | tee $(SCAN_SHIFT_OUT)/stages_bad/run.log"
+	grep -q "^SCAN_SHIFT FAIL .*chain" $(SCAN_SHIFT_OUT)/stages_bad/run.log
+	grep -q "stages forced to X" $(SCAN_SHIFT_OUT)/stages_bad/run.log
+	@echo "scan-shift-stages-bad: X on chain flops was caught"
 
 # Four-state reset on the RTL
 reset-x-rtl:

@@ -23,5 +23,10 @@ set_false_path -hold -from $async_inputs
 # stages on the short tck tree missed hold by up to 794 ps on s3. These
 # stages take asynchronous data in normal use, are kept off the chains, and
 # settle either way. The crossings check confirms each synchronizer's
-# structure in the functional mode; it does not search scan shift.
+# structure in the functional mode; it does not search scan shift. The
+# testbench support is make scan-shift-stages: on the final netlist it
+# forces X onto every first stage whose data input moves in shift, and every
+# chain must still shift its pattern (run s6: 6 of the 19 stages moved and
+# were forced, all 16 chains passed; the same watcher on the APB register
+# flops, which sit on the chains, fails).
 set_false_path -hold -to [get_pins -of_objects [get_cells *_sync.meta*] -filter "direction == input && name == D"]

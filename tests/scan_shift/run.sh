@@ -6,6 +6,7 @@ root="$(cd "$here/../.." && pwd)"
 out="$root/build/tests/scan_shift"
 netlist=""
 seed=1
+stages=""
 pattern=256
 limit="${SCAN_SHIFT_TIMEOUT:-1800}"
 
@@ -18,13 +19,14 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --out) out="$2"; shift 2 ;;
     --seed) seed="$2"; shift 2 ;;
+    --stages) stages="$2"; shift 2 ;;
     *) netlist="$1"; shift ;;
   esac
 done
 [ -n "$netlist" ] || fail "no netlist given"
 [ -f "$netlist" ] || fail "no netlist $netlist"
 mkdir -p "$out"
-rm -f "$out/chains.txt" "$out/shift.vvp" "$out/shift.log"
+rm -f "$out/chains.txt" "$out/shift.vvp" "$out/shift.log" "$out/stages.sv"
 
 # Count the scan flops
 flops=$(awk '$1 ~ /^SDFH/' "$netlist" | wc -l)
@@ -39,9 +41,17 @@ echo "scan_shift: $netlist has $flops SDFH cells, chains searched up to $bound f
 python3 "$here/cell_models.py" "$netlist" --out "$out/cells.v" || fail "cell models not written"
 python3 "$here/sram_models.py" "$root"/tb/models/fakeram7_*.sv --out "$out/models" || fail "SRAM models not written"
 
+# Flops whose output is forced to X once their data input moves in shift
+extra=()
+if [ -n "$stages" ]; then
+  python3 "$here/stage_forces.py" "$netlist" --match "$stages" --out "$out/stages.sv" \
+    || fail "no stage watcher written for $stages"
+  extra=(-s scan_shift_stages "$out/stages.sv")
+fi
+
 # Compile
 echo "scan_shift: compiling"
-if ! timeout 900 iverilog -g2012 -o "$out/shift.vvp" -s scan_shift_tb "$here/scan_shift_tb.sv" \
+if ! timeout 900 iverilog -g2012 -o "$out/shift.vvp" -s scan_shift_tb "${extra[@]}" "$here/scan_shift_tb.sv" \
     "$netlist" "$out/cells.v" "$out"/models/fakeram7_*.sv > "$out/compile.log" 2>&1; then
   head -n 40 "$out/compile.log"
   fail "compile error, see $out/compile.log"
@@ -53,6 +63,12 @@ timeout "$limit" vvp -n "$out/shift.vvp" +bound=$bound +pattern=$pattern +seed=$
 status=${PIPESTATUS[0]}
 [ "$status" -ne 124 ] || fail "time-out after $limit s"
 [ "$status" -eq 0 ] || fail "simulator exit status $status"
+
+# The stage watcher must have run to the end
+if [ -n "$stages" ]; then
+  grep -q "^scan_shift: [0-9]* stages watched" "$out/shift.log" || fail "stage watcher did not start"
+  grep -q "^scan_shift: [0-9]* of [0-9]* stages forced to X" "$out/shift.log" || fail "stage watcher did not report"
+fi
 
 # Judge the lengths and the pattern
 python3 "$here/check_chains.py" "$out/shift.log" --flops "$flops" --pattern "$pattern" \

@@ -13,6 +13,9 @@ module scan_shift_tb;
   logic tck = 1'b0;
   logic domain_clocks = 1'b1;
 
+  // High from the first shift cycle on; the stage watcher reads it
+  logic shifting = 1'b0;
+
   always #0.4685 clk = domain_clocks && !clk;
   always #5 pclk = domain_clocks && !pclk;
   always #10 tck = !tck;
@@ -153,6 +156,8 @@ module scan_shift_tb;
     domain_clocks = 1'b0;
     $display("scan_shift: shifting, bound %0d cycles, pattern %0d bits, seed %0d", bound, pattern_bits, seed);
     $fflush();
+
+    shifting = 1'b1;
 
     // Flush every chain with zeros
     repeat (bound) shift('0, sample);
