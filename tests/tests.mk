@@ -2,7 +2,7 @@
 
 SCAN_SHIFT_OUT := build/tests/scan_shift
 
-.PHONY: scan-shift scan-shift-bad scan-shift-stages scan-shift-stages-bad reset-x-rtl reset-x
+.PHONY: scan-shift scan-shift-bad scan-shift-stages scan-shift-stages-bad scan-shift-unknown-d scan-shift-unknown-si-bad reset-x-rtl reset-x
 
 # Shift through every chain of a gate netlist
 scan-shift:
@@ -36,6 +36,21 @@ scan-shift-stages-bad:
 	grep -q "^SCAN_SHIFT FAIL .*chain" $(SCAN_SHIFT_OUT)/stages_bad/run.log
 	grep -q "stages forced to X" $(SCAN_SHIFT_OUT)/stages_bad/run.log
 	@echo "scan-shift-stages-bad: X on chain flops was caught"
+
+# Shift with every scan flop's functional data input read as X: the chains
+# must still shift, since the scan enable deselects that input in shift
+scan-shift-unknown-d:
+	@test -n "$(NETLIST)" || { echo "scan-shift-unknown-d: give NETLIST=path/to/netlist.v"; exit 1; }
+	tests/scan_shift/run.sh $(NETLIST) --out $(SCAN_SHIFT_OUT)/unknown_d --unknown-in-shift D
+
+# The same with the scan input read as X must fail
+scan-shift-unknown-si-bad:
+	@test -n "$(NETLIST)" || { echo "scan-shift-unknown-si-bad: give NETLIST=path/to/netlist.v"; exit 1; }
+	mkdir -p $(SCAN_SHIFT_OUT)/unknown_si
+	bash -o pipefail -c "! tests/scan_shift/run.sh $(NETLIST) --out $(SCAN_SHIFT_OUT)/unknown_si --unknown-in-shift SI | tee $(SCAN_SHIFT_OUT)/unknown_si/run.log"
+	grep -q "^SCAN_SHIFT FAIL .*chain" $(SCAN_SHIFT_OUT)/unknown_si/run.log
+	grep -q "SI read as X in shift" $(SCAN_SHIFT_OUT)/unknown_si/run.log
+	@echo "scan-shift-unknown-si-bad: X on the scan inputs was caught"
 
 # Four-state reset on the RTL
 reset-x-rtl:

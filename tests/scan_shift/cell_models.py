@@ -66,6 +66,18 @@ def add_output_delay(body, delay_ns):
     return re.sub(r"^(\s*)buf \((QN?),", rf"\1buf #({delay_ns}) (\2,", body, flags=re.M)
 
 
+def unknown_in_shift(body, pin):
+    """Read a scan flop's pin as X while the testbench shifts"""
+    # Support for a constraint that no check of the pin matters in shift:
+    # the chains must still shift their pattern when the pin is unknown.
+    inverter = f"not ({pin}__bar, {pin});"
+    if inverter not in body:
+        return None
+    body = body.replace(inverter, f"not ({pin}__bar, {pin}_read);")
+    return body.replace("\t// Function\n",
+                        f"\t// Function\n\twire {pin}_read = scan_shift_tb.shifting ? 1'bx : {pin};\n", 1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", nargs="+", help="gate netlists, or RTL with kit cells")
@@ -73,6 +85,8 @@ def main():
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                       "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--clock-to-output", type=float, default=0.01, help="ns")
+    parser.add_argument("--unknown-in-shift", choices=["D", "SI"],
+                        help="scan flop pin read as X while the testbench shifts")
     args = parser.parse_args()
 
     modules, primitives = read_kit(args.kit)
@@ -84,6 +98,7 @@ def main():
     missing = []
     out = ["`timescale 1ns/10ps\n"]
     out.extend(text + "\n" for text in primitives.values())
+    unknown = 0
     for cell in sorted(cells):
         base = CELL.match(cell).group(1)
         if base not in modules:
@@ -92,12 +107,23 @@ def main():
         body = strip_timing(modules[base])
         if re.search(r"\baltos_(dff|latch)", body) and not base.startswith("ICG"):
             body = add_output_delay(body, args.clock_to_output)
+        if args.unknown_in_shift and base.startswith("SDF"):
+            body = unknown_in_shift(body, args.unknown_in_shift)
+            if body is None:
+                print(f"cell_models: no {args.unknown_in_shift} inverter in the model of {cell}", file=sys.stderr)
+                sys.exit(1)
+            unknown += 1
         body = re.sub(rf"\b{base}_ASAP7_75t_R\b", cell, body, count=1)
         out.append("`celldefine\n" + body + "\n`endcelldefine\n")
 
     if missing:
         print("cell_models: no kit model for " + " ".join(missing), file=sys.stderr)
         sys.exit(1)
+    if args.unknown_in_shift:
+        if not unknown:
+            print("cell_models: no scan flop model to read as unknown", file=sys.stderr)
+            sys.exit(1)
+        print(f"cell_models: {args.unknown_in_shift} read as X in shift in {unknown} scan flop types")
     with open(args.out, "w") as handle:
         handle.writelines(out)
     print(f"cell_models: {len(cells)} cell types written to {args.out}")

@@ -7,6 +7,7 @@ out="$root/build/tests/scan_shift"
 netlist=""
 seed=1
 stages=""
+unknown=()
 pattern=256
 limit="${SCAN_SHIFT_TIMEOUT:-1800}"
 
@@ -20,6 +21,7 @@ while [ $# -gt 0 ]; do
     --out) out="$2"; shift 2 ;;
     --seed) seed="$2"; shift 2 ;;
     --stages) stages="$2"; shift 2 ;;
+    --unknown-in-shift) unknown=(--unknown-in-shift "$2"); shift 2 ;;
     *) netlist="$1"; shift ;;
   esac
 done
@@ -38,7 +40,7 @@ bound=$(( (flops + 15) / 16 * 3 / 2 ))
 echo "scan_shift: $netlist has $flops SDFH cells, chains searched up to $bound flops"
 
 # Build the cell and SRAM models
-python3 "$here/cell_models.py" "$netlist" --out "$out/cells.v" || fail "cell models not written"
+python3 "$here/cell_models.py" "$netlist" --out "$out/cells.v" "${unknown[@]}" || fail "cell models not written"
 python3 "$here/sram_models.py" "$root"/tb/models/fakeram7_*.sv --out "$out/models" || fail "SRAM models not written"
 
 # Flops whose output is forced to X once their data input moves in shift
