@@ -59,6 +59,29 @@ and ``scan_out`` is held low.
 The reset synchronizers are bypassed while ``test_mode`` is high, so
 ``rst_n`` and ``presetn`` act at a capture pulse like any other input.
 
+What a shift does not use
+-------------------------
+
+Two kinds of pin take data during a shift that the chains never see, and
+the scan shift constraints do not check their hold (``llc_bank_shift.tcl``
+for the first kind; the second is proposed for the next flow pass):
+
+- The first stages of the synchronizers, which are off the chains. On the
+  routed netlist, ``make scan-shift-stages`` forces X onto every first stage
+  whose data input moves during a shift, and all 16 chains must still shift
+  their pattern. A first stage holds an unknown value when a shift ends, so
+  a test pattern must treat it as unknown at the capture pulses.
+- The functional data input of every scan flop, which ``scan_en`` deselects.
+  ``make scan-shift-unknown-d`` reads that input as X in every scan flop
+  during the shift, and all 16 chains must still shift their pattern.
+
+Each is shown failing on a bad input: the same watcher on the APB register
+flops, which are on the chains (``make scan-shift-stages-bad``), and the
+scan input read as X (``make scan-shift-unknown-si-bad``). Both checks run
+with the functional inputs held and one random pattern. They show that the
+chains read neither kind of pin in that run; they are not a proof for
+every input and state.
+
 Memory BIST
 -----------
 
