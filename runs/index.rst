@@ -10,7 +10,7 @@ functional mode's from the flow's own repair log, with propagated clocks and
 both corners loaded. Overflow and DRC count are for runs that reached global
 and detailed routing.
 
-The RTL is frozen at commit 340557e, which runs ``s5`` to ``s8`` use. A
+The RTL is frozen at commit 340557e, which runs ``s5`` to ``s9`` and ``c1`` use. A
 later RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
@@ -256,3 +256,43 @@ later RTL change needs a reason from a report, a review or a failing test.
      - --
      - 120 buffers added
      - `Routed pass on the current RTL, run s6 <route_s6.rst>`_
+   * - c1
+     - 340557e; clean make signoff of commit 87e8011
+     - 4_1_cts, after repair
+     - -34.2
+     - -0.43
+     - -57.6
+     - --
+     - --
+     - +1.5% area
+     - `Clean build and sign-off, run c1 <route_c1.rst>`_
+   * - c1
+     - the same
+     - 5_1_grt, after the repair hook (routing parasitics)
+     - -36.0
+     - -0.47
+     - -79.6
+     - 0 (14.12% of M2 to M7)
+     - --
+     - 126 buffers added
+     - `Clean build and sign-off, run c1 <route_c1.rst>`_
+   * - c1
+     - the same
+     - 6_final, routed, signoff (worst setup over modes at SS, worst func hold)
+     - -22.8
+     - -3.93
+     - -72.9
+     - 0
+     - 0
+     - 77,854 cells
+     - `Clean build and sign-off, run c1 <route_c1.rst>`_
+   * - s9
+     - s5 placement, register clock gates hung at the ungated mean
+     - 4_1_cts, stopped in the setup repair
+     - -121.7
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Clean build and sign-off, run c1 <route_c1.rst>`_

@@ -7,11 +7,11 @@ llc_bank,core_area_um2,75919.5
 llc_bank,die_area_um2,78253.3
 llc_bank,excepted_endpoints,15795
 llc_bank,exceptions,15
-llc_bank,hold_slack_ns,-0.217772
+llc_bank,hold_slack_ns,-0.231382
 llc_bank,max_delays_ns,0.937
 llc_bank,period_ns,0.937
 llc_bank,power_mw,54.7763
-llc_bank,setup_slack_ns,-0.088589
+llc_bank,setup_slack_ns,-0.022798
 llc_bank,synth_cells,69416
 llc_bank,timed_endpoints,110240
 llc_bank,wire_length_um,678673
