@@ -21,20 +21,21 @@ one lockup latch does not invert.
    * - chains
      - flops each
      - lockup latch
-   * - 0 to 11
+   * - 0 and 1
+     - 802
+     - none
+   * - 2 to 14
      - 801
      - none
-   * - 12 to 14
-     - 800
-     - none
    * - 15
-     - 800
-     - one, where the chain passes from the APB domain to the core domain
+     - 801
+     - one, where the chain passes from the core domain to the APB domain
 
-The chains hold 12,812 flops in all. The lengths are measured by the scan
-shift simulation (``make scan-shift``), which shifts a marker through every
-chain of a gate netlist and then compares a random pattern at every
-``scan_out``.
+The chains hold 12,818 flops in all (run ``c1``: the stitcher's
+``scan_chains.rpt`` and the shift simulation on the final netlist). The
+lengths are measured by the scan shift simulation (``make scan-shift``),
+which shifts a marker through every chain of a gate netlist and then
+compares a random pattern at every ``scan_out``.
 
 Shift and capture
 -----------------
