@@ -42,9 +42,10 @@ export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # Floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN = 2
+# The outline is fixed at RTL freeze: the 279.738 um square that the frozen
+# RTL gave at 52% starting utilization with a 2 um core margin (run c1).
+export DIE_AREA = 0 0 279.738 279.738
+export CORE_AREA = 2 2 277.738 277.738
 export FOOTPRINT_TCL = $(FLOW_DIR)/hooks/floorplan.tcl
 export FLOORPLAN_PY = $(FLOW_DIR)/floorplan.py
 export MACRO_PLACE_HALO = 1 1

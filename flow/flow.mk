@@ -96,9 +96,12 @@ check-floorplan-bad: place
 	cd $(FLOW_ROOT) && openroad -python -exit tests/cases/bad_floorplan.py \
 	  --odb $(FLOW_RESULTS)/3_3_place_gp.odb --out $(FLOW_WORK)/bad_floorplan.odb
 	cd $(FLOW_ROOT) && if openroad -python -exit scripts/check_floorplan.py --odb $(FLOW_WORK)/bad_floorplan.odb \
-	  --synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk; then \
-	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
-	else echo "check-floorplan-bad: the check failed as expected"; fi
+	  --synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk > $(FLOW_WORK)/bad_floorplan.log; then \
+	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi
+	for name in die_area data_macro_0 pin_sides scan_ports scan_lockups; do \
+	  grep -q "check_floorplan: $$name FAILED" $(FLOW_WORK)/bad_floorplan.log || \
+	  { echo "check-floorplan-bad: $$name passed on the bad floorplan"; exit 1; }; done
+	@echo "check-floorplan-bad: the check failed as expected"
 
 flow-ci: flow-checks check-floorplan check-floorplan-bad
 

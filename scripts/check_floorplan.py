@@ -7,6 +7,7 @@ import sys
 import odb
 
 # Targets of the floorplan
+START_UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
 PLACED_UTILIZATION_MAX = 0.70
 SQUARE_TOLERANCE_UM = 1.0
@@ -71,7 +72,10 @@ class Checker:
         core_area = width * height
         synth_area = sum(self.um(inst.getMaster().getWidth()) * self.um(inst.getMaster().getHeight())
                          for inst in synth_block.getInsts())
-        target = float(self.settings["CORE_UTILIZATION"]) / 100
+        setting = [float(value) for value in self.settings["DIE_AREA"].split()]
+        self.result("die_area", all(abs(a - b) < 0.001 for a, b in zip(die, setting)),
+                    f"(die {die}, setting {setting})")
+        target = START_UTILIZATION
         start = synth_area / core_area
         self.result("start_utilization", abs(start - target) <= UTILIZATION_TOLERANCE,
                     f"({100 * start:.1f}% against {100 * target:.0f}%)")

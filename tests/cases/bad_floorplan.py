@@ -16,6 +16,11 @@ def main():
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
 
+    # Grow the die by one micron
+    die = block.getDieArea()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + block.getDbUnitsPerMicron(), die.yMax()))
+    print("bad_floorplan: die grown by 1 um")
+
     # Turn the first data macro so that its pins face away from the channel
     for inst in block.getInsts():
         if inst.getMaster().isBlock() and re.search(r"u_data_sram_0\b", inst.getName()):
