@@ -10,6 +10,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include tests/tests.mk
+include tests/bist_faults.mk
 include scripts/reports.mk
 
 .PHONY: all test bench mutants unit-tests model model-test scan-ci early signoff own-checks clean
