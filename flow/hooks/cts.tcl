@@ -22,27 +22,6 @@ proc net_driver {net} {
   return ""
 }
 
-# Tell whether an instance hangs on the core tree through buffers only
-proc on_core_tree {inst} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {[string match u_core_clock.* [$inst getName]]} {
-      return 1
-    }
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-    set inst [net_driver $net]
-    if {$inst eq ""} {
-      return 0
-    }
-  }
-  return 0
-}
-
 # Mean clock arrival over a list of pins
 proc mean_arrival {pins} {
   set total 0.0
@@ -52,204 +31,96 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Pick the tap that brings a gate's loads closest to a target
-# The gate and its wire are taken to add a fixed delay, plus 0.5 ps/um of
-# wire from the tap.
-proc pick_tap {taps tap_arrivals gate gate_delay target tried} {
-  lassign [$gate getLocation] gx gy
-  set best ""
-  set best_error 1e9
-  foreach tap $taps arrival $tap_arrivals {
-    if {$tap in $tried} {
+# Balance the core tree
+# Every trunk level, and then the leaves, is resized one or two steps at a time
+# towards the median arrival of its level, while the inputs that a buffer
+# drives or a leaf's sinks are more than balance_band off it. This evens out the loads
+# of the branches and the slower clock gates against the buffers.
+set ::balance_band 4.0
+set ::sizes(trunk) {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set ::sizes(buffer) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ::sizes(gate) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+
+# List the trunk by level, and the leaves with their sink pins
+set ::trunk_levels {}
+set ::leaves {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clktrunk_* $name] || $name eq "clktrunk_root"} {
+    continue
+  }
+  set level [llength [split $name _]]
+  set children {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set leaf [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match clksram_* [$leaf getName]]} {
+      lappend children [get_pins [$leaf getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  dict lappend ::trunk_levels $level [list $inst $children]
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set leaf [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match clktrunk_* [$leaf getName]] || [string match clksram_* [$leaf getName]]} {
       continue
     }
-    lassign [$tap getLocation] x y
-    set distance [expr {(abs($x - $gx) + abs($y - $gy)) / 1000.0}]
-    if {$distance > 80.0} {
+    set kind [expr {[string match ICG* [[$leaf getMaster] getName]] ? "gate" : "buffer"}]
+    set pins {}
+    foreach sink [[[$leaf findITerm [expr {$kind eq "gate" ? "GCLK" : "Y"}]] getNet] getITerms] {
+      if {[$sink isInputSignal]} {
+        lappend pins [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+      }
+    }
+    lappend ::leaves [list $leaf $pins $kind]
+  }
+}
+
+# Resize one group a step towards its median
+proc balance_group {entries label} {
+  estimate_parasitics -placement
+  set means {}
+  foreach entry $entries {
+    lappend means [mean_arrival [lindex $entry 1]]
+  }
+  set median [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
+  set moved 0
+  set worst 0.0
+  foreach entry $entries mean $means {
+    lassign $entry inst pins kind
+    if {$kind eq ""} {
+      set kind trunk
+    }
+    set error [expr {$mean - $median}]
+    set worst [expr {max($worst, abs($error))}]
+    if {abs($error) <= $::balance_band} {
       continue
     }
-    set error [expr {abs($arrival + $gate_delay + 0.5 * $distance - $target) + 0.1 * $distance}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best [list $tap $arrival $distance]
+    set ladder $::sizes($kind)
+    set step [lsearch $ladder [[$inst getMaster] getName]]
+    set steps [expr {abs($error) > 3 * $::balance_band ? 2 : 1}]
+    set next [expr {$error > 0 ? $step + $steps : $step - $steps}]
+    set next [expr {min(max($next, 0), [llength $ladder] - 1)}]
+    if {$step >= 0 && $next != $step} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $next]]
+      incr moved
     }
   }
-  return $best
+  puts "cts: balance $label, [llength $entries] cells, median [format %.1f $median] ps, worst [format %.1f $worst] ps off, $moved resized"
+  return $moved
 }
 
-# List the ungated core tree buffers with their arrivals
-proc core_taps {} {
-  set taps {}
-  set arrivals {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkbuf* [$inst getName]] && [on_core_tree $inst]} {
-      lappend taps $inst
-      lappend arrivals [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-    }
-  }
-  return [list $taps $arrivals]
-}
-
-# Hang gates on the register tree
-# Each item is a gate, the clock pins it feeds and their target arrival. All
-# gates move together in each round, since every timing update of the clock
-# network takes tens of seconds. Each round corrects a gate's delay by what
-# the last one measured, a gate still off its target tries a tap it has not
-# tried yet, and the best tap any round measured is kept.
-proc hang_gates {items initial_delay rounds label} {
-  lassign [core_taps] taps tap_arrivals
-  set delays {}
-  set kept {}
-  set tried {}
-  foreach item $items {
-    lappend delays $initial_delay
-    lappend kept [list "" 1e9]
-    lappend tried {}
-  }
+proc balance_tree {rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
-    set picks {}
-    foreach item $items delay $delays best $kept gate_tried $tried {
-      lassign $item gate pins target
-      if {[lindex $best 1] < 5.0} {
-        set pick [list [lindex $best 0] 0.0 0.0]
-      } else {
-        set pick [pick_tap $taps $tap_arrivals $gate $delay $target $gate_tried]
-        if {$pick eq ""} {
-          error "cts: no register tree buffer near [$gate getName]"
-        }
-      }
-      set clock_in [$gate findITerm CLK]
-      if {[$clock_in getNet] ne "NULL"} {
-        $clock_in disconnect
-      }
-      $clock_in connect [[[lindex $pick 0] findITerm Y] getNet]
-      lappend picks $pick
+    set moved 0
+    foreach level [lsort -integer [dict keys $::trunk_levels]] {
+      incr moved [balance_group [dict get $::trunk_levels $level] "round $round trunk level [expr {$level - 1}]"]
     }
-    estimate_parasitics -placement
-    set new_delays {}
-    set new_kept {}
-    set new_tried {}
-    set worst 0.0
-    foreach item $items pick $picks best $kept delay $delays gate_tried $tried {
-      lassign $item gate pins target
-      lassign $pick tap tap_arrival distance
-      set arrival [mean_arrival $pins]
-      set error [expr {abs($arrival - $target)}]
-      set worst [expr {max($worst, $error)}]
-      if {[lindex $best 1] < 5.0} {
-        lappend new_delays $delay
-        lappend new_kept $best
-        lappend new_tried $gate_tried
-        continue
-      }
-      lappend new_delays [expr {$arrival - $tap_arrival - 0.5 * $distance}]
-      lappend new_kept [expr {$error < [lindex $best 1] ? [list $tap $error] : $best}]
-      lappend new_tried [concat $gate_tried [list $tap]]
-    }
-    set delays $new_delays
-    set kept $new_kept
-    set tried $new_tried
-    puts "cts: $label round $round, worst [format %.1f $worst] ps from the target"
-    if {$round == 0} {
-      remove_idle_buffers
-      lassign [core_taps] taps tap_arrivals
-    }
-  }
-  foreach item $items best $kept {
-    set clock_in [[lindex $item 0] findITerm CLK]
-    $clock_in disconnect
-    $clock_in connect [[[lindex $best 0] findITerm Y] getNet]
-  }
-  estimate_parasitics -placement
-}
-
-# Remove tree buffers left without loads
-proc remove_idle_buffers {} {
-  set removed 0
-  set again 1
-  while {$again} {
-    set again 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
-        continue
-      }
-      odb::dbInst_destroy $inst
-      if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
-      }
-      incr removed
-      set again 1
-    }
-  }
-  puts "cts: $removed idle tree buffers removed"
-}
-
-# Setup and hold TNS, in ps, and their sum with setup counted twice
-# Setup misses need sizing that repair cannot always find, while hold misses
-# take only buffers.
-proc slack_total {} {
-  estimate_parasitics -placement
-  set setup [expr {[sta::total_negative_slack_cmd max] * 1e12}]
-  set hold [expr {[sta::total_negative_slack_cmd min] * 1e12}]
-  return [list [expr {2.0 * $setup + $hold}] $setup $hold]
-}
-
-# Move buffers of the register tree's root chain onto the gate tree
-# The tree builder delays the ungated registers behind a chain of buffers
-# at the root, while the registers behind clock gates come out about 90 ps
-# earlier on average, which costs hold buffers and setup alike. Each step
-# moves the chain's last buffer in front of the gate tree's root, shifting
-# the two groups towards each other, and the count with the least weighted
-# TNS is kept.
-set root_net [$block findNet core_clk]
-set gate_root [$block findInst clkbuf_0_core_clk]
-set register_root [$block findInst clkbuf_regs_1_clk]
-set chain {}
-if {$root_net ne "NULL" && $gate_root ne "NULL" && $register_root ne "NULL"} {
-  set inst $register_root
-  while {[[[$inst findITerm A] getNet] getName] ne "core_clk"} {
-    set inst [net_driver [[$inst findITerm A] getNet]]
-    if {$inst eq "" || ![string match delaybuf* [$inst getName]]} {
-      set chain {}
+    incr moved [balance_group $::leaves "round $round leaves"]
+    if {$moved == 0} {
       break
     }
-    set chain [linsert $chain 0 $inst]
   }
 }
-set moved {}
-set best [slack_total]
-puts "cts: register root chain of [llength $chain] buffers, setup TNS [format %.0f [lindex $best 1]] ps, hold TNS [format %.0f [lindex $best 2]] ps"
-foreach buffer [lreverse $chain] {
-  set buffer_in [[$buffer findITerm A] getNet]
-  set buffer_out [[$buffer findITerm Y] getNet]
-  set head [expr {[llength $moved] ? [lindex $moved 0] : $gate_root}]
-  [$register_root findITerm A] disconnect
-  [$register_root findITerm A] connect $buffer_in
-  [$head findITerm A] disconnect
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $root_net
-  [$head findITerm A] connect $buffer_out
-  set result [slack_total]
-  puts "cts: [expr {[llength $moved] + 1}] buffers moved, setup TNS [format %.0f [lindex $result 1]] ps, hold TNS [format %.0f [lindex $result 2]] ps"
-  if {[lindex $result 0] <= [lindex $best 0]} {
-    # Undo the last move
-    [$head findITerm A] disconnect
-    [$head findITerm A] connect $root_net
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $buffer_in
-    [$register_root findITerm A] disconnect
-    [$register_root findITerm A] connect $buffer_out
-    break
-  }
-  set best $result
-  set moved [linsert $moved 0 $buffer]
-}
-estimate_parasitics -placement
-puts "cts: [llength $moved] register root buffers moved onto the gate tree"
+balance_tree 4
 
 # Find the mean register arrival of the core clock
 set registers {}
@@ -262,15 +133,38 @@ set mean_arrival [mean_arrival $registers]
 set target [expr {$mean_arrival - $sram_lead}]
 puts "cts: [llength $registers] core registers, mean clock arrival [format %.1f $mean_arrival] ps, SRAM target [format %.1f $target] ps"
 
-# Hang the SRAM clock gates
-set items {}
-foreach entry $::sram_clock_gates {
-  lassign $entry gate_name old_net macro_name
-  lappend items [list [$block findInst $gate_name] [list [get_pins $macro_name/clk]] $target]
+# Size the SRAM clock taps to the planned lead
+# Each tap steps a size towards the target while its macro's clock is more
+# than 3 ps off it; a larger tap gives more lead.
+set sram_ladder $::sizes(buffer)
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  set worst 0.0
+  foreach entry $::sram_clock_gates {
+    lassign $entry gate_name old_net macro_name
+    set tap [net_driver [[[$block findInst $gate_name] findITerm CLK] getNet]]
+    set error [expr {[get_property [get_pins $macro_name/clk] arrival_max_rise] - $target}]
+    set worst [expr {max($worst, abs($error))}]
+    if {abs($error) <= 3.0} {
+      continue
+    }
+    set step [lsearch $sram_ladder [[$tap getMaster] getName]]
+    set next [expr {$error > 0 ? $step + 1 : $step - 1}]
+    if {$step >= 0 && $next >= 0 && $next < [llength $sram_ladder]} {
+      $tap swapMaster [[ord::get_db] findMaster [lindex $sram_ladder $next]]
+      incr moved
+    }
+  }
+  puts "cts: SRAM taps round $round, worst [format %.1f $worst] ps from the target, $moved resized"
+  if {$moved == 0} {
+    break
+  }
 }
-hang_gates $items 45.0 6 "SRAM gates"
 
 # Report the clock arrivals
+# Resizing leaves the placement parasitics stale, which repair refuses.
+estimate_parasitics -placement
 foreach entry $::sram_clock_gates {
   lassign $entry gate_name old_net macro_name
   set macro_pin [get_pins $macro_name/clk]

@@ -9,8 +9,8 @@ set_wire_rc -clock -layer M5
 
 # Take the SRAM clock gates off the tree
 # The tree builder would put the macros on a tree of their own, clocked well
-# before the registers. Their gates are hung on the register tree after it is
-# built, at the planned early arrival.
+# before the registers. Their gates are hung on the core tree at the planned
+# early arrival instead.
 # Each gate is swapped for a strong LVT one first, since the RTL's ICGx2
 # gave 150 ps of slew at the macro clock pin at the slow corner.
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
@@ -31,3 +31,23 @@ foreach inst [$block getInsts] {
   $clock_in disconnect
 }
 puts "cts_pre: [llength $::sram_clock_gates] SRAM clock gates taken off the tree"
+
+# Build the core clock distribution
+# The tree is built by flow/clock_tree.py: the clock controller against the
+# clk pin, leaf drivers at the centre of each sink cluster, with every clock
+# gate cloned per cluster, and a trunk balanced by halving the leaves. The
+# tree builder then builds only the small trees of the other roots.
+set tree_odb $::env(OBJECTS_DIR)/clock_tree_input.odb
+set tree_tcl $::env(OBJECTS_DIR)/clock_tree.tcl
+set early_list $::env(OBJECTS_DIR)/clock_tree_early.txt
+set early [open $early_list w]
+foreach entry $::sram_clock_gates {
+  puts $early [lindex $entry 0]
+}
+close $early
+write_db $tree_odb
+exec openroad -python -exit $::env(LLC_FLOW_DIR)/clock_tree.py --odb $tree_odb --out $tree_tcl \
+  --early $early_list >@ stdout 2>@ stderr
+source $tree_tcl
+set ::env(CTS_ARGS) [list -clk_nets {clk pclk apb_clk tck} -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
