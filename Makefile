@@ -12,6 +12,7 @@ include flow/flow.mk
 include tests/tests.mk
 include tests/bist_faults.mk
 include scripts/reports.mk
+include scripts/views.mk
 
 .PHONY: all test bench mutants unit-tests model model-test scan-ci early signoff own-checks clean
 

@@ -54,6 +54,7 @@ class Floorplan:
         self.core = [core.xMin() / self.dbu, core.yMin() / self.dbu, core.xMax() / self.dbu, core.yMax() / self.dbu]
         self.die = [die.xMin() / self.dbu, die.yMin() / self.dbu, die.xMax() / self.dbu, die.yMax() / self.dbu]
         self.commands = []
+        self.pins = []
         self.ports = {}
         for bterm in block.getBTerms():
             if bterm.getSigType() in ("POWER", "GROUND"):
@@ -88,16 +89,31 @@ class Floorplan:
                   f"-orientation {orientation}")
 
     # Pin placement
-    def pin(self, name, layer, x, y):
+    def pin(self, edge, name, layer, x, y):
         widths = {"M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
         width = widths[layer]
         depth = 0.2
         if layer in ("M5", "M7"):
-            size = f"{width} {depth}"
+            size = (width, depth)
         else:
-            size = f"{depth} {width}"
-        self.emit(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
-                  f"-pin_size {{{size}}} -force_to_die_boundary")
+            size = (depth, width)
+        self.pins.append((edge, name, layer, x, y, size))
+
+    def write_pins(self, path):
+        # Order each edge along the die: west to east on the north edge,
+        # north to south on the east and west edges
+        edges = ("north", "east", "south", "west")
+        along = {"north": lambda pin: pin[3], "south": lambda pin: pin[3],
+                 "east": lambda pin: -pin[4], "west": lambda pin: -pin[4]}
+        with open(path, "w") as out:
+            out.write("# llc_bank pin order, written by flow/floorplan.py\n")
+            out.write("# Pins run west to east on the north edge and north to south on the east and west edges.\n")
+            out.write("# Locations are pin centres in um as given to place_pin, which moves each onto its nearest track.\n")
+            out.write("# edge order pin layer x y width height\n")
+            for edge in edges:
+                pins = sorted((pin for pin in self.pins if pin[0] == edge), key=along[edge])
+                for order, (_, name, layer, x, y, (width, height)) in enumerate(pins, 1):
+                    out.write(f"{edge} {order} {name} {layer} {x:.3f} {y:.3f} {width} {height}\n")
 
     def bits(self, *bases):
         names = []
@@ -178,38 +194,34 @@ class Floorplan:
             for bit in range(64 * pair, 64 * pair + 64):
                 names += [f"req_data[{bit}]", f"rsp_data[{bit}]"]
             for name, x in self.spread(names, left, right):
-                self.pin(name, "M5", x, top)
+                self.pin("north", name, "M5", x, top)
 
         # Put mesh control over the tag row, clk at the centre
         centre = x0 + width / 2
         control = self.bits(*MESH_CONTROL)
         for name, x in self.spread(control, tag_left, tag_right):
-            self.pin(name, "M7", x, top)
-        self.pin("clk", "M5", centre, top)
+            self.pin("north", name, "M7", x, top)
+        self.pin("north", "clk", "M5", centre, top)
 
         # Put fill and writeback data at the north end of the east edge
         east = self.die[2]
         fill = self.bits("fill_data")
         writeback = self.bits("wb_data")
         for (fill_name, y), (wb_name, _) in zip(self.spread(fill, band_low, y1), self.spread(writeback, band_low, y1)):
-            self.pin(fill_name, "M4", east, y)
-            self.pin(wb_name, "M6", east, y)
+            self.pin("east", fill_name, "M4", east, y)
+            self.pin("east", wb_name, "M6", east, y)
         memory = self.bits(*MEMORY_CONTROL)
         memory_low = band_low - 0.5 * len(memory)
         for name, y in self.spread(memory, memory_low, band_low):
-            self.pin(name, "M4", east, y)
+            self.pin("east", name, "M4", east, y)
 
         # Put APB, TAP, scan, resets and the strap on the west edge
         west = self.die[0]
         names = self.bits(*WEST_ORDER)
         for name, y in self.spread(list(reversed(names)), y0, y1):
-            self.pin(name, "M4", west, y)
+            self.pin("west", name, "M4", west, y)
 
-        placed = set()
-        for line in self.commands:
-            match = re.search(r"-pin_name \{(.+?)\}", line)
-            if match:
-                placed.add(match.group(1))
+        placed = set(pin[1] for pin in self.pins)
         missing = sorted(name for bits in self.ports.values() for _, name in bits if name not in placed)
         if missing:
             sys.exit(f"floorplan: ports without a side: {' '.join(missing[:10])}")
@@ -220,6 +232,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", required=True, help="database after initialize_floorplan")
     parser.add_argument("--out", required=True, help="Tcl file to write")
+    parser.add_argument("--pins", required=True, help="pin order file to write")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -228,7 +241,8 @@ def main():
     plan.build()
     with open(args.out, "w") as out:
         out.write("\n".join(plan.commands) + "\n")
-    print(f"floorplan: wrote {args.out}")
+    plan.write_pins(args.pins)
+    print(f"floorplan: wrote {args.out} and {args.pins}")
 
 
 if __name__ == "__main__":
