@@ -14,12 +14,52 @@ include tests/bist_faults.mk
 include scripts/reports.mk
 include scripts/views.mk
 
-.PHONY: all test bench mutants unit-tests model model-test scan-ci early signoff own-checks clean
+.PHONY: all test test-function test-placed bench mutants unit-tests model model-test
+.PHONY: scan-ci scan-ci-shift scan-ci-broken early signoff own-checks clean
 
 all: place
 
-# Continuous integration: function checks, models' unit tests, placed flow
-test: bench unit-tests model-test flow-ci scan-ci early
+# Continuous integration
+# The function checks run beside the flow through global placement, on 8 and
+# 7 of the 15 cores. The checks of the placed design wait for both and then
+# run five at a time: 4 threads for each flow session, 8 for signoff --early
+# and one for each simulation. Each of their jobs prints its lines when it
+# ends. Every group is a process group of its own, so that an interrupt
+# stops them all, and the target fails if either side fails.
+CI_FUNCTION_CORES ?= 8
+CI_FLOW_CORES ?= 7
+CI_PLACED_JOBS ?= 5
+CI_PLACED_FLOW_CORES ?= 4
+CI_PLACED_SIGNOFF_CORES ?= 8
+
+test:
+	@set -m; function=0; flow=0; groups=""; \
+	trap 'kill -- $$groups 2>/dev/null; exit 130' INT TERM; \
+	{ status=0; $(MAKE) --no-print-directory -k test-function SIGNOFF_CORES=$(CI_FUNCTION_CORES) 2>&1 \
+	    | sed -u 's/^/function  /' || status=$$?; \
+	  echo "function  ended after $$SECONDS s with status $$status"; exit $$status; } & \
+	function_group=$$!; groups="-$$!"; \
+	{ $(MAKE) --no-print-directory place FLOW_CORES=$(CI_FLOW_CORES) 2>&1 | sed -u 's/^/flow      /'; } & \
+	groups="$$groups -$$!"; wait $$! || flow=1; \
+	echo "flow      placement ended after $$SECONDS s with status $$flow"; \
+	wait $$function_group || function=1; \
+	if [ $$flow -eq 0 ]; then \
+	  echo "flow      checking the placed design, $(CI_PLACED_JOBS) jobs at a time"; \
+	  { $(MAKE) --no-print-directory -k -j$(CI_PLACED_JOBS) -Otarget test-placed \
+	      FLOW_CORES=$(CI_PLACED_FLOW_CORES) SIGNOFF_CORES=$(CI_PLACED_SIGNOFF_CORES) 2>&1 \
+	      | sed -u 's/^/flow      /'; } & \
+	  groups="$$groups -$$!"; wait $$! || flow=1; \
+	  echo "flow      ended after $$SECONDS s with status $$flow"; \
+	else \
+	  echo "flow      the placement failed, so the placed design was not checked"; \
+	fi; \
+	echo "test: function checks $$([ $$function -eq 0 ] && echo passed || echo FAILED)," \
+	  "flow $$([ $$flow -eq 0 ] && echo passed || echo FAILED), $$SECONDS s in all"; \
+	exit $$((function | flow))
+
+test-function: bench unit-tests model-test
+
+test-placed: flow-ci scan-ci early
 
 # Sign-off function checks on the RTL and bench
 bench:
@@ -40,8 +80,12 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 # Scan shift through the chains of the placed netlist, and a broken copy
-scan-ci: $(FLOW_RESULTS)/3_3_place_gp.v
+scan-ci: scan-ci-shift scan-ci-broken
+
+scan-ci-shift: $(FLOW_RESULTS)/3_3_place_gp.v
 	$(MAKE) --no-print-directory scan-shift NETLIST=$<
+
+scan-ci-broken: $(FLOW_RESULTS)/3_3_place_gp.v
 	$(MAKE) --no-print-directory scan-shift-bad NETLIST=$<
 
 # Constraints and taps on the placed database
