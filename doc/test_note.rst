@@ -265,19 +265,27 @@ all ones).
      - entries 4 and 11
 
 The run passed (``BENCH PASS``, sign-off ``gatesim`` item
-``final/test=mbist``). Note that the bench does not judge the retired bits
-of way 5 set by set. It compares the 130 retired lines of ``MBIST_FAULTS``
-with the bits set in the map, which are the 128 lines of way 5 and the two
-single lines.
+``final/test=mbist``). On that run the bench did not yet judge the retired
+bits of way 5 set by set. It compared the 130 retired lines of
+``MBIST_FAULTS`` with the bits set in the map. The bench now expects way 5
+retired in every set, compares each set's whole line map, and requires
+exactly the 130 retired lines that the loading rules give. That stronger
+check has run on the RTL (``make mbist-tck``, seeds 1 to 3, and the bench)
+but not yet on a final netlist.
 
 ``make mbist-retire-cut-bad`` shows that the case fails when the BIST stops
 retiring lines from failing data words (``tests/cases/mbist_retire_cut.patch``
-on a copy of the RTL). On the RTL of run ``c1`` it ends with ``BENCH FAIL``
-and these lines::
+on a copy of the RTL). It ends with ``BENCH FAIL`` and these lines::
 
-    ERROR [cycle 39502] FMAP_LINES of set 42 is 00002020, expected retired 08 and way 5 disabled
+    ERROR [cycle 39502] FMAP_LINES of set 42 is 00002020, expected retired 28 and way 5 disabled
     ERROR [cycle 56688] retired line: set 42 way 3 was written
 
-The bad case runs on the RTL and not on a netlist. Neither ``make mbist-tck``
-nor the bad case is part of ``make test`` or ``make signoff``. You run them
+``make mbist-disable-unretired-bad`` shows the case failing when a stuck tag
+column disables its way but no longer retires the way's lines
+(``tests/cases/mbist_disable_unretired.patch``). The bench then stops on
+``FMAP_LINES of set 1 is 00002000, expected retired 20 and way 5 disabled``,
+where the earlier check passed with 4 retired lines.
+
+The bad cases run on the RTL and not on a netlist. Neither ``make mbist-tck``
+nor the bad cases are part of ``make test`` or ``make signoff``. You run them
 by hand, and each takes about eight minutes, most of it compiling the bench.

@@ -384,6 +384,7 @@
     longint elapsed;
     int     reported;
     int     retired_total;
+    int     expected_total;
     int     double_row;
     int     double_set;
     int     double_way;
@@ -487,24 +488,28 @@
     if (value[4:2] != 3'b110) fail($sformatf("STATUS %h after BIST", value));
     check_irq(7'h40, 7'h40);
 
+    // Expect way 5 retired in every set, because its stuck tag column fails
+    // the entry of every row as well as disabling the way
     note("fault map over APB");
     retired_total = 0;
+    expected_total = 0;
     for (int set = 0; set < 128; set++) begin
       fmap_lines(set, lines_value);
       retired_total += popcount({24'h0, lines_value[7:0]});
-      expected_retired = 8'h00;
+      expected_retired = 8'h20;
       if (set == 33) expected_retired[3] = 1;
       if (set == double_set) expected_retired[double_way] = 1;
-      if ((lines_value[7:0] & 8'hDF) != expected_retired || lines_value[15:8] != 8'h20 ||
-          lines_value[16])
+      expected_total += popcount({24'h0, expected_retired});
+      if (lines_value[16:0] != {1'b0, 8'h20, expected_retired})
         fail($sformatf("FMAP_LINES of set %0d is %h, expected retired %h and way 5 disabled",
                        set, lines_value, expected_retired));
     end
     apb_expect(REG_FMAP_SPARE, spare_expected);
-    note($sformatf("MBIST_FAULTS %h, %0d retired lines in the fault map", faults, retired_total));
-    if (int'(faults[10:0]) != retired_total)
-      fail($sformatf("MBIST_FAULTS counts %0d retired lines, the fault map holds %0d",
-                     faults[10:0], retired_total));
+    note($sformatf("MBIST_FAULTS %h, %0d retired lines in the fault map, %0d expected",
+                   faults, retired_total, expected_total));
+    if (int'(faults[10:0]) != expected_total || retired_total != expected_total)
+      fail($sformatf("MBIST_FAULTS counts %0d retired lines, the fault map holds %0d, %0d expected",
+                     faults[10:0], retired_total, expected_total));
     if (faults[18:11] != 8'h20) fail($sformatf("MBIST_FAULTS ways disabled %h", faults[18:11]));
     if (int'(faults[24:19]) != popcount(spare_expected))
       fail($sformatf("MBIST_FAULTS spare entries bad %0d, %0d expected", faults[24:19],

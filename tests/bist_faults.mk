@@ -8,7 +8,7 @@ MBIST_BENCH = tb/sram_fault_pkg.sv tb/llc_tb_pkg.sv $(wildcard tb/models/fakeram
 MBIST_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module mbist_tck_probe -Itb -j $(MBIST_JOBS) -o bench
 
-.PHONY: mbist-tck mbist-retire-cut-bad
+.PHONY: mbist-tck mbist-retire-cut-bad mbist-disable-unretired-bad
 
 # Run the bench's BIST case on the RTL and count tck edges from the start
 # request to done at the TAP
@@ -46,5 +46,25 @@ mbist-retire-cut-bad:
 	grep -m 5 "^ERROR" $(MBIST_OUT)/bad/run.log
 	! grep -q "^BENCH PASS" $(MBIST_OUT)/bad/run.log
 	grep -q "^BENCH FAIL" $(MBIST_OUT)/bad/run.log
-	grep -q "FMAP_LINES of set 42 is .*expected retired 08" $(MBIST_OUT)/bad/run.log
+	grep -q "FMAP_LINES of set 42 is .*expected retired 28" $(MBIST_OUT)/bad/run.log
 	@echo "mbist-retire-cut-bad: the missing retired line was caught"
+
+# The same case on RTL whose stuck tag column disables the way without
+# retiring its lines must fail on a set where way 5 is not retired
+mbist-disable-unretired-bad:
+	rm -rf $(MBIST_OUT)/disable_bad
+	mkdir -p $(MBIST_OUT)/disable_bad
+	cp -r rtl $(MBIST_OUT)/disable_bad/rtl
+	patch -s -p1 -d $(MBIST_OUT)/disable_bad < tests/cases/mbist_disable_unretired.patch
+	python3 tests/scan_shift/cell_models.py $(MBIST_RTL) --out $(MBIST_OUT)/disable_bad/cells.v
+	@echo "mbist-disable-unretired-bad: building the bench on the patched RTL"
+	$(MBIST_VERILATOR) --Mdir $(MBIST_OUT)/disable_bad/obj $(patsubst rtl/%,$(MBIST_OUT)/disable_bad/rtl/%,$(MBIST_RTL)) \
+	  $(MBIST_OUT)/disable_bad/cells.v $(MBIST_BENCH) \
+	  > $(MBIST_OUT)/disable_bad/build.log 2>&1 || { tail -n 30 $(MBIST_OUT)/disable_bad/build.log; exit 1; }
+	@echo "mbist-disable-unretired-bad: test=mbist seed 1"
+	$(MBIST_OUT)/disable_bad/obj/bench +test=mbist +seed=1 +period_ns=0.937 > $(MBIST_OUT)/disable_bad/run.log 2>&1 || true
+	grep -m 5 "^ERROR" $(MBIST_OUT)/disable_bad/run.log
+	! grep -q "^BENCH PASS" $(MBIST_OUT)/disable_bad/run.log
+	grep -q "^BENCH FAIL" $(MBIST_OUT)/disable_bad/run.log
+	grep -q "FMAP_LINES of set 1 is .*expected retired 20" $(MBIST_OUT)/disable_bad/run.log
+	@echo "mbist-disable-unretired-bad: the unretired lines of the disabled way were caught"
