@@ -9,6 +9,16 @@ could show with a failing case. The plan was then fixed, and the revised
 plan was reviewed again in the same way, which gave R23 to R27. The fixes
 are part of the LLC bank specification.
 
+R28 was found on the frozen RTL by a directed bench test of a deferred
+response that follows a lookup with an uncorrectable tag entry.
+
+The patrol of the spare entries changed the architecture after the RTL was
+frozen, and the change was reviewed as the plan was, by working its cases by
+hand against the specification. That gave R29 to R34. A core reset in the
+middle of a pass, the patrol's spare-bad sequence on an entry that a
+migration is filling, and the read bandwidth were worked as well and showed
+no fault.
+
 Every serious finding has a test or a run that covers it. Bench runs are
 named by their plusargs (``test=miss``), ``make model`` runs the protocol
 models, and ``signoff`` checks are named by their group.
@@ -238,3 +248,72 @@ models, and ``signoff`` checks are named by their group.
      - The third March element is extended to r1, w0, r0, and the two reads'
        masks are ORed. The run takes 22,528 cycles.
      - ``test=mbist``
+   * - R28
+     - The flush of an M line is answered by a deferred-response slot, which
+       reads no tags. Its compare still holds the entries of the last tag
+       read. When it follows a lookup that finds an uncorrectable entry,
+       with no tag read between them, it sets the tag-loss flag of the
+       flushed set as well. Read misses there
+       then return ``rsp_err``, and a second uncorrectable error is logged.
+     - serious
+     - The tag-loss check acts only in a slot that read the tags.
+     - ``test=errors``, with the flush answered in the slot right after the
+       lookup
+   * - R29
+     - Line L migrates to spare entry e and is then not read for a long
+       time. Spare entries are neither patrolled nor rewritten, so a
+       single-bit error in e stays, and a second flip in the same 128-bit
+       half makes L uncorrectable. An M line is then lost.
+     - serious
+     - The patrol visits the spare entries after the 1,024 lines, in its own
+       slots, rewrites each corrected row and counts the entry in the error
+       table. Past ``ERR_THRESHOLD`` it runs the spare-bad sequence, which
+       writes an M line back before it sets the bad bit. The read bandwidth
+       stays at 34.12 GB/s.
+     - ``test=migrate`` (patrol of the spare entries), the model's unit tests
+   * - R30
+     - The patrol finds a corrected error in e and loads the correction
+       buffer. A write-line hits L in the next slot and writes e, and the
+       correction then rewrites the old beat over the new data.
+     - serious
+     - A correction of a spare entry is cancelled by any later write to the
+       entry (write-line, migration copy, flush, eviction), whether it waits
+       or has been issued, as R3 does for ways.
+     - ``test=migrate``, the write-line sent one cycle later in each trial
+       until it lands between the visit and the correction
+   * - R31
+     - A spare row is written whole through the (137,128) encoders. A visit
+       that finds one half of a row corrected and the other uncorrectable
+       would rewrite the row, and the damaged half would read as good from
+       then on (R8 for spare lines).
+     - serious
+     - A row with an uncorrectable half is never rewritten, and it goes on
+       reading as uncorrectable until a write-line replaces it.
+     - ``test=migrate``, the model's unit tests
+   * - R32
+     - If read hits of a spare line counted, one soft flip in a hot spare
+       line would count at every read until the patrol rewrote it. At a
+       threshold of 3 the fourth read would mark a good entry bad.
+     - minor
+     - Only patrol visits count a spare entry, so an error counts at most
+       once a pass.
+     - ``test=migrate``, the model's unit tests
+   * - R33
+     - A visit takes the entry's set for its tag read and log at
+       arbitration. A migration that writes the CAM entry in that cycle
+       makes the visit read the new line under the set of the old one.
+     - minor
+     - An entry is visited only when it is valid both at arbitration and at
+       compare.
+     - None directed, since the window is one cycle. The rule is in the
+       specification.
+   * - R34
+     - An ``FMAP_CMD`` write decided in the cycle in which the patrol's
+       spare-bad request takes the sequencer finds it busy one cycle later
+       and is dropped without ``apb_pslverr``.
+     - minor
+     - The request holds ``STATUS.MAINT_BUSY`` high from the cycle in which
+       it is raised, and a command that reaches the sequencer in that cycle
+       goes first.
+     - None directed, since the window is one core cycle behind the APB
+       handshake. The rule is in the specification.

@@ -430,7 +430,9 @@ The bank never returns or writes back damaged data as good.
    * - event
      - what you see
    * - single-bit error in a tag, data or spare word
-     - corrected in line, counted against the line, ``IRQ_STATUS.CE``
+     - corrected in line, counted against the line, ``IRQ_STATUS.CE``; a
+       spare word is counted against its entry, and only when the patrol
+       finds it
    * - uncorrectable data word in a read
      - ``rsp_err`` on that beat, ``IRQ_STATUS.UE``
    * - uncorrectable data word in a victim
@@ -446,6 +448,10 @@ The bank never returns or writes back damaged data as good.
      - the line moves to a spare entry, ``IRQ_STATUS.MIGRATED``; with no free
        spare entry the line is written back if M, invalidated and retired,
        and ``IRQ_STATUS.SPARE_EMPTY`` is set
+   * - a spare entry's corrected-error count passes ``ERR_THRESHOLD``
+     - the entry's line is written back if M and invalidated, and then the
+       entry's bad bit is set in ``FMAP_SPARE``; ``STATUS.MAINT_BUSY`` is
+       high meanwhile
 
 APB registers
 -------------
@@ -489,7 +495,8 @@ are ignored.
      - ``ERR_THRESHOLD``
      - RW
      - 0x00000003
-     - [3:0] a line migrates when its count exceeds this value
+     - [3:0] a line migrates, and a spare entry is marked bad, when its
+       count exceeds this value
    * - 0x014
      - ``IRQ_STATUS``
      - RW1C
@@ -553,7 +560,9 @@ Fault-map commands
 
 A write to ``FMAP_CMD`` starts one command, and ``STATUS.MAINT_BUSY`` stays
 high until it ends. A write while ``MAINT_BUSY`` is high ends with
-``apb_pslverr`` and has no effect.
+``apb_pslverr`` and has no effect. The patrol runs the spare-bad command
+itself on an entry whose count passes ``ERR_THRESHOLD``, with
+``MAINT_BUSY`` high as for a written command.
 
 .. list-table::
    :header-rows: 1

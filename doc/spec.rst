@@ -132,8 +132,8 @@ State in flops
      - tree pseudo-LRU state
    * - corrected-error table
      - 16 entries
-     - valid, line {set, way} (10), count (4), and whether it counted during
-       the current patrol pass
+     - valid, line {set, way} or spare entry (11), count (4), and whether it
+       counted during the current patrol pass
    * - miss entries
      - 4
      - set, tag, reserved victim way and the request
@@ -462,7 +462,8 @@ that corrected data words loads the correction buffer, if it is free, with
 the whole line and a mask of the corrected words. The correction then takes a
 slot and rewrites only the masked words, each through its own macro's enable.
 A corrected tag entry is rewritten with its row when the patrol finds it.
-Spare lines are corrected on every read and never rewritten.
+A spare line is corrected on every read, but only a patrol visit rewrites it
+(Patrol of the spare entries).
 
 Error table
 ~~~~~~~~~~~
@@ -473,8 +474,12 @@ corrected. Counts come from read hits to ways and from patrol visits, for
 data words and for the tag entry of the way that the slot acts on. Reads of
 victims, flushes, evictions and migrations are logged but not counted,
 because the line is leaving. Retired ways are never counted, so a stuck bit
-in a retired way's tag entry cannot use up the spare lines. Spare lines are
-neither counted nor patrolled.
+in a retired way's tag entry cannot use up the spare lines.
+
+A spare entry is counted under an entry of its own, marked by one more bit
+than a line, and only by patrol visits. A read hit does not rewrite a spare
+line, so counting reads would count one flip in a hot spare line at every
+read, and a single soft error could then cost the entry.
 
 A line with no entry takes a free one, and an error on a new line is not
 counted while the table is full. Counts saturate at 15. An entry that gained
@@ -484,10 +489,13 @@ Patrol scrubber
 ~~~~~~~~~~~~~~~
 
 When ``CTRL.SCRUB_EN`` is set, the patrol scrubber asks for a slot after
-every ``SCRUB_INTERVAL`` slots and visits the next of the 1,024 lines in
-{set, way} order. A visit reads the tags and both beats of the line, counts
-corrected errors and hands the corrections to the correction buffer. At the
-reset value of 256 slots, one pass takes 262,144 slots, about 0.49 ms.
+every ``SCRUB_INTERVAL`` slots and visits the next place of its pass. A pass
+visits the 1,024 lines in {set, way} order and then the ``SPARE_LINES``
+spare entries in entry order. A visit to a line reads the tags and both
+beats of the line, counts corrected errors and hands the corrections to the
+correction buffer. At the reset value of 256 slots, a pass of 1,040 visits
+takes 266,240 slots, about 0.50 ms. A core reset or a BIST clear starts the
+pass again at line 0.
 
 Migration to a spare
 ~~~~~~~~~~~~~~~~~~~~
@@ -513,6 +521,46 @@ Spare entries are filled only by migration, never by replacement. A spare
 line stays until it is flushed or its entry is declared bad. A write-line
 that hits it writes the spare macros.
 
+Patrol of the spare entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A visit to a spare entry takes the patrol's slot and no other. It reads the
+tag row of the line's set, as every slot does, and both rows of the entry
+through the (137,128) decoders. An entry that is not valid both when the
+slot is arbitrated and at its compare is passed over, so that a visit never
+acts on an entry that a flush or a migration changed under it.
+
+When a half of either row is corrected, the visit logs kind 5 with the
+line's set and the entry, raises ``IRQ_STATUS.CE``, adds one to the entry's
+count and loads the correction buffer. The correction takes its slot as for
+a way and rewrites each row that has a corrected half and no uncorrectable
+half, through the encoders of the spare store. A row with an uncorrectable
+half is never rewritten, because the rewrite would give the damaged half
+fresh check bits. That half is logged as kind 6 with ``IRQ_STATUS.UE``, and
+the entry keeps its line. The beat goes on reading as uncorrectable, with
+``rsp_err`` on a read and ``wb_err`` on a writeback, until a write-line
+replaces it. As for a way, an uncorrectable half alone adds no count.
+
+A correction of a spare entry is cancelled by any later write to that entry,
+whether it still waits for its slot or has been issued. The writes are a
+write-line hit, the copy of a migration, a flush and an eviction.
+
+When the entry's count, after its increment, exceeds ``ERR_THRESHOLD``, the
+scrubber frees its table entry and starts the spare-bad sequence of the
+fault map on the entry (Fault map). The sequence holds the line's set,
+writes the line back if it is M, invalidates the CAM entry and then sets the
+entry's bad bit. The line's way has been retired since the migration, so the
+bank then holds no copy, and the next access to the line misses and is
+filled into another way of its set. Beyond the ``IRQ_STATUS.CE`` of each
+counted correction no interrupt marks this, and ``FMAP_SPARE`` and
+``SPARE_VALID`` show the result. With ``ERR_THRESHOLD`` at 15 no entry is
+marked bad.
+
+The patrol's spare-bad request waits while a fault-map command runs, and it
+holds ``STATUS.MAINT_BUSY`` high from the cycle in which it is raised. An
+``FMAP_CMD`` write therefore either reaches the sequencer first or ends
+with ``apb_pslverr``, as it does during any command, and none is lost.
+
 Uncorrectable errors
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -536,6 +584,9 @@ means that the bank no longer knows which line that way held. It may have
 been a dirty line of any address in the set, and memory then holds a stale
 copy of it. The compare that finds such an entry sets the set's tag-loss
 flag and raises ``IRQ_STATUS.TAGLOSS`` and ``IRQ_STATUS.UE`` (log kind 4).
+Only a slot that reads the tags can find one. A deferred-response slot reads
+none, so it sets no flag and logs nothing, even in the slot right after a
+lookup that found a damaged entry in another set.
 The way keeps its damaged entry until it is chosen as a victim. It is then
 retired without a writeback, since its address cannot be trusted, and the
 event is logged as kind 8. Note that a lookup of the set after
@@ -567,7 +618,8 @@ never masks a live dirty line.
   its own set, and sets the disable bit last.
 - Spare bad waits until no migration is using the entry, evicts the entry's
   line if it is valid, and then sets the bad bit. Entries at and above
-  ``SPARE_LINES`` are ignored.
+  ``SPARE_LINES`` are ignored. The patrol runs the same sequence on an
+  entry whose count passes the threshold.
 - The restore commands clear the bit. The line, way or entry is then empty
   and is allocated afresh.
 
@@ -968,8 +1020,10 @@ Sustained read hits deliver 64 bytes a slot, 32 bytes per 0.937 ns, which is
 34.15 GB/s. With no free slot, the patrol takes one slot after every 1,024
 without one, so at most one slot in 1,025 is lost and the bank still
 delivers 34.12 GB/s, against the specification's 34.0 GB/s. A forced slot
-every 1,024 cycles would have cost 0.2% and left 34.08 GB/s. Corrections and
-migrations take further slots only when errors occur.
+every 1,024 cycles would have cost 0.2% and left 34.08 GB/s. The visits to
+the spare entries come out of the same patrol slots, so they lengthen a pass
+and leave this figure unchanged. Corrections, migrations and the eviction of
+a bad spare entry take further slots only when errors occur.
 
 The first beat of a read hit leaves in cycle 7, against the limit of 8.
 
@@ -1101,4 +1155,8 @@ tag errors and response back-pressure. The line protocol model has no
 pipeline timing and no second line, so fills of different lines returned out
 of order are not seen there. Error correction beyond one flipped data word,
 the error table, tag loss, BIST, and the APB and TAP handshakes are left to
-the testbench.
+the testbench. The patrol of the spare entries adds no message, because the
+spare-bad sequence that it starts is the fault-map command, which the line
+protocol model may fire in any state that allows it. The rewrite of a
+corrected spare entry and its cancellation are left to the testbench, with
+the rest of error correction.

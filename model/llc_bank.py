@@ -147,6 +147,7 @@ class LlcBank:
         self.table = {}
         self.data_faults = {}
         self.tag_faults = {}
+        self.spare_faults = {}
         self.fill_requests = []
         self.writebacks = []
         self.ctrl = 1
@@ -227,6 +228,7 @@ class LlcBank:
             entry.state = MODIFIED
             entry.beats = beats
             entry.poison = [False, False]
+            self._clear_spare_faults(where[1], (0, 1))
         return Response(req_id, [Beat(0, False, True)])
 
     def _flush(self, set_index, tag, req_id, where):
@@ -298,8 +300,9 @@ class LlcBank:
     def _evict_spare(self, entry):
         spare = self.spares[entry]
         if spare.state == MODIFIED:
+            errors = [spare.poison[beat] or self._spare_uncorrectable(entry, beat) for beat in range(2)]
             self.writebacks.append(Writeback(line_address(spare.tag, self.bank_id, spare.set),
-                                             list(spare.beats), list(spare.poison)))
+                                             list(spare.beats), errors))
         self.spares[entry] = None
 
     # Errors
@@ -310,6 +313,30 @@ class LlcBank:
 
     def inject_tag_fault(self, set_index, way, bits=1, stuck=True):
         self.tag_faults[(set_index, way)] = Fault(bits, stuck)
+
+    def inject_spare_fault(self, entry, beat, half=0, bits=1, stuck=False):
+        """Flip bits in one 128-bit half of a spare row; flips add up until rewritten."""
+        fault = self.spare_faults.get((entry, beat, half))
+        if fault is None:
+            self.spare_faults[(entry, beat, half)] = Fault(bits, stuck)
+        else:
+            fault.bits += bits
+            fault.stuck = fault.stuck or stuck
+
+    def _spare_uncorrectable(self, entry, beat):
+        return any(self.spare_faults.get((entry, beat, half)) is not None
+                   and self.spare_faults[(entry, beat, half)].bits >= 2 for half in range(2))
+
+    def _spare_corrected(self, entry, beat):
+        return any(self.spare_faults.get((entry, beat, half)) is not None
+                   and self.spare_faults[(entry, beat, half)].bits == 1 for half in range(2))
+
+    def _clear_spare_faults(self, entry, beats):
+        for beat in beats:
+            for half in range(2):
+                fault = self.spare_faults.get((entry, beat, half))
+                if fault is not None and not fault.stuck:
+                    del self.spare_faults[(entry, beat, half)]
 
     def _clear_faults(self, set_index, way):
         for beat in range(2):
@@ -355,6 +382,11 @@ class LlcBank:
                     corrected = True
                     if not fault.stuck:
                         del self.data_faults[(set_index, way, beat)]
+        else:
+            # Corrected in line only: a read never rewrites a spare entry
+            for beat in range(2):
+                errors[beat] = errors[beat] or self._spare_uncorrectable(where[1], beat)
+                corrected = corrected or self._spare_corrected(where[1], beat)
         for beat in range(2):
             if errors[beat]:
                 self.ue_count += 1
@@ -366,21 +398,27 @@ class LlcBank:
         if corrected:
             self.ce_count += 1
             self.irq_status |= IRQ_CE
-            self._log(LOG_DATA_CE, set_index, where[1])
-            if count:
-                self._count(set_index, where[1])
+            if where[0] == "way":
+                self._log(LOG_DATA_CE, set_index, where[1])
+                if count:
+                    self._count(set_index, where[1])
+            else:
+                self._log(LOG_SPARE_CE, set_index, 0, where[1])
         return errors
+
+    def _add_count(self, key):
+        """Add one to a table entry; true when the count passes the threshold."""
+        if key not in self.table:
+            if len(self.table) >= TABLE_ENTRIES:
+                return False
+            self.table[key] = 0
+        self.table[key] = min(self.table[key] + 1, COUNT_LIMIT)
+        return self.table[key] > self.err_threshold
 
     def _count(self, set_index, way):
         if self.retired[set_index][way]:
             return
-        key = (set_index, way)
-        if key not in self.table:
-            if len(self.table) >= TABLE_ENTRIES:
-                return
-            self.table[key] = 0
-        self.table[key] = min(self.table[key] + 1, COUNT_LIMIT)
-        if self.table[key] > self.err_threshold:
+        if self._add_count((set_index, way)):
             self._migrate(set_index, way)
 
     def _migrate(self, set_index, way):
@@ -401,6 +439,7 @@ class LlcBank:
             return
         entry = free[0]
         self.spares[entry] = SpareLine(line.state, line.tag, list(line.beats), [False, False], set_index)
+        self._clear_spare_faults(entry, (0, 1))
         self.retired[set_index][way] = True
         self.lines[set_index][way] = Line()
         del self.table[(set_index, way)]
@@ -417,6 +456,39 @@ class LlcBank:
         if line.state == INVALID or self.retired[set_index][way] or self.disabled[way]:
             return
         self._read_errors(set_index, ("way", way), line)
+
+    def scrub_spare(self, entry):
+        """One patrol visit of a spare entry."""
+        spare = self.spares[entry]
+        if spare is None:
+            return
+        uncorrectable = [self._spare_uncorrectable(entry, beat) for beat in range(2)]
+        corrected = [self._spare_corrected(entry, beat) for beat in range(2)]
+        if any(corrected):
+            self.ce_count += 1
+            self.irq_status |= IRQ_CE
+            self._log(LOG_SPARE_CE, spare.set, 0, entry)
+        if any(uncorrectable):
+            self.ue_count += 1
+            self.irq_status |= IRQ_UE
+            self._log(LOG_SPARE_UE, spare.set, 0, entry)
+        if not any(corrected):
+            return
+
+        # Rewrite only rows without an uncorrectable half
+        self._clear_spare_faults(entry, [beat for beat in range(2) if corrected[beat] and not uncorrectable[beat]])
+        key = ("spare", entry)
+        if self._add_count(key):
+            del self.table[key]
+            self.fmap_command(FMAP_SPARE_BAD, entry=entry)
+
+    def patrol_pass(self):
+        """Visit every line in {set, way} order, then every spare entry."""
+        for set_index in range(SETS):
+            for way in range(WAYS):
+                self.scrub(set_index, way)
+        for entry in range(self.spare_lines):
+            self.scrub_spare(entry)
 
     # Fault-map commands
 

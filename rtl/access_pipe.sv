@@ -68,6 +68,10 @@ module access_pipe
   output logic [6:0]                 cam_write_set,
   output logic [TAG_BITS-1:0]        cam_write_tag,
   output logic [1:0]                 cam_write_state,
+  input  logic                       cam_patrol_valid,
+  input  logic [6:0]                 cam_patrol_set,
+  output logic [4:0]                 cam_check_entry,
+  input  logic                       cam_check_valid,
   output logic                       cam_state_enable,
   output logic [4:0]                 cam_state_entry,
   output logic [1:0]                 cam_state_value,
@@ -183,22 +187,32 @@ module access_pipe
   input  logic                       patrol_forced,
   input  logic [6:0]                 patrol_set,
   input  logic [2:0]                 patrol_way,
+  input  logic                       patrol_spare,
+  input  logic [4:0]                 patrol_entry,
   output logic                       patrol_grant,
   output logic                       count_enable,
   output logic [6:0]                 count_set,
   output logic [2:0]                 count_way,
+  output logic                       count_spare,
+  output logic [4:0]                 count_entry,
   output logic                       correct_capture,
   output logic [6:0]                 correct_capture_set,
   output logic [2:0]                 correct_capture_way,
+  output logic                       correct_capture_spare,
+  output logic [4:0]                 correct_capture_entry,
   output logic                       correct_capture_cancelled,
   output logic [7:0]                 correct_capture_mask,
   output logic                       write_seen,
   output logic [6:0]                 write_set,
   output logic [2:0]                 write_way,
+  output logic                       spare_write_seen,
+  output logic [4:0]                 spare_write_entry,
   input  logic                       correct_request,
   input  logic                       correct_forced,
   input  logic [6:0]                 correct_set,
   input  logic [2:0]                 correct_way,
+  input  logic                       correct_spare,
+  input  logic [4:0]                 correct_entry,
   input  logic [15:0]                correct_mask,
   input  logic [255:0]               correct_beat    [2],
   input  logic                       correct_cancelled,
@@ -366,6 +380,8 @@ module access_pipe
       slot0.kind = SLOT_CORRECT;
       slot0.set = correct_set;
       slot0.way = correct_way;
+      slot0.entry = correct_entry;
+      slot0.to_spare = correct_spare;
     end else if (migrate_grant) begin
       if (migrate_write_request) begin
         slot0.kind = SLOT_MIGRATE_WRITE;
@@ -376,6 +392,11 @@ module access_pipe
       slot0.way = migrate_way;
       slot0.entry = migrate_entry;
       slot0.to_spare = migrate_to_spare;
+    end else if (patrol_grant && patrol_spare) begin
+      slot0.kind = SLOT_PATROL_SPARE;
+      slot0.set = cam_patrol_set;
+      slot0.entry = patrol_entry;
+      slot0.to_spare = cam_patrol_valid;
     end else if (patrol_grant) begin
       slot0.kind = SLOT_PATROL;
       slot0.set = patrol_set;
@@ -435,6 +456,21 @@ module access_pipe
         slot2.valid <= 1'b0;
       end
       slot3 <= compare_slot;
+    end
+  end
+
+  // Track which slots read the tags. The entries at compare are left over
+  // from an earlier slot when the slot there read none.
+  logic tag_read1;
+  logic tag_read2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_read1 <= 1'b0;
+      tag_read2 <= 1'b0;
+    end else begin
+      tag_read1 <= tag_read_enable;
+      tag_read2 <= tag_read1;
     end
   end
 
@@ -516,6 +552,7 @@ module access_pipe
   logic                 plan_spare;
   logic                 plan_spare_we;
   logic [4:0]           plan_spare_entry;
+  logic [1:0]           plan_spare_rows;
   result_t              result;
   logic                 do_replay;
   logic                 do_wait_buffer;
@@ -558,6 +595,7 @@ module access_pipe
     plan_spare = 1'b0;
     plan_spare_we = 1'b0;
     plan_spare_entry = '0;
+    plan_spare_rows = 2'b11;
     result = '0;
     do_replay = 1'b0;
     do_wait_buffer = 1'b0;
@@ -863,7 +901,12 @@ module access_pipe
 
         SLOT_CORRECT: begin
           correct_done = 1'b1;
-          if (!correct_cancelled) begin
+          if (!correct_cancelled && slot2.to_spare) begin
+            plan_spare = 1'b1;
+            plan_spare_we = 1'b1;
+            plan_spare_entry = slot2.entry;
+            plan_spare_rows = {|correct_mask[15:8], |correct_mask[7:0]};
+          end else if (!correct_cancelled) begin
             plan_ce = correct_mask;
             plan_we = 1'b1;
             plan_way = slot2.way;
@@ -886,6 +929,18 @@ module access_pipe
             tag_write = 1'b1;
             tag_way = slot2.way;
             tag_value = slot_entry;
+          end
+        end
+
+        // Visit only an entry that held one line from arbitration to here
+        SLOT_PATROL_SPARE: begin
+          if (slot2.to_spare && cam_check_valid) begin
+            result.scan_errors = 1'b1;
+            result.correct = 1'b1;
+            result.from_spare = 1'b1;
+            plan_spare = 1'b1;
+            plan_spare_entry = slot2.entry;
+            plan_deliver = 1'b1;
           end
         end
 
@@ -1000,8 +1055,8 @@ module access_pipe
         end
       endcase
 
-      // Flag the set when a lost tag entry is first seen
-      if (|damaged && !set_tag_loss) begin
+      // Flag the set when a lost tag entry is first seen by a tag read
+      if (|damaged && !set_tag_loss && tag_read2) begin
         map_tag_loss_enable = 1'b1;
         result.irq[IRQ_TAGLOSS] = 1'b1;
         result.irq[IRQ_UE] = 1'b1;
@@ -1038,6 +1093,7 @@ module access_pipe
   assign cam_write_set = slot2.set;
   assign cam_write_tag = slot_entry.tag;
   assign cam_write_state = slot_entry.state;
+  assign cam_check_entry = slot2.entry;
   assign claim_ack_id = slot2.id;
   assign claim_ack_set = slot2.set;
 
@@ -1046,6 +1102,11 @@ module access_pipe
   assign write_seen = slot2.valid && line_write;
   assign write_set = slot2.set;
   assign write_way = tag_write ? tag_way : plan_way;
+
+  // Writes to a spare entry, which cancel a correction of it
+  assign spare_write_seen = slot2.valid && ((plan_spare_we && slot2.kind != SLOT_CORRECT)
+                                            || cam_write_enable || cam_invalidate_enable);
+  assign spare_write_entry = cam_invalidate_enable ? cam_invalidate_entry : plan_spare_entry;
 
   // Tag row write; the partner way comes from this lookup's view, raw when
   // it could not be corrected
@@ -1103,6 +1164,7 @@ module access_pipe
   logic        beat1_deliver;
   logic        beat1_echo;
   logic        spare1_pending;
+  logic        spare1_ce;
   logic        spare1_we;
   logic [4:0]  spare1_entry;
   logic        spare1_deliver;
@@ -1149,16 +1211,17 @@ module access_pipe
       end
 
       if (plan_valid && plan_spare) begin
-        spare_ce <= 1'b1;
+        spare_ce <= plan_spare_rows[0];
         spare_we <= plan_spare_we;
         spare_row <= {plan_spare_entry, 1'b0};
         spare_deliver <= plan_deliver;
         spare1_pending <= 1'b1;
+        spare1_ce <= plan_spare_rows[1];
         spare1_we <= plan_spare_we;
         spare1_entry <= plan_spare_entry;
         spare1_deliver <= plan_deliver;
       end else if (spare1_pending) begin
-        spare_ce <= 1'b1;
+        spare_ce <= spare1_ce;
         spare_we <= spare1_we;
         spare_row <= {spare1_entry, 1'b1};
         spare_deliver <= spare1_deliver;
@@ -1183,10 +1246,12 @@ module access_pipe
   assign stage_slot = stage_beat ? slot3 : slot2;
   assign stage_data_kind = stage_slot.valid
                            && ((stage_slot.kind == SLOT_REQUEST && stage_slot.op == OP_WRITE_LINE)
-                               || stage_slot.kind == SLOT_FILL || stage_slot.kind == SLOT_CORRECT);
+                               || stage_slot.kind == SLOT_FILL
+                               || (stage_slot.kind == SLOT_CORRECT && !stage_slot.to_spare));
   assign stage_spare_kind = stage_slot.valid
                             && ((stage_slot.kind == SLOT_REQUEST && stage_slot.op == OP_WRITE_LINE)
-                                || stage_slot.kind == SLOT_MIGRATE_WRITE);
+                                || stage_slot.kind == SLOT_MIGRATE_WRITE
+                                || (stage_slot.kind == SLOT_CORRECT && stage_slot.to_spare));
   assign stage_load = stage_data_kind;
   assign spare_stage_load = stage_spare_kind;
 
@@ -1227,7 +1292,16 @@ module access_pipe
     stage_poison <= early_poison;
   end
 
-  // Data stages
+  // Data stages. A later write to a result's way, or to its spare entry,
+  // marks it written.
+  logic written3;
+  logic written4;
+
+  assign written3 = result3.from_spare ? spare_write_seen && spare_write_entry == result3.entry
+                                       : write_seen && write_set == result3.set && write_way == result3.way;
+  assign written4 = result4.from_spare ? spare_write_seen && spare_write_entry == result4.entry
+                                       : write_seen && write_set == result4.set && write_way == result4.way;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result3 <= '0;
@@ -1239,10 +1313,10 @@ module access_pipe
       result4 <= result3;
       result5 <= result4;
       result6 <= result5;
-      if (write_seen && write_set == result3.set && write_way == result3.way) begin
+      if (written3) begin
         result4.written_later <= 1'b1;
       end
-      if (write_seen && write_set == result4.set && write_way == result4.way) begin
+      if (written4) begin
         result5.written_later <= 1'b1;
       end
     end
@@ -1287,10 +1361,18 @@ module access_pipe
   assign correct_capture = merge_result.valid && merge_result.correct;
   assign correct_capture_set = merge_result.set;
   assign correct_capture_way = merge_result.way;
-  assign correct_capture_mask = merged_corrected & ~merged_uncorrectable;
+  assign correct_capture_spare = merge_result.from_spare;
+  assign correct_capture_entry = merge_result.entry;
+
+  // A spare row is rewritten whole, so one with an uncorrectable half is
+  // left alone rather than given fresh check bits
+  assign correct_capture_mask = (merge_result.from_spare && merged_error) ? 8'd0
+                                : merged_corrected & ~merged_uncorrectable;
   assign correct_capture_cancelled = merge_result.written_later
-                                     || (write_seen && write_set == merge_result.set
-                                         && write_way == merge_result.way);
+                                     || (merge_result.from_spare
+                                         ? spare_write_seen && spare_write_entry == merge_result.entry
+                                         : write_seen && write_set == merge_result.set
+                                           && write_way == merge_result.way);
 
   // Error events, one set for each slot once both beats are seen
   logic beat0_corrected;
@@ -1315,6 +1397,8 @@ module access_pipe
   assign count_enable = result6.valid && result6.correct && (data_corrected || result6.tag_corrected);
   assign count_set = result6.set;
   assign count_way = result6.way;
+  assign count_spare = result6.from_spare;
+  assign count_entry = result6.entry;
 
   always_comb begin
     irq_event = '0;

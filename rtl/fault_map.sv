@@ -34,6 +34,10 @@ module fault_map
   input  logic [4:0]             cmd_entry,
   output logic                   maint_busy,
 
+  input  logic                   spare_bad_request,
+  input  logic [4:0]             spare_bad_entry,
+  output logic                   spare_bad_grant,
+
   output logic                   hold_valid,
   output logic [6:0]             hold_set,
   output logic                   evict_request,
@@ -101,6 +105,9 @@ module fault_map
   assign evict_retire = op == 3'd1;
   assign hold_set = walk_set;
 
+  // The patrol's spare bad goes after a command from APB
+  assign spare_bad_grant = state == MAINT_IDLE && !cmd_valid && spare_bad_request;
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       state <= MAINT_IDLE;
@@ -137,6 +144,11 @@ module fault_map
                 state <= MAINT_HOLD;
               end
             endcase
+          end else if (spare_bad_grant) begin
+            op <= 3'd3;
+            entry <= spare_bad_entry;
+            maint_busy <= 1'b1;
+            state <= MAINT_SPARE_CHECK;
           end else begin
             maint_busy <= 1'b0;
           end
@@ -313,7 +325,8 @@ module fault_map
           spare_bad[index] <= 1'b0;
         end
 
-        if (state == MAINT_IDLE && cmd_valid && cmd_op == 3'd3 && cmd_entry == 5'(index)) begin
+        if ((state == MAINT_IDLE && cmd_valid && cmd_op == 3'd3 && cmd_entry == 5'(index))
+            || (spare_bad_grant && spare_bad_entry == 5'(index))) begin
           spare_closing[index] <= 1'b1;
         end else if (finish_spare || state == MAINT_IDLE) begin
           spare_closing[index] <= 1'b0;

@@ -129,6 +129,10 @@ module llc_bank
   logic [2:0]  fmap_cmd_way;
   logic [4:0]  fmap_cmd_entry;
   logic        maint_busy;
+  logic        spare_bad_request;
+  logic [4:0]  spare_bad_entry;
+  logic        spare_bad_grant;
+  logic        command_busy;
   logic [6:0]  fmap_sel;
   logic [16:0] fmap_lines;
   logic        loss_clear_valid;
@@ -188,6 +192,11 @@ module llc_bank
   logic [6:0]   bist_single_words;
   logic         bist_done_q;
 
+  // Show the patrol's spare-bad request as busy from the cycle it is
+  // raised, so that an FMAP_CMD write decided in that cycle is refused
+  // rather than lost behind it
+  assign command_busy = maint_busy || spare_bad_request;
+
   apb_regs #(
     .SPARE_LINES (SPARE_LINES)
   ) u_apb_regs (
@@ -213,7 +222,7 @@ module llc_bank
     .fmap_cmd_set       (fmap_cmd_set),
     .fmap_cmd_way       (fmap_cmd_way),
     .fmap_cmd_entry     (fmap_cmd_entry),
-    .maint_busy         (maint_busy),
+    .maint_busy         (command_busy),
     .fmap_sel           (fmap_sel),
     .fmap_lines         (fmap_lines),
     .fmap_spare_bad     (spare_bad),
@@ -449,6 +458,11 @@ module llc_bank
   logic [4:0]          cam_invalidate_entry;
   logic                spare_free_valid;
   logic [4:0]          spare_free_entry;
+  logic [4:0]          patrol_entry;
+  logic                cam_patrol_valid;
+  logic [6:0]          cam_patrol_set;
+  logic [4:0]          cam_check_entry;
+  logic                cam_check_valid;
 
   logic                evict_request;
   logic                evict_spare;
@@ -474,6 +488,11 @@ module llc_bank
     .probe_set         (probe_set),
     .probe_tag         (probe_tag),
     .probe_state       (probe_state),
+    .patrol_entry      (patrol_entry),
+    .patrol_valid      (cam_patrol_valid),
+    .patrol_set        (cam_patrol_set),
+    .check_entry       (cam_check_entry),
+    .check_valid       (cam_check_valid),
     .write_enable      (cam_write_enable),
     .write_entry       (cam_write_entry),
     .write_set         (cam_write_set),
@@ -537,6 +556,9 @@ module llc_bank
     .cmd_way              (fmap_cmd_way),
     .cmd_entry            (fmap_cmd_entry),
     .maint_busy           (maint_busy),
+    .spare_bad_request    (spare_bad_request),
+    .spare_bad_entry      (spare_bad_entry),
+    .spare_bad_grant      (spare_bad_grant),
     .hold_valid           (hold_valid),
     .hold_set             (hold_set),
     .evict_request        (evict_request),
@@ -815,22 +837,31 @@ module llc_bank
   logic         patrol_forced;
   logic [6:0]   patrol_set;
   logic [2:0]   patrol_way;
+  logic         patrol_spare;
   logic         patrol_grant;
   logic         count_enable;
   logic [6:0]   count_set;
   logic [2:0]   count_way;
+  logic         count_spare;
+  logic [4:0]   count_entry;
   logic         correct_capture;
   logic [6:0]   correct_capture_set;
   logic [2:0]   correct_capture_way;
+  logic         correct_capture_spare;
+  logic [4:0]   correct_capture_entry;
   logic         correct_capture_cancelled;
   logic [7:0]   correct_capture_mask;
   logic         write_seen;
   logic [6:0]   write_set;
   logic [2:0]   write_way;
+  logic         spare_write_seen;
+  logic [4:0]   spare_write_entry;
   logic         correct_request;
   logic         correct_forced;
   logic [6:0]   correct_set;
   logic [2:0]   correct_way;
+  logic         correct_spare;
+  logic [4:0]   correct_entry;
   logic [15:0]  correct_mask;
   logic [255:0] correct_beat [2];
   logic         correct_cancelled;
@@ -845,7 +876,9 @@ module llc_bank
   logic         migrate_result_valid;
   logic [1:0]   migrate_result;
 
-  scrubber u_scrubber (
+  scrubber #(
+    .SPARE_LINES (SPARE_LINES)
+  ) u_scrubber (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
     .clear                 (bist_clear),
@@ -857,24 +890,34 @@ module llc_bank
     .patrol_forced         (patrol_forced),
     .patrol_set            (patrol_set),
     .patrol_way            (patrol_way),
+    .patrol_spare          (patrol_spare),
+    .patrol_entry          (patrol_entry),
     .patrol_grant          (patrol_grant),
     .count_enable          (count_enable),
     .count_set             (count_set),
     .count_way             (count_way),
+    .count_spare           (count_spare),
+    .count_entry           (count_entry),
     .capture_enable        (correct_capture),
     .capture_beat          (capture_beat),
     .capture_set           (correct_capture_set),
     .capture_way           (correct_capture_way),
+    .capture_spare         (correct_capture_spare),
+    .capture_entry         (correct_capture_entry),
     .capture_cancelled     (correct_capture_cancelled),
     .capture_mask          (correct_capture_mask),
     .capture_data          (capture_data),
     .write_seen            (write_seen),
     .write_set             (write_set),
     .write_way             (write_way),
+    .spare_write_seen      (spare_write_seen),
+    .spare_write_entry     (spare_write_entry),
     .correct_request       (correct_request),
     .correct_forced        (correct_forced),
     .correct_set           (correct_set),
     .correct_way           (correct_way),
+    .correct_spare         (correct_spare),
+    .correct_entry         (correct_entry),
     .correct_mask          (correct_mask),
     .correct_beat          (correct_beat),
     .correct_cancelled     (correct_cancelled),
@@ -897,6 +940,9 @@ module llc_bank
     .migrate_grant         (migrate_grant),
     .migrate_result_valid  (migrate_result_valid),
     .migrate_result        (migrate_result),
+    .spare_bad_request     (spare_bad_request),
+    .spare_bad_entry       (spare_bad_entry),
+    .spare_bad_grant       (spare_bad_grant),
     .idle                  (scrubber_idle)
   );
 
@@ -959,6 +1005,10 @@ module llc_bank
     .cam_write_set             (cam_write_set),
     .cam_write_tag             (cam_write_tag),
     .cam_write_state           (cam_write_state),
+    .cam_patrol_valid          (cam_patrol_valid),
+    .cam_patrol_set            (cam_patrol_set),
+    .cam_check_entry           (cam_check_entry),
+    .cam_check_valid           (cam_check_valid),
     .cam_state_enable          (cam_state_enable),
     .cam_state_entry           (cam_state_entry),
     .cam_state_value           (cam_state_value),
@@ -1062,22 +1112,32 @@ module llc_bank
     .patrol_forced             (patrol_forced),
     .patrol_set                (patrol_set),
     .patrol_way                (patrol_way),
+    .patrol_spare              (patrol_spare),
+    .patrol_entry              (patrol_entry),
     .patrol_grant              (patrol_grant),
     .count_enable              (count_enable),
     .count_set                 (count_set),
     .count_way                 (count_way),
+    .count_spare               (count_spare),
+    .count_entry               (count_entry),
     .correct_capture           (correct_capture),
     .correct_capture_set       (correct_capture_set),
     .correct_capture_way       (correct_capture_way),
+    .correct_capture_spare     (correct_capture_spare),
+    .correct_capture_entry     (correct_capture_entry),
     .correct_capture_cancelled (correct_capture_cancelled),
     .correct_capture_mask      (correct_capture_mask),
     .write_seen                (write_seen),
     .write_set                 (write_set),
     .write_way                 (write_way),
+    .spare_write_seen          (spare_write_seen),
+    .spare_write_entry         (spare_write_entry),
     .correct_request           (correct_request),
     .correct_forced            (correct_forced),
     .correct_set               (correct_set),
     .correct_way               (correct_way),
+    .correct_spare             (correct_spare),
+    .correct_entry             (correct_entry),
     .correct_mask              (correct_mask),
     .correct_beat              (correct_beat),
     .correct_cancelled         (correct_cancelled),

@@ -33,7 +33,8 @@ package llc_pkg;
     SLOT_MIGRATE_READ,
     SLOT_MIGRATE_WRITE,
     SLOT_EVICT,
-    SLOT_EVICT_SPARE
+    SLOT_EVICT_SPARE,
+    SLOT_PATROL_SPARE
   } slot_kind_t;
 
   // Log kinds of LOG_INFO

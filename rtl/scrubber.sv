@@ -4,7 +4,9 @@
 
 module scrubber
   import llc_pkg::*;
-(
+#(
+  parameter int SPARE_LINES = 32
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         clear,
@@ -18,16 +20,22 @@ module scrubber
   output logic         patrol_forced,
   output logic [6:0]   patrol_set,
   output logic [2:0]   patrol_way,
+  output logic         patrol_spare,
+  output logic [4:0]   patrol_entry,
   input  logic         patrol_grant,
 
   input  logic         count_enable,
   input  logic [6:0]   count_set,
   input  logic [2:0]   count_way,
+  input  logic         count_spare,
+  input  logic [4:0]   count_entry,
 
   input  logic         capture_enable,
   input  logic         capture_beat,
   input  logic [6:0]   capture_set,
   input  logic [2:0]   capture_way,
+  input  logic         capture_spare,
+  input  logic [4:0]   capture_entry,
   input  logic         capture_cancelled,
   input  logic [7:0]   capture_mask,
   input  logic [255:0] capture_data,
@@ -35,11 +43,15 @@ module scrubber
   input  logic         write_seen,
   input  logic [6:0]   write_set,
   input  logic [2:0]   write_way,
+  input  logic         spare_write_seen,
+  input  logic [4:0]   spare_write_entry,
 
   output logic         correct_request,
   output logic         correct_forced,
   output logic [6:0]   correct_set,
   output logic [2:0]   correct_way,
+  output logic         correct_spare,
+  output logic [4:0]   correct_entry,
   output logic [15:0]  correct_mask,
   output logic [255:0] correct_beat [2],
   output logic         correct_cancelled,
@@ -65,6 +77,10 @@ module scrubber
   input  logic         migrate_result_valid,
   input  logic [1:0]   migrate_result,
 
+  output logic         spare_bad_request,
+  output logic [4:0]   spare_bad_entry,
+  input  logic         spare_bad_grant,
+
   output logic         idle
 );
 
@@ -84,28 +100,32 @@ module scrubber
     end
   end
 
-  // Patrol visits
+  // Patrol visits: the 1,024 lines, then the spare entries
+  localparam int PATROL_PLACES = SETS * WAYS + SPARE_LINES;
+
   logic [15:0] interval_count;
   logic [10:0] patrol_wait;
-  logic [9:0]  patrol_line;
+  logic [10:0] patrol_place;
   logic        pass_end;
 
-  assign patrol_set = patrol_line[9:3];
-  assign patrol_way = patrol_line[2:0];
+  assign patrol_set = patrol_place[9:3];
+  assign patrol_way = patrol_place[2:0];
+  assign patrol_spare = patrol_place[10];
+  assign patrol_entry = patrol_place[4:0];
   assign patrol_forced = patrol_wait[10];
-  assign pass_end = patrol_grant && patrol_line == 10'd1023;
+  assign pass_end = patrol_grant && patrol_place == 11'(PATROL_PLACES - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       interval_count <= '0;
       patrol_wait <= '0;
-      patrol_line <= '0;
+      patrol_place <= '0;
       patrol_request <= 1'b0;
     end else begin
       if (patrol_grant) begin
         patrol_request <= 1'b0;
         patrol_wait <= '0;
-        patrol_line <= patrol_line + 10'd1;
+        patrol_place <= pass_end ? 11'd0 : patrol_place + 11'd1;
       end else if (patrol_request && slot_tick && !patrol_forced) begin
         patrol_wait <= patrol_wait + 11'd1;
       end
@@ -121,9 +141,10 @@ module scrubber
     end
   end
 
-  // Corrected-error table
+  // Corrected-error table, keyed by {0, set, way} for a line and by
+  // {1, entry} for a spare entry
   logic [ERROR_ENTRIES-1:0] table_valid;
-  logic [9:0]               table_line  [ERROR_ENTRIES];
+  logic [10:0]              table_line  [ERROR_ENTRIES];
   logic [3:0]               table_count [ERROR_ENTRIES];
   logic [ERROR_ENTRIES-1:0] table_seen;
 
@@ -134,9 +155,9 @@ module scrubber
   logic [3:0]               free_index;
   logic [3:0]               count_after;
   logic                     over_threshold;
-  logic [9:0]               count_line;
+  logic [10:0]              count_line;
 
-  assign count_line = {count_set, count_way};
+  assign count_line = count_spare ? {6'b100000, count_entry} : {1'b0, count_set, count_way};
 
   for (genvar index = 0; index < ERROR_ENTRIES; index++) begin : g_match
     assign table_match[index] = table_valid[index] && table_line[index] == count_line;
@@ -210,11 +231,32 @@ module scrubber
 
       if (table_release) begin
         for (int index = 0; index < ERROR_ENTRIES; index++) begin
-          if (table_line[index] == migrate_line) begin
+          if (table_line[index] == {1'b0, migrate_line}) begin
             table_valid[index] <= 1'b0;
           end
         end
       end
+
+      if (spare_bad_grant) begin
+        for (int index = 0; index < ERROR_ENTRIES; index++) begin
+          if (table_line[index] == {6'b100000, spare_bad_entry}) begin
+            table_valid[index] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Spare entry past the threshold, marked bad by the fault map
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      spare_bad_request <= 1'b0;
+      spare_bad_entry <= '0;
+    end else if (spare_bad_grant) begin
+      spare_bad_request <= 1'b0;
+    end else if (over_threshold && count_spare && !spare_bad_request && !pause) begin
+      spare_bad_request <= 1'b1;
+      spare_bad_entry <= count_entry;
     end
   end
 
@@ -255,8 +297,8 @@ module scrubber
       case (migrate_state)
         MIGRATE_IDLE: begin
           migrate_wait <= '0;
-          if (over_threshold && !pause) begin
-            migrate_line <= count_line;
+          if (over_threshold && !count_spare && !pause) begin
+            migrate_line <= count_line[9:0];
             migrate_to_spare <= spare_free_valid;
             migrate_entry <= spare_free_entry;
             migrate_state <= MIGRATE_READ_REQUEST;
@@ -305,7 +347,8 @@ module scrubber
     end
   end
 
-  // Pending correction. Any later write to the line cancels it.
+  // Pending correction. Any later write to the line or spare entry cancels
+  // it.
   typedef enum logic [1:0] {
     CORRECT_IDLE,
     CORRECT_CAPTURE,
@@ -317,7 +360,8 @@ module scrubber
   logic [5:0]     correct_wait;
   logic           line_written;
 
-  assign line_written = write_seen && write_set == correct_set && write_way == correct_way;
+  assign line_written = correct_spare ? spare_write_seen && spare_write_entry == correct_entry
+                                      : write_seen && write_set == correct_set && write_way == correct_way;
   assign correct_request = correct_state == CORRECT_WAIT;
   assign correct_forced = correct_wait == 6'd63;
 
@@ -338,6 +382,8 @@ module scrubber
       correct_mask <= '0;
       correct_set <= '0;
       correct_way <= '0;
+      correct_spare <= 1'b0;
+      correct_entry <= '0;
     end else begin
       case (correct_state)
         CORRECT_IDLE: begin
@@ -345,6 +391,8 @@ module scrubber
           if (capture_enable && !capture_beat) begin
             correct_set <= capture_set;
             correct_way <= capture_way;
+            correct_spare <= capture_spare;
+            correct_entry <= capture_entry;
             correct_mask <= {8'd0, capture_mask};
             correct_cancelled <= capture_cancelled;
             correct_state <= CORRECT_CAPTURE;

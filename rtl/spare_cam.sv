@@ -25,6 +25,12 @@ module spare_cam
   output logic [TAG_BITS-1:0]    probe_tag,
   output logic [1:0]             probe_state,
 
+  input  logic [4:0]             patrol_entry,
+  output logic                   patrol_valid,
+  output logic [6:0]             patrol_set,
+  input  logic [4:0]             check_entry,
+  output logic                   check_valid,
+
   input  logic                   write_enable,
   input  logic [4:0]             write_entry,
   input  logic [6:0]             write_set,
@@ -127,6 +133,21 @@ module spare_cam
   assign probe_set = entry_set[probe_index[INDEX_BITS-1:0]];
   assign probe_tag = entry_tag[probe_index[INDEX_BITS-1:0]];
   assign probe_state = entry_state[probe_index[INDEX_BITS-1:0]];
+
+  // Patrol visits: the set at arbitration, validity again at compare. The
+  // set of an invalid entry reads 0, since the set registers have no reset.
+  logic       patrol_exists;
+  logic [4:0] patrol_index;
+  logic       check_exists;
+  logic [4:0] check_index;
+
+  assign patrol_exists = {27'd0, patrol_entry} < SPARE_LINES;
+  assign patrol_index = patrol_exists ? patrol_entry : 5'd0;
+  assign patrol_valid = patrol_exists && valid[patrol_index[INDEX_BITS-1:0]];
+  assign patrol_set = patrol_valid ? entry_set[patrol_index[INDEX_BITS-1:0]] : 7'd0;
+  assign check_exists = {27'd0, check_entry} < SPARE_LINES;
+  assign check_index = check_exists ? check_entry : 5'd0;
+  assign check_valid = check_exists && valid[check_index[INDEX_BITS-1:0]];
 
   // Lowest free entry for a migration
   always_comb begin

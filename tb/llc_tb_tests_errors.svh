@@ -248,12 +248,18 @@
     apb_write(REG_LOSS_CLEAR, 32'd9);
     apb_write(REG_CTRL, 32'h1);
 
+    deferred_response_after_tag_loss();
+
     note("errors in a spare line");
     address = line_address(50, 10);
     place_line(address, random_line(), way);
     migrate_by_reads(address, way, entry);
     read_line(address);
     wait_idle();
+
+    // Stop the patrol, whose visits to the poisoned line of set 5 would log
+    // between the read and the check
+    apb_write(REG_CTRL, 32'h0);
     clear_irq();
     flip_spare(entry, 0, 256'h1 << 77);
     read_line(address);
@@ -270,11 +276,123 @@
     write_line(address, random_line());
     read_line(address);
     wait_idle();
+    apb_write(REG_CTRL, 32'h1);
 
     watchdog_cycles = cycle + 70000;
     fill_errors_on_both_beats();
     fill_every_spare_entry(spare_lines);
     spare_bad_during_migration(spare_lines);
+  endtask
+
+  // A deferred-response slot reads no tags, so it must not act on the
+  // entries that the lookup before it left in the compare stage. The flush's
+  // writeback is held and then released a little later each time, until its
+  // response takes the slot right after a lookup of a set with a damaged tag.
+  task automatic deferred_response_after_tag_loss();
+    logic [31:0]   value;
+    logic [31:0]   count_alone;
+    logic [43:0]   probe;
+    logic [43:0]   damaged;
+    logic [43:0]   dirty;
+    request_record lookup;
+    request_record deferred;
+    longint        start;
+    longint        fills_before;
+    longint        distance;
+    int            way;
+    int            damaged_way;
+    int            adjacent;
+    string         adjacent_gaps;
+    int            flush_set = 33;
+    int            lookup_set = 34;
+
+    note("deferred response in the slot after a lookup that finds a damaged tag");
+
+    // Stop the patrol, which would find the damaged entry itself and take
+    // slots between the lookup and the response
+    apb_write(REG_CTRL, 32'h0);
+    probe = line_address(60, lookup_set);
+    damaged = line_address(61, lookup_set);
+    place_line(probe, random_line(), way);
+    place_line(damaged, random_line(), damaged_way);
+    flip_tag(lookup_set, damaged_way, 32'h0280_0000);
+
+    // Measure what one lookup of the set logs on its own
+    apb_write(REG_LOG_COUNT, 32'h0);
+    clear_irq();
+    read_line(probe);
+    wait_idle();
+    find_line(line_of(damaged)).revert_to_memory();
+    expect_tag_loss(lookup_set, 1);
+    check_irq(7'h12, 7'h12);
+    expect_log(4, lookup_set, damaged_way);
+    apb_read(REG_LOG_COUNT, count_alone);
+    if (count_alone[31:16] == 0) fail($sformatf("LOG_COUNT %h after a lookup that found a damaged tag", count_alone));
+
+    dirty = line_address(62, flush_set);
+    adjacent = 0;
+    adjacent_gaps = "";
+    for (int gap = 0; gap < 8; gap++) begin
+      write_line(dirty, random_line());
+      wait_idle();
+      apb_write(REG_LOSS_CLEAR, 32'(flush_set));
+      apb_write(REG_LOSS_CLEAR, 32'(lookup_set));
+      apb_write(REG_LOG_COUNT, 32'h0);
+      clear_irq();
+
+      // Hold the flush's writeback, so that its response waits for a slot
+      wb_ready_control.percent = 0;
+      wait_cycles(2);
+      deferred = new(OP_FLUSH, dirty, '0);
+      send(deferred);
+      start = cycle;
+      while (!wb_valid && cycle - start < 200) @(posedge clk);
+      if (!wb_valid) fail("the flush of a dirty line offered no writeback");
+
+      // Queue the lookup, then let the writeback go after gap cycles
+      lookup = new(OP_READ_SHARED, probe, '0);
+      send(lookup);
+      wait_cycles(gap);
+      wb_ready_control.percent = 100;
+      wait_idle();
+
+      // Both responses leave seven cycles after their slots start, and slots
+      // start at least two cycles apart, so a distance below four means that
+      // no slot came between them
+      distance = deferred.first_beat_cycle - lookup.first_beat_cycle;
+      note($sformatf("writeback released %0d cycles after the lookup was queued: flush answered %0d cycles after the read",
+                     gap, distance));
+      if (distance > 0 && distance < 4) begin
+        adjacent++;
+        adjacent_gaps = {adjacent_gaps, $sformatf(" %0d", gap)};
+      end
+
+      // Only the lookup logs the damaged entry, against its own set
+      expect_tag_loss(flush_set, 0);
+      expect_tag_loss(lookup_set, 1);
+      check_irq(7'h12, 7'h12);
+      expect_log(4, lookup_set, damaged_way);
+      apb_read(REG_LOG_COUNT, value);
+      if (value != count_alone)
+        fail($sformatf("LOG_COUNT %h after the lookup and the deferred response, %h after the lookup alone",
+                       value, count_alone));
+
+      // A miss in the flushed set is filled, not answered with rsp_err
+      fills_before = fill_requests;
+      read_line(line_address(70 + gap, flush_set));
+      wait_idle();
+      if (fill_requests == fills_before) fail($sformatf("a read miss in set %0d was not filled", flush_set));
+    end
+    note($sformatf("deferred response in the slot right after the lookup for release gaps%s", adjacent_gaps));
+    if (adjacent == 0) fail("the deferred response never took the slot right after the lookup");
+
+    // Retire the damaged way as a victim and clear the flag
+    for (int i = 0; i < 16; i++) write_line(line_address(80 + i, lookup_set), random_line());
+    wait_idle();
+    fmap_lines(lookup_set, value);
+    if (!value[damaged_way]) fail($sformatf("damaged way %0d not retired (FMAP_LINES %h)", damaged_way, value));
+    apb_write(REG_LOSS_CLEAR, 32'(lookup_set));
+    apb_write(REG_CTRL, 32'h1);
   endtask
 
   // A fill beat with fill_err answers rsp_err, whichever data macro holds
@@ -531,6 +649,7 @@
     separate_error_counts();
     spare_commands_on_live_lines();
     read_known_lines();
+    patrol_of_spare_entries();
   endtask
 
   // Corrected errors on eight lines at once stay apart in the error table
@@ -670,6 +789,250 @@
     fmap_lines(43, value);
     if (!value[way]) fail($sformatf("line not retired when no spare entry was free (FMAP_LINES %h)", value));
     if (writebacks == writebacks_before) fail("the dirty line was not written back when no spare was free");
+    read_line(address);
+    wait_idle();
+  endtask
+
+  // Spare macro accesses, seen by the bench at the models
+  task automatic wait_spare_written(int row, int limit);
+    longint start;
+    start = cycle;
+    while (!sram_fault_pkg::written[sram_fault_pkg::SPARE_DATA_MACRO][row]) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("spare row %0d not rewritten within %0d cycles", row, limit));
+        return;
+      end
+    end
+    note($sformatf("spare row %0d rewritten after %0d cycles", row, cycle - start));
+  endtask
+
+  task automatic wait_spare_read(int limit, output longint at);
+    int reads_before;
+    longint start;
+    reads_before = sram_fault_pkg::read_count[sram_fault_pkg::SPARE_DATA_MACRO];
+    start = cycle;
+    while (sram_fault_pkg::read_count[sram_fault_pkg::SPARE_DATA_MACRO] == reads_before) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("no read of the spare macros within %0d cycles", limit));
+        break;
+      end
+    end
+    at = cycle;
+
+    // Let the second row of the visit pass
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_spare_bad(int entry, int limit);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    forever begin
+      apb_read(REG_FMAP_SPARE, value);
+      if (value[entry]) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("spare entry %0d not marked bad within %0d cycles", entry, limit));
+        return;
+      end
+    end
+    note($sformatf("spare entry %0d marked bad after %0d cycles", entry, cycle - start));
+  endtask
+
+  task automatic wait_writebacks(longint count, int limit);
+    longint start;
+    start = cycle;
+    while (writebacks < count) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d writebacks after %0d cycles, expected %0d", writebacks, limit, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_spare_log(int kind, int set, int entry);
+    logic [31:0] value;
+    apb_read(REG_LOG_INFO, value);
+    if (value[3:0] != 4'(kind) || value[10:4] != 7'(set) || value[18:14] != 5'(entry))
+      fail($sformatf("LOG_INFO %h, expected kind %0d set %0d spare entry %0d", value, kind, set, entry));
+  endtask
+
+  // Past the threshold the patrol marks the entry bad, writes the dirty line
+  // back and leaves the line to be filled again into another way
+  task automatic expect_spare_retired(logic [43:0] address, int way, int entry, longint writebacks_before);
+    logic [31:0] value;
+    line_addr_t  line;
+    int          set;
+    int          refill_way;
+    line = line_of(address);
+    set = int'(address[12:6]);
+    wait_spare_bad(entry, 12000);
+    wait_writebacks(writebacks_before + 1, 2000);
+    if (writebacks != writebacks_before + 1 || writeback_log[writeback_log.size() - 1] != line)
+      fail($sformatf("retiring spare entry %0d wrote back %0d lines, expected line %h", entry,
+                     writebacks - writebacks_before, line));
+    if (!find_line(line).memory_current())
+      fail($sformatf("memory lacks the last write of line %h after its spare entry was retired", line));
+    apb_read(REG_SPARE_VALID, value);
+    if (value[entry]) fail($sformatf("spare entry %0d valid and bad (SPARE_VALID %h)", entry, value));
+    fmap_lines(set, value);
+    if (value[7:0] != 8'(1 << way))
+      fail($sformatf("FMAP_LINES %h of set %0d, expected only the migrated way %0d", value, set, way));
+    sram_fault_pkg::clear_activity();
+    read_line(address);
+    wait_idle();
+    refill_way = written_way(set);
+    if (refill_way < 0 || refill_way == way)
+      fail($sformatf("line %h filled into way %0d after its spare entry was retired", line, refill_way));
+  endtask
+
+  // A line that migrated and is then left unread. Only the patrol sees its
+  // spare entry, so it must rewrite and count the errors there and retire
+  // the entry past the threshold.
+  task automatic patrol_of_spare_entries();
+    logic [31:0] value;
+    logic [43:0] address;
+    longint      writebacks_before;
+    int          way;
+    int          entry;
+
+    note("patrol of the spare entries");
+    watchdog_cycles = cycle + 90000;
+
+    // Start from an empty spare CAM and error table
+    core_reset();
+    wait_init_done();
+    apb_write(REG_SCRUB_INTERVAL, 32'd1);
+    address = line_address(120, 45);
+    place_line(address, random_line(), way);
+    migrate_by_reads(address, way, entry);
+    write_line(address, random_line());
+    wait_idle();
+    apb_write(REG_LOG_COUNT, 32'h0);
+    clear_irq();
+
+    note("a flip in the unread spare entry is corrected, written back and counted");
+    sram_fault_pkg::clear_activity();
+    flip_spare(entry, 0, 256'h1 << 40);
+    wait_spare_written(2 * entry, 12000);
+    if (sram_fault_pkg::written[sram_fault_pkg::SPARE_DATA_MACRO][2 * entry + 1])
+      fail("the patrol rewrote a spare row without an error");
+    expect_spare_log(5, 45, entry);
+    check_irq(7'h01, 7'h07);
+    apb_expect(REG_LOG_COUNT, 32'h1);
+
+    note("a second flip in the same half reads as corrected data");
+    sram_fault_pkg::clear_activity();
+    flip_spare(entry, 0, 256'h1 << 90);
+    read_line(address);
+    wait_idle();
+    expect_spare_log(5, 45, entry);
+
+    // Let the patrol count the second flip, which the read left, and a third
+    wait_spare_written(2 * entry, 12000);
+    sram_fault_pkg::clear_activity();
+    flip_spare(entry, 1, 256'h1 << 200);
+    wait_spare_written(2 * entry + 1, 12000);
+    apb_read(REG_FMAP_SPARE, value);
+    if (value[entry]) fail("spare entry marked bad at a count of 3 against a threshold of 3");
+    apb_read(REG_SPARE_VALID, value);
+    if (!value[entry]) fail($sformatf("spare entry %0d left before its threshold", entry));
+
+    note("the fourth count marks the entry bad after its dirty line is written back");
+    writebacks_before = writebacks;
+    flip_spare(entry, 1, 256'h1 << 150);
+    expect_spare_retired(address, way, entry, writebacks_before);
+    check_irq(7'h01, 7'h0F);
+
+    note("reads of a spare line correct its error but do not count it");
+    apb_write(REG_CTRL, 32'h0);
+    address = line_address(121, 46);
+    place_line(address, random_line(), way);
+    migrate_by_reads(address, way, entry);
+    apb_write(REG_ERR_THRESHOLD, 32'd0);
+    flip_spare(entry, 1, 256'h1 << 222);
+    for (int i = 0; i < 6; i++) read_line(address);
+    wait_idle();
+    wait_cycles(200);
+    apb_read(REG_FMAP_SPARE, value);
+    if (value[entry]) fail("reads of a spare line counted its corrected error");
+    expect_spare_log(5, 46, entry);
+    writebacks_before = writebacks;
+    apb_write(REG_CTRL, 32'h1);
+    expect_spare_retired(address, way, entry, writebacks_before);
+    apb_write(REG_ERR_THRESHOLD, 32'd3);
+
+    spare_write_during_correction();
+  endtask
+
+  // A write-line that lands between a patrol visit and its correction must
+  // cancel the correction. The first two entries are bad by now, so every
+  // read of the spare macros in a quiet bank is a visit to this entry, and
+  // the visits repeat once a pass. The write-line is sent a little earlier
+  // each trial until one lands between the visit and the correction.
+  task automatic spare_write_during_correction();
+    logic [31:0] status;
+    logic [43:0] address;
+    longint      first;
+    longint      seen;
+    longint      period;
+    int          leads [13] = '{-1, -2, 0, -3, 1, -4, 2, -5, 3, -6, 4, -7, 5};
+    int          writes;
+    int          way;
+    int          entry;
+    bit          cancelled;
+
+    note("a write-line between a patrol visit and its correction");
+    address = line_address(122, 47);
+    place_line(address, random_line(), way);
+    migrate_by_reads(address, way, entry);
+    apb_write(REG_ERR_THRESHOLD, 32'd15);
+    wait_idle();
+    wait_spare_read(8000, first);
+    wait_spare_read(8000, seen);
+    period = seen - first;
+    note($sformatf("the patrol visits spare entry %0d every %0d cycles", entry, period));
+    cancelled = 0;
+    foreach (leads[trial]) begin
+      clear_irq();
+      wait_spare_read(8000, seen);
+      sram_fault_pkg::clear_activity();
+      flip_spare(entry, 0, 256'h1 << (20 + trial));
+      wait_cycles(int'(period) - 4 - leads[trial] - 4);
+      write_line(address, random_line());
+      wait_idle();
+      wait_cycles(40);
+      writes = sram_fault_pkg::write_count[sram_fault_pkg::SPARE_DATA_MACRO];
+      apb_read(REG_IRQ_STATUS, status);
+      read_line(address);
+      wait_idle();
+      if (status[IRQ_CE] && writes == 2) begin
+        note($sformatf("trial %0d: the write-line cancelled the correction", trial));
+        cancelled = 1;
+        break;
+      end
+      note($sformatf("trial %0d: %s", trial, status[IRQ_CE] ? "the correction landed first"
+                                                            : "the write-line came before the visit"));
+    end
+    if (!cancelled) fail("no trial put a write-line between a patrol visit and its correction");
+
+    note("a spare row with an uncorrectable half is not rewritten");
+    clear_irq();
+    sram_fault_pkg::clear_activity();
+    flip_spare(entry, 0, (256'h1 << 5) | (256'h3 << 130));
+    flip_spare(entry, 1, 256'h1 << 7);
+    find_line(line_of(address)).policy[0] = MUST_FAIL;
+    wait_spare_written(2 * entry + 1, 12000);
+    wait_cycles(100);
+    if (sram_fault_pkg::written[sram_fault_pkg::SPARE_DATA_MACRO][2 * entry])
+      fail("the patrol rewrote a spare row with an uncorrectable half");
+    expect_spare_log(6, 47, entry);
+    check_irq(7'h03, 7'h03);
+    flip_spare(entry, 1, 256'h1 << 9);
+    read_line(address);
+    write_line(address, random_line());
     read_line(address);
     wait_idle();
   endtask

@@ -239,6 +239,106 @@ def test_migration_without_free_spare():
     assert bank.irq_status & bank_model.IRQ_SPARE_EMPTY
 
 
+def migrated_dirty_line(bank, tag, set_index):
+    """Write a line, then move it to a spare entry with one corrected read."""
+    bank.apb_write(bank_model.REG_ERR_THRESHOLD, 0)
+    bank.request(WRITE_LINE, address(tag, set_index), 1, (0x60 + tag, 0x70 + tag))
+    way = bank._lookup(set_index, tag)[1]
+    bank.inject_data_fault(set_index, way, 0, bits=1)
+    bank.request(READ_SHARED, address(tag, set_index), 2)
+    where = bank._lookup(set_index, tag)
+    assert where[0] == "spare"
+    bank.apb_write(bank_model.REG_ERR_THRESHOLD, 3)
+    return way, where[1]
+
+
+def test_patrol_rewrites_corrected_spare_entry(bank):
+    way, entry = migrated_dirty_line(bank, 3, 4)
+    bank.apb_write(bank_model.REG_LOG_COUNT, 0)
+    bank.inject_spare_fault(entry, 0, half=1)
+    bank.patrol_pass()
+    assert bank.apb_read(bank_model.REG_LOG_INFO) == (5 | (4 << 4) | (entry << 14), False)
+    assert bank.table[("spare", entry)] == 1
+    assert bank.apb_read(bank_model.REG_LOG_COUNT) == (1, False)
+
+    # A second flip in the same half finds a rewritten entry
+    bank.inject_spare_fault(entry, 0, half=1)
+    assert beats(bank.request(READ_SHARED, address(3, 4), 3)) == [(0x63, False, False), (0x73, False, True)]
+    assert bank.retired[4][way]
+
+
+def test_spare_entry_without_patrol_gathers_flips(bank):
+    way, entry = migrated_dirty_line(bank, 3, 4)
+    bank.inject_spare_fault(entry, 0)
+    bank.request(READ_SHARED, address(3, 4), 3)
+    bank.inject_spare_fault(entry, 0)
+    response = bank.request(READ_SHARED, address(3, 4), 4)
+    assert [beat.err for beat in response.beats] == [True, False]
+
+
+def test_spare_read_hits_are_not_counted(bank):
+    way, entry = migrated_dirty_line(bank, 3, 4)
+    bank.apb_write(bank_model.REG_ERR_THRESHOLD, 0)
+    bank.inject_spare_fault(entry, 1)
+    for read in range(6):
+        assert beats(bank.request(READ_SHARED, address(3, 4), 3)) == [(0x63, False, False), (0x73, False, True)]
+    assert ("spare", entry) not in bank.table
+    assert bank.apb_read(bank_model.REG_FMAP_SPARE) == (0, False)
+    assert bank.apb_read(bank_model.REG_LOG_INFO) == (5 | (4 << 4) | (entry << 14), False)
+
+    # The patrol counts it once, past a threshold of 0
+    bank.patrol_pass()
+    assert bank.apb_read(bank_model.REG_FMAP_SPARE) == (1 << entry, False)
+
+
+def test_spare_entry_past_threshold_is_marked_bad(bank):
+    way, entry = migrated_dirty_line(bank, 3, 4)
+    bank.request(WRITE_LINE, address(3, 4), 3, (0x91, 0x92))
+    assert bank.spares[entry].state == MODIFIED
+
+    # Counts 1 to 3 keep the entry at a threshold of 3
+    for visit in range(3):
+        bank.inject_spare_fault(entry, visit % 2, half=visit % 2)
+        bank.patrol_pass()
+        assert bank.table[("spare", entry)] == visit + 1
+        assert bank.apb_read(bank_model.REG_FMAP_SPARE) == (0, False)
+    assert bank.writebacks == []
+
+    # The fourth writes the M line back, frees the entry and marks it bad
+    bank.inject_spare_fault(entry, 1)
+    bank.patrol_pass()
+    assert [(wb.address, wb.beats, wb.errors) for wb in bank.writebacks] == [
+        (address(3, 4) >> 6, [0x91, 0x92], [False, False])]
+    assert bank.apb_read(bank_model.REG_FMAP_SPARE) == (1 << entry, False)
+    assert bank.apb_read(bank_model.REG_SPARE_VALID) == (0, False)
+    assert ("spare", entry) not in bank.table
+    bank.apb_write(bank_model.REG_FMAP_SEL, 4)
+    assert bank.apb_read(bank_model.REG_FMAP_LINES) == (1 << way, False)
+
+    # The next read misses and fills another way from what memory took
+    bank.memory.write(bank.writebacks[0].address, bank.writebacks[0].beats)
+    assert beats(bank.request(READ_SHARED, address(3, 4), 4)) == [(0x91, False, False), (0x92, False, True)]
+    assert bank.fill_requests == [address(3, 4) >> 6]
+    where = bank._lookup(4, 3)
+    assert where[0] == "way" and where[1] != way
+
+
+def test_spare_row_with_uncorrectable_half_is_not_rewritten(bank):
+    way, entry = migrated_dirty_line(bank, 3, 4)
+    bank.inject_spare_fault(entry, 0, half=0)
+    bank.inject_spare_fault(entry, 0, half=1, bits=2)
+    bank.inject_spare_fault(entry, 1, half=0)
+    bank.scrub_spare(entry)
+    assert bank.apb_read(bank_model.REG_LOG_INFO) == (6 | (4 << 4) | (entry << 14), False)
+    assert bank.table[("spare", entry)] == 1
+    assert (entry, 0, 0) in bank.spare_faults and (entry, 1, 0) not in bank.spare_faults
+
+    response = bank.request(READ_SHARED, address(3, 4), 3)
+    assert [(beat.data, beat.err) for beat in response.beats] == [(None, True), (0x73, False)]
+    bank.request(FLUSH, address(3, 4), 4)
+    assert bank.writebacks[-1].errors == [True, False]
+
+
 def test_uncorrectable_data_word(bank):
     bank.request(WRITE_LINE, address(2, 10), 1, (0x40, 0x41))
     bank.inject_data_fault(10, 0, 0, bits=2)
