@@ -66,6 +66,12 @@ export HOLD_SLACK_MARGIN = 0.010
 export SETUP_SLACK_MARGIN = 0.000
 export TNS_END_PERCENT = 100
 
+# Design rule margins, percent of the library limits
+# Run c1 repaired slew on global routing estimates and ended with 108 pins
+# over the 320 ps limit at SS after routing, the worst at 379 ps (18% over).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/cts_pre.tcl

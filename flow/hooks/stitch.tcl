@@ -94,6 +94,7 @@ puts "stitch: [llength $flops(u_core_clock)] core and [llength $flops(u_apb_cloc
 # Split into chains whose lengths differ by one at most
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set and_master [$db findMaster AND2x2_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set scan_enable [$block findNet scan_enable]
 set lockups 0
 set start 0
@@ -125,8 +126,19 @@ for {set chain 0} {$chain < $::chain_count} {incr chain} {
   lassign [$first getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  [$gate findITerm A] connect $in_net
   [$gate findITerm B] connect $scan_enable
+
+  # Buffer scan_in at its pin
+  # The flow buffers its ports before stitching, so the chain ports get a
+  # buffer of the same kind here.
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+  lassign [$in_port getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $in_net
+  set buffered [odb::dbNet_create $block "scan_in_buffer_${chain}_y"]
+  [$buffer findITerm Y] connect $buffered
+  [$gate findITerm A] connect $buffered
   set feed [odb::dbNet_create $block "scan_in_gate_${chain}_y"]
   [$gate findITerm Y] connect $feed
 
@@ -173,7 +185,15 @@ for {set chain 0} {$chain < $::chain_count} {incr chain} {
   [$gate findITerm B] connect $scan_enable
   set gated [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
   [$gate findITerm Y] connect $gated
-  $out_port connect $gated
+
+  # Buffer scan_out at its pin
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated
+  set buffered [odb::dbNet_create $block "scan_out_buffer_${chain}_y"]
+  [$buffer findITerm Y] connect $buffered
+  $out_port connect $buffered
   puts $report "chain $chain length $length first [[lindex $members 0] getName] last [[lindex $members end] getName]"
 }
 close $report

@@ -67,6 +67,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Fanout limit
+# The resizer then builds the buffer trees of the wide broadcasts, such as
+# the BIST retire line into the fault map, by the limit and not only by slew.
+set_max_fanout 32 [current_design]
+
 # Port groups
 set mesh_inputs [get_ports {req_valid req_op* req_id* req_addr* req_data* rsp_ready}]
 set mesh_outputs [get_ports {req_ready rsp_valid rsp_id* rsp_err rsp_last rsp_data*}]
