@@ -49,5 +49,22 @@ write_db $tree_odb
 exec openroad -python -exit $::env(LLC_FLOW_DIR)/clock_tree.py --odb $tree_odb --out $tree_tcl \
   --early $early_list >@ stdout 2>@ stderr
 source $tree_tcl
-set ::env(CTS_ARGS) [list -clk_nets {clk pclk apb_clk tck} -sink_clustering_enable -repair_clock_nets \
+
+# List the other roots and the nets behind their clock gates
+# A gated net that is not listed gets no tree: on run t1 the 24 registers
+# behind the APB register clock gate saw up to 517 ps of clock slew. The
+# clock controllers' own gates drive only their muxes.
+set clock_nets {clk pclk apb_clk tck}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_*_clock.* [$inst getName]]} {
+    continue
+  }
+  set clock_in [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$clock_in ne "NULL" && $gated ne "NULL" && [$clock_in getName] in {clk pclk apb_clk tck}} {
+    lappend clock_nets [$gated getName]
+  }
+}
+puts "cts_pre: the tree builder builds [join $clock_nets {, }]"
+set ::env(CTS_ARGS) [list -clk_nets $clock_nets -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
