@@ -7,9 +7,11 @@ import sys
 
 import odb
 
-# Sinks of one leaf driver, and the largest half-perimeter of a leaf cluster
+# Sinks of one leaf driver, and the largest half-perimeter of a leaf cluster.
+# On the routed t1 a gate leaf of 18 sinks over 40 x 9 um gave 62.7 ps of
+# clock slew at TT, against 60 allowed.
 LEAF_SINKS = 20
-LEAF_SPAN_UM = 50.0
+LEAF_SPAN_UM = 36.0
 
 # The trunk halves the leaves until a branch holds at most TRUNK_HALVING of
 # them, so that its long upper nets each carry two loads at about the same
@@ -195,6 +197,7 @@ def main():
         x, y = tree.place("leaf", *centroid(points, members))
         leaves.append((f"[$block findInst {name}]", "A", (x, y)))
     print(f"clock_tree: {len(clusters)} ungated leaves")
+    ungated_leaves = len(leaves)
 
     clones = 0
     for gate_index, (gate, sinks) in enumerate(gates):
@@ -229,7 +232,7 @@ def main():
                 clones += 1
             x, y = tree.place("leaf", *centroid(points, members))
             leaves.append((leaf_ref, "CLK", (x, y)))
-    print(f"clock_tree: {len(gates)} gates spread over {len(leaves) - len(clusters)} leaves, {clones} clones")
+    print(f"clock_tree: {len(gates)} gates spread over {len(leaves) - ungated_leaves} leaves, {clones} clones")
 
     # Build the trunk from the root down
     # A node splits its leaves into at most TRUNK_FANOUT groups of equal size.

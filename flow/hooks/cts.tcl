@@ -37,6 +37,12 @@ proc mean_arrival {pins} {
 # drives or a leaf's sinks are more than balance_band off it. This evens out the loads
 # of the branches and the slower clock gates against the buffers.
 set ::balance_band 4.0
+
+# Leaf sink slew cap at SS, in ps, with placement parasitics
+# A leaf over the cap is made larger whatever its arrival, and one near it
+# is never made smaller. The routed t1 reached 62.7 ps at TT (60 ps
+# allowed), and its routed slews at TT ran about 0.86 of those at SS.
+set ::leaf_slew_cap 50.0
 set ::sizes(trunk) {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set ::sizes(buffer) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set ::sizes(gate) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
@@ -91,7 +97,19 @@ proc balance_group {entries label} {
     }
     set error [expr {$mean - $median}]
     set worst [expr {max($worst, abs($error))}]
-    if {abs($error) <= $::balance_band} {
+
+    # Keep a leaf's sink slew under the cap before its arrival
+    set slew 0.0
+    if {$kind ne "trunk"} {
+      foreach pin $pins {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+    if {$slew > $::leaf_slew_cap} {
+      set error [expr {max($error, 2 * $::balance_band)}]
+    } elseif {abs($error) <= $::balance_band} {
+      continue
+    } elseif {$error < 0 && $slew > 0.8 * $::leaf_slew_cap} {
       continue
     }
     set ladder $::sizes($kind)
