@@ -6,7 +6,7 @@ times in each slice. It is a 279.738 um square with 14 SRAM macros inside,
 signals on M1 to M7 and its power mesh on M8 and M9. The ports and registers
 are defined in the LLC bank interface, and the design in the LLC bank
 specification. Every figure in these notes names the run that measured it.
-Run ``c1`` is the clean ``make signoff`` of the frozen RTL, and its figures
+Run ``c1`` is the clean ``make signoff`` of RTL 340557e, and its figures
 will be renewed from the run that the block is released with.
 
 Views

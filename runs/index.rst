@@ -10,8 +10,9 @@ functional mode's from the flow's own repair log, with propagated clocks and
 both corners loaded. Overflow and DRC count are for runs that reached global
 and detailed routing.
 
-The RTL is frozen at commit 340557e, which runs ``s5`` to ``s9`` and ``c1`` use. A
-later RTL change needs a reason from a report, a review or a failing test.
+Runs ``s5`` to ``s9``, ``c1``, ``e1``, ``t1`` and ``t3`` use the RTL of commit
+340557e. Commit 13bdac1 changed the RTL for two findings with failing bench
+tests (design review R28 to R34), and no run of that RTL has been routed.
 
 .. list-table::
    :header-rows: 1
@@ -306,3 +307,43 @@ later RTL change needs a reason from a report, a review or a failing test.
      - 0
      - 388 + 3,574 cells added, 121 resized
      - `ECO rounds on the routed database, run e1 <eco_e1.rst>`_ (rejected)
+   * - t1
+     - 340557e; c1's placement, first version of the core tree
+     - 4_1_cts, after the repair
+     - -19.2
+     - --
+     - -9.2
+     - --
+     - --
+     - 471 hold buffers
+     - `Core clock tree by design, runs t1 and t3 <cts_t1.rst>`_
+   * - t1
+     - the same
+     - 5_1_grt, after the repair hook
+     - -10.3
+     - -0.07
+     - -15.9
+     - 0 (14.04%)
+     - --
+     - --
+     - `Core clock tree by design, runs t1 and t3 <cts_t1.rst>`_
+   * - t1
+     - the same
+     - 6_final, routed, signoff --only slack,clocks,electrical
+     - -37.8
+     - -2.84
+     - -20.6
+     - 0
+     - 0
+     - --
+     - `Core clock tree by design, runs t1 and t3 <cts_t1.rst>`_
+   * - t3
+     - 340557e; c1's placement, core tree of 1b45ea6
+     - 5_1_grt, after the repair hook
+     - -17.6
+     - -1.48
+     - -25.1
+     - 0 (14.01%)
+     - --
+     - --
+     - `Core clock tree by design, runs t1 and t3 <cts_t1.rst>`_
