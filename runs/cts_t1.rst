@@ -129,6 +129,13 @@ and SPEF) in the functional mode, core clock::
     func  typical  clk        12782   258.1   326.5    288.1     68.4     62.7       1472           36.1  22.9 to 40.6
     func  fast     clk        12782   207.4   268.1    232.9     60.7     59.3       1472           32.7  17.7 to 32.9
 
+Sign-off's ``clocks`` check on ``t1`` passed 34 of its 38 items in 56
+minutes, among them the port registers in every mode and corner, where
+``c1`` had registers up to 85.3 ps from the mean. It failed the clock slew at TT in each mode,
+on 64 of 12,943 register clock pins::
+
+    fail slew/func/TT: 349.81 ps (at most 60), u_apb_regs.request_wdata[0]$_DFFE_PP_/CLK; 64 of 12943 pins over
+
 The same report on ``c1`` gave 494.3 to 678.4 ps at SS (mean 597.8 ps,
 skew 184.1 ps) and port registers up to 90.1 ps from the mean. Every port
 register of ``t1`` now lies within the 46 ps allowed at every corner. The

@@ -36,9 +36,9 @@ own clock report (runs/cts_t1.rst). The RTL has changed since both runs
 | setup slack, every mode and corner | not negative | -22.8 ps scan_capture SS (453 endpoints) | -37.8 ps scan_capture SS (240 endpoints), -31.1 ps func |
 | hold slack, functional modes | not negative | -72.9 ps func SS (1,189 endpoints) | -20.6 ps func SS (9 endpoints), -13.3 ps FF (170) |
 | hold slack, scan shift | not negative | -119.4 ps (896 endpoints) | -67.6 ps (113 endpoints) |
-| port registers from the mean clock arrival | within 46 ps at every corner | 85.3 ps at SS | 43.0 ps at SS, 36.1 at TT, 32.7 at FF (own clock report) |
+| port registers from the mean clock arrival | within 46 ps at every corner | 85.3 ps at SS | pass at every corner (signoff `clocks`); 43.0 ps at SS by the own clock report |
 | core clock insertion and skew at SS | about 350 ps and 60 ps (closure aim) | mean 598 ps, skew 184 ps (own clock report) | mean 388 ps, skew 85 ps |
-| clock slew | at most 60 ps at TT | 62.7 ps | 349.8 ps behind the APB register gate, 62.7 ps on the core clock |
+| clock slew | at most 60 ps at TT | 62.7 ps on 12 pins | 349.8 ps behind the APB register gate, 62.7 ps on the core clock, 64 pins over |
 | SRAM clock lead | 30 to 40 ps | 11.0 to 64.4 ps at SS | 32.9 to 55.9 ps at SS, 17.7 to 32.9 ps at FF |
 | slew | Liberty's limit | 108 pins over at SS | 111 pins over at SS |
 | routing | no signal above M7, clean | 0 overflow, 0 markers | 0 overflow, 0 markers |
