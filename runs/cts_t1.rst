@@ -4,8 +4,11 @@ Core clock tree by design, runs t1 and t3
 Runs ``t1`` and ``t3`` start from the placed database of run ``c1`` (RTL
 340557e, flow of commit 87e8011 up to placement) and build the core clock
 with ``flow/clock_tree.py`` in place of the tree builder. ``t1`` was routed
-and judged by ``signoff run --only slack,clocks,electrical`` from a checkout
-of commit 1b45ea6, which holds the RTL and constraints of ``c1``. ``t3``
+and judged by ``signoff run --only slack,clocks,electrical`` and then
+``--only equiv,lvs,gatesim,routing,drc`` from a checkout of commit 1b45ea6,
+which holds the RTL and constraints of ``c1``. The second run passed all
+five: the cloned clock gates are equivalent to the synthesized netlist, and
+the bench passes on the final netlist (24 of 24 items). ``t3``
 stopped after global routing. Both ran on this machine with 4 to 10
 threads a stage (detailed routing of ``t1`` on 10).
 

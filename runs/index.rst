@@ -347,3 +347,23 @@ tests (design review R28 to R34), and no run of that RTL has been routed.
      - --
      - --
      - `Core clock tree by design, runs t1 and t3 <cts_t1.rst>`_
+   * - c2
+     - 13bdac1; flow of d311787 from the tree on
+     - 4_1_cts, after the repair
+     - -36.5
+     - --
+     - -8.4
+     - --
+     - --
+     - 945 hold buffers
+     - `Current RTL and flow to global routing, run c2 <flow_c2.rst>`_
+   * - c2
+     - the same, global routing hook of f771d2f
+     - 5_1_grt, before the repair hook (stopped in it)
+     - -72.5
+     - -12.80
+     - -13.5
+     - 0 (14.28%)
+     - --
+     - --
+     - `Current RTL and flow to global routing, run c2 <flow_c2.rst>`_

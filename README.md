@@ -23,9 +23,11 @@ Run `c1` is the last complete `make signoff`: a fresh clone of commit
 `signoff run` in 66 minutes and the own checks (runs/route_c1.rst). It
 ended `SIGNOFF OPEN` with slack, clocks, electrical and record open. Run
 `t1` is `c1`'s placement with the core clock tree of flow/clock_tree.py,
-routed and judged by `signoff run --only slack,clocks,electrical` and the
-own clock report (runs/cts_t1.rst). The RTL has changed since both runs
-(see Status), and no run of the current commit has reached routing.
+routed and judged by `signoff run --only` slack, clocks, electrical, equiv,
+lvs, gatesim, routing and drc, and by the own clock report
+(runs/cts_t1.rst). Run `c2`, the current RTL and flow, reached global
+routing only (runs/flow_c2.rst). The RTL has changed since both runs
+(see Status).
 
 | target | specification | `c1` | `t1` |
 |---|---|---|---|
@@ -43,7 +45,7 @@ own clock report (runs/cts_t1.rst). The RTL has changed since both runs
 | slew | Liberty's limit | 108 pins over at SS | 111 pins over at SS |
 | routing | no signal above M7, clean | 0 overflow, 0 markers | 0 overflow, 0 markers |
 | power, static IR drop | drop at most 2.4% per rail | 54.2 mW at TT; VDD 1.41%, VSS 2.14% (SRAM power from Liberty only: estimates) | -- |
-| DRC, LVS, equivalence | clean | `drc`, `lvs`, `equiv`, `rtl`, `gatesim` pass | not run |
+| DRC, LVS, equivalence | clean | `drc`, `lvs`, `equiv`, `rtl`, `gatesim` pass | `drc`, `lvs`, `equiv`, `gatesim`, `routing` pass |
 | coverage | 90% of lines and branches | 97.6% and 95.1% | -- |
 
 The figures of `c1`'s slack are those judged again with the scan shift
