@@ -67,11 +67,15 @@ port paths, read on ``c2``'s clock tree database::
 
 Each path is a ready input that enables 256 data registers. With the 5%
 derates, the capture clock (401.8 and 375.5 ps) arrives 48 and 74 ps before
-the 449.5 ps that the port budget counts from. Why the ``wb_data`` leaves
-are early has not been read; the leaf resizing's slew cap, which keeps a
-leaf near the cap from being made smaller, is one lead. The ready-to-data
-fanout is an RTL matter, for a register on each ready or a duplicated
-enable.
+the 449.5 ps that the port budget counts from. A port path shares no clock
+path with its budget's reference, so the derates act on the whole insertion
+of about 420 ps. The late arrivals of the same two capture pins are 472.0
+and 443.5 ps against a mean of 416.9 ps, so neither register is early. The
+``rsp_data[2]`` leaf is a BUFx12f, the largest of its ladder, and its input
+arrives 55 ps after that of its BUFx24 parent, which drives a full branch of
+large leaves. The ready-to-data fanout is an RTL matter, for a register on
+each ready or a duplicated enable, and the late branch needs a shorter last
+trunk level.
 
 Not run
 -------
