@@ -26,7 +26,7 @@ ended `SIGNOFF OPEN` with slack, clocks, electrical and record open. Run
 routed and judged by `signoff run --only` slack, clocks, electrical, equiv,
 lvs, gatesim, routing and drc, and by the own clock report
 (runs/cts_t1.rst). Run `c2`, the current RTL and flow, reached global
-routing only (runs/flow_c2.rst). The RTL has changed since both runs
+routing only (runs/flow_c2.rst). The RTL has changed since `c1` and `t1`
 (see Status).
 
 | target | specification | `c1` | `t1` |
