@@ -7,8 +7,8 @@ and global routing at commit f771d2f. Those later commits change only the
 clock tree and global routing hooks. It holds the RTL of commit 13bdac1 (the
 tag-loss fix and the spare-entry patrol), the fixed outline, the fanout
 limit of 32, the 20% slew and capacitance margins and the scan port buffers.
-Stages ran on 6 threads. It was stopped in the repair after global routing
-when this pass ended, so it has no routed database.
+Stages ran on 6 threads. Global routing failed (below), so it has no
+routed database.
 
 Results
 -------
@@ -77,9 +77,21 @@ large leaves. The ready-to-data fanout is an RTL matter, for a register on
 each ready or a duplicated enable, and the late branch needs a shorter last
 trunk level.
 
+Global routing failed
+---------------------
+
+The repair after global routing took setup to -30.3 ps (235 endpoints,
+-3.35 ns). The hold repair that commit f771d2f added there then found 703
+endpoints and inserted 579 hold buffers, but left the worst at -13.3 ps
+(from -13.5 ps). Why it did not mend the worst endpoints was not read. The
+incremental route after it ended the stage::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The hold repair after global routing is taken out again (commit c8b8b7d
+reverts f771d2f). The congestion regions were not read.
+
 Not run
 -------
 
-Detailed routing, sign-off, the own checks and the views. The global
-routing repair was still in its setup pass (about 2,000 moves, WNS between
--37 and -72 ps) when it was stopped.
+Detailed routing, sign-off, the own checks and the views.

@@ -359,7 +359,7 @@ tests (design review R28 to R34), and no run of that RTL has been routed.
      - `Current RTL and flow to global routing, run c2 <flow_c2.rst>`_
    * - c2
      - the same, global routing hook of f771d2f
-     - 5_1_grt, before the repair hook (stopped in it)
+     - 5_1_grt, before the repair hook; the stage failed with GRT-0116 after it
      - -72.5
      - -12.80
      - -13.5
