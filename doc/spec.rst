@@ -142,7 +142,7 @@ State in flops
      - behind the capture register, with the write beats
    * - response queue
      - 8 beats
-     - seven queued beats and the output register
+     - six queued beats and two output entries
    * - fill buffer, line buffer, correction buffer
      - 512 bits each
      - a buffered fill, a line on its way out or into a spare, and a line
@@ -255,6 +255,12 @@ the cycle in which the request beat is transferred at the port.
 The first beat leaves in cycle 7 whatever the arrival phase, which keeps one
 cycle of the specification's 8-cycle limit in reserve for the north-band
 crossing. Correction and the spare merge fit these stages and add none.
+A slot's error events (the log entry, the interrupt bits, the error
+counters and the count in the error table) are formed in cycle 6, once both
+beats are seen, and registered, so that they take effect one cycle later.
+Beat 1's correction flags come straight from the channel correction, and
+the counters behind them would otherwise follow the macro read and the
+correction in one cycle.
 
 A slot may start two cycles after the previous one, unless the tag macros are
 being written in that cycle. A slot writes its tag three cycles after it
@@ -285,7 +291,7 @@ migration is served within 64 slots.
 
 Response beats are reserved when a slot is arbitrated, two for a read and one
 otherwise, and a slot that needs fewer gives the rest back at compare. The
-response port holds eight beats, counting its output register. When
+response port holds eight beats, counting its two output entries. When
 ``rsp_ready`` is low, arbitration stops for lack of reserved room, and a slot
 already in flight is never stopped.
 
@@ -395,7 +401,12 @@ beats are taken whenever the fill buffer is free, so ``fill_ready`` is low
 for about four cycles while a buffered fill waits for its slot and is
 written. The line buffer in ``wb_unit`` holds dirty victims, flushed lines,
 write-lines without allocation, lines evicted by fault-map commands, and the
-copy of a migrating line.
+copy of a migrating line. Both beats stay in their registers while the line
+is sent, and a registered select shows beat 0 and then beat 1 on
+``wb_data``, so that ``wb_ready`` reaches only the select and the line state.
+Likewise the response port shows its two output entries in turn, and
+``rsp_ready`` moves only their valid bits, the head and the credits; an entry
+is loaded only when its registered valid bit says it is free.
 
 A fill request for a line that the line buffer holds as a writeback not yet
 fully accepted waits until it is. The memory controller must in turn complete

@@ -1394,50 +1394,85 @@ module access_pipe
   assign data_corrected = result6.scan_errors && (beat0_corrected || |merged_corrected);
   assign data_uncorrectable = result6.scan_errors && (beat0_uncorrectable || merged_error);
 
-  assign count_enable = result6.valid && result6.correct && (data_corrected || result6.tag_corrected);
-  assign count_set = result6.set;
-  assign count_way = result6.way;
-  assign count_spare = result6.from_spare;
-  assign count_entry = result6.entry;
+  // The events are registered once more before they leave the pipe. The
+  // corrected flags of beat 1 come from the channel correction in the same
+  // cycle, and the error table's count and the APB counters and log behind
+  // them would otherwise follow the SRAM read and the correction in one
+  // cycle. Every event leaves one cycle after its slot's last stage.
+  logic       event_valid;
+  logic       count_enable_next;
+  logic [6:0] irq_event_next;
+  logic [3:0] log_kind_next;
+  logic       count_ce_next;
+  logic       count_ue_next;
+
+  assign count_enable_next = result6.valid && result6.correct && (data_corrected || result6.tag_corrected);
 
   always_comb begin
-    irq_event = '0;
-    log_kind = '0;
-    count_ce = 1'b0;
-    count_ue = 1'b0;
+    irq_event_next = '0;
+    log_kind_next = '0;
+    count_ce_next = 1'b0;
+    count_ue_next = 1'b0;
     if (result6.valid) begin
-      irq_event = result6.irq;
+      irq_event_next = result6.irq;
       if (data_corrected) begin
-        irq_event[IRQ_CE] = 1'b1;
+        irq_event_next[IRQ_CE] = 1'b1;
       end
       if (data_uncorrectable || result6.fill_error) begin
-        irq_event[IRQ_UE] = 1'b1;
+        irq_event_next[IRQ_UE] = 1'b1;
       end
-      count_ce = data_corrected || result6.tag_corrected;
-      count_ue = data_uncorrectable || result6.fill_error || result6.tag_log == LOG_UE_TAG
-                 || result6.tag_log == LOG_VICTIM_RETIRED;
+      count_ce_next = data_corrected || result6.tag_corrected;
+      count_ue_next = data_uncorrectable || result6.fill_error || result6.tag_log == LOG_UE_TAG
+                      || result6.tag_log == LOG_VICTIM_RETIRED;
 
       if (result6.tag_log == LOG_VICTIM_RETIRED || result6.tag_log == LOG_UE_TAG) begin
-        log_kind = result6.tag_log;
+        log_kind_next = result6.tag_log;
       end else if (result6.fill_error) begin
-        log_kind = LOG_FILL_ERR;
+        log_kind_next = LOG_FILL_ERR;
       end else if (data_uncorrectable) begin
-        log_kind = result6.from_spare ? LOG_UE_SPARE : LOG_UE_DATA;
+        log_kind_next = result6.from_spare ? LOG_UE_SPARE : LOG_UE_DATA;
       end else if (result6.tag_log == LOG_CE_TAG) begin
-        log_kind = LOG_CE_TAG;
+        log_kind_next = LOG_CE_TAG;
       end else if (data_corrected) begin
-        log_kind = result6.from_spare ? LOG_CE_SPARE : LOG_CE_DATA;
+        log_kind_next = result6.from_spare ? LOG_CE_SPARE : LOG_CE_DATA;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+      count_enable <= 1'b0;
+      irq_event <= '0;
+      log_kind <= '0;
+      count_ce <= 1'b0;
+      count_ue <= 1'b0;
+    end else begin
+      event_valid <= result6.valid;
+      count_enable <= count_enable_next;
+      irq_event <= irq_event_next;
+      log_kind <= log_kind_next;
+      count_ce <= count_ce_next;
+      count_ue <= count_ue_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result6.valid) begin
+      count_set <= result6.set;
+      count_way <= result6.way;
+      count_spare <= result6.from_spare;
+      count_entry <= result6.entry;
+    end
+  end
+
   assign log_valid = log_kind != 4'd0;
-  assign log_set = result6.set;
-  assign log_way = result6.way;
-  assign log_entry = result6.entry;
+  assign log_set = count_set;
+  assign log_way = count_way;
+  assign log_entry = count_entry;
 
   assign idle = !slot1.valid && !slot2.valid && !slot3.valid && !result3.valid && !result4.valid
-                && !result5.valid && !result6.valid && !beat1_pending && !spare1_pending;
+                && !result5.valid && !result6.valid && !event_valid && !beat1_pending && !spare1_pending;
 
 endmodule
 

@@ -27,9 +27,11 @@ module rsp_port
   input  logic [255:0] push_data
 );
 
-  localparam int DEPTH = RSP_CREDITS - 1;
+  // Two output entries, shown in turn, hold the beats at the port, and the
+  // queue behind them holds the rest of the credits
+  localparam int DEPTH = RSP_CREDITS - 2;
 
-  // Queue behind the output register
+  // Queue behind the output entries
   logic [7:0]   queue_id   [DEPTH];
   logic         queue_err  [DEPTH];
   logic         queue_last [DEPTH];
@@ -39,16 +41,37 @@ module rsp_port
   logic [2:0] read_pointer;
   logic [2:0] queue_count;
 
+  // Output entries; head is the one shown
+  logic [7:0]   out_id    [2];
+  logic         out_err   [2];
+  logic         out_last  [2];
+  logic [255:0] out_data  [2];
+  logic [1:0]   out_valid;
+  logic         head;
+  logic         target;
+
   logic depart;
-  logic out_free;
+  logic can_load;
+  logic tail_load;
+  logic load;
   logic load_from_queue;
   logic load_from_push;
   logic push_to_queue;
 
+  // rsp_ready reaches only the departure: the valid bits, the head, the
+  // credits and the tail state. An entry is loaded only when the flops say
+  // it is free, so the ready input enables none of the data registers.
+  assign rsp_valid = out_valid[head];
+  assign rsp_id = out_id[head];
+  assign rsp_err = out_err[head];
+  assign rsp_last = out_last[head];
+  assign rsp_data = out_data[head];
+
   assign depart = rsp_valid && rsp_ready;
-  assign out_free = !rsp_valid || depart;
-  assign load_from_queue = out_free && queue_count != 3'd0;
-  assign load_from_push = out_free && queue_count == 3'd0 && push_valid;
+  assign can_load = !(out_valid[0] && out_valid[1]);
+  assign target = out_valid[head] ? !head : head;
+  assign load_from_queue = can_load && queue_count != 3'd0;
+  assign load_from_push = can_load && queue_count == 3'd0 && push_valid;
   assign push_to_queue = push_valid && !load_from_push;
 
   function automatic logic [2:0] advance(input logic [2:0] pointer);
@@ -56,8 +79,8 @@ module rsp_port
   endfunction
 
   // Write every pushed beat into the free entry, and count it only when it
-  // did not go straight to the output register. The credits guarantee a free
-  // entry, and rsp_ready then reaches only the pointers.
+  // did not go straight to an output entry. The credits guarantee a free
+  // entry.
   always_ff @(posedge clk) begin
     if (push_valid) begin
       queue_id[write_pointer] <= push_id;
@@ -71,6 +94,9 @@ module rsp_port
   logic       tail_pending;
   logic [7:0] tail_id;
   logic       after_reset;
+
+  assign tail_load = after_reset && tail_pending;
+  assign load = tail_load || load_from_queue || load_from_push;
 
   always_ff @(posedge clk) begin
     if (!power_rst_n) begin
@@ -86,10 +112,11 @@ module rsp_port
     end
   end
 
-  // Output register and queue pointers
+  // Output valid bits and queue pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid <= 1'b0;
+      out_valid <= '0;
+      head <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
       queue_count <= '0;
@@ -107,23 +134,23 @@ module rsp_port
 
       queue_count <= queue_count + 3'(push_to_queue) - 3'(load_from_queue);
 
-      if (after_reset && tail_pending) begin
-        rsp_valid <= 1'b1;
-      end else if (out_free) begin
-        rsp_valid <= load_from_queue || load_from_push;
+      // A departure frees the head and a load fills the other entry, or
+      // the head when both are free, so the two never meet
+      if (depart) begin
+        out_valid[head] <= 1'b0;
+        head <= !head;
+      end
+      if (load) begin
+        out_valid[target] <= 1'b1;
       end
     end
   end
 
-  // Choose the next beat from flops alone, so that rsp_ready only enables
-  // the output register
-  logic         next_present;
+  // Choose the next beat from flops alone
   logic [7:0]   next_id;
   logic         next_err;
   logic         next_last;
   logic [255:0] next_data;
-
-  assign next_present = queue_count != 3'd0 || push_valid;
 
   always_comb begin
     if (after_reset) begin
@@ -144,26 +171,28 @@ module rsp_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rsp_last <= 1'b0;
-      rsp_err <= 1'b0;
-    end else if ((after_reset && tail_pending) || (out_free && next_present)) begin
-      rsp_last <= next_last;
-      rsp_err <= next_err;
+  for (genvar index = 0; index < 2; index++) begin : g_out
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_last[index] <= 1'b0;
+        out_err[index] <= 1'b0;
+      end else if (load && target == 1'(index)) begin
+        out_last[index] <= next_last;
+        out_err[index] <= next_err;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load && target == 1'(index)) begin
+        out_id[index] <= next_id;
+        out_data[index] <= next_data;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((after_reset && tail_pending) || (out_free && next_present)) begin
-      rsp_id <= next_id;
-      rsp_data <= next_data;
-    end
-  end
-
-  // Credits: one for each beat that the queue and output register can hold.
-  // A tail beat holds the output register without a credit, so take one
-  // away for it. The count is formed without the departing beat and then
+  // Credits: one for each beat that the queue and output entries can hold.
+  // A tail beat holds an output entry without a credit, so take one away
+  // for it. The count is formed without the departing beat and then
   // selected by it, so that rsp_ready only drives the last mux.
   logic [3:0] credits_kept;
 

@@ -93,21 +93,29 @@ module wb_unit
     end
   end
 
-  // Beat registers; beat 0 drives wb_data and takes beat 1 once it leaves
+  // Beat registers; wb_data shows beat 0 and then beat 1
+  // The beat registers keep their beats while the line is sent, and a
+  // registered select picks the beat shown, so that wb_ready reaches only
+  // the select and the line state, not the 256 data registers.
   logic send_start;
-  logic shift;
+  logic show_second;
 
   assign send_start = state == LINE_FILLING && writeback
                       && capture_enable && capture_beat && beat_present[0];
-  assign shift = depart && !wb_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      show_second <= 1'b0;
+    end else if (depart) begin
+      show_second <= !wb_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (after_reset && tail_pending) begin
       hold_beat[0] <= '0;
     end else if (capture_enable && !capture_beat) begin
       hold_beat[0] <= capture_data;
-    end else if (shift) begin
-      hold_beat[0] <= hold_beat[1];
     end
   end
 
@@ -117,7 +125,7 @@ module wb_unit
     end
   end
 
-  assign wb_data = hold_beat[0];
+  assign wb_data = show_second ? hold_beat[1] : hold_beat[0];
 
   // Line state
   always_ff @(posedge clk) begin

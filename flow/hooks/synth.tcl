@@ -20,13 +20,6 @@ opt -purge
 # Map latches
 techmap -map $::env(LATCH_MAP_FILE)
 
-# Keep the response register off the clock gates
-# Its load enable comes from rsp_ready, whose 610 ps input budget leaves too
-# little for a clock gate enable, since the gate is clocked well ahead of
-# the registers (-95 to -132 ps after the tree in runs s3 and f3). A mux on
-# each D pin is timed against the register's own, later clock instead.
-dffunmap -ce-only c:u_rsp_port.rsp_data* c:u_rsp_port.rsp_id* %u
-
 # Gate clocks
 # Every register group that shares an enable gets one ICG. Its SE pin is tied
 # low here and joined to the scan enable when scan flops are swapped in.
