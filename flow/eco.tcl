@@ -5,10 +5,13 @@
 # global routes of the nets they touch. Each mode gets a session of its own:
 # the sign-off SDC library (sdc.tcl) keeps one set of input delays with reference pins a session,
 # so the scan shift constraints cannot follow the functional ones in one
-# session. The last round routes the whole design again from the updated
-# guides: on c1 the detailed router, given the routed design and the
-# changed nets, assigned tracks to every net again and stood at 1.15 million
-# violations a third of the way through its first pass.
+# session. The last round removes the wires of the nets its edits touched
+# and routes those again, with the other wires kept. If the router stops
+# there, it routes the whole design again from the updated guides. On c1
+# the detailed router, given the routed design and the nets of 3,574 new
+# cells, assigned tracks to every net again and stood at 1.15 million
+# violations a third of the way through its first pass; the designed clock
+# tree leaves far fewer edits.
 #
 # Environment: LLC_ECO_MODE (an SDC of flow/sdc), LLC_ECO_IN and LLC_ECO_OUT
 # (database names in RESULTS_DIR), LLC_ECO_ROUTE (1: detailed routing and
@@ -107,14 +110,19 @@ global_route -start_incremental
 set before [eco_snapshot]
 
 # In scan shift the functional inputs are timed against tck's mean arrival,
-# which the core domain's registers see up to 211 ps later at SS (run c1),
+# which the core domain's registers saw up to 211 ps later at SS on run c1,
 # so their hold misses here. Delay cells on those inputs cost the same
 # inputs' functional setup: on e1 the 796 cells of such a repair took the
-# functional setup slack to -197 ps. The flow leaves them unrepaired; they
-# stay sign-off misses, listed with their figures. This bound holds in this
-# session only and is not part of the mode's constraints.
+# functional setup slack to -197 ps. The mesh request and response inputs
+# (0.299 ns to the capture register) and the APB inputs are therefore left
+# out of this repair, and their misses stay listed with their figures. The
+# fill and writeback inputs have 0.534 ns, and on the designed tree of t1
+# they held the worst shift misses (fill_err, -67.6 ps at SS), so they are
+# repaired here, and the functional round's setup repair and setup margin
+# follow. This bound holds in this session only and is not part of the
+# mode's constraints.
 if {$mode eq "scan_shift"} {
-  set_false_path -hold -from [get_ports -filter "direction == input" {req_* rsp_ready fill_* wb_ready apb_p*}]
+  set_false_path -hold -from [get_ports -filter "direction == input" {req_* rsp_ready apb_p*}]
 }
 set extra_nets {}
 
@@ -124,7 +132,7 @@ if {$mode eq "func"} {
 
 # Repair hold in this mode's constraints
 # The margin covers the typical corner, which lies between the two read here.
-repair_timing -hold -hold_margin $::env(LLC_ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(LLC_ECO_HOLD_MARGIN) -setup_margin $::env(LLC_ECO_SETUP_MARGIN) -verbose
 eco_report "after hold repair"
 
 # Legalize the new and resized cells only
@@ -163,17 +171,37 @@ eco_log "$new new, $resized resized and $moved moved cells"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_2_$tag.rpt
 
 if {$::env(LLC_ECO_ROUTE)} {
-  # Route the whole design again from the guides, as the detailed routing
-  # stage does
+  # Route again only the nets that the edits touched: every net on a new,
+  # resized or moved cell, and the nets an edit reconnected. The others keep
+  # their wires. If the router stops on them (a pin left without access, for
+  # example), every wire is removed and the whole design is routed again
+  # from the updated guides, as the detailed routing stage does.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net $extra_nets {
+    dict set touched [$net getName] $net
+  }
   set removed 0
-  foreach net [$block getNets] {
+  dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr removed
     }
   }
-  eco_log "wires of $removed nets removed"
+  eco_log "[dict size $touched] nets touched, wires of $removed removed"
   set route_args {}
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args OR_SEED -or_seed 1
@@ -183,8 +211,23 @@ if {$::env(LLC_ECO_ROUTE)} {
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_${tag}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_$tag.log \
-    -drc_report_iter_step 5 -verbose 1 {*}$route_args
+  if {[catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_${tag}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_$tag.log \
+      -drc_report_iter_step 5 -verbose 1 {*}$route_args
+  } message] || ![design_is_routed]} {
+    eco_log "incremental routing failed ($message); routing every net again"
+    set removed 0
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+      }
+    }
+    eco_log "wires of $removed nets removed"
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_${tag}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_$tag.log \
+      -drc_report_iter_step 5 -verbose 1 {*}$route_args
+  }
   if {![design_is_routed]} {
     error "eco: $mode: the design has unrouted nets"
   }
