@@ -1125,6 +1125,23 @@ The testbench prints three figures, which the limits hold.
        own count
      - at most 25,000
 
+Sign-off's ``mutants`` check passes, but four of its drawn mutants survive
+the bench, and no test kills them yet (sign-off run ``mut_fix`` on commit
+14df6c9, the same four as before that commit):
+
+- ``scrubber``: bit 1 of ``migrate_line`` stuck at 1 in the compare that
+  frees the migrated line's error-table entry. A stale entry only takes a
+  table place until the end of the pass, and no run fills the table within
+  one pass after a migration.
+- ``data_slice``: bit 35 of the echo code stuck at 0 in slice 2's decode
+  input.
+- ``scan_clock_ctrl``: the core shift clock gate's enable stuck at 0. The
+  bench never shifts; the unit test of tests/scan_clock and the scan shift
+  simulations of the netlist do, but the mutants check runs the bench only.
+- ``reset_sync``: the reset input of the APB clock controller's grant echo
+  synchronizer stuck inactive in the test-mode bypass (``test_mode ? rst_n :
+  released``). The bench does not run test mode.
+
 Protocol models
 ---------------
 

@@ -113,9 +113,13 @@ export LLC_ECO_HOLD_MARGIN = 10
 export LLC_ECO_SETUP_MARGIN = 5
 # Slew and capacitance margin, percent of the library limits
 export LLC_ECO_SLEW_MARGIN = 10
-# Clock leaves with a sink slew above this, in ps at either corner, are split
-# (the specification allows 60 ps at the typical corner)
-export LLC_ECO_CLOCK_SLEW = 55
+# Clock leaves with a sink slew above this, in ps at either corner, are split.
+# The specification allows 60 ps at the typical corner, and the routed t1
+# read about 0.86 of the slow corner's clock slew there, so 65 ps at the slow
+# corner keeps about 4 ps of margin. At 55 ps the ECO of t1e split 19 leaves
+# of 56.6 to 72.1 ps at the slow corner, most of them under the limit at the
+# typical corner by that ratio.
+export LLC_ECO_CLOCK_SLEW = 65
 
 # GDS: the kit ships the fakeram LEFs with no layout, so the SRAMs stay
 # black boxes in the merged GDS.
