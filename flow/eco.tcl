@@ -5,13 +5,11 @@
 # global routes of the nets they touch. Each mode gets a session of its own:
 # the sign-off SDC library (sdc.tcl) keeps one set of input delays with reference pins a session,
 # so the scan shift constraints cannot follow the functional ones in one
-# session. The last round removes the wires of the nets its edits touched
-# and routes those again, with the other wires kept. If the router stops
-# there, it routes the whole design again from the updated guides. On c1
-# the detailed router, given the routed design and the nets of 3,574 new
-# cells, assigned tracks to every net again and stood at 1.15 million
-# violations a third of the way through its first pass; the designed clock
-# tree leaves far fewer edits.
+# session. The last round routes the whole design again from the updated
+# guides: on c1 the detailed router, given the routed design and the nets of
+# 3,574 new cells, assigned tracks to every net again and stood at 1.15
+# million violations a third of the way through its first pass, and on t1e,
+# with the wires of only the touched nets removed, at 956,841 after 30%.
 #
 # Environment: LLC_ECO_MODE (an SDC of flow/sdc), LLC_ECO_IN and LLC_ECO_OUT
 # (database names in RESULTS_DIR), LLC_ECO_ROUTE (1: detailed routing and
@@ -171,37 +169,19 @@ eco_log "$new new, $resized resized and $moved moved cells"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_2_$tag.rpt
 
 if {$::env(LLC_ECO_ROUTE)} {
-  # Route again only the nets that the edits touched: every net on a new,
-  # resized or moved cell, and the nets an edit reconnected. The others keep
-  # their wires. If the router stops on them (a pin left without access, for
-  # example), every wire is removed and the whole design is routed again
-  # from the updated guides, as the detailed routing stage does.
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net $extra_nets {
-    dict set touched [$net getName] $net
-  }
+  # Route the whole design again from the updated guides, as the detailed
+  # routing stage does. Keeping the wires of the nets that the edits did not
+  # touch does not serve: on t1e (2,986 new cells) the router stood at
+  # 956,841 violations 30% through its first pass, as on c1.
   set removed 0
-  dict for {name net} $touched {
+  foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr removed
     }
   }
-  eco_log "[dict size $touched] nets touched, wires of $removed removed"
+  eco_log "wires of $removed nets removed"
   set route_args {}
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args OR_SEED -or_seed 1
@@ -211,23 +191,8 @@ if {$::env(LLC_ECO_ROUTE)} {
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  if {[catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_${tag}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_$tag.log \
-      -drc_report_iter_step 5 -verbose 1 {*}$route_args
-  } message] || ![design_is_routed]} {
-    eco_log "incremental routing failed ($message); routing every net again"
-    set removed 0
-    foreach net [$block getNets] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
-      }
-    }
-    eco_log "wires of $removed nets removed"
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_${tag}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_$tag.log \
-      -drc_report_iter_step 5 -verbose 1 {*}$route_args
-  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_${tag}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_$tag.log \
+    -drc_report_iter_step 5 -verbose 1 {*}$route_args
   if {![design_is_routed]} {
     error "eco: $mode: the design has unrouted nets"
   }

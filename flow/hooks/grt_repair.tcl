@@ -7,11 +7,17 @@ puts "grt_repair: before repair, setup WNS [format %.1f [sta::worst_slack -max]]
 # Repair design rules and setup
 # The stock repair at this stage spent 83 minutes on hold on s3, so hold is
 # left to the repair after the tree.
-global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 detailed_placement
-global_route -end_incremental
+
+# Route the whole design again
+# The first global route needs three of its extra iterations to end without
+# overflow (c3: 14.29% usage). The incremental route after a repair does not
+# get there: on c3 it ended the stage with GRT-0116 (congestion) after 140
+# new buffers, 703 resized cells and 13 clones, and on c2 after 579 hold
+# buffers. A whole route takes about a minute and a quarter here.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Report the slack after repair
 estimate_parasitics -global_routing
