@@ -1125,14 +1125,14 @@ The testbench prints three figures, which the limits hold.
        own count
      - at most 25,000
 
-Sign-off's ``mutants`` check passes, but four of its drawn mutants survive
-the bench, and no test kills them yet (sign-off run ``mut_fix`` on commit
-14df6c9, the same four as before that commit):
+Sign-off's ``mutants`` check passes. Four of its drawn mutants survived the
+bench up to commit 14df6c9 (sign-off run ``mut_fix``). One of them, bit 1 of
+``migrate_line`` stuck at 1 in the compare that frees the migrated line's
+error-table entry, is now killed by a check in ``test=migrate``: a line in
+way 2 keeps its count while the line in way 0 of its set migrates, and then
+migrates at its next count (``make migrate-release-bad`` runs the bench on
+that mutant, which fails). No test kills the other three yet:
 
-- ``scrubber``: bit 1 of ``migrate_line`` stuck at 1 in the compare that
-  frees the migrated line's error-table entry. A stale entry only takes a
-  table place until the end of the pass, and no run fills the table within
-  one pass after a migration.
 - ``data_slice``: bit 35 of the echo code stuck at 0 in slice 2's decode
   input.
 - ``scan_clock_ctrl``: the core shift clock gate's enable stuck at 0. The

@@ -367,3 +367,13 @@ tests (design review R28 to R34), and no run of that RTL has been routed.
      - --
      - --
      - `Current RTL and flow to global routing, run c2 <flow_c2.rst>`_
+   * - t1e
+     - 340557e; t1's routed database, ECO stage of d0392a6
+     - ECO rounds, stopped in detailed routing at 956,841 violations
+     - -19.5
+     - -0.47
+     - 5.6
+     - --
+     - --
+     - 2,986 new cells
+     - `ECO stage on t1's routed database, run t1e <eco_t1e.rst>`_

@@ -647,6 +647,7 @@
 
     migrate_under_load(hot);
     separate_error_counts();
+    migration_keeps_other_counts();
     spare_commands_on_live_lines();
     read_known_lines();
     patrol_of_spare_entries();
@@ -685,6 +686,70 @@
                        value));
     end
     for (int k = 0; k < 8; k++) read_line(line_address(89, 44 + k));
+    wait_idle();
+    apb_write(REG_CTRL, 32'h1);
+  endtask
+
+  // A migration ends its own line's count only: another line of the same
+  // set, whose way differs in one bit, keeps its count and migrates at its
+  // next corrected error
+  task automatic migration_keeps_other_counts();
+    logic [31:0] value;
+    logic [43:0] lines [8];
+    int way;
+    int set;
+    int first;
+    int second;
+
+    note("a migration leaves the error count of another line of its set");
+    set = 57;
+    first = 0;
+    second = 2;
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_ERR_THRESHOLD, 32'd3);
+    for (int i = 0; i < 8; i++) lines[i] = '0;
+    for (int i = 0; i < 8; i++) begin
+      place_line(line_address(110 + i, set), random_line(), way);
+      lines[way] = line_address(110 + i, set);
+    end
+    if (lines[first] == '0 || lines[second] == '0) begin
+      fail($sformatf("set %0d has no lines in ways %0d and %0d", set, first, second));
+      return;
+    end
+    fmap_lines(set, value);
+    if (value[7:0] != 8'h00) fail($sformatf("set %0d has retired ways before the test (%h)", set, value));
+
+    // Three counts on the second line keep it at the threshold
+    for (int round = 0; round < 3; round++) begin
+      flip_data(set, second, round % 2, round, 39'h1 << (4 * round + 1));
+      read_line(lines[second]);
+      wait_idle();
+    end
+    // The fourth count on the first line passes it
+    clear_irq();
+    for (int round = 0; round < 4; round++) begin
+      flip_data(set, first, round % 2, round + 3, 39'h1 << (4 * round + 2));
+      read_line(lines[first]);
+      wait_idle();
+    end
+    wait_irq_bit(IRQ_MIGRATED, 6000);
+    wait_idle();
+    fmap_lines(set, value);
+    if (value[7:0] != 8'(1 << first))
+      fail($sformatf("FMAP_LINES of set %0d is %h after way %0d passed the threshold", set, value, first));
+
+    // One more count on the second line is its fourth
+    clear_irq();
+    flip_data(set, second, 1, 6, 39'h1 << 23);
+    read_line(lines[second]);
+    wait_idle();
+    wait_irq_bit(IRQ_MIGRATED, 6000);
+    wait_idle();
+    fmap_lines(set, value);
+    if (value[7:0] != 8'((1 << first) | (1 << second)))
+      fail($sformatf("FMAP_LINES of set %0d is %h: way %0d lost its count when way %0d migrated",
+                     set, value, second, first));
+    for (int i = 0; i < 8; i++) read_line(lines[i]);
     wait_idle();
     apb_write(REG_CTRL, 32'h1);
   endtask

@@ -68,3 +68,31 @@ mbist-disable-unretired-bad:
 	grep -q "^BENCH FAIL" $(MBIST_OUT)/disable_bad/run.log
 	grep -q "FMAP_LINES of set 1 is .*expected retired 20" $(MBIST_OUT)/disable_bad/run.log
 	@echo "mbist-disable-unretired-bad: the unretired lines of the disabled way were caught"
+
+# The spare migration case on RTL that frees the wrong error-table entry when
+# a line migrates (bit 1 of its line read as 1, one of the mutants that the
+# bench let survive before) must fail: the line in way 2 of the same set
+# loses its count when the line in way 0 migrates
+MIGRATE_BAD_OUT := build/tests/migrate_bad
+MIGRATE_BENCH = tb/sram_fault_pkg.sv tb/llc_tb_pkg.sv $(wildcard tb/models/fakeram7_*.sv) tb/llc_bank_tb.sv
+
+.PHONY: migrate-release-bad
+
+migrate-release-bad:
+	rm -rf $(MIGRATE_BAD_OUT)
+	mkdir -p $(MIGRATE_BAD_OUT)
+	cp -r rtl $(MIGRATE_BAD_OUT)/rtl
+	patch -s -p1 -d $(MIGRATE_BAD_OUT) < tests/cases/migrate_release_bit.patch
+	python3 tests/scan_shift/cell_models.py $(MBIST_RTL) --out $(MIGRATE_BAD_OUT)/cells.v
+	@echo "migrate-release-bad: building the bench on the patched RTL"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module llc_bank_tb \
+	  -Itb -j $(MBIST_JOBS) -o bench --Mdir $(MIGRATE_BAD_OUT)/obj \
+	  $(patsubst rtl/%,$(MIGRATE_BAD_OUT)/rtl/%,$(MBIST_RTL)) $(MIGRATE_BAD_OUT)/cells.v $(MIGRATE_BENCH) \
+	  > $(MIGRATE_BAD_OUT)/build.log 2>&1 || { tail -n 30 $(MIGRATE_BAD_OUT)/build.log; exit 1; }
+	@echo "migrate-release-bad: test=migrate seed 1"
+	$(MIGRATE_BAD_OUT)/obj/bench +test=migrate +seed=1 +period_ns=0.937 > $(MIGRATE_BAD_OUT)/run.log 2>&1 || true
+	grep -m 5 "^ERROR" $(MIGRATE_BAD_OUT)/run.log
+	! grep -q "^BENCH PASS" $(MIGRATE_BAD_OUT)/run.log
+	grep -q "^BENCH FAIL" $(MIGRATE_BAD_OUT)/run.log
+	grep -q "FMAP_LINES of set 57 is .*way 2 lost its count when way 0 migrated" $(MIGRATE_BAD_OUT)/run.log
+	@echo "migrate-release-bad: the lost error count was caught"
