@@ -692,65 +692,103 @@
 
   // A migration ends its own line's count only: another line of the same
   // set, whose way differs in one bit, keeps its count and migrates at its
-  // next corrected error
+  // next corrected error. The pair is set up once for each of the 16 table
+  // entries, with the line that keeps its count in that entry: the table is
+  // emptied first, and then one more line gains a count before each pair,
+  // so that the pair's lines take the next two free entries (a line with no
+  // entry takes the lowest free one).
   task automatic migration_keeps_other_counts();
     logic [31:0] value;
+    logic [43:0] fillers [16];
     logic [43:0] lines [8];
     int way;
     int set;
     int first;
     int second;
+    int filled;
 
-    note("a migration leaves the error count of another line of its set");
-    set = 57;
-    first = 0;
-    second = 2;
+    note("a migration leaves the error count of another line of its set, at every table entry");
+    watchdog_cycles = cycle + 200000;
+    // Two whole patrol passes without errors free every table entry (a
+    // pass of 1,040 visits at an interval of one slot took about 4,200
+    // cycles here; the first pass also corrects what earlier runs left)
+    apb_write(REG_SCRUB_INTERVAL, 32'd1);
+    apb_write(REG_CTRL, 32'h1);
+    wait_cycles(30000);
     apb_write(REG_CTRL, 32'h0);
+    wait_idle();
     apb_write(REG_ERR_THRESHOLD, 32'd3);
-    for (int i = 0; i < 8; i++) lines[i] = '0;
-    for (int i = 0; i < 8; i++) begin
-      place_line(line_address(110 + i, set), random_line(), way);
-      lines[way] = line_address(110 + i, set);
+    for (int i = 0; i < 16; i++) begin
+      place_line(line_address(130 + i % 8, 120 + i / 8), random_line(), way);
+      fillers[i] = line_address(130 + i % 8, 120 + i / 8);
     end
-    if (lines[first] == '0 || lines[second] == '0) begin
-      fail($sformatf("set %0d has no lines in ways %0d and %0d", set, first, second));
-      return;
-    end
-    fmap_lines(set, value);
-    if (value[7:0] != 8'h00) fail($sformatf("set %0d has retired ways before the test (%h)", set, value));
-
-    // Three counts on the second line keep it at the threshold
-    for (int round = 0; round < 3; round++) begin
-      flip_data(set, second, round % 2, round, 39'h1 << (4 * round + 1));
+    filled = 0;
+    for (int entry = 0; entry < 16; entry++) begin
+      // Entries below this one hold one count each, of a filler line. The
+      // last entry can only be reached with the migrating line in the entry
+      // below it, so it gets one filler less.
+      while (filled < (entry < 15 ? entry : 14)) begin
+        set = int'(fillers[filled][12:6]);
+        place_line(fillers[filled], random_line(), way);
+        flip_data(set, way, filled % 2, filled % 8, 39'h1 << (filled + 2));
+        read_line(fillers[filled]);
+        wait_idle();
+        filled++;
+      end
+      set = 100 + entry;
+      for (int i = 0; i < 3; i++) begin
+        place_line(line_address(110 + i, set), random_line(), way);
+        lines[way] = line_address(110 + i, set);
+      end
+      fmap_lines(set, value);
+      if (value[7:0] != 8'h00 || lines[0][12:6] != set || lines[2][12:6] != set) begin
+        fail($sformatf("set %0d did not take its lines in ways 0 to 2 (FMAP_LINES %h)", set, value));
+        return;
+      end
+      // The line in way 2 takes this entry and keeps three counts; the line
+      // in way 0 takes the entry above it (below it for the last entry) and
+      // migrates at its fourth count
+      first = 0;
+      second = 2;
+      if (entry == 15) begin
+        for (int round = 0; round < 3; round++) begin
+          flip_data(set, first, round % 2, round + 3, 39'h1 << (4 * round + 2));
+          read_line(lines[first]);
+          wait_idle();
+        end
+      end
+      for (int round = 0; round < 3; round++) begin
+        flip_data(set, second, round % 2, round, 39'h1 << (4 * round + 1));
+        read_line(lines[second]);
+        wait_idle();
+      end
+      clear_irq();
+      for (int round = entry == 15 ? 3 : 0; round < 4; round++) begin
+        flip_data(set, first, round % 2, round + 3, 39'h1 << (4 * round + 2));
+        read_line(lines[first]);
+        wait_idle();
+      end
+      wait_irq_bit(IRQ_MIGRATED, 6000);
+      wait_idle();
+      fmap_lines(set, value);
+      if (value[7:0] != 8'(1 << first))
+        fail($sformatf("FMAP_LINES of set %0d is %h after way %0d passed the threshold", set, value, first));
+      // One more count on the other line is its fourth
+      clear_irq();
+      flip_data(set, second, 1, 6, 39'h1 << 23);
       read_line(lines[second]);
       wait_idle();
-    end
-    // The fourth count on the first line passes it
-    clear_irq();
-    for (int round = 0; round < 4; round++) begin
-      flip_data(set, first, round % 2, round + 3, 39'h1 << (4 * round + 2));
-      read_line(lines[first]);
+      wait_irq_bit(IRQ_MIGRATED, 6000);
+      wait_idle();
+      fmap_lines(set, value);
+      if (value[7:0] != 8'((1 << first) | (1 << second)))
+        fail($sformatf("FMAP_LINES of set %0d is %h: way %0d lost its count in table entry %0d when way %0d migrated",
+                       set, value, second, entry, first));
+      // Free both spare entries again
+      flush_line(lines[first]);
+      flush_line(lines[second]);
       wait_idle();
     end
-    wait_irq_bit(IRQ_MIGRATED, 6000);
-    wait_idle();
-    fmap_lines(set, value);
-    if (value[7:0] != 8'(1 << first))
-      fail($sformatf("FMAP_LINES of set %0d is %h after way %0d passed the threshold", set, value, first));
-
-    // One more count on the second line is its fourth
-    clear_irq();
-    flip_data(set, second, 1, 6, 39'h1 << 23);
-    read_line(lines[second]);
-    wait_idle();
-    wait_irq_bit(IRQ_MIGRATED, 6000);
-    wait_idle();
-    fmap_lines(set, value);
-    if (value[7:0] != 8'((1 << first) | (1 << second)))
-      fail($sformatf("FMAP_LINES of set %0d is %h: way %0d lost its count when way %0d migrated",
-                     set, value, second, first));
-    for (int i = 0; i < 8; i++) read_line(lines[i]);
-    wait_idle();
     apb_write(REG_CTRL, 32'h1);
   endtask
 

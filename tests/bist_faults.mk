@@ -70,9 +70,10 @@ mbist-disable-unretired-bad:
 	@echo "mbist-disable-unretired-bad: the unretired lines of the disabled way were caught"
 
 # The spare migration case on RTL that frees the wrong error-table entry when
-# a line migrates (bit 1 of its line read as 1, one of the mutants that the
-# bench let survive before) must fail: the line in way 2 of the same set
-# loses its count when the line in way 0 migrates
+# a line migrates must fail. In entry 2's compare, bit 1 of the line reads
+# as 1 (the mutant that survived the bench before). The migrating line in
+# way 0 then keeps its entry when it sits in entry 2, so every later pair
+# finds one entry less, and the last pairs find the table full.
 MIGRATE_BAD_OUT := build/tests/migrate_bad
 MIGRATE_BENCH = tb/sram_fault_pkg.sv tb/llc_tb_pkg.sv $(wildcard tb/models/fakeram7_*.sv) tb/llc_bank_tb.sv
 
@@ -94,5 +95,5 @@ migrate-release-bad:
 	grep -m 5 "^ERROR" $(MIGRATE_BAD_OUT)/run.log
 	! grep -q "^BENCH PASS" $(MIGRATE_BAD_OUT)/run.log
 	grep -q "^BENCH FAIL" $(MIGRATE_BAD_OUT)/run.log
-	grep -q "FMAP_LINES of set 57 is .*way 2 lost its count when way 0 migrated" $(MIGRATE_BAD_OUT)/run.log
-	@echo "migrate-release-bad: the lost error count was caught"
+	grep -q "FMAP_LINES of set 1[01][0-9] is" $(MIGRATE_BAD_OUT)/run.log
+	@echo "migrate-release-bad: the wrongly freed error-table entry was caught"
