@@ -6,8 +6,10 @@ import sys
 
 PASS_THROUGH = ("BUF", "INV", "HB", "CLKBUF")
 # The root is several buffer stages ahead of the register tree's leaves, so a
-# gate moved there leads the register mean by far more than the 40 ps window
-ROOT_LEAD_MIN_PS = 100.0
+# gate moved there leads the register mean by more than the 40 ps window:
+# over 100 ps on run c1's tree, 68.4 ps at the typical corner (placement
+# parasitics) on run c3's, whose controller cells sit at the clock pin
+ROOT_LEAD_MIN_PS = 50.0
 
 
 def driver(net):
@@ -126,7 +128,7 @@ def main():
     parser.add_argument("--list", required=True, help="names of the broken instances")
     parser.add_argument("--odb", help="database with a built clock tree")
     parser.add_argument("--out", help="broken database to write")
-    parser.add_argument("--port", default="rsp_data[0]")
+    parser.add_argument("--port", default="wb_valid")  # driven by its register; rsp_data now leaves through the entry select
     parser.add_argument("--macro", default=r"u_data_sram_0\b")
     parser.add_argument("--check", dest="report", help="clock report to judge instead")
     args = parser.parse_args()
