@@ -4,7 +4,7 @@ Test note
 ``llc_bank`` is tested in production by 16 full-scan chains and by the
 memory BIST of its 14 SRAM macros. The pins and registers named here are
 defined in the LLC bank interface. Every figure in this note was measured in
-run ``c1``, on its final database and netlist unless the note says
+run ``c3``, on its final database and netlist unless the note says
 otherwise.
 
 Scan chains
@@ -23,27 +23,27 @@ times. The lockup latch does not invert.
    * - chains
      - flops each
      - lockup latch
-   * - 0 and 1
-     - 802
+   * - 0 to 3
+     - 806
      - none
-   * - 2 to 14
-     - 801
+   * - 4 to 14
+     - 805
      - none
    * - 15
-     - 801
+     - 805
      - ``scan_lockup_15``, where the chain passes from the core domain to
        the APB domain
 
-The chains hold 12,818 flops in all. The longest is one flop (0.12%) longer
+The chains hold 12,884 flops in all. The longest is one flop (0.12%) longer
 than the shortest, against the specification's 2%. Chain 15 is the only chain
 that changes clock domain. Its latch (DLLx1, transparent while its clock is
 low) is clocked from the core register tree and sits between
-``u_req_port.capture_data[2]``, the last core flop of the chain, and
-``u_apb_regs.apb_prdata[23]``, the first APB flop. It holds the core flop's
+``u_req_port.capture_data[1]``, the last core flop of the chain, and
+``u_apb_regs.apb_prdata[21]``, the first APB flop. It holds the core flop's
 previous bit through the high half of ``tck``, so the APB flop, on its own
 clock tree, still samples that bit when its clock arrives late.
 
-The figures come from three sources in run ``c1``, which agree:
+The figures come from three sources in run ``c3``, which agree:
 
 .. list-table::
    :header-rows: 1
@@ -51,10 +51,10 @@ The figures come from three sources in run ``c1``, which agree:
    * - source
      - result
    * - the stitcher's chain report after placement
-     - 16 chains, 801 to 802 flops, one lockup latch on chain 15
+     - 16 chains, 805 to 806 flops, one lockup latch on chain 15
    * - the floorplan and scan check on the final database
        (scripts/check_floorplan.py)
-     - ``scan_chains ok (16 chains, 801 to 802 flops, 12818 of 12818)``,
+     - ``scan_chains ok (16 chains, 805 to 806 flops, 12884 of 12884)``,
        ``scan_lockups ok (1 clock domain changes, 0 without a lockup latch,
        1 latches, 0 flops without a clock controller)``
    * - the scan shift simulation on the final netlist (``make scan-shift``)
@@ -101,7 +101,7 @@ The pulse count is checked in two places.
 
    * - test
      - netlist
-     - result in run ``c1``
+     - result in run ``c3``
    * - capture clock controller test (``tests/scan_clock/run.sh``), 400
        capture windows of random shift length and idle time at each clock
        rate
@@ -170,15 +170,16 @@ Run time
      - limit
      - source
    * - core cycles from the start to done (``MBIST_STATUS[31:16]``)
-     - 22,778
+     - 22,779
      - 25,000
-     - bench run ``test=mbist`` in run ``c1``, the same on the RTL, the
+     - bench run ``test=mbist`` in run ``c3``, the same on the RTL, the
        synthesized netlist and the final netlist
    * - ``tck`` cycles from the Update-DR edge of ``MBIST_START`` until done
        reaches ``MBIST_STATUS``
      - 1,069
      - none
-     - ``make mbist-tck`` on the RTL of run ``c1``, seed 1
+     - ``make mbist-tck`` on the RTL of commit b81b14a (the RTL of run
+       ``c3``), seed 1
 
 In the bench run the BIST waits for a miss in flight whose fill takes 600
 cycles, so the count holds that wait. A start on an idle core is derived in
@@ -189,13 +190,13 @@ the specification (BIST run time) as 22,533 cycles, and was not measured.
 TAP's done synchronizer rises. A Capture-DR of ``MBIST_STATUS`` on any later
 edge reads done. The start request takes four core edges through its
 handshake before the count begins, and done passes two ``tck`` flops. The
-count therefore follows from the core figure: (22,778 + 4) x 0.937 ns is
-1,067.3 periods of 20 ns, and the two flops add two edges to the 1,067 whole
+count therefore follows from the core figure: (22,779 + 4) x 0.937 ns is
+1,067.4 periods of 20 ns, and the two flops add two edges to the 1,067 whole
 periods. The probe reads names inside the RTL, so it runs on the RTL only.
 The final netlist gives the same core count in sign-off ``gatesim``, which
 simulates it without delays, so the same ``tck`` count follows there. With
 seeds 2 and 3 the bench
-gives 22,794 and 22,779 core cycles and 1,070 and 1,069 ``tck`` cycles,
+gives 22,795 and 22,780 core cycles and 1,070 and 1,069 ``tck`` cycles,
 because the seed moves the clock phases and the miss in flight.
 
 Fault-load case on the final netlist
@@ -217,7 +218,7 @@ rows 2e and 2e + 1.
 
    * - injected fault
      - expected
-     - final netlist, run ``c1``
+     - final netlist, run ``c3``
    * - ``u_data_sram_2`` row 0x155, bit 9 stuck at 1
      - one failing bit, counted, set 21 way 2 kept
      - kept
@@ -250,8 +251,8 @@ all ones).
      - value
      - meaning
    * - ``MBIST_STATUS``
-     - 0x58FA0005
-     - done, fail, 22,778 cycles
+     - 0x58FB0005
+     - done, fail, 22,779 cycles
    * - ``MBIST_FAULTS``
      - 0xFE110082
      - 130 lines retired, ways disabled 0x20, 2 spare entries bad, 127
@@ -265,13 +266,12 @@ all ones).
      - entries 4 and 11
 
 The run passed (``BENCH PASS``, sign-off ``gatesim`` item
-``final/test=mbist``). On that run the bench did not yet judge the retired
-bits of way 5 set by set. It compared the 130 retired lines of
-``MBIST_FAULTS`` with the bits set in the map. The bench now expects way 5
-retired in every set, compares each set's whole line map, and requires
-exactly the 130 retired lines that the loading rules give. That stronger
-check has run on the RTL (``make mbist-tck``, seeds 1 to 3, and the bench)
-but not yet on a final netlist.
+``final/test=mbist``, three random starts and all ones). The bench expects
+way 5 retired in every set, compares each set's whole line map, and
+requires exactly the 130 retired lines that the loading rules give; on the
+final netlist it read ``MBIST_FAULTS fe110082, 130 retired lines in the
+fault map, 130 expected``. Run ``c1``'s final netlist had passed an earlier
+version of the case, which compared only the count of retired lines.
 
 ``make mbist-retire-cut-bad`` shows that the case fails when the BIST stops
 retiring lines from failing data words (``tests/cases/mbist_retire_cut.patch``

@@ -10,9 +10,11 @@ functional mode's from the flow's own repair log, with propagated clocks and
 both corners loaded. Overflow and DRC count are for runs that reached global
 and detailed routing.
 
-Runs ``s5`` to ``s9``, ``c1``, ``e1``, ``t1`` and ``t3`` use the RTL of commit
-340557e. Commit 13bdac1 changed the RTL for two findings with failing bench
-tests (design review R28 to R34), and no run of that RTL has been routed.
+Runs ``s5`` to ``s9``, ``c1``, ``e1``, ``t1``, ``t1e`` and ``t3`` use the RTL
+of commit 340557e. Commit 13bdac1 changed the RTL for two findings with
+failing bench tests (design review R28 to R34), run ``c2`` took it to global
+routing, and commit 14df6c9 retimed it; run ``c3`` is the routed and signed
+run of that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -377,3 +379,33 @@ tests (design review R28 to R34), and no run of that RTL has been routed.
      - --
      - 2,986 new cells
      - `ECO stage on t1's routed database, run t1e <eco_t1e.rst>`_
+   * - c3
+     - 14df6c9; flow of eb81b87 from global routing on
+     - 4_1_cts, after the repair
+     - -22.7
+     - --
+     - -5.5
+     - --
+     - --
+     - 781 hold buffers
+     - `Retimed RTL, routed and signed, run c3 <flow_c3.rst>`_
+   * - c3
+     - the same
+     - 5_1_grt, after the repair hook and a whole route again
+     - -26.9
+     - -0.58
+     - -19.4
+     - 0 (14.30%)
+     - --
+     - --
+     - `Retimed RTL, routed and signed, run c3 <flow_c3.rst>`_
+   * - c3
+     - the same
+     - 6_final, make signoff
+     - -25.3
+     - -0.82
+     - -24.5
+     - 0
+     - 0
+     - 11,130 (54.8%)
+     - `Retimed RTL, routed and signed, run c3 <flow_c3.rst>`_

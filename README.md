@@ -8,9 +8,9 @@ whose corrected errors pass a threshold. It is built in ASAP7 at 1.067 GHz
 production test through an IEEE 1149.1 TAP (March C- memory BIST and 16 scan
 chains).
 
-<img src="runs/route_t1.png" width="320" alt="routed layout of run t1">
+<img src="runs/route_c3.png" width="320" alt="routed layout of run c3">
 
-*Run `t1` after detailed routing: data macros in MY/R0 pairs along the south
+*Run `c3` after detailed routing: data macros in MY/R0 pairs along the south
 edge, tag and spare macros in the north band, signal wires in colour.*
 
 ## Targets and results
@@ -18,66 +18,74 @@ edge, tag and spare macros in the north band, signal wires in colour.*
 The design is not signed off. No run has given SIGNOFF PASS, and every miss
 stands in `signoff/pending` with its best figure. No release has been made.
 
-Run `c1` is the last complete `make signoff`: a fresh clone of commit
-87e8011 (RTL 340557e) built to a routed GDS in 3 h 28 min, then the whole
-`signoff run` in 66 minutes and the own checks (runs/route_c1.rst). It
-ended `SIGNOFF OPEN` with slack, clocks, electrical and record open. Run
-`t1` is `c1`'s placement with the core clock tree of flow/clock_tree.py,
-routed and judged by `signoff run --only` slack, clocks, electrical, equiv,
-lvs, gatesim, routing and drc, and by the own clock report
-(runs/cts_t1.rst). Run `c2`, the current RTL and flow, reached global
-routing only (runs/flow_c2.rst). The RTL has changed since `c1` and `t1`
-(see Status).
+Run `c3` is the last complete `make signoff`: a fresh clone, built through
+the clock tree at commit 14df6c9 and from global routing on at commit
+eb81b87 (the commits between change no input of the earlier stages), routed
+in 1 h 02 min, then the whole `signoff run` in 56 minutes and the own checks
+(runs/flow_c3.rst). Its verdict was `SIGNOFF FAIL`: the fault case
+`unreset_response_valid` no longer applied to the retimed response port.
+Commit cfb16f7 renews that patch, and `signoff run --only faults` then
+passes 2 of 2; with it, every other failure is an open item (slack, clocks,
+electrical, record).
 
-| target | specification | `c1` | `t1` |
-|---|---|---|---|
-| read bandwidth, sustained hits with the scrubber on | at least 34.0 GB/s | 34.12 GB/s (signoff `bench`) | -- |
-| read-hit latency, first beat | at most 8 cycles | 7 cycles, both slot phases | -- |
-| March C- through the TAP | at most 25,000 cycles | 22,778 cycles, also on the final netlist (`gatesim`) | -- |
-| cells | about 50,000 (limit 100,000) | 69,416 at synthesis, 77,854 routed without fill and taps | -- |
-| setup slack, every mode and corner | not negative | -22.8 ps scan_capture SS (453 endpoints) | -37.8 ps scan_capture SS (240 endpoints), -31.1 ps func |
-| hold slack, functional modes | not negative | -72.9 ps func SS (1,189 endpoints) | -20.6 ps func SS (9 endpoints), -13.3 ps FF (170) |
-| hold slack, scan shift | not negative | -119.4 ps (896 endpoints) | -67.6 ps (113 endpoints) |
-| port registers from the mean clock arrival | within 46 ps at every corner | 85.3 ps at SS | pass at every corner (signoff `clocks`); 43.0 ps at SS by the own clock report |
-| core clock insertion and skew at SS | about 350 ps and 60 ps (closure aim) | mean 598 ps, skew 184 ps (own clock report) | mean 388 ps, skew 85 ps |
-| clock slew | at most 60 ps at TT | 62.7 ps on 12 pins | 349.8 ps behind the APB register gate, 62.7 ps on the core clock, 64 pins over |
-| SRAM clock lead | 30 to 40 ps | 11.0 to 64.4 ps at SS | 32.9 to 55.9 ps at SS, 17.7 to 32.9 ps at FF |
-| slew | Liberty's limit | 108 pins over at SS | 111 pins over at SS |
-| routing | no signal above M7, clean | 0 overflow, 0 markers | 0 overflow, 0 markers |
-| power, static IR drop | drop at most 2.4% per rail | 54.2 mW at TT; VDD 1.41%, VSS 2.14% (SRAM power from Liberty only: estimates) | -- |
-| DRC, LVS, equivalence | clean | `drc`, `lvs`, `equiv`, `rtl`, `gatesim` pass | `drc`, `lvs`, `equiv`, `gatesim`, `routing` pass |
-| coverage | 90% of lines and branches | 97.6% and 95.1% | -- |
+| target | specification | `c3` |
+|---|---|---|
+| read bandwidth, sustained hits with the scrubber on | at least 34.0 GB/s | 34.12 GB/s (signoff `bench`) |
+| read-hit latency, first beat | at most 8 cycles | 7 cycles, both slot phases |
+| March C- through the TAP | at most 25,000 cycles | 22,779 cycles, also on the final netlist (`gatesim`, 24 of 24) |
+| cells | about 50,000 (the limits allow 150,000) | 70,045 at synthesis, 63,542 without buffers and ties; 73,971 placed |
+| setup slack, every mode and corner | not negative | -25.3 ps func SS (72 endpoints), `miss_alloc_tag` into the tag write entry |
+| hold slack, functional modes | not negative | -30.9 ps func SS (135 endpoints), -24.5 ps FF (287), on the fill and request inputs |
+| hold slack, scan shift | not negative | -79.7 ps SS (336 endpoints), on the fill and request inputs |
+| port registers from the mean clock arrival | within 46 ps at every corner | pass at every mode and corner (signoff `clocks`) |
+| core clock insertion at SS | about 350 ps (closure aim) | mean 436 ps after the tree (flow's estimate) |
+| clock slew | at most 60 ps at TT | 82.6 ps on 2 of 13,009 pins (the core clock controller's grant synchronizer) |
+| SRAM clock lead | 30 to 40 ps | 42.6 to 61.8 ps at SS after the tree (flow's estimate) |
+| slew, capacitance, fanout | Liberty's limits; fanout at most 32 | slew and capacitance pass; one pin at fanout 33 |
+| routing | no signal above M7, clean | 0 overflow, 0 router violations; `routing`, `drc`, `lvs` pass |
+| power, static IR drop | drop at most 2.4% per rail | 48.8 mW at TT on the workload; VDD 1.36%, VSS 2.13% (SRAM power from Liberty only: estimates) |
+| equivalence, RTL checks | clean | `equiv` 6 of 6, `rtl` 7 of 7 |
+| coverage, mutants | 90% of lines and branches | 97.7% and 95.3%; mutants 90% and 95% killed |
+| die area | at most 78,300 um2 (goal) | 78,253 um2, core utilization 54.8% |
 
-The figures of `c1`'s slack are those judged again with the scan shift
-constraints of commit 1a3a2af, which `t1`'s checkout has as well. SRAM
-timing rests on the kit's typical-only views, so the slack figures are
+SRAM timing rests on the kit's typical-only views, so the slack figures are
 estimates where paths touch a macro.
 
 ## Status
 
-Closed: the RTL of every unit at full size, the testbench (twelve runs, all
-passing on the RTL and, in run `c1`, on the synthesized and the routed
-netlist), the protocol models and the reference model, the constraints of
-the four modes, the flow from synthesis to a routed GDS on a fixed outline
-(the 279.738 um square of `c1`), the core clock distribution of
-flow/clock_tree.py (its targets are open, below), the scan chains with their port buffers and lockup latch, the hand-off views
-(`make views`, checked on `c1`), the test note, and the project's own
-checks, each seen to fail on a bad input.
+Closed: the RTL of every unit at full size, the testbench (every run passes
+on the RTL, signoff `bench` 17 of 17, and in run `c3` on the routed netlist,
+`gatesim` 24 of 24), the protocol
+models and the reference model, the constraints of the four modes, the flow
+from synthesis to a routed GDS on a fixed outline (the 279.738 um square),
+the core clock distribution of flow/clock_tree.py, the scan chains with
+their port buffers and lockup latch, the hand-off views (`make views`, built
+on `c3`; the integration notes still quote run `c1`), the test note, and the
+project's own checks, each seen to fail on a bad input.
 
-The RTL changed after the freeze for two findings, each with a bench test
-that failed on the frozen RTL: a deferred response no longer raises a
-tag-loss flag left over from an earlier lookup (design review R28), and the
-patrol now visits, corrects, counts and retires the spare entries (R29 to
-R34). The bench, coverage and mutants pass on the new RTL. Its synthesis and
-placement pass the checks of continuous integration.
+Since run `c1` the RTL has changed for two findings, each with a bench test
+that failed on the frozen RTL (design review R28 to R34), and for timing:
+the writeback and response ports no longer let their ready inputs enable
+the 256 data registers, and a slot's error events are registered once more
+(runs/flow_c3.rst).
 
-Open: timing closure. Setup misses by up to 37.8 ps on the mesh request
-ports, hold by up to 67.6 ps in scan shift, the slew limit on about 100
-pins, and the SRAM clock lead, which scales with the corner (on `t1` the
-lead at TT was 0.69 to 0.76 and at FF 0.53 to 0.63 of that at SS), so that
-no buffer delay gives 30 to 40 ps at all three corners. The current commit's flow (the clock tree
-with the APB and TAP gate nets built, 36 um leaves, a fanout limit of 32
-and 20% slew margins) has not been routed.
+Open, with the causes read on `c3`:
+
+- Setup: the tag write entry at compare (`miss_alloc_tag` through the hit
+  decision into the pending write entry), -25.3 ps.
+- Hold: the fill and request inputs into their capture registers, whose
+  clocks arrive late against the mean that the port budgets count from; in
+  scan shift the same inputs miss by up to 79.7 ps. The ECO stage
+  (`make eco`) is meant for these and has not yet given a routed result
+  that closes them (runs/eco_e1.rst, runs/eco_t1e.rst).
+- Clocks: 2 clock pins over the slew limit at TT, an insertion of about
+  436 ps against the 350 ps aim, and an SRAM clock lead above 40 ps, whose
+  taps reached their smallest buffer. The lead also scales with the corner
+  (on `t1` the lead at TT was 0.69 to 0.76 and at FF 0.53 to 0.63 of that at
+  SS), so no buffer delay gives 30 to 40 ps at all three corners.
+- One buffer drives 33 loads against the fanout limit of 32.
+- `runs/signoff.csv` still holds run `c1`'s figures, so `record` fails.
+- Three mutants survive the bench (doc/spec.rst, Verification figures).
 
 ## Using the repository
 
@@ -91,8 +99,9 @@ floorplan check and its bad case, the scan shift simulation and its broken
 chain, and `signoff run --early`. Every line carries its group's name, and
 the target fails if either group fails. Run `ci-measure`, a clean clone on
 this machine under load from other flow jobs and cut to 8 threads, took 35
-minutes against 60 for the same parts in series. Global placement alone
-takes about 16 minutes, so the 20-minute aim is not met.
+minutes against 60 for the same parts in series, and continuous integration
+passed the previous landing in 1,587 s (26 minutes). Global placement alone
+takes about 10 to 16 minutes, so the 20-minute aim is not met.
 
 `make signoff` builds to GDS, runs the whole sign-off and then `make
 own-checks`: the floorplan and scan targets (scripts/check_floorplan.py),
@@ -100,10 +109,12 @@ the scan shift and four-state reset simulations on the final netlist with
 their failing cases, and the clock report (scripts/clock_report.py), which
 also fails on a broken tree. `make views` writes the hand-off views from the
 final database (doc/integration.rst). `make mbist-tck` and the BIST bad
-cases in tests/bist_faults.mk run by hand (doc/test_note.rst). `make eco`
-runs the ECO rounds on a routed variant; its one run, `e1`, was rejected
-(runs/eco_e1.rst). On this machine the flow takes about 3.5 hours and the
-whole sign-off about an hour at 12 cores.
+cases in tests/bist_faults.mk run by hand (doc/test_note.rst), as does
+`make migrate-release-bad`, the bench on a mutant that frees the wrong
+error-table entry. `make eco` runs the ECO rounds on a routed variant; its
+runs `e1` and `t1e` were rejected (runs/eco_e1.rst, runs/eco_t1e.rst). On
+this machine run `c3` took about 2 h 15 min from synthesis to GDS (6 threads
+to the tree, 12 after) and the whole sign-off 56 minutes at 8 cores.
 
 Required tools: the installed `signoff` command (the project's sign-off;
 only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the
