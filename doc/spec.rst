@@ -1131,7 +1131,8 @@ bench up to commit 14df6c9 (sign-off run ``mut_fix``). One of them, bit 1 of
 error-table entry, is now killed by a check in ``test=migrate``: a line in
 way 2 keeps its count while the line in way 0 of its set migrates, and then
 migrates at its next count (``make migrate-release-bad`` runs the bench on
-that mutant, which fails). No test kills the other three yet:
+that mutant, which fails; sign-off run ``mut_head`` on commit b81b14a
+leaves the other three). No test kills the other three yet:
 
 - ``data_slice``: bit 35 of the echo code stuck at 0 in slice 2's decode
   input.
