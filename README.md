@@ -38,9 +38,9 @@ electrical, record).
 | hold slack, functional modes | not negative | -30.9 ps func SS (135 endpoints), -24.5 ps FF (287), on the fill and request inputs |
 | hold slack, scan shift | not negative | -79.7 ps SS (336 endpoints), on the fill and request inputs |
 | port registers from the mean clock arrival | within 46 ps at every corner | pass at every mode and corner (signoff `clocks`) |
-| core clock insertion at SS | about 350 ps (closure aim) | mean 436 ps after the tree (flow's estimate) |
+| core clock insertion and skew at SS | about 350 ps and 60 ps (closure aim) | mean 413.1 ps, skew 68.9 ps (own clock report, routed) |
 | clock slew | at most 60 ps at TT | 82.6 ps on 2 of 13,009 pins (the core clock controller's grant synchronizer) |
-| SRAM clock lead | 30 to 40 ps | 42.6 to 61.8 ps at SS after the tree (flow's estimate) |
+| SRAM clock lead | 30 to 40 ps | 36.2 to 66.1 ps at SS, 26.8 to 43.3 ps at FF (own clock report); 13 of 14 macros outside at SS |
 | slew, capacitance, fanout | Liberty's limits; fanout at most 32 | slew and capacitance pass; one pin at fanout 33 |
 | routing | no signal above M7, clean | 0 overflow, 0 router violations; `routing`, `drc`, `lvs` pass |
 | power, static IR drop | drop at most 2.4% per rail | 48.8 mW at TT on the workload; VDD 1.36%, VSS 2.13% (SRAM power from Liberty only: estimates) |
@@ -78,8 +78,8 @@ Open, with the causes read on `c3`:
   scan shift the same inputs miss by up to 79.7 ps. The ECO stage
   (`make eco`) is meant for these and has not yet given a routed result
   that closes them (runs/eco_e1.rst, runs/eco_t1e.rst).
-- Clocks: 2 clock pins over the slew limit at TT, an insertion of about
-  436 ps against the 350 ps aim, and an SRAM clock lead above 40 ps, whose
+- Clocks: 2 clock pins over the slew limit at TT, an insertion of 413 ps
+  at SS against the 350 ps aim, and an SRAM clock lead above 40 ps, whose
   taps reached their smallest buffer. The lead also scales with the corner
   (on `t1` the lead at TT was 0.69 to 0.76 and at FF 0.53 to 0.63 of that at
   SS), so no buffer delay gives 30 to 40 ps at all three corners.
