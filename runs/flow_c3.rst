@@ -163,4 +163,6 @@ b5dae5d moves it to ``wb_valid`` and sets its lead bound to 50 ps, and on
 The views were built on ``c3``'s final database (``make views`` in the same
 clone). The integration notes still quote run ``c1``.
 
-Not run on ``c3``: the ECO stage (run ``c3e``, below, if it completed).
+The ECO stage ran on a copy of ``c3``'s routed database as run ``c3e``: it
+closed hold in its own reading but left setup at -88.1 ps after routing, and
+was rejected (runs/eco_c3e.rst).

@@ -409,3 +409,13 @@ run of that RTL.
      - 0
      - 11,130 (54.8%)
      - `Retimed RTL, routed and signed, run c3 <flow_c3.rst>`_
+   * - c3e
+     - 14df6c9; c3's routed database, ECO stage of eb81b87
+     - ECO rounds routed, flow's reading after routing; rejected
+     - -88.1
+     - -3.31
+     - 1.0
+     - --
+     - 0
+     - 2,981 new cells
+     - `ECO stage on c3's routed database, run c3e <eco_c3e.rst>`_

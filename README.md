@@ -76,8 +76,9 @@ Open, with the causes read on `c3`:
 - Hold: the fill and request inputs into their capture registers, whose
   clocks arrive late against the mean that the port budgets count from; in
   scan shift the same inputs miss by up to 79.7 ps. The ECO stage
-  (`make eco`) is meant for these and has not yet given a routed result
-  that closes them (runs/eco_e1.rst, runs/eco_t1e.rst).
+  (`make eco`) is meant for these. On `c3`'s routed database (run `c3e`)
+  it closed hold in its own reading but left setup at -88.1 ps after
+  routing, and it is not in the flow (runs/eco_c3e.rst).
 - Clocks: 2 clock pins over the slew limit at TT, an insertion of 413 ps
   at SS against the 350 ps aim, and an SRAM clock lead above 40 ps, whose
   taps reached their smallest buffer. The lead also scales with the corner
@@ -112,7 +113,8 @@ final database (doc/integration.rst). `make mbist-tck` and the BIST bad
 cases in tests/bist_faults.mk run by hand (doc/test_note.rst), as does
 `make migrate-release-bad`, the bench on a mutant that frees the wrong
 error-table entry. `make eco` runs the ECO rounds on a routed variant; its
-runs `e1` and `t1e` were rejected (runs/eco_e1.rst, runs/eco_t1e.rst). On
+runs `e1`, `t1e` and `c3e` were rejected (runs/eco_e1.rst,
+runs/eco_t1e.rst, runs/eco_c3e.rst). On
 this machine run `c3` took about 2 h 15 min from synthesis to GDS (6 threads
 to the tree, 12 after) and the whole sign-off 56 minutes at 8 cores.
 
