@@ -192,19 +192,23 @@ module rsp_port
 
   // Credits: one for each beat that the queue and output entries can hold.
   // A tail beat holds an output entry without a credit, so take one away
-  // for it. The count is formed without the departing beat and then
-  // selected by it, so that rsp_ready only drives the last mux.
+  // for it. Both counts are formed without the departing beat, which then
+  // picks one in an AND-OR select: written as a mux, synthesis folds the
+  // increment into the adder with the departure in its carry chain, and on
+  // run c3 rsp_ready missed setup by 7.2 ps there.
   logic [3:0] credits_kept;
+  logic [3:0] credits_freed;
+  logic [3:0] credits_next;
 
   assign credits_kept = credits - 4'(credit_take) + 4'(credit_give);
+  assign credits_freed = credits_kept + 4'd1;
+  assign credits_next = (credits_freed & {4{depart}}) | (credits_kept & {4{!depart}});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 4'(RSP_CREDITS) - 4'(tail_pending);
-    end else if (depart) begin
-      credits <= credits_kept + 4'd1;
     end else begin
-      credits <= credits_kept;
+      credits <= credits_next;
     end
   end
 
