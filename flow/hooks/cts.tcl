@@ -140,6 +140,95 @@ proc balance_tree {rounds} {
 }
 balance_tree 4
 
+# Clock the compare stage's tag early
+# The tag compare, the hit decision and the tag write entry run from slot
+# 2's tag (u_access_pipe.miss_alloc_tag) into the tag lookup's pending
+# entry, and held 64 of the 72 setup misses at sign-off on c3 (-25.3 ps at
+# SS). These registers take only slot 1's tag, with 199 ps of setup to
+# spare on c3, so each of their leaf buffers gets a twin on the input net
+# of the trunk buffer above it, which clocks them one trunk buffer earlier. The hold repair
+# below covers their inputs. Gated leaves are left alone.
+set early_pins [get_pins -of_objects [get_cells u_access_pipe.miss_alloc_tag*] -filter "name == CLK"]
+set early_before [mean_arrival $early_pins]
+set early_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match u_access_pipe.miss_alloc_tag* [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf [net_driver [$clock_pin getNet]]
+  if {$leaf eq "" || ![string match clkleaf_* [$leaf getName]]} {
+    puts "cts: [$inst getName] is not on an ungated leaf, left on its clock"
+    continue
+  }
+  dict lappend early_leaves [$leaf getName] $clock_pin
+}
+set early_count 0
+dict for {leaf_name pins} $early_leaves {
+  set leaf [$block findInst $leaf_name]
+  set trunk [net_driver [[$leaf findITerm A] getNet]]
+  set parent_net [[$trunk findITerm A] getNet]
+  set name clkearly_$early_count
+  set twin [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$twin findITerm Y] connect $net
+  [$twin findITerm A] connect $parent_net
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    $pin disconnect
+    $pin connect $net
+  }
+  $twin setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+  $twin setPlacementStatus PLACED
+  incr early_count
+}
+estimate_parasitics -placement
+puts "cts: $early_count early leaves for [llength $early_pins] compare tag registers, mean clock arrival [format %.1f $early_before] ps before, [format %.1f [mean_arrival $early_pins]] ps after"
+
+# Split the far sinks off the tree builder's leaves
+# A leaf of the tree builder can reach a sink far from its cluster: on c3
+# the core clock controller's grant synchronizer, beside the clk pin, hung
+# on a tck leaf 110 um away and saw 82.6 ps of clock slew at TT. The sinks
+# over the leaf slew cap get a buffer at their centre.
+set split_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set far {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] > $::leaf_slew_cap} {
+      lappend far $pin
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x / 1000.0}]
+      set y [expr {$y + $pin_y / 1000.0}]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set name clksplit_$split_count
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $far \
+    -location [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]] -buffer_name $name -net_name ${name}_clk
+  set split_net [get_nets -of_objects [lindex $far 0]]
+  [$block findNet [get_full_name $split_net]] setSigType CLOCK
+  puts "cts: [llength $far] sinks of [$net getName] over [format %.0f $::leaf_slew_cap] ps moved to [get_full_name $split_net]"
+  incr split_count
+}
+estimate_parasitics -placement
+
 # Find the mean register arrival of the core clock
 set registers {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
