@@ -100,6 +100,15 @@ export MAX_ROUTING_LAYER = M7
 # is bounded: a non-converging run ends with its database and report written.
 export DETAILED_ROUTE_END_ITERATION = 24
 
+# Hold repair after global routing (flow/hooks/grt_hold.tcl), in ps
+# The scan shift hold is the extra hold that the input capture registers
+# need in scan shift over functional mode (c3 sign-off: a median of 49 ps at
+# SS over the endpoints that missed in shift). On c3's global routes a hold
+# margin of 15 ps left 6,830 endpoints to repair, and 5 ps 1,249.
+export LLC_GRT_SHIFT_HOLD = 50
+export LLC_GRT_HOLD_MARGIN = 5
+export LLC_GRT_SETUP_MARGIN = 10
+
 # The ASAP7 technology LEF has no antenna rules, so there is nothing to
 # repair. repair_antennas still ran for over 25 minutes on this block without
 # output, so both of its passes are skipped.
@@ -142,4 +151,4 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOORPLAN_PY) $(FOOTPRINT_TCL) $(POST_FLOO
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/hooks/clock_domain.tcl $(FLOW_DIR)/hooks/scan_enable.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
-$(STAGE_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)
+$(STAGE_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/hooks/grt_hold.tcl

@@ -5,10 +5,14 @@ estimate_parasitics -global_routing
 puts "grt_repair: before repair, setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps"
 
 # Repair design rules and setup
-# The stock repair at this stage spent 83 minutes on hold on s3, so hold is
-# left to the repair after the tree.
 repair_design_helper
 repair_timing_helper -setup
+
+# Repair hold on the same parasitics, with a setup margin
+# The stock repair at this stage spent 83 minutes on hold on s3, before the
+# delay cells were allowed; without it, c3 reached sign-off with the input
+# hold misses that the repair after the tree had left or the routes made.
+source $::env(LLC_FLOW_DIR)/hooks/grt_hold.tcl
 detailed_placement
 
 # Route the whole design again
