@@ -109,6 +109,9 @@ export LLC_GRT_SHIFT_HOLD = 50
 export LLC_GRT_HOLD_MARGIN = 5
 export LLC_GRT_SETUP_MARGIN = 10
 
+# Hold cell trim before detailed routing (flow/hooks/route_pre.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/route_pre.tcl
+
 # The ASAP7 technology LEF has no antenna rules, so there is nothing to
 # repair. repair_antennas still ran for over 25 minutes on this block without
 # output, so both of its passes are skipped.
@@ -152,3 +155,4 @@ $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/hooks/cl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
 $(STAGE_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/hooks/grt_hold.tcl
+$(STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
