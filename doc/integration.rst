@@ -6,8 +6,8 @@ times in each slice. It is a 279.738 um square with 14 SRAM macros inside,
 signals on M1 to M7 and its power mesh on M8 and M9. The ports and registers
 are defined in the LLC bank interface, and the design in the LLC bank
 specification. Every figure in these notes names the run that measured it.
-Run ``c1`` is the clean ``make signoff`` of RTL 340557e, and its figures
-will be renewed from the run that the block is released with.
+Run ``c4`` is the release 1.0 run, a clean ``make signoff`` of commit
+dd8aaff (RTL c388499), and every figure is from it.
 
 Views
 -----
@@ -25,7 +25,7 @@ mode's constraints take a timing session of their own.
    * - view
      - file
      - contents
-     - size in run ``c1``
+     - size in run ``c4``
    * - GDS
      - ``llc_bank.gds``
      - the final layout: standard cells, fill cells, routing and the power
@@ -34,7 +34,7 @@ mode's constraints take a timing session of their own.
        ``fakeram7_2048x39``, 4 of ``fakeram7_128x64`` and one each of
        ``fakeram7_64x256`` and ``fakeram7_64x21``). They stay black boxes in
        the slice's GDS as well.
-     - 123.0 MB
+     - 121.9 MB
    * - LEF
      - ``llc_bank.lef``
      - abstract with the 1,317 signal pins on their edges, VDD and VSS as
@@ -48,23 +48,23 @@ mode's constraints take a timing session of their own.
      - 1.06 MB each
    * - netlist
      - ``llc_bank.v``
-     - the signed-off Verilog netlist, with the 16 scan chains stitched
-       (12,818 scan flops, each with a scan input of its own). In run
-       ``c1`` it is the netlist that sign-off judged, byte for byte.
-     - 10.2 MB
+     - the final Verilog netlist, with the 16 scan chains stitched
+       (12,884 scan flops, each with a scan input of its own). In run
+       ``c4`` it is the netlist that sign-off judged, byte for byte.
+     - 9.9 MB
    * - SPEF
      - ``llc_bank_SS.spef``, ``llc_bank_TT.spef``, ``llc_bank_FF.spef``
      - parasitics of the final layout, extracted by OpenRCX in the flow
        with the platform's rules. The ASAP7 rules have one process corner,
-       so the three files hold the same extraction. In run ``c1`` it equals
+       so the three files hold the same extraction. In run ``c4`` it equals
        sign-off's own extraction apart from its date line.
-     - 140.9 MB each
+     - 139.5 MB each
    * - SDC
      - ``llc_bank_func.sdc``, ``llc_bank_scan_shift.sdc``,
        ``llc_bank_scan_capture.sdc``, ``llc_bank_mbist.sdc``
-     - the constraints of each mode as the block was signed off with them,
+     - the constraints of each mode as sign-off read them,
        written out by OpenSTA on the final layout (see Constraints)
-     - 0.59 MB each, scan shift 2.29 MB
+     - 0.56 MB each, scan shift 2.35 MB
    * - pin order
      - ``llc_bank.pins``
      - the file that the floorplan placed the pins from (see Pins)
@@ -72,7 +72,7 @@ mode's constraints take a timing session of their own.
 
 ``model_comparison.rst`` and ``model_comparison.txt`` beside the views hold
 the comparison of the timing model with the block, given below for run
-``c1``.
+``c4``.
 
 Constraints
 ~~~~~~~~~~~
@@ -80,11 +80,11 @@ Constraints
 The SDC views are the mode files under ``flow/sdc``, read on the final
 layout with the three corners loaded and written back with every query
 resolved, so they need neither the project's scripts nor the sign-off
-helpers. Each port budget refers to the register clock pin that lies nearest
+constraint library. Each port budget refers to the register clock pin that lies nearest
 the mean clock arrival at all three corners. Sign-off picks that register at
 each corner alone, so its port slacks can differ from a session on these
-files by a picosecond or so. In run ``c1`` the worst functional hold slack
-at SS is -72.9 ps at sign-off and -74.1 ps with ``llc_bank_func.sdc``. The
+files by a picosecond or so. In run ``c4`` the worst functional hold slack
+at SS is 4.8 ps, both at sign-off and with ``llc_bank_func.sdc``. The
 sources give the reason for every exception. Use the SDC views to time the
 block flat inside the slice with the netlist and SPEF views.
 
@@ -113,7 +113,7 @@ so.
 
 The table compares the model, read in a wrapper whose ports go straight to
 it, with the block's own timing at the same corner: the final database, its
-SPEF and the functional constraints as signed off, with every figure counted
+SPEF and the functional constraints that sign-off read, with every figure counted
 from the block's pins. Setup and hold are taken as ``write_timing_model``
 takes them, the data delay from the pin to the register less the register's
 clock latency, plus the register's setup time (hold the other way round). A
@@ -121,7 +121,7 @@ negative setup means that data may arrive after the clock edge at the pin.
 The scripts are ``scripts/views/compare_model.*``, and ``make views``
 repeats the comparison.
 
-.. list-table:: Timing model against the block, in ps (run c1)
+.. list-table:: Timing model against the block, in ps (run c4)
    :header-rows: 1
 
    * - interface
@@ -136,381 +136,381 @@ repeats the comparison.
    * - mesh request
      - ``req_valid`` (clk)
      - setup
-     - -330.0
-     - -364.4
-     - -274.0
-     - -299.7
-     - -236.9
-     - -257.7
+     - -140.0
+     - -160.9
+     - -120.4
+     - -134.3
+     - -106.7
+     - -117.8
    * - mesh request
      - ``req_valid`` (clk)
      - hold
-     - 516.9
-     - 483.2
-     - 400.7
-     - 375.1
-     - 336.9
-     - 316.0
+     - 307.1
+     - 278.8
+     - 230.5
+     - 208.6
+     - 188.1
+     - 170.2
    * - mesh request
      - ``req_addr[21]`` (clk)
      - setup
-     - -350.5
-     - -396.2
-     - -288.2
-     - -326.9
-     - -249.1
-     - -283.6
+     - -154.3
+     - -174.3
+     - -134.8
+     - -149.8
+     - -120.2
+     - -132.5
    * - mesh request
      - ``req_addr[21]`` (clk)
      - hold
-     - 479.7
-     - 461.8
-     - 376.9
-     - 367.9
-     - 319.9
-     - 315.0
+     - 258.1
+     - 232.7
+     - 202.4
+     - 184.4
+     - 173.9
+     - 159.4
    * - mesh request
      - ``req_data[255]`` (clk)
      - setup
-     - -269.4
-     - -321.4
-     - -244.1
-     - -287.1
-     - -226.1
-     - -264.0
+     - -168.6
+     - -188.4
+     - -143.4
+     - -158.3
+     - -125.6
+     - -137.8
    * - mesh request
      - ``req_data[255]`` (clk)
      - hold
-     - 441.0
-     - 418.1
-     - 359.5
-     - 346.6
-     - 313.0
-     - 305.6
+     - 274.6
+     - 248.9
+     - 211.9
+     - 193.8
+     - 179.7
+     - 165.2
    * - mesh request
      - ``req_ready`` (clk)
      - clock to output, latest
-     - 788.6
-     - 760.3
-     - 595.3
-     - 578.8
-     - 487.3
-     - 477.2
+     - 589.3
+     - 552.9
+     - 429.5
+     - 403.9
+     - 341.8
+     - 322.4
    * - mesh request
      - ``req_ready`` (clk)
      - clock to output, earliest
-     - 679.8
-     - 755.6
-     - 516.0
-     - 577.6
-     - 420.5
-     - 474.1
+     - 499.6
+     - 548.0
+     - 368.7
+     - 403.1
+     - 293.0
+     - 319.6
    * - mesh response
      - ``rsp_ready`` (clk)
      - setup
-     - -263.4
-     - -311.8
-     - -203.7
-     - -241.7
-     - -165.4
-     - -200.6
+     - -98.8
+     - -121.3
+     - -81.5
+     - -100.2
+     - -67.0
+     - -83.5
    * - mesh response
      - ``rsp_ready`` (clk)
      - hold
-     - 471.0
-     - 450.2
-     - 364.7
-     - 353.4
-     - 306.1
-     - 300.3
+     - 305.3
+     - 276.7
+     - 232.2
+     - 211.2
+     - 189.4
+     - 173.0
    * - mesh response
      - ``rsp_valid`` (clk)
      - clock to output, latest
-     - 764.2
-     - 737.2
-     - 571.0
-     - 555.8
-     - 460.8
-     - 452.1
+     - 614.8
+     - 577.2
+     - 444.7
+     - 418.4
+     - 348.8
+     - 329.1
    * - mesh response
      - ``rsp_valid`` (clk)
      - clock to output, earliest
-     - 653.7
-     - 730.3
-     - 492.0
-     - 553.7
-     - 398.9
-     - 451.8
+     - 473.6
+     - 558.6
+     - 347.7
+     - 405.5
+     - 275.6
+     - 319.1
    * - mesh response
      - ``rsp_data[0]`` (clk)
      - clock to output, latest
-     - 797.7
-     - 766.9
-     - 600.9
-     - 582.0
-     - 490.5
-     - 477.8
+     - 656.6
+     - 616.6
+     - 487.7
+     - 458.9
+     - 394.0
+     - 371.5
    * - mesh response
      - ``rsp_data[0]`` (clk)
      - clock to output, earliest
-     - 677.5
-     - 753.3
-     - 515.7
-     - 576.7
-     - 423.5
-     - 476.2
+     - 448.5
+     - 609.6
+     - 332.6
+     - 452.9
+     - 266.7
+     - 365.9
    * - fill
      - ``fill_valid`` (clk)
      - setup
-     - -247.8
-     - -285.0
-     - -208.6
-     - -234.3
-     - -180.7
-     - -200.8
+     - 77.6
+     - 54.3
+     - 20.2
+     - 8.2
+     - -8.2
+     - -14.6
    * - fill
      - ``fill_valid`` (clk)
      - hold
-     - 474.3
-     - 440.7
-     - 367.4
-     - 340.4
-     - 313.0
-     - 290.6
+     - 229.7
+     - 190.7
+     - 177.5
+     - 144.8
+     - 155.7
+     - 126.0
    * - fill
      - ``fill_data[0]`` (clk)
      - setup
-     - -373.2
-     - -404.1
-     - -291.3
-     - -315.4
-     - -244.1
-     - -264.7
+     - -62.0
+     - -88.5
+     - -68.5
+     - -86.6
+     - -70.3
+     - -83.5
    * - fill
      - ``fill_data[0]`` (clk)
      - hold
-     - 487.4
-     - 468.6
-     - 376.3
-     - 363.5
-     - 314.0
-     - 304.2
-   * - fill
-     - ``fill_ready`` (clk)
-     - clock to output, latest
-     - 830.2
-     - 792.9
-     - 619.1
-     - 593.6
-     - 501.9
-     - 482.0
-   * - fill
-     - ``fill_ready`` (clk)
-     - clock to output, earliest
-     - 697.9
-     - 769.7
-     - 529.6
-     - 584.8
-     - 433.7
-     - 479.1
-   * - writeback
-     - ``wb_ready`` (clk)
-     - setup
-     - -118.5
-     - -173.4
-     - -98.6
-     - -142.8
-     - -81.2
-     - -119.6
-   * - writeback
-     - ``wb_ready`` (clk)
-     - hold
-     - 452.1
-     - 427.5
-     - 362.5
-     - 340.5
-     - 312.1
-     - 295.5
-   * - writeback
-     - ``wb_valid`` (clk)
-     - clock to output, latest
-     - 811.9
-     - 778.0
-     - 603.8
-     - 582.6
-     - 487.6
-     - 472.5
-   * - writeback
-     - ``wb_valid`` (clk)
-     - clock to output, earliest
-     - 686.3
-     - 759.5
-     - 519.1
-     - 576.5
-     - 423.1
-     - 471.3
-   * - writeback
-     - ``wb_data[255]`` (clk)
-     - clock to output, latest
-     - 783.0
-     - 752.1
-     - 591.7
-     - 573.0
-     - 483.8
-     - 471.7
-   * - writeback
-     - ``wb_data[255]`` (clk)
-     - clock to output, earliest
-     - 665.7
-     - 743.7
-     - 506.3
-     - 570.2
-     - 416.1
-     - 471.0
-   * - APB
-     - ``apb_psel`` (pclk)
-     - setup
-     - 163.1
-     - 122.7
-     - 95.0
-     - 61.9
-     - 58.9
-     - 30.1
-   * - APB
-     - ``apb_psel`` (pclk)
-     - hold
-     - 221.4
-     - 202.3
-     - 163.3
-     - 154.9
-     - 136.2
-     - 133.0
-   * - APB
-     - ``apb_pwdata[0]`` (pclk)
-     - setup
-     - -212.9
-     - -227.5
-     - -154.7
-     - -166.3
-     - -122.4
-     - -132.3
-   * - APB
-     - ``apb_pwdata[0]`` (pclk)
-     - hold
-     - 288.6
-     - 272.0
-     - 208.9
-     - 199.3
-     - 165.0
-     - 158.7
-   * - APB
-     - ``apb_prdata[0]`` (pclk)
-     - clock to output, latest
-     - 521.6
-     - 496.4
-     - 370.8
-     - 358.5
-     - 286.9
-     - 281.1
-   * - APB
-     - ``apb_prdata[0]`` (pclk)
-     - clock to output, earliest
-     - 446.5
-     - 489.4
-     - 320.4
-     - 356.5
-     - 249.8
-     - 281.0
-   * - TAP
-     - ``tdi`` (tck)
-     - setup
-     - 33.0
-     - 52.1
-     - 12.1
-     - 31.4
-     - -1.5
-     - 18.1
-   * - TAP
-     - ``tdi`` (tck)
-     - hold
-     - 108.2
-     - 73.6
-     - 77.8
-     - 49.8
-     - 63.7
-     - 39.1
-   * - TAP
-     - ``tdo`` (tck)
-     - clock to output, latest
-     - 409.3
-     - 376.0
-     - 297.1
-     - 271.8
-     - 236.6
-     - 214.9
-   * - TAP
-     - ``tdo`` (tck)
-     - clock to output, earliest
-     - 349.0
-     - 362.0
-     - 257.2
-     - 265.9
-     - 206.9
-     - 212.7
-   * - clock pin
-     - ``clk``
-     - insertion delay, earliest register
-     - 388.9
-     - 418.6
-     - 292.8
-     - 320.1
-     - 238.0
-     - 263.8
-   * - clock pin
-     - ``clk``
-     - insertion delay, latest register
-     - 632.4
-     - 612.3
-     - 488.0
-     - 477.4
-     - 409.9
-     - 404.3
-   * - clock pin
-     - ``pclk``
-     - insertion delay, earliest register
-     - 264.6
-     - 278.3
-     - 189.0
-     - 204.1
-     - 147.6
-     - 162.9
-   * - clock pin
-     - ``pclk``
-     - insertion delay, latest register
-     - 349.2
-     - 332.9
-     - 255.0
-     - 248.6
-     - 206.0
-     - 203.4
-   * - clock pin
-     - ``tck``
-     - insertion delay, earliest register
-     - 142.4
-     - 144.6
-     - 108.0
+     - 174.3
+     - 142.9
+     - 148.0
+     - 124.2
+     - 134.6
      - 114.8
-     - 88.8
-     - 97.6
+   * - fill
+     - ``fill_ready`` (clk)
+     - clock to output, latest
+     - 618.0
+     - 574.9
+     - 456.4
+     - 424.6
+     - 366.5
+     - 340.4
+   * - fill
+     - ``fill_ready`` (clk)
+     - clock to output, earliest
+     - 509.7
+     - 557.5
+     - 384.8
+     - 418.1
+     - 312.8
+     - 338.1
+   * - writeback
+     - ``wb_ready`` (clk)
+     - setup
+     - 36.3
+     - 0.9
+     - 1.5
+     - -21.8
+     - -15.6
+     - -32.7
+   * - writeback
+     - ``wb_ready`` (clk)
+     - hold
+     - 219.0
+     - 189.5
+     - 181.6
+     - 157.9
+     - 160.2
+     - 140.3
+   * - writeback
+     - ``wb_valid`` (clk)
+     - clock to output, latest
+     - 636.1
+     - 590.6
+     - 466.3
+     - 431.4
+     - 372.6
+     - 342.9
+   * - writeback
+     - ``wb_valid`` (clk)
+     - clock to output, earliest
+     - 524.7
+     - 568.1
+     - 394.2
+     - 423.0
+     - 320.0
+     - 340.5
+   * - writeback
+     - ``wb_data[255]`` (clk)
+     - clock to output, latest
+     - 890.0
+     - 837.8
+     - 681.5
+     - 642.6
+     - 564.4
+     - 533.2
+   * - writeback
+     - ``wb_data[255]`` (clk)
+     - clock to output, earliest
+     - 448.7
+     - 828.9
+     - 330.1
+     - 623.8
+     - 262.4
+     - 512.0
+   * - APB
+     - ``apb_psel`` (pclk)
+     - setup
+     - 348.1
+     - 308.9
+     - 227.3
+     - 195.7
+     - 163.8
+     - 136.5
+   * - APB
+     - ``apb_psel`` (pclk)
+     - hold
+     - 39.4
+     - 20.4
+     - 34.7
+     - 26.5
+     - 36.3
+     - 33.5
+   * - APB
+     - ``apb_pwdata[0]`` (pclk)
+     - setup
+     - 128.4
+     - 92.9
+     - 65.4
+     - 36.7
+     - 31.8
+     - 7.6
+   * - APB
+     - ``apb_pwdata[0]`` (pclk)
+     - hold
+     - 1.0
+     - -24.7
+     - 20.6
+     - 7.6
+     - 30.7
+     - 24.1
+   * - APB
+     - ``apb_prdata[0]`` (pclk)
+     - clock to output, latest
+     - 415.9
+     - 395.1
+     - 290.4
+     - 280.8
+     - 220.3
+     - 216.6
+   * - APB
+     - ``apb_prdata[0]`` (pclk)
+     - clock to output, earliest
+     - 352.6
+     - 387.8
+     - 249.1
+     - 278.7
+     - 191.0
+     - 216.6
+   * - TAP
+     - ``tdi`` (tck)
+     - setup
+     - 237.2
+     - 203.3
+     - 139.4
+     - 113.5
+     - 85.1
+     - 63.6
+   * - TAP
+     - ``tdi`` (tck)
+     - hold
+     - 48.3
+     - 13.7
+     - 73.1
+     - 50.9
+     - 90.6
+     - 75.1
+   * - TAP
+     - ``tdo`` (tck)
+     - clock to output, latest
+     - 403.2
+     - 378.5
+     - 296.0
+     - 278.5
+     - 237.7
+     - 222.9
+   * - TAP
+     - ``tdo`` (tck)
+     - clock to output, earliest
+     - 340.1
+     - 364.4
+     - 253.9
+     - 272.3
+     - 206.1
+     - 220.5
+   * - clock pin
+     - ``clk``
+     - insertion delay, earliest register
+     - 275.6
+     - 283.4
+     - 205.9
+     - 212.6
+     - 165.3
+     - 171.7
+   * - clock pin
+     - ``clk``
+     - insertion delay, latest register
+     - 425.2
+     - 397.2
+     - 322.2
+     - 302.3
+     - 268.4
+     - 253.1
+   * - clock pin
+     - ``pclk``
+     - insertion delay, earliest register
+     - 208.0
+     - 218.2
+     - 148.8
+     - 160.9
+     - 116.4
+     - 129.1
+   * - clock pin
+     - ``pclk``
+     - insertion delay, latest register
+     - 319.1
+     - 303.8
+     - 228.0
+     - 222.3
+     - 178.2
+     - 177.3
+   * - clock pin
+     - ``tck``
+     - insertion delay, earliest register
+     - 148.1
+     - 159.9
+     - 117.3
+     - 129.9
+     - 99.6
+     - 112.5
    * - clock pin
      - ``tck``
      - insertion delay, latest register
-     - 174.0
-     - 171.3
-     - 126.8
-     - 131.7
-     - 100.6
-     - 109.3
+     - 465.2
+     - 447.4
+     - 351.6
+     - 341.8
+     - 288.4
+     - 282.9
 
 Once the port drivers and the derates are taken away from the block as
 well, as ``write_timing_model`` takes them away, every setup, hold and
@@ -521,31 +521,31 @@ the two columns is the following, and it makes the model optimistic.
    :header-rows: 1
 
    * - cause
-     - effect in run ``c1``
+     - effect in run ``c4``
    * - The model holds no derate. ``write_timing_model`` sets the SDC's
        derates aside, so the model leaves out the 5% OCV on cells and nets
        and the 10% on the SRAM views.
-     - up to 46.3 ps at SS, 36.3 ps at TT and 31.1 ps at FF (``wb_ready``
-       setup)
+     - up to 43.7 ps at SS (``tdi`` hold), 32.2 ps at TT and 26.8 ps at FF
+       (``wb_data[255]``, latest clock to output)
    * - The model counts every arc from an ideal edge at its pin, while the
        block was timed with a BUFx4 driver on each input. The driver's delay
        takes in part of the wire from the pin to the first cell, so the
        split between outside and inside moves with the driver.
-     - up to 35.1 ps at SS, 31.7 ps at TT and 29.9 ps at FF (``tdi``
-       setup)
+     - up to 12.0 ps at SS, 13.9 ps at TT and 14.1 ps at FF
+       (``fill_valid`` setup)
    * - The model has one clock-to-output arc for each clock edge, the
        latest, and no earliest one.
-     - a slice timing hold against the model sees each output 13.0 to
-       78.0 ps later than the block's earliest at SS, 8.7 to 63.9 ps at TT
-       and 5.8 to 54.9 ps at FF
+     - a slice timing hold against the model sees each output 24.3 to
+       380.2 ps later than the block's earliest at SS, 18.4 to 293.7 ps at
+       TT and 14.4 to 249.6 ps at FF
    * - A clock-to-output arc adds the output load's effect on the last
        driver's delay only. The load's extra delay on the wire from that
        driver to the pin is missing.
-     - up to 9.0 ps early at SS, 11.8 ps at TT and 14.2 ps at FF (``tdo``,
-       then ``fill_ready``)
+     - up to 8.8 ps early at SS, 9.4 ps at TT and 11.0 ps at FF (``tdo``,
+       then ``wb_valid``)
 
-Together these make the model's setup up to 54.9 ps (SS) smaller than the
-block's and its clock-to-output up to 37.3 ps (SS) earlier. Use the model to
+Together these make the model's setup up to 39.3 ps (SS) smaller than the
+block's and its clock-to-output up to 52.2 ps (SS) earlier. Use the model to
 plan and build the slice, and sign off the slice flat with the netlist, SPEF
 and SDC views. Where you time the slice with the model, derate the block's
 instance as the block was derated and keep the earliest clock-to-output of
@@ -569,7 +569,7 @@ sign-off reports. The earliest and latest register of each clock are in the
 clock pin rows of the timing model table, where the model's figures are
 those of its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
-.. list-table:: Mean clock arrival at the registers, in ps (run c1)
+.. list-table:: Mean clock arrival at the registers, in ps (run c4)
    :header-rows: 1
 
    * - clock
@@ -580,26 +580,26 @@ those of its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
      - TT from the pin
      - FF from the pin
    * - ``clk``
-     - 555.8
-     - 422.9
-     - 349.4
-     - 528.5
-     - 407.9
-     - 339.7
+     - 362.6
+     - 272.0
+     - 221.8
+     - 345.1
+     - 260.8
+     - 213.8
    * - ``pclk``
-     - 348.0
-     - 253.4
-     - 202.2
-     - 314.9
-     - 234.8
-     - 190.4
+     - 278.1
+     - 200.5
+     - 158.8
+     - 247.7
+     - 183.5
+     - 147.9
    * - ``tck``
-     - 193.6
-     - 142.7
-     - 115.7
-     - 159.8
-     - 124.4
-     - 104.3
+     - 312.3
+     - 239.6
+     - 199.6
+     - 291.6
+     - 227.9
+     - 192.0
 
 Pins
 ----
@@ -653,7 +653,7 @@ east and west edges):
      - pin shape in um
 
 The placer moves each pin onto its nearest track, at most 0.032 um along the
-edge in run ``c1``, so the LEF gives the exact shapes. ``make views`` checks
+edge in run ``c4``, so the LEF gives the exact shapes. ``make views`` checks
 that every pin of the final layout is in the file once, on its edge and
 layer, in the file's order. Place the mesh stop north of the bank and the
 memory controller's channels to the east, since the budgets below assume
@@ -688,10 +688,12 @@ within them.
 Each input was driven by BUFx4_ASAP7_75t_R and each output loaded with
 10 fF. In ``scan_shift`` every port is held to 9 ns against ``tck``. The
 resets and ``bank_id`` are bounded to one core period (0.937 ns) with no hold
-check. Run ``c1`` does not meet these budgets yet: it misses hold from the
-request address and data ports by up to 72.9 ps (SS), and its port registers
-lie up to 85.3 ps from the mean clock arrival (SS) against the 46.85 ps that
-the specification allows.
+check. Run ``c4`` misses setup at SS by up to 22.3 ps on the ``wb_data``
+outputs and 17.7 ps inside the block, and hold by up to 14.4 ps (FF) inside
+the block and, in ``scan_shift``, by 38.3 ps (SS) from the inputs (worst
+``rsp_ready``) and 11.7 ps (FF) on the ``apb_prdata`` outputs. Its ``clk``
+port registers lie at most 28.8 ps (FF) from the mean clock arrival in every
+mode, within the 46.85 ps that the specification allows.
 
 Power
 -----
@@ -716,13 +718,13 @@ M9 straps in the same way.
    :header-rows: 1
 
    * - figure
-     - run ``c1``
+     - run ``c4``
    * - workload power at TT
-     - 54.2 mW, of which 22.3 mW in the SRAMs
+     - 48.8 mW, of which 22.3 mW in the SRAMs
    * - VDD drop
-     - 1.41% (9.9 mV), worst at (177.8, 276.2) um
+     - 1.41% (9.9 mV), worst at (140.9, 277.3) um
    * - VSS drop
-     - 2.14% (15.0 mV), worst at (161.5, 275.4) um
+     - 2.14% (15.0 mV), worst at (140.9, 277.0) um
 
 Both worst points lie at the north edge, beyond the last row of bumps. The
 SRAM power comes from their Liberty views alone, so the power and the drop

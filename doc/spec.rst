@@ -781,6 +781,13 @@ gives the read paths more time and meets the macros' 50 ps hold with few
 buffers. Port registers must stay within 46 ps of the mean clock arrival at
 every corner, which is 5% of the period rounded down.
 
+The 23 registers of slot 2's tag (``u_access_pipe.miss_alloc_tag``) are
+clocked one trunk buffer early, about 40 ps at SS. The tag compare, the hit
+decision and the tag write entry all start from them and held most of the
+setup misses of run ``c3``, while the registers' own inputs, from slot 1, have
+about 200 ps of setup to spare. The clock tree hook gives their leaves twins
+on the trunk net one level up, and hold repair covers their inputs.
+
 Resets
 ~~~~~~
 
@@ -1131,8 +1138,9 @@ bench up to commit 14df6c9 (sign-off run ``mut_fix``). One of them, bit 1 of
 error-table entry, is now killed by a check in ``test=migrate``: a line in
 way 2 keeps its count while the line in way 0 of its set migrates, and then
 migrates at its next count (``make migrate-release-bad`` runs the bench on
-that mutant, which fails; sign-off run ``mut_head`` on commit b81b14a
-leaves the other three). No test kills the other three yet:
+that mutant, which fails; sign-off runs ``mut_head`` on commit b81b14a and
+``mut_c4`` on commit c388499 leave the other three). No test kills the other
+three yet:
 
 - ``data_slice``: bit 35 of the echo code stuck at 0 in slice 2's decode
   input.

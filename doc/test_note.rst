@@ -4,8 +4,8 @@ Test note
 ``llc_bank`` is tested in production by 16 full-scan chains and by the
 memory BIST of its 14 SRAM macros. The pins and registers named here are
 defined in the LLC bank interface. Every figure in this note was measured in
-run ``c3``, on its final database and netlist unless the note says
-otherwise.
+run ``c4``, the release 1.0 run, on its final database and netlist unless
+the note says otherwise.
 
 Scan chains
 -----------
@@ -38,12 +38,12 @@ The chains hold 12,884 flops in all. The longest is one flop (0.12%) longer
 than the shortest, against the specification's 2%. Chain 15 is the only chain
 that changes clock domain. Its latch (DLLx1, transparent while its clock is
 low) is clocked from the core register tree and sits between
-``u_req_port.capture_data[1]``, the last core flop of the chain, and
-``u_apb_regs.apb_prdata[21]``, the first APB flop. It holds the core flop's
+``u_req_port.capture_data[9]``, the last core flop of the chain, and
+``u_apb_regs.apb_prdata[25]``, the first APB flop. It holds the core flop's
 previous bit through the high half of ``tck``, so the APB flop, on its own
 clock tree, still samples that bit when its clock arrives late.
 
-The figures come from three sources in run ``c3``, which agree:
+The figures come from three sources in run ``c4``, which agree:
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ The pulse count is checked in two places.
 
    * - test
      - netlist
-     - result in run ``c3``
+     - result in run ``c4``
    * - capture clock controller test (``tests/scan_clock/run.sh``), 400
        capture windows of random shift length and idle time at each clock
        rate
@@ -172,14 +172,14 @@ Run time
    * - core cycles from the start to done (``MBIST_STATUS[31:16]``)
      - 22,779
      - 25,000
-     - bench run ``test=mbist`` in run ``c3``, the same on the RTL, the
+     - bench run ``test=mbist`` in run ``c4``, the same on the RTL, the
        synthesized netlist and the final netlist
    * - ``tck`` cycles from the Update-DR edge of ``MBIST_START`` until done
        reaches ``MBIST_STATUS``
      - 1,069
      - none
-     - ``make mbist-tck`` on the RTL of commit b81b14a (the RTL of run
-       ``c3``), seed 1
+     - ``make mbist-tck`` on the RTL of commit c388499 (the RTL of run
+       ``c4``), seed 1
 
 In the bench run the BIST waits for a miss in flight whose fill takes 600
 cycles, so the count holds that wait. A start on an idle core is derived in
@@ -218,7 +218,7 @@ rows 2e and 2e + 1.
 
    * - injected fault
      - expected
-     - final netlist, run ``c3``
+     - final netlist, run ``c4``
    * - ``u_data_sram_2`` row 0x155, bit 9 stuck at 1
      - one failing bit, counted, set 21 way 2 kept
      - kept
