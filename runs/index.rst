@@ -14,7 +14,8 @@ Runs ``s5`` to ``s9``, ``c1``, ``e1``, ``t1``, ``t1e`` and ``t3`` use the RTL
 of commit 340557e. Commit 13bdac1 changed the RTL for two findings with
 failing bench tests (design review R28 to R34), run ``c2`` took it to global
 routing, and commit 14df6c9 retimed it; run ``c3`` is the routed and signed
-run of that RTL.
+run of that RTL. Run ``c4``, the release 1.0 run, adds the credit select of
+commit c388499.
 
 .. list-table::
    :header-rows: 1
@@ -419,3 +420,43 @@ run of that RTL.
      - 0
      - 2,981 new cells
      - `ECO stage on c3's routed database, run c3e <eco_c3e.rst>`_
+   * - c4
+     - c388499
+     - 3_5_place_dp, after the repair after placement
+     - -2.3
+     - -0.02
+     - -10.9
+     - --
+     - --
+     - 70,025 cells at synthesis
+     - `Hold repair at global routing and an early compare stage, run c4 <flow_c4.rst>`_
+   * - c4
+     - the same
+     - 4_1_cts, tree of c341d9d, after repair
+     - -28.0
+     - --
+     - -5.6
+     - --
+     - --
+     - 147 hold buffers
+     - `Hold repair at global routing and an early compare stage, run c4 <flow_c4.rst>`_
+   * - c4
+     - the same
+     - 5_1_grt, hooks of c5e6fd0, after setup and hold repair and a whole route again
+     - -30.2
+     - -0.75
+     - -12.7
+     - 0 (14.21%)
+     - --
+     - 312 hold buffers
+     - `Hold repair at global routing and an early compare stage, run c4 <flow_c4.rst>`_
+   * - c4
+     - the same
+     - 6_final, make signoff at dd8aaff (hold cell trim before detailed routing); release 1.0
+     - -22.3
+     - -0.30
+     - -14.4
+     - 0
+     - 0
+     - 11,241 (55.0%)
+     - `Hold repair at global routing and an early compare stage, run c4 <flow_c4.rst>`_
