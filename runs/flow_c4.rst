@@ -175,10 +175,11 @@ What each class shows:
   after global routing to an input port buffer, and both ends of each net are
   over the limit. The design rule repair after the hold repair judged them on
   global routes, and the trim before detailed routing does not look at slew.
-- The grant synchronizer's clock slew is gone. 36 other register clock pins
-  are over 60 ps at TT, the worst on ``u_req_port.entry_line[1][20]``. The
-  tree hook holds each leaf under 50 ps at SS with placement parasitics, and
-  which leaves the routes took over the limit was not read.
+- The grant synchronizer hangs on a leaf of its own and is no longer the
+  worst pin. 36 register clock pins are over 60 ps at TT, the worst on
+  ``u_req_port.entry_line[1][20]``. The tree hook holds each leaf under 50
+  ps at SS with placement parasitics, and which leaves the routes took over
+  the limit was not read.
 
 Own checks
 ----------
