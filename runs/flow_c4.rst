@@ -230,5 +230,11 @@ What this run leaves open
 - The credit count: the AND-OR select of c388499 did not keep synthesis from
   forming the adder with the departure in it. Keeping the two counts as
   separate nets was not tried.
-- The tag compare from the corrected entries and ``wb_data`` behind its
-  beat select, whose paths were not read.
+- ``wb_data`` behind its beat select: read on the final database with the
+  flow's constraints and the final SPEF, the select register
+  ``u_wb_unit.show_second`` drives a BUFx10 and then a BUFx2 of the
+  placement repair with 15 loads (17.9 fF, 166 ps at SS), which sizing
+  never raised; that reading gives -9.7 ps against sign-off's -20.8 ps.
+- The tag compare from the corrected entries: the same reading shows the
+  compare (XNOR2, AND4, NAND3) and the hit decision through 21 cells from
+  ``u_tag_lookup.entry[161]`` into ``u_scrubber.correct_state[0]``, -17.7 ps.
