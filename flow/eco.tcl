@@ -1,29 +1,40 @@
-# ECO round on the routed database
+# ECO stage on the routed database
 #
-# One round repairs one mode's constraints on the extracted parasitics of the
-# routed layout, legalizes the new and resized cells only, and updates the
-# global routes of the nets they touch. Each mode gets a session of its own:
-# the sign-off SDC library (sdc.tcl) keeps one set of input delays with reference pins a session,
-# so the scan shift constraints cannot follow the functional ones in one
-# session. The last round routes the whole design again from the updated
-# guides: on c1 the detailed router, given the routed design and the nets of
-# 3,574 new cells, assigned tracks to every net again and stood at 1.15
-# million violations a third of the way through its first pass, and on t1e,
-# with the wires of only the touched nets removed, at 956,841 after 30%.
+# Two sessions, since the sign-off SDC library (sdc.tcl) keeps one set of
+# input delays with reference pins a session, so that the scan shift
+# constraints cannot follow the functional ones in one session:
 #
-# Environment: LLC_ECO_MODE (an SDC of flow/sdc), LLC_ECO_IN and LLC_ECO_OUT
-# (database names in RESULTS_DIR), LLC_ECO_ROUTE (1: detailed routing and
-# filler cells after the edits), margins in ps: LLC_ECO_HOLD_MARGIN,
-# LLC_ECO_SETUP_MARGIN, LLC_ECO_SLEW_MARGIN (percent), LLC_ECO_CLOCK_SLEW.
+# - LLC_ECO_MODE=scan_shift extracts the routed layout, reads the scan shift
+#   constraints on it and writes the hold needs of that mode: every endpoint
+#   under the hold margin at either corner, with its start point and slack.
+#   It edits nothing.
+# - LLC_ECO_MODE=func reads the same extraction in functional mode, makes
+#   every edit, legalizes the new and resized cells only, routes again only
+#   the nets whose pins changed, places the filler cells and writes the
+#   database that the final stage reads in place of the flow's fill stage.
+#
+# The edits of the functional session, in order:
+#   1. threshold voltage swaps on setup misses (same footprint, no routing);
+#   2. design rule repair (slew, capacitance);
+#   3. setup repair with sizing and buffering;
+#   4. clock leaf splits where the routed leaf slew is over the bound;
+#   5. delay cells for the scan shift hold needs, placed where the
+#      functional setup slack pays for them;
+#   6. functional hold repair, then setup repair again.
+#
+# Environment: LLC_ECO_MODE, LLC_ECO_IN and LLC_ECO_OUT (file names in
+# RESULTS_DIR), LLC_ECO_NEEDS (the scan shift needs file), LLC_ECO_SPEF (the
+# extraction of LLC_ECO_IN), LLC_ECO_ROUTE (1: route, fill and extract again),
+# margins in ps: LLC_ECO_HOLD_MARGIN, LLC_ECO_SETUP_MARGIN,
+# LLC_ECO_SHIFT_MARGIN; LLC_ECO_SLEW_MARGIN (percent of the library limits);
+# LLC_ECO_CLOCK_SLEW (ps at the slow corner).
 
 set mode $::env(LLC_ECO_MODE)
-set tag "eco_$mode"
 set started [clock seconds]
 proc eco_log {text} {
   puts "eco: $::mode: $text ([expr {[clock seconds] - $::started}] s)"
 }
 
-# Read the routed database with both corners
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -31,18 +42,17 @@ read_db $::env(RESULTS_DIR)/$::env(LLC_ECO_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# Read the mode's constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(LLC_FLOW_DIR)/sdc/$mode.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 # Hold repair may use the delay cells, as after the tree
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
-# Extract the routed parasitics and read them at both corners
+# Extraction
 # The extraction rules carry no via resistance: the cuts get the platform's
 # values (setRC.tcl, in kilo-ohms there).
-proc eco_extract {name} {
+proc eco_extract {spef} {
   if {![info exists ::eco_corner]} {
     define_process_corner -ext_model_index 0 X
     set ::eco_corner X
@@ -51,25 +61,158 @@ proc eco_extract {name} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
+}
+
+proc eco_read_spef {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
 
-# Worst slack and slew misses at each corner
+# Worst slack and design rule misses at each corner, in ps
 proc eco_report {label} {
   set text ""
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
-    append text [format " %s setup %.1f hold %.1f ps," $corner \
+    append text [format " %s setup %.1f hold %.1f," $corner \
       [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
   }
-  append text [format " setup TNS %.0f ps, hold TNS %.0f ps, %d slew, %d capacitance misses" \
+  append text [format " setup TNS %.0f, hold TNS %.0f ps, %d slew, %d capacitance misses" \
     [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   eco_log "$label:$text"
+}
+
+# An edit that leaves setup far worse than any repair could mend stops the
+# stage, with the path that shows it
+proc eco_guard {label} {
+  if {[llength [find_timing_paths -path_delay max -slack_max -100.0]] > 0} {
+    report_check_types -max_delay -violators -digits 1
+    report_checks -path_delay max -fields {fanout cap slew} -digits 1 -slack_max -100 -group_path_count 3
+    error "eco: $::mode: setup below -100 ps after $label"
+  }
+}
+
+# Slack of the worst path between two objects at one corner, in ps
+proc eco_path_slack {from to delay corner} {
+  set paths [find_timing_paths -from $from -to $to -path_delay $delay -corner $corner]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# ---------------------------------------------------------------------------
+# Scan shift session: the hold needs
+# ---------------------------------------------------------------------------
+if {$mode eq "scan_shift"} {
+  set spef $::env(RESULTS_DIR)/$::env(LLC_ECO_SPEF)
+  eco_extract $spef
+  eco_read_spef $spef
+  eco_report "scan shift on the routed extraction"
+  set margin $::env(LLC_ECO_SHIFT_MARGIN)
+  set out [open $::env(RESULTS_DIR)/$::env(LLC_ECO_NEEDS) w]
+  puts $out "# corner slack_ps startpoint endpoint: scan shift hold under $margin ps, generated by flow/eco.tcl"
+  set count 0
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      puts $out [format "%s %.2f %s %s" $corner [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      incr count
+    }
+  }
+  close $out
+  eco_log "$count scan shift hold needs written to $::env(LLC_ECO_NEEDS)"
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Functional session
+# ---------------------------------------------------------------------------
+eco_read_spef $::env(RESULTS_DIR)/$::env(LLC_ECO_SPEF)
+# Nets that change here are estimated from their Steiner trees. The estimate
+# needs a layer for its cut resistance (the platform's wire values have
+# none): signal nets on M3, clock nets on M5, where the tree was built.
+set_wire_rc -signal -layer M3
+set_wire_rc -clock -layer M5
+eco_report "before"
+
+# The database instance of a timing name: the database keeps the brackets
+# of bus bits escaped
+proc eco_db_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+# The database instance of a timing pin
+proc eco_pin_inst {pin} {
+  set name [get_full_name $pin]
+  return [eco_db_inst [string range $name 0 [expr {[string last / $name] - 1}]]]
+}
+
+# The object a path end names: a pin, or a port
+proc eco_object {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    return $pin
+  }
+  return [get_ports $name]
+}
+
+# Scan shift hold needs, and the functional slack of each such path as the
+# routed database stands, before any edit: the edits change both modes'
+# slack on a path alike, so what a path needs later is its shift need less
+# what its functional slack has gained since.
+set shift_margin $::env(LLC_ECO_SHIFT_MARGIN)
+set needs {}
+set in [open $::env(RESULTS_DIR)/$::env(LLC_ECO_NEEDS) r]
+while {[gets $in line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lassign $line corner slack from to
+  set key [list $from $to]
+  if {![dict exists $needs $key]} {
+    dict set needs $key {slow 1e9 fast 1e9}
+  }
+  dict set needs $key $corner $slack
+}
+close $in
+eco_log "[dict size $needs] scan shift hold needs read"
+
+foreach key [dict keys $needs] {
+  lassign $key from_name to_name
+  set from [eco_object $from_name]
+  set to [eco_object $to_name]
+  dict set needs $key base_slow [eco_path_slack $from $to min slow]
+  dict set needs $key base_fast [eco_path_slack $from $to min fast]
+}
+eco_log "functional slack of the scan shift needs read"
+
+proc eco_estimate {nets} {
+  foreach net $nets {
+    if {$net ne "NULL"} {
+      est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+  }
+}
+
+proc eco_net_driver {net} {
+  if {$net eq "NULL" || $net eq ""} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
 }
 
 # Cells as they stand: master and location
@@ -81,67 +224,375 @@ proc eco_snapshot {} {
   return $cells
 }
 
-eco_extract 5_2_${tag}_before
-# Nets that change here, and nets an earlier round changed, which have no
-# wires yet, are estimated from their Steiner trees. The estimate needs a
-# layer for its cut resistance (the platform's wire values have none):
-# signal nets on M3, clock nets on M5, where the tree was built.
-set_wire_rc -signal -layer M3
-set_wire_rc -clock -layer M5
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    est::estimate_parasitic_net [sta::find_net [$net getName]]
-    incr unrouted
-  }
+# The same cell in another threshold voltage flavour has the same layout
+proc eco_footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
 }
-eco_log "$unrouted nets without wires estimated"
-eco_report "before"
 
-# Keep the global routes, so that only the nets changed here are routed again
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
 } else {
   source $::env(PLATFORM_DIR)/fastroute.tcl
 }
+# Net connections as they stand
+proc eco_connections {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
 global_route -start_incremental
 set before [eco_snapshot]
+set connections [eco_connections]
+set setup_margin $::env(LLC_ECO_SETUP_MARGIN)
+set hold_margin $::env(LLC_ECO_HOLD_MARGIN)
 
-# In scan shift the functional inputs are timed against tck's mean arrival,
-# which the core domain's registers saw up to 211 ps later at SS on run c1,
-# so their hold misses here. Delay cells on those inputs cost the same
-# inputs' functional setup: on e1 the 796 cells of such a repair took the
-# functional setup slack to -197 ps. The mesh request and response inputs
-# (0.299 ns to the capture register) and the APB inputs are therefore left
-# out of this repair, and their misses stay listed with their figures. The
-# fill and writeback inputs have 0.534 ns, and on the designed tree of t1
-# they held the worst shift misses (fill_err, -67.6 ps at SS), so they are
-# repaired here, and the functional round's setup repair and setup margin
-# follow. This bound holds in this session only and is not part of the
-# mode's constraints.
-if {$mode eq "scan_shift"} {
-  set_false_path -hold -from [get_ports -filter "direction == input" {req_* rsp_ready apb_p*}]
+# 1. Threshold voltage swaps on setup misses
+# The flavours share their layout (the kit's LEFs differ only in the implant
+# layers), so these swaps keep every wire. SLVT was 5.8% of the cells on c4,
+# against the specification's 35%. Each round swaps the data path cells of
+# every path under the setup margin at the slow corner to SLVT, delay cells
+# and clock cells aside, and stops at 30% SLVT.
+proc eco_vt_swap {margin rounds} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set total [llength [$block getInsts]]
+  set slvt 0
+  foreach inst [$block getInsts] {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 5000 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set swapped 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        if {[string first / $name] < 0} {
+          continue
+        }
+        set inst [eco_db_inst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        if {$inst eq "NULL"} {
+          error "eco: no instance for $name"
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base] || [string match HB* $master] ||
+            [string match ICG* $master] || [string match clk* [$inst getName]]} {
+          continue
+        }
+        set target [$db findMaster ${base}_ASAP7_75t_SL]
+        if {$target eq "NULL"} {
+          continue
+        }
+        $inst swapMaster $target
+        incr swapped
+        incr slvt
+      }
+      if {$slvt > 0.30 * $total} {
+        break
+      }
+    }
+    eco_log [format "threshold voltage round %d: %d paths under the margin, %d cells swapped to SLVT, SLVT %.1f%%" \
+      $round [llength $paths] $swapped [expr {100.0 * $slvt / $total}]]
+    if {$swapped == 0 || $slvt > 0.30 * $total} {
+      break
+    }
+  }
 }
-set extra_nets {}
+eco_vt_swap $setup_margin 4
+eco_report "after the threshold voltage swaps"
 
-if {$mode eq "func"} {
-  source $::env(LLC_FLOW_DIR)/eco_func.tcl
+# 2. Design rules on the routed parasitics
+# On c4 16 nets, each from a hold delay cell at an input port to the port's
+# buffer, were over the slew limit at SS (worst 410 ps against 320).
+repair_design -slew_margin $::env(LLC_ECO_SLEW_MARGIN) -cap_margin $::env(LLC_ECO_SLEW_MARGIN) -verbose
+eco_report "after design rule repair"
+
+# 3. Setup with sizing and buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -verbose
+eco_report "after setup repair"
+
+# 4. Clock leaf slew
+# A leaf over the bound at the slow corner is split: a copy of its buffer, on
+# the same input, drives the half of its sinks farther from the buffer. The
+# specification allows 60 ps at the typical corner, which read 0.86 of the
+# slow corner's clock slew on the routed t1.
+set split 0
+set upsized 0
+set strong_gate ICGx5_ASAP7_75t_L
+set leaf_worst 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} {
+    continue
+  }
+  set driver [eco_net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set driver_master [[$driver getInst] getMaster]
+  if {![string match BUF* [$driver_master getName]] && ![string match ICG* [$driver_master getName]]} {
+    continue
+  }
+  set worst 0.0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      set sinks {}
+      break
+    }
+    lappend sinks $iterm
+    set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  set leaf_worst [expr {max($leaf_worst, $worst)}]
+  if {$worst < $::env(LLC_ECO_CLOCK_SLEW)} {
+    continue
+  }
+  # A small clock gate is first swapped for the strong one of the SRAM gates
+  if {[string match ICG* [$driver_master getName]] && [$driver_master getName] ne $strong_gate} {
+    set was [$driver_master getName]
+    [$driver getInst] swapMaster [[ord::get_db] findMaster $strong_gate]
+    set driver_master [[$driver getInst] getMaster]
+    set now 0.0
+    foreach iterm $sinks {
+      set now [expr {max($now, [get_property [get_pins "[[$iterm getInst] getName]/CLK"] slew_max])}]
+    }
+    eco_log [format "clock leaf %s: %.1f ps of slew, gate %s to %s: %.1f ps" [$net getName] $worst $was $strong_gate $now]
+    incr upsized
+    set worst $now
+    if {$worst < $::env(LLC_ECO_CLOCK_SLEW)} {
+      continue
+    }
+  }
+  if {[llength $sinks] < 4} {
+    continue
+  }
+  set buffer [$driver getInst]
+  lassign [$buffer getLocation] bx by
+  set far [lsort -real -decreasing -index 1 [lmap iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    list $iterm [expr {abs($x - $bx) + abs($y - $by)}]
+  }]]
+  set moved [lrange $far 0 [expr {[llength $far] / 2 - 1}]]
+  set sx 0
+  set sy 0
+  foreach item $moved {
+    lassign [[[lindex $item 0] getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set name "eco_clock_split_$split"
+  set copy [odb::dbInst_create $block $driver_master $name]
+  $copy setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block "${name}_net"]
+  $new_net setSigType CLOCK
+  # A clock gate's copy takes the same clock, enable and test enable
+  set inputs {}
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      lappend inputs [$iterm getNet]
+    }
+  }
+  [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
+  foreach item $moved {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  global_connect
+  eco_estimate [list $net $new_net {*}$inputs]
+  eco_log [format "clock leaf %s: %.1f ps of slew, %d of %d sinks moved to %s" \
+    [$net getName] $worst [llength $moved] [llength $sinks] $name]
+  incr split
+}
+eco_log [format "worst register clock slew on a leaf before the splits: %.1f ps" $leaf_worst]
+eco_log "$upsized clock gates upsized, $split clock leaves split"
+eco_report "after the clock leaf splits"
+eco_guard "the clock leaf splits"
+
+# 5. Scan shift hold
+# In scan shift every port is timed against tck's mean arrival, and tck
+# reaches the core registers through the test clock mux, about 780 ps at SS
+# on c4 against 390 for clk in functional mode. The 5% derates on that
+# longer tree leave the mesh inputs' capture paths short of hold in shift
+# (c4: -38.3 ps at SS, -28.8 ps at FF), while the same paths have 20 to 70
+# ps of functional setup slack. Each need gets a delay cell on its path, at
+# the input pin whose worst functional setup slack is largest, with the
+# smallest delay that covers the need at both corners. The delay it adds is
+# read on the same path in functional mode (same cells, same corner) and the
+# cell is kept only if the functional setup slack through its pin keeps the
+# setup margin; otherwise the largest delay that keeps it stays.
+set delay_ladder {}
+foreach size {1 2 3 4} {
+  foreach flavour {SL L R} {
+    lappend delay_ladder HB${size}xp67_ASAP7_75t_$flavour
+  }
 }
 
-# Repair hold in this mode's constraints
-# The margin covers the typical corner, which lies between the two read here.
-repair_timing -hold -hold_margin $::env(LLC_ECO_HOLD_MARGIN) -setup_margin $::env(LLC_ECO_SETUP_MARGIN) -verbose
+# Input pins of the cells along the fast corner's path, in path order
+proc eco_path_input_pins {from to} {
+  set paths [find_timing_paths -from $from -to $to -path_delay min -corner fast]
+  if {[llength $paths] == 0} {
+    return {}
+  }
+  set pins {}
+  foreach point [get_property [lindex $paths 0] points] {
+    set pin [get_property $point pin]
+    if {[string first / [get_full_name $pin]] >= 0 && [get_property $pin direction] eq "input"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set delay_count 0
+set partial 0
+set unplaced 0
+set shift_log [open $::env(REPORTS_DIR)/5_2_eco_shift_hold.txt w]
+puts $shift_log "# start end need_slow need_fast pin cell added_slow added_fast setup_after (ps)"
+foreach key [lsort [dict keys $needs]] {
+  lassign $key from_name to_name
+  set from [eco_object $from_name]
+  set to [eco_object $to_name]
+  set slow_before [eco_path_slack $from $to min slow]
+  set fast_before [eco_path_slack $from $to min fast]
+  if {$slow_before eq "" || $fast_before eq "" || [dict get $needs $key base_slow] eq "" || [dict get $needs $key base_fast] eq ""} {
+    puts $shift_log "$from_name $to_name no functional path"
+    incr unplaced
+    continue
+  }
+  # What the path still needs: its shift need less what its functional
+  # slack gained since the start of the session
+  set need_slow [expr {$shift_margin - [dict get $needs $key slow] - ($slow_before - [dict get $needs $key base_slow])}]
+  set need_fast [expr {$shift_margin - [dict get $needs $key fast] - ($fast_before - [dict get $needs $key base_fast])}]
+  if {$need_slow <= 0 && $need_fast <= 0} {
+    puts $shift_log [format "%s %s met by earlier cells" $from_name $to_name]
+    continue
+  }
+  # Pick the input pin with the most functional setup slack through it
+  set best ""
+  set best_slack -1e30
+  foreach pin [eco_path_input_pins $from $to] {
+    set slack [get_property $pin slack_max]
+    if {$slack > $best_slack} {
+      set best $pin
+      set best_slack $slack
+    }
+  }
+  if {$best eq "" || $best_slack < $setup_margin} {
+    puts $shift_log [format "%s %s %.1f %.1f none: best setup slack %.1f" $from_name $to_name $need_slow $need_fast $best_slack]
+    incr unplaced
+    continue
+  }
+  set pin_name [get_full_name $best]
+  set best_inst [eco_pin_inst $best]
+  if {$best_inst eq "NULL"} {
+    error "eco: no instance for $pin_name"
+  }
+  lassign [$best_inst getLocation] px py
+  set name "eco_shift_hold_$delay_count"
+  insert_buffer -buffer_cell [lindex $delay_ladder 0] -load_pins [list $best] \
+    -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]] -buffer_name $name -net_name "${name}_net"
+  # insert_buffer may number the name it is given: the new cell is the
+  # driver of the pin now
+  set inst ""
+  foreach driver [get_pins -of_objects [get_nets -of_objects $best] -filter "direction == output"] {
+    set inst [eco_pin_inst $driver]
+  }
+  if {$inst eq "" || $inst eq "NULL" || ![string match HB* [[$inst getMaster] getName]]} {
+    error "eco: delay cell $name was not inserted at $pin_name"
+  }
+  set name [$inst getName]
+  eco_estimate [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]]
+  # Step up the ladder until the need is met or the setup margin is reached
+  set kept ""
+  set kept_gain {}
+  foreach cell $delay_ladder {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set added_slow [expr {[eco_path_slack $from $to min slow] - $slow_before}]
+    set added_fast [expr {[eco_path_slack $from $to min fast] - $fast_before}]
+    set setup_after [get_property [get_pins $name/A] slack_max]
+    if {$setup_after < $setup_margin} {
+      break
+    }
+    set kept $cell
+    set kept_gain [list $added_slow $added_fast $setup_after]
+    if {$added_slow >= $need_slow && $added_fast >= $need_fast} {
+      break
+    }
+  }
+  if {$kept eq ""} {
+    # Take the cell out again: its loads return to its input net
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {[llength [$out_net getBTerms]] > 0} {
+      error "eco: delay cell $name drives a port"
+    }
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    eco_estimate [list $in_net]
+    puts $shift_log [format "%s %s %.1f %.1f %s none: setup" $from_name $to_name $need_slow $need_fast $pin_name]
+    incr unplaced
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $kept]
+  lassign $kept_gain added_slow added_fast setup_after
+  if {$added_slow < $need_slow || $added_fast < $need_fast} {
+    incr partial
+  }
+  puts $shift_log [format "%s %s %.1f %.1f %s %s %.1f %.1f %.1f" $from_name $to_name $need_slow $need_fast \
+    $pin_name $kept $added_slow $added_fast $setup_after]
+  incr delay_count
+  flush $shift_log
+}
+close $shift_log
+# The timer's worst slack kept a vertex of a cell taken out again (-1204.7 ps
+# at SS on c4, with no path under -100 ps reported): time the design afresh.
+sta::delays_invalid
+eco_log "scan shift hold: $delay_count delay cells ($partial short of their need), $unplaced needs without a place"
+eco_report "after the scan shift hold cells"
+eco_guard "the scan shift hold cells"
+
+# 6. Functional hold, then setup again
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 eco_report "after hold repair"
+# The delay cells of the hold repairs stay: buffer removal is skipped.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -verbose
+eco_report "after the last setup repair"
 
 # Legalize the new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [eco_footprint [lindex [dict get $before $name] 0]] eq [eco_footprint [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
@@ -150,38 +601,58 @@ foreach inst $locked {
 }
 check_placement
 
-# Count the cells that are new, resized or moved
+# Nets whose pins are new, resized or moved
 set new 0
 set resized 0
+set swapped 0
 set moved 0
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set master [[$inst getMaster] getName]
+  set now [list $master {*}[$inst getLocation] [$inst getOrient]]
   if {![dict exists $before $name]} {
     incr new
-  } elseif {[lindex [dict get $before $name] 0] ne [lindex $now 0]} {
+  } elseif {[eco_footprint [lindex [dict get $before $name] 0]] ne [eco_footprint $master]} {
     incr resized
-  } elseif {[dict get $before $name] ne $now} {
+  } elseif {[lrange [dict get $before $name] 1 end] ne [lrange $now 1 end]} {
     incr moved
+  } else {
+    if {[lindex [dict get $before $name] 0] ne $master} {
+      incr swapped
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
   }
 }
-eco_log "$new new, $resized resized and $moved moved cells"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_2_$tag.rpt
+# Nets whose connections changed
+set now_connections [eco_connections]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $name]} {
+    continue
+  }
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [dict get $now_connections $name]} {
+    dict set touched $name $net
+  }
+}
+eco_log "$new new, $resized resized, $moved moved and $swapped threshold voltage swapped cells; [dict size $touched] nets touched"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_2_eco.rpt
 
 if {$::env(LLC_ECO_ROUTE)} {
-  # Route the whole design again from the updated guides, as the detailed
-  # routing stage does. Keeping the wires of the nets that the edits did not
-  # touch does not serve: on t1e (2,986 new cells) the router stood at
-  # 956,841 violations 30% through its first pass, as on c1.
-  set removed 0
-  foreach net [$block getNets] {
+  # Route again only the nets whose pins changed: their wires are removed and
+  # the router routes them from their updated guides around the kept wires.
+  foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr removed
     }
   }
-  eco_log "wires of $removed nets removed"
   set route_args {}
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args OR_SEED -or_seed 1
@@ -191,7 +662,7 @@ if {$::env(LLC_ECO_ROUTE)} {
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_${tag}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_$tag.log \
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
     -drc_report_iter_step 5 -verbose 1 {*}$route_args
   if {![design_is_routed]} {
     error "eco: $mode: the design has unrouted nets"
@@ -199,9 +670,8 @@ if {$::env(LLC_ECO_ROUTE)} {
   eco_log "routed"
   filler_placement $::env(FILL_CELLS)
   check_placement
-
-  # Report the result on its own extraction
-  eco_extract 5_2_${tag}_after
+  eco_extract $::env(RESULTS_DIR)/5_2_eco_after.spef
+  eco_read_spef $::env(RESULTS_DIR)/5_2_eco_after.spef
   eco_report "after routing"
 }
 

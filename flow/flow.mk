@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_MODES = func scan_shift scan_capture mbist
 
-.PHONY: sram-libs synth floorplan place cts route eco eco-finish final
+.PHONY: sram-libs synth floorplan place cts route eco final
 .PHONY: flow-checks check-floorplan check-floorplan-bad flow-ci
 
 # Build run-time SRAM views
@@ -49,34 +49,29 @@ cts: place
 	cd $(FLOW_ROOT) && $(ORFS) cts
 
 route: cts
-	cd $(FLOW_ROOT) && $(ORFS) route
+	cd $(FLOW_ROOT) && $(ORFS) $(FLOW_RESULTS)/5_2_route.odb
 
-final: route
-	cd $(FLOW_ROOT) && $(ORFS) finish
+# ECO stage on the routed database (flow/eco.tcl), in place of the flow's
+# fill stage: a scan shift session writes the hold needs of that mode from
+# the extracted routes, and a functional session makes the edits, routes the
+# nets they touch, places the filler cells and writes 5_3_fillcell.odb, which
+# the final stage reads. LLC_ECO_SHIFT_MARGIN is the hold margin in ps that
+# the scan shift needs are read against.
+LLC_ECO_SHIFT_MARGIN ?= 5
+ECO_RUN = cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=flow/eco.tcl LLC_ECO_IN=5_2_route.odb \
+  LLC_ECO_SPEF=5_2_eco_before.spef LLC_ECO_NEEDS=5_2_eco_shift_needs.txt LLC_ECO_SHIFT_MARGIN=$(LLC_ECO_SHIFT_MARGIN)
 
-# ECO rounds on the routed database (flow/eco.tcl), not part of make final:
-# scan shift hold first, then the functional edits, which route the design
-# again and place the filler cells in place of the flow's fill stage. Their
-# one run (e1, runs/eco_e1.rst) missed setup by 204.8 ps at sign-off, on
-# hold delay cells that the functional round put on fill_data, so the
-# signed-off flow stays without them. make eco FLOW_VARIANT=NAME runs them
-# on a variant whose 5_2_route.odb is routed; make eco-finish then writes
-# its final database and GDS.
-ECO_RUN = cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=flow/eco.tcl
+$(FLOW_RESULTS)/5_2_eco_shift_needs.txt: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_ROOT)/flow/eco.tcl $(wildcard $(FLOW_ROOT)/flow/sdc/*)
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_scan_shift LLC_ECO_MODE=scan_shift
 
-$(FLOW_RESULTS)/5_2_eco_scan_shift.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_ROOT)/flow/eco.tcl $(wildcard $(FLOW_ROOT)/flow/sdc/*)
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_scan_shift LLC_ECO_MODE=scan_shift \
-	  LLC_ECO_IN=5_2_route.odb LLC_ECO_OUT=5_2_eco_scan_shift.odb LLC_ECO_ROUTE=0
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_eco_shift_needs.txt
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_func LLC_ECO_MODE=func LLC_ECO_OUT=5_3_fillcell.odb LLC_ECO_ROUTE=1
 
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_eco_scan_shift.odb $(FLOW_ROOT)/flow/eco_func.tcl $(FLOW_ROOT)/flow/eco_clock.tcl
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_func LLC_ECO_MODE=func \
-	  LLC_ECO_IN=5_2_eco_scan_shift.odb LLC_ECO_OUT=5_3_fillcell.odb LLC_ECO_ROUTE=1
-
-eco:
+eco: route
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile $(FLOW_RESULTS)/5_3_fillcell.odb
 
-eco-finish: eco
-	cd $(FLOW_ROOT) && $(ORFS) do-5_route do-5_route.sdc do-finish gds
+final: eco
+	cd $(FLOW_ROOT) && $(ORFS) finish
 
 # Check the placed design
 flow-checks: place
