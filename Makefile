@@ -94,8 +94,10 @@ early: place
 
 # Whole sign-off on the final layout, then the project's own checks
 # The own checks run after any verdict; the target fails if either fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
+SIGNOFF_ARGS ?=
 signoff: final
-	rc=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full || rc=$$?; \
+	rc=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS) || rc=$$?; \
 	$(MAKE) --no-print-directory -k own-checks || rc=1; \
 	exit $$rc
 

@@ -9,9 +9,10 @@
 #   under the hold margin at either corner, with its start point and slack.
 #   It edits nothing.
 # - LLC_ECO_MODE=func reads the same extraction in functional mode, makes
-#   every edit, legalizes the new and resized cells only, routes again only
-#   the nets whose pins changed, places the filler cells and writes the
-#   database that the final stage reads in place of the flow's fill stage.
+#   every edit, legalizes the new and resized cells only, updates the global
+#   routes of the nets whose pins changed, routes the whole design again,
+#   places the filler cells and writes the database that the final stage
+#   reads in place of the flow's fill stage.
 #
 # The edits of the functional session, in order:
 #   1. threshold voltage swaps on setup misses (same footprint, no routing);
@@ -645,14 +646,23 @@ eco_log "$new new, $resized resized, $moved moved and $swapped threshold voltage
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_2_eco.rpt
 
 if {$::env(LLC_ECO_ROUTE)} {
-  # Route again only the nets whose pins changed: their wires are removed and
-  # the router routes them from their updated guides around the kept wires.
-  foreach net [dict values $touched] {
+  # Route the whole design again from the guides, as the detailed routing
+  # stage does: the global routes of the untouched nets are those of that
+  # stage. Keeping the wires of the untouched nets does not serve: on c4,
+  # with the wires of the 3,956 touched nets removed, the router took 25
+  # minutes for its first pass on 12 threads and stopped in its third with
+  # DRT-1231 on a kept net's pin (u_mbist.bist_cycles[8]$_SDFF_PN0_/SE),
+  # since it computes access points only for the pins of unrouted nets
+  # (0 instance terminals with access points in its pin access report).
+  set removed 0
+  foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr removed
     }
   }
+  eco_log "wires of $removed nets removed ([dict size $touched] nets touched by the edits)"
   set route_args {}
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args OR_SEED -or_seed 1
