@@ -54,8 +54,9 @@ route: cts
 # ECO stage on the routed database (flow/eco.tcl), in place of the flow's
 # fill stage: a scan shift session writes the hold needs of that mode from
 # the extracted routes, and a functional session makes the edits, routes the
-# nets they touch, places the filler cells and writes 5_3_fillcell.odb, which
-# the final stage reads. LLC_ECO_SHIFT_MARGIN is the hold margin in ps that
+# design again and places the filler cells (5_2_eco.odb); a last session
+# swaps threshold voltages on the setup misses of the routed database and
+# writes 5_3_fillcell.odb, which the final stage reads. LLC_ECO_SHIFT_MARGIN is the hold margin in ps that
 # the scan shift needs are read against.
 LLC_ECO_SHIFT_MARGIN ?= 5
 ECO_RUN = cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=flow/eco.tcl LLC_ECO_IN=5_2_route.odb \
@@ -64,8 +65,17 @@ ECO_RUN = cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=flow/eco.tcl LLC_ECO_IN=5_2_
 $(FLOW_RESULTS)/5_2_eco_shift_needs.txt: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_ROOT)/flow/eco.tcl $(wildcard $(FLOW_ROOT)/flow/sdc/*)
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_scan_shift LLC_ECO_MODE=scan_shift
 
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_eco_shift_needs.txt
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_func LLC_ECO_MODE=func LLC_ECO_OUT=5_3_fillcell.odb LLC_ECO_ROUTE=1
+$(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_eco_shift_needs.txt
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_func LLC_ECO_MODE=func LLC_ECO_OUT=5_2_eco.odb LLC_ECO_ROUTE=1
+
+# Threshold voltage swaps on the setup misses of the routed ECO database
+# (flow/eco_setup.tcl), read on the extraction that the functional session
+# wrote after routing; they keep every wire.
+LLC_ECO_SETUP_ROUNDS ?= 4
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_ROOT)/flow/eco_setup.tcl
+	cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_2_eco_setup \
+	  LLC_ECO_IN=5_2_eco.odb LLC_ECO_SPEF=5_2_eco_after.spef LLC_ECO_OUT=5_3_fillcell.odb \
+	  LLC_ECO_SETUP_ROUNDS=$(LLC_ECO_SETUP_ROUNDS)
 
 eco: route
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile $(FLOW_RESULTS)/5_3_fillcell.odb

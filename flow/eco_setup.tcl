@@ -1,0 +1,103 @@
+# Last ECO session on the routed database: threshold voltage swaps on setup
+# misses
+#
+# The routes of the ECO's functional session give other wires than its
+# estimates: on c5 its functional reading went from +5.0 ps of setup at SS
+# before routing to -40.8 ps after (43 endpoints, every one a mesh input's
+# capture path through its scan shift delay cell). This session reads the
+# routed extraction, and each round swaps the data path cells of every path
+# under zero setup slack at SS one flavour faster (RVT to LVT, LVT to SLVT),
+# clock cells, clock gates and registers aside. The flavours share their
+# layout, so no wire changes and the extraction stays that of the routes.
+#
+# Environment: LLC_ECO_IN, LLC_ECO_OUT (file names in RESULTS_DIR),
+# LLC_ECO_SPEF (the extraction of LLC_ECO_IN), LLC_ECO_SETUP_ROUNDS.
+
+set started [clock seconds]
+proc eco_log {text} {
+  puts "eco: setup: $text ([expr {[clock seconds] - $::started}] s)"
+}
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(LLC_ECO_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set ::clock_tree_built 1
+read_sdc $::env(LLC_FLOW_DIR)/sdc/func.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(LLC_ECO_SPEF)
+}
+
+# The database keeps the brackets of bus bits escaped
+proc eco_db_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc eco_setup_report {label} {
+  set text ""
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    append text [format " %s setup %.1f hold %.1f," $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  set misses [llength [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  eco_log "$label:$text $misses setup misses at SS"
+}
+
+eco_setup_report "before"
+set swapped 0
+for {set round 1} {$round <= $::env(LLC_ECO_SETUP_ROUNDS)} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set count 0
+  set seen {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0 || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+      if {[dict exists $seen $inst_name]} {
+        continue
+      }
+      dict set seen $inst_name 1
+      set inst [eco_db_inst $inst_name]
+      if {$inst eq "NULL"} {
+        error "eco: setup: no instance for $name"
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour] || [string match ICG* $master] ||
+          [string match *DFF* $master] || [string match SDF* $master] || [string match clk* $inst_name]} {
+        continue
+      }
+      set target [$db findMaster ${base}_ASAP7_75t_[expr {$flavour eq "R" ? "L" : "SL"}]]
+      if {$target eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $target
+      incr count
+    }
+  }
+  incr swapped $count
+  eco_setup_report "round $round, $count cells swapped one flavour faster"
+  if {$count == 0} {
+    break
+  }
+}
+eco_log "$swapped swaps in all"
+orfs_write_db $::env(RESULTS_DIR)/$::env(LLC_ECO_OUT)
+eco_log "wrote $::env(LLC_ECO_OUT)"
