@@ -11,8 +11,8 @@
 # - LLC_ECO_MODE=func reads the same extraction in functional mode, makes
 #   every edit, legalizes the new and resized cells only, updates the global
 #   routes of the nets whose pins changed, routes the whole design again,
-#   places the filler cells and writes the database that the final stage
-#   reads in place of the flow's fill stage.
+#   places the filler cells and writes the routed ECO database, whose setup
+#   misses flow/eco_setup.tcl then mends by threshold voltage swaps.
 #
 # The edits of the functional session, in order:
 #   1. threshold voltage swaps on setup misses (same footprint, no routing);

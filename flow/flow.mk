@@ -52,12 +52,13 @@ route: cts
 	cd $(FLOW_ROOT) && $(ORFS) $(FLOW_RESULTS)/5_2_route.odb
 
 # ECO stage on the routed database (flow/eco.tcl), in place of the flow's
-# fill stage: a scan shift session writes the hold needs of that mode from
-# the extracted routes, and a functional session makes the edits, routes the
-# design again and places the filler cells (5_2_eco.odb); a last session
-# swaps threshold voltages on the setup misses of the routed database and
-# writes 5_3_fillcell.odb, which the final stage reads. LLC_ECO_SHIFT_MARGIN is the hold margin in ps that
-# the scan shift needs are read against.
+# fill stage when LLC_ECO=1: a scan shift session writes the hold needs of
+# that mode from the extracted routes, and a functional session makes the
+# edits, routes the design again and places the filler cells (5_2_eco.odb);
+# a last session swaps threshold voltages on the setup misses of the routed
+# database and writes 5_3_fillcell.odb, which the final stage reads.
+# LLC_ECO_SHIFT_MARGIN is the hold margin in ps that the scan shift needs are
+# read against.
 LLC_ECO_SHIFT_MARGIN ?= 5
 ECO_RUN = cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=flow/eco.tcl LLC_ECO_IN=5_2_route.odb \
   LLC_ECO_SPEF=5_2_eco_before.spef LLC_ECO_NEEDS=5_2_eco_shift_needs.txt LLC_ECO_SHIFT_MARGIN=$(LLC_ECO_SHIFT_MARGIN)
@@ -80,8 +81,19 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_ROOT)/flow/
 eco: route
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile $(FLOW_RESULTS)/5_3_fillcell.odb
 
+# The ECO stage is off by default: on run c5 its whole route again left the
+# GDS with DRC markers (V1.M2.EN.2, M3.S.6 and others) and 13 M2 shapes of
+# the database missing from it, where the flow's own detailed routing was
+# clean (runs/flow_c5.rst). LLC_ECO=1 puts it in the flow, on a variant of
+# its own (FLOW_VARIANT), since both paths write 5_3_fillcell.odb.
+LLC_ECO ?= 0
+ifeq ($(LLC_ECO),1)
 final: eco
 	cd $(FLOW_ROOT) && $(ORFS) finish
+else
+final: route
+	cd $(FLOW_ROOT) && $(ORFS) route finish
+endif
 
 # Check the placed design
 flow-checks: place

@@ -15,7 +15,9 @@ of commit 340557e. Commit 13bdac1 changed the RTL for two findings with
 failing bench tests (design review R28 to R34), run ``c2`` took it to global
 routing, and commit 14df6c9 retimed it; run ``c3`` is the routed and signed
 run of that RTL. Run ``c4``, the release 1.0 run, adds the credit select of
-commit c388499.
+commit c388499. Run ``c5`` is ``c4``'s clone with the ECO stage of commits
+e39ce56 and e50b941 on its routed database; ``c5i`` is that stage's first
+attempt.
 
 .. list-table::
    :header-rows: 1
@@ -460,3 +462,43 @@ commit c388499.
      - 0
      - 11,241 (55.0%)
      - `Hold repair at global routing and an early compare stage, run c4 <flow_c4.rst>`_
+   * - c5i
+     - c388499; c4's routed database, ECO stage of 6e67543
+     - ECO functional session, reading before routing; routing only the touched nets stopped in the third pass with DRT-1231
+     - +5.0
+     - 0
+     - +10.0
+     - --
+     - 339 after the second pass
+     - 1,935 new cells
+     - `ECO stage on the routed database, run c5 <flow_c5.rst>`_
+   * - c5
+     - the same; c4's routed database, ECO stage of e39ce56 and e50b941
+     - ECO functional session routed again, flow's reading after routing
+     - -40.8
+     - -0.47
+     - +8.4
+     - --
+     - 0
+     - 1,935 new cells
+     - `ECO stage on the routed database, run c5 <flow_c5.rst>`_
+   * - c5
+     - the same
+     - ECO threshold voltage session on the routed database (97 swaps)
+     - -20.0
+     - --
+     - +8.4
+     - --
+     - 0
+     - --
+     - `ECO stage on the routed database, run c5 <flow_c5.rst>`_
+   * - c5
+     - the same
+     - 6_final, make signoff at e50b941 (ECO stage); drc and lvs fail, so make final leaves the stage out
+     - -10.8
+     - -0.01
+     - +2.6 (worst of the functional modes; scan shift -24.8)
+     - --
+     - 0
+     - 76,986 cells, utilization 54.8%
+     - `ECO stage on the routed database, run c5 <flow_c5.rst>`_

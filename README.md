@@ -49,6 +49,27 @@ change only records and documents.
 SRAM timing rests on the kit's typical-only views, so the slack figures are
 estimates where paths touch a macro, and so are the power and IR figures.
 
+### ECO stage on the routed database (run `c5`)
+
+`make final LLC_ECO=1` adds an ECO stage after detailed routing
+(flow/eco.tcl, flow/eco_setup.tcl): threshold voltage swaps, design rule,
+setup and hold repair, stronger clock gates on slow leaves, and delay cells
+for the scan shift hold needs, judged on the extracted routes, then the
+whole design routed again and a last round of threshold voltage swaps. Run
+`c5` ran it on `c4`'s routed database (runs/flow_c5.rst) and `make signoff`
+after it. It is off by default, because its route left the GDS with DRC
+markers and 13 M2 shapes of the database missing from the GDS, which
+`drc` and `lvs` fail, where `c4` was clean. Against `c4`, `c5` read:
+
+| figure | run `c4` | run `c5` (ECO stage) |
+|---|---|---|
+| setup, worst of every mode | -22.3 ps (scan_capture), -17.7 ps on registers, -20.8 ps on `wb_data` | -10.8 ps scan_capture, -2.9 ps func and mbist, one path (`req_valid` into `u_req_port.req_ready`) |
+| hold, func, scan_capture and mbist | -14.4 ps FF (22 endpoints) | passes at every corner |
+| hold, scan shift | -38.3 ps SS (104), -28.8 ps FF (241) | -22.1 ps SS (18), -24.8 ps FF (89), worst on `fill_data` |
+| slew, capacitance, fanout | 32 slew pins at SS | pass at every mode and corner |
+| register clock slew at TT | 66.8 ps on 36 pins | 46.9 ps (own clock report) |
+| `drc`, `lvs` | pass | fail (V1.M2.EN.2 and corner spacing markers; 13 M2 shapes missing from the GDS) |
+
 ## Status
 
 Closed: every unit's RTL at full size, the testbench and its figures, the
@@ -73,6 +94,9 @@ Open, with their causes read on `c4`:
   corner, so no buffer delay gives 30 to 40 ps at all three, and the SRAM
   read paths use the lead (0.3 ps of setup on the spare data macro's read
   on run `c3`).
+- The ECO stage closes most of the timing and design rule misses on run
+  `c5` (above) but breaks `drc` and `lvs`, so `make final` leaves it out
+  until its route is clean.
 - `runs/signoff.csv` still holds run `c1`'s figures, so `record` fails.
 - Three mutants survive the bench (doc/spec.rst, Verification figures).
 
@@ -83,7 +107,7 @@ Open, with their causes read on `c4`:
 lock,design,bench,coverage,mutants`, the unit tests and the models' tests)
 on 8 cores beside the flow through global placement on 7, and then the
 checks of the placed design five at a time. Continuous integration passed
-the last landing in 1,500 s (25 minutes) against the 20-minute aim; global
+the last landing in 1,692 s (28 minutes) against the 20-minute aim; global
 placement alone takes 10 to 16 minutes.
 
 `make signoff` builds to GDS, runs the whole sign-off and then `make
@@ -91,7 +115,9 @@ own-checks` (floorplan and scan targets, the scan shift and four-state reset
 simulations on the final netlist, and the clock report, each with its
 failing case). `make views` writes the hand-off views from that final
 database. Run `c4` took 2 h 25 min of stage time (detailed routing 1 h 06 min) from synthesis to GDS on 8 and 12
-threads, and the whole sign-off 60 minutes on 8 cores.
+threads, and the whole sign-off 60 minutes on 8 cores. The ECO stage of
+run `c5` took 88 minutes on 12 threads, 70 of them in routing the whole
+design again.
 
 Required tools: the installed `signoff` command (the project's sign-off;
 only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the
