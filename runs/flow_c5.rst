@@ -124,7 +124,11 @@ the database of e50b941 (the record it renewed was not committed, since
 
 - Passed: size, placement, structure, design, grid, bench (17 of 17),
   crossings, equiv (6 of 6), coverage, parasitics, corners, power, gatesim
-  (24 of 24), macros, ir, mutants. CLOCKS_LINE
+  (24 of 24), macros, ir, mutants, rtl, exceptions, constrained, sdc.
+- ``clocks``: every item passes, the register clock slew at TT and the port
+  registers at every mode and corner among them (c4: 66.8 ps of clock slew
+  on 36 pins); the check fails only because the pending row written for
+  ``c4`` has nothing left under it.
 - ``electrical``: every slew, capacitance and fanout item passes at every
   mode and corner (c4: 32 slew pins at SS); the check fails only because
   the pending row written for ``c4`` has nothing left under it.

@@ -67,7 +67,7 @@ markers and 13 M2 shapes of the database missing from the GDS, which
 | hold, func, scan_capture and mbist | -14.4 ps FF (22 endpoints) | passes at every corner |
 | hold, scan shift | -38.3 ps SS (104), -28.8 ps FF (241) | -22.1 ps SS (18), -24.8 ps FF (89), worst on `fill_data` |
 | slew, capacitance, fanout | 32 slew pins at SS | pass at every mode and corner |
-| register clock slew at TT | 66.8 ps on 36 pins | 46.9 ps (own clock report) |
+| register clock slew at TT | 66.8 ps on 36 pins | 46.9 ps (own clock report); signoff `clocks` passes every item |
 | `drc`, `lvs` | pass | fail (V1.M2.EN.2 and corner spacing markers; 13 M2 shapes missing from the GDS) |
 
 ## Status
