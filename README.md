@@ -25,7 +25,8 @@ and cause.
 Release 1.0 is commit dd8aaff (tag `v1.0`), built as run `c4`: a fresh
 clone through `make signoff`, `make views` and `signoff run
 signoff/llc_bank.toml --release` (runs/flow_c4.rst). The commits after it
-change only records and documents.
+add the ECO stage, which `make final` leaves out by default, and records
+and documents; `make final` builds the same stages as at dd8aaff.
 
 | target | specification | run `c4` |
 |---|---|---|
