@@ -81,10 +81,11 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_ROOT)/flow/
 eco: route
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile $(FLOW_RESULTS)/5_3_fillcell.odb
 
-# The ECO stage is off by default: on run c5 its whole route again left the
-# GDS with DRC markers (V1.M2.EN.2, M3.S.6 and others) and 13 M2 shapes of
-# the database missing from it, where the flow's own detailed routing was
-# clean (runs/flow_c5.rst). LLC_ECO=1 puts it in the flow, on a variant of
+# The ECO stage is off by default: on run c5 its whole route again left
+# corner spacing misses between nets on M2 to M5 (signoff routing), DRC
+# markers (V1.M2.EN.2, M3.S.6 and others) and 13 M2 shapes of the database
+# missing from the GDS, where the flow's own detailed routing was clean
+# (runs/flow_c5.rst). LLC_ECO=1 puts it in the flow, on a variant of
 # its own (FLOW_VARIANT), since both paths write 5_3_fillcell.odb.
 LLC_ECO ?= 0
 ifeq ($(LLC_ECO),1)

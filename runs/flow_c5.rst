@@ -119,8 +119,14 @@ Sign-off
 --------
 
 ``make signoff FLOW_CORES=12 SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` on
-the database of e50b941 (the record it renewed was not committed, since
-``make final`` leaves the ECO stage out). What ``signoff run`` printed:
+the database of e50b941 ended::
+
+    SIGNOFF FAIL llc_bank (not signed off): 22 passed; failed: routing, drc, lvs, clocks, electrical, record; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels
+
+``clocks``, ``electrical`` and ``record`` failed only because ``c4``'s
+pending rows had nothing left under them (``record`` wrote 16 figures, as
+``--record`` does, and compared none). The record it renewed was not
+committed, since ``make final`` leaves the ECO stage out. In detail:
 
 - Passed: size, placement, structure, design, grid, bench (17 of 17),
   crossings, equiv (6 of 6), coverage, parasitics, corners, power, gatesim
@@ -149,6 +155,10 @@ the database of e50b941 (the record it renewed was not committed, since
   those places the database holds a 3 nm M2 segment with zero end extension
   beside a VIA23 (net ``_006671_``: ``VIA23 ( 200640 177003 ) ( 200637 * 0
   )``); that these are the missing shapes was not confirmed.
+- ``routing`` fails 15 of 20 items on corner spacing between nets: 861
+  pairs on M2 (first ``_000009_`` and ``eco_shift_hold_4_net21051`` at
+  161.307 191.763 um), 5,783 on M3, 1,172 on M4 and 70 on M5, which the
+  router's own check, at 0 violations, did not count.
 - ``drc`` fails 7 of 9 items: gds/wires as above, and V1.M2.EN.2 (38,752
   markers in the 157 windows the deck ran on), M3.S.6 (3,457), M2.S.6
   (548), V1.S.3 (15), M4.S.2 (2) and M2.S.2 (1), none of which stock blocks
@@ -172,10 +182,11 @@ Conclusion
 ----------
 
 The ECO stage closes the register setup paths, ``wb_data``, functional hold
-at every corner, the design rules and the register clock slew, and halves
-the scan shift hold misses, but its whole route again breaks ``drc`` and
-``lvs``. ``make final`` therefore leaves it out (``LLC_ECO=1`` puts it in),
+at every corner, the design rules and the register clock slew, and nearly
+halves the worst scan shift hold miss, but its whole route again breaks
+``routing``, ``drc`` and ``lvs``. ``make final`` therefore leaves it out (``LLC_ECO=1`` puts it in),
 the release stays ``c4``'s, and ``signoff/pending`` keeps ``c4``'s rows.
 Next: route the ECO with the detailed routing stage's own script, or find
-the setting that differs, and keep the scan shift delay cells out of the
+the setting that differs (the corner spacing misses suggest a rule the
+ECO session's router did not load), and keep the scan shift delay cells out of the
 design rule repair (a buffer after the delay cell instead of resizing it).

@@ -494,11 +494,11 @@ attempt.
      - `ECO stage on the routed database, run c5 <flow_c5.rst>`_
    * - c5
      - the same
-     - 6_final, make signoff at e50b941 (ECO stage); drc and lvs fail, so make final leaves the stage out
+     - 6_final, make signoff at e50b941 (ECO stage): SIGNOFF FAIL on routing, drc and lvs, so make final leaves the stage out
      - -10.8
      - -0.01
      - +2.6 (worst of the functional modes; scan shift -24.8)
      - --
-     - 0
+     - 0 in the router; corner spacing misses in signoff
      - 76,986 cells, utilization 54.8%
      - `ECO stage on the routed database, run c5 <flow_c5.rst>`_

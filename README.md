@@ -58,9 +58,11 @@ setup and hold repair, stronger clock gates on slow leaves, and delay cells
 for the scan shift hold needs, judged on the extracted routes, then the
 whole design routed again and a last round of threshold voltage swaps. Run
 `c5` ran it on `c4`'s routed database (runs/flow_c5.rst) and `make signoff`
-after it. It is off by default, because its route left the GDS with DRC
-markers and 13 M2 shapes of the database missing from the GDS, which
-`drc` and `lvs` fail, where `c4` was clean. Against `c4`, `c5` read:
+after it, which ended `SIGNOFF FAIL`. It is off by default, because its
+route broke three checks that `c4` passed: `routing` (corner spacing
+between nets on M2 to M5), `drc` (V1.M2.EN.2 and corner spacing markers)
+and `lvs` (13 M2 shapes of the database missing from the GDS). Against
+`c4`, `c5` read:
 
 | figure | run `c4` | run `c5` (ECO stage) |
 |---|---|---|
@@ -69,7 +71,7 @@ markers and 13 M2 shapes of the database missing from the GDS, which
 | hold, scan shift | -38.3 ps SS (104), -28.8 ps FF (241) | -22.1 ps SS (18), -24.8 ps FF (89), worst on `fill_data` |
 | slew, capacitance, fanout | 32 slew pins at SS | pass at every mode and corner |
 | register clock slew at TT | 66.8 ps on 36 pins | 46.9 ps (own clock report); signoff `clocks` passes every item |
-| `drc`, `lvs` | pass | fail (V1.M2.EN.2 and corner spacing markers; 13 M2 shapes missing from the GDS) |
+| `routing`, `drc`, `lvs` | pass | fail (corner spacing on M2 to M5; V1.M2.EN.2; 13 M2 shapes missing from the GDS) |
 
 ## Status
 
@@ -96,8 +98,8 @@ Open, with their causes read on `c4`:
   read paths use the lead (0.3 ps of setup on the spare data macro's read
   on run `c3`).
 - The ECO stage closes most of the timing and design rule misses on run
-  `c5` (above) but breaks `drc` and `lvs`, so `make final` leaves it out
-  until its route is clean.
+  `c5` (above) but breaks `routing`, `drc` and `lvs`, so `make final`
+  leaves it out until its route is clean.
 - `runs/signoff.csv` still holds run `c1`'s figures, so `record` fails.
 - Three mutants survive the bench (doc/spec.rst, Verification figures).
 
