@@ -123,6 +123,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # which sign-off also reads, lies between the two read in the flow.
 export LLC_ECO_HOLD_MARGIN = 10
 export LLC_ECO_SETUP_MARGIN = 5
+# Functional setup margin that a scan shift delay cell must leave on its
+# path (flow/eco.tcl, step 5)
+export LLC_ECO_SHIFT_SETUP_MARGIN = 12
 # Slew and capacitance margin, percent of the library limits
 export LLC_ECO_SLEW_MARGIN = 10
 # Clock leaves with a sink slew above this, in ps at either corner, are split.

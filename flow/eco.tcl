@@ -27,7 +27,7 @@
 # RESULTS_DIR), LLC_ECO_NEEDS (the scan shift needs file), LLC_ECO_SPEF (the
 # extraction of LLC_ECO_IN), LLC_ECO_ROUTE (1: route, fill and extract again),
 # margins in ps: LLC_ECO_HOLD_MARGIN, LLC_ECO_SETUP_MARGIN,
-# LLC_ECO_SHIFT_MARGIN; LLC_ECO_SLEW_MARGIN (percent of the library limits);
+# LLC_ECO_SHIFT_MARGIN, LLC_ECO_SHIFT_SETUP_MARGIN; LLC_ECO_SLEW_MARGIN (percent of the library limits);
 # LLC_ECO_CLOCK_SLEW (ps at the slow corner).
 
 set mode $::env(LLC_ECO_MODE)
@@ -320,11 +320,22 @@ eco_report "after the threshold voltage swaps"
 # 2. Design rules on the routed parasitics
 # On c4 16 nets, each from a hold delay cell at an input port to the port's
 # buffer, were over the slew limit at SS (worst 410 ps against 320).
+# The delay cells of the earlier hold repairs are held: on c5 this repair
+# resized the delay cells on those 16 nets into BUFx2 (hold19717 on
+# fill_data[71]), and the fill inputs then missed scan shift hold by up to
+# 24.8 ps at FF. Held, the repair buffers their nets instead.
+proc eco_delay_cells {} {
+  return [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_*" *]
+}
+set held [eco_delay_cells]
+set_dont_touch $held
+eco_log "[llength $held] delay cells held through design rule and setup repair"
 repair_design -slew_margin $::env(LLC_ECO_SLEW_MARGIN) -cap_margin $::env(LLC_ECO_SLEW_MARGIN) -verbose
 eco_report "after design rule repair"
 
 # 3. Setup with sizing and buffering
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -verbose
+unset_dont_touch $held
 eco_report "after setup repair"
 
 # 4. Clock leaf slew
@@ -442,6 +453,11 @@ eco_guard "the clock leaf splits"
 # read on the same path in functional mode (same cells, same corner) and the
 # cell is kept only if the functional setup slack through its pin keeps the
 # setup margin; otherwise the largest delay that keeps it stays.
+# The setup margin of these cells is larger than that of the repairs: on c5
+# the paths through them read up to 40 ps slower on the routes than on their
+# Steiner estimates, and req_valid into u_req_port.req_ready, at +5.0 ps here,
+# read -2.9 ps in func and -10.8 ps in scan_capture at sign-off.
+set shift_setup_margin $::env(LLC_ECO_SHIFT_SETUP_MARGIN)
 set delay_ladder {}
 foreach size {1 2 3 4} {
   foreach flavour {SL L R} {
@@ -499,7 +515,7 @@ foreach key [lsort [dict keys $needs]] {
       set best_slack $slack
     }
   }
-  if {$best eq "" || $best_slack < $setup_margin} {
+  if {$best eq "" || $best_slack < $shift_setup_margin} {
     puts $shift_log [format "%s %s %.1f %.1f none: best setup slack %.1f" $from_name $to_name $need_slow $need_fast $best_slack]
     incr unplaced
     continue
@@ -532,7 +548,7 @@ foreach key [lsort [dict keys $needs]] {
     set added_slow [expr {[eco_path_slack $from $to min slow] - $slow_before}]
     set added_fast [expr {[eco_path_slack $from $to min fast] - $fast_before}]
     set setup_after [get_property [get_pins $name/A] slack_max]
-    if {$setup_after < $setup_margin} {
+    if {$setup_after < $shift_setup_margin} {
       break
     }
     set kept $cell
@@ -583,7 +599,12 @@ eco_guard "the scan shift hold cells"
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 eco_report "after hold repair"
 # The delay cells of the hold repairs stay: buffer removal is skipped.
+# Every delay cell, old and new, is held again, so that setup repair cannot
+# size away what hold and scan shift need.
+set held [eco_delay_cells]
+set_dont_touch $held
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -verbose
+unset_dont_touch $held
 eco_report "after the last setup repair"
 
 # Legalize the new and resized cells only
@@ -680,11 +701,19 @@ if {$::env(LLC_ECO_ROUTE)} {
   eco_log "routed"
   filler_placement $::env(FILL_CELLS)
   check_placement
+}
+
+report_design_area
+# The database is written before the extraction, since extract_parasitics
+# drops the router's patches from the wires: on c5, written after it, the
+# layout lost them all, and sign-off's routing check found 30,892 M2 min area
+# and 7,888 corner spacing misses, its drc V1.M2.EN.2 and M3.S.6 markers, and
+# its lvs 13 M2 shapes missing from the GDS, where the router had ended with
+# 0 violations.
+orfs_write_db $::env(RESULTS_DIR)/$::env(LLC_ECO_OUT)
+eco_log "wrote $::env(LLC_ECO_OUT)"
+if {$::env(LLC_ECO_ROUTE)} {
   eco_extract $::env(RESULTS_DIR)/5_2_eco_after.spef
   eco_read_spef $::env(RESULTS_DIR)/5_2_eco_after.spef
   eco_report "after routing"
 }
-
-report_design_area
-orfs_write_db $::env(RESULTS_DIR)/$::env(LLC_ECO_OUT)
-eco_log "wrote $::env(LLC_ECO_OUT)"

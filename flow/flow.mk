@@ -58,8 +58,9 @@ route: cts
 # a last session swaps threshold voltages on the setup misses of the routed
 # database and writes 5_3_fillcell.odb, which the final stage reads.
 # LLC_ECO_SHIFT_MARGIN is the hold margin in ps that the scan shift needs are
-# read against.
-LLC_ECO_SHIFT_MARGIN ?= 5
+# read against: at 5 on c5, the edits and the new routes took paths that had
+# passed by a few ps (the fill inputs) below zero.
+LLC_ECO_SHIFT_MARGIN ?= 10
 ECO_RUN = cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=flow/eco.tcl LLC_ECO_IN=5_2_route.odb \
   LLC_ECO_SPEF=5_2_eco_before.spef LLC_ECO_NEEDS=5_2_eco_shift_needs.txt LLC_ECO_SHIFT_MARGIN=$(LLC_ECO_SHIFT_MARGIN)
 
