@@ -128,6 +128,11 @@ export LLC_ECO_SETUP_MARGIN = 5
 export LLC_ECO_SHIFT_SETUP_MARGIN = 12
 # Slew and capacitance margin, percent of the library limits
 export LLC_ECO_SLEW_MARGIN = 10
+# A delay cell whose loads see more slew than this, in ps at either corner,
+# gets a buffer beside it (flow/eco.tcl, step 2): the limit is 320 ps at SS,
+# and the 16 such nets of c4 read 330 to 410 ps.
+export LLC_ECO_DELAY_SLEW = 250
+export LLC_ECO_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # Clock leaves with a sink slew above this, in ps at either corner, are split.
 # The specification allows 60 ps at the typical corner, and the routed t1
 # read about 0.86 of the slow corner's clock slew there, so 65 ps at the slow

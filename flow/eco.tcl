@@ -320,22 +320,71 @@ eco_report "after the threshold voltage swaps"
 # 2. Design rules on the routed parasitics
 # On c4 16 nets, each from a hold delay cell at an input port to the port's
 # buffer, were over the slew limit at SS (worst 410 ps against 320).
-# The delay cells of the earlier hold repairs are held: on c5 this repair
-# resized the delay cells on those 16 nets into BUFx2 (hold19717 on
+# The delay cells of the earlier hold repairs keep their delay: on c5 this
+# repair resized the delay cells on those 16 nets into BUFx2 (hold19717 on
 # fill_data[71]), and the fill inputs then missed scan shift hold by up to
-# 24.8 ps at FF. Held, the repair buffers their nets instead.
+# 24.8 ps at FF. Held, with the repair left to buffer their nets, 26 slew
+# misses stayed (the first try of c6), since its buffers went near the loads
+# and the weak delay cell still drove the long wire. So a delay cell whose
+# loads see more than LLC_ECO_DELAY_SLEW first gets a buffer beside it that
+# drives all its loads, and the delay cells are then held through the repair.
 proc eco_delay_cells {} {
   return [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_*" *]
 }
+set delay_buffers 0
+foreach cell [eco_delay_cells] {
+  set name [get_full_name $cell]
+  set inst [eco_db_inst $name]
+  set out_net [[$inst findITerm Y] getNet]
+  if {$out_net eq "NULL" || [llength [$out_net getBTerms]] > 0} {
+    continue
+  }
+  set loads {}
+  set worst 0.0
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lappend loads $pin
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= $::env(LLC_ECO_DELAY_SLEW) || [llength $loads] == 0} {
+    continue
+  }
+  lassign [$inst getLocation] px py
+  set buffer_name "eco_delay_buffer_$delay_buffers"
+  insert_buffer -buffer_cell $::env(LLC_ECO_DELAY_BUFFER) -load_pins $loads \
+    -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]] -buffer_name $buffer_name -net_name "${buffer_name}_net"
+  set new_driver ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      set new_driver [$iterm getInst]
+    }
+  }
+  if {$new_driver eq "" || ![string match BUF* [[$new_driver getMaster] getName]]} {
+    error "eco: no buffer was inserted after $name"
+  }
+  eco_estimate [list $out_net [[$new_driver findITerm Y] getNet]]
+  set now 0.0
+  foreach pin $loads {
+    set now [expr {max($now, [get_property $pin slew_max])}]
+  }
+  eco_log [format "delay cell %s: %.1f ps of slew on %d loads, buffered by %s: %.1f ps" $name $worst [llength $loads] [$new_driver getName] $now]
+  incr delay_buffers
+}
+eco_log "$delay_buffers delay cells buffered"
 set held [eco_delay_cells]
 set_dont_touch $held
-eco_log "[llength $held] delay cells held through design rule and setup repair"
+eco_log "[llength $held] delay cells held through design rule repair"
 repair_design -slew_margin $::env(LLC_ECO_SLEW_MARGIN) -cap_margin $::env(LLC_ECO_SLEW_MARGIN) -verbose
+unset_dont_touch $held
 eco_report "after design rule repair"
 
 # 3. Setup with sizing and buffering
+# The delay cells are free here: held, setup stayed at -9.0 ps at SS on the
+# first try of c6, against 0.8 ps on c5 with them free.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -verbose
-unset_dont_touch $held
 eco_report "after setup repair"
 
 # 4. Clock leaf slew
