@@ -9,6 +9,13 @@ specification. Every figure in these notes names the run that measured it.
 Run ``c4`` is the release 1.0 run, a clean ``make signoff`` of commit
 dd8aaff (RTL c388499), and every figure is from it.
 
+Since commit f021be1 ``make final`` adds an ECO stage after detailed
+routing, and run ``c6`` (runs/flow_c6.rst) built it on ``c4``'s routed
+database with the same RTL, outline, pins and clock tree. The ECO moves
+timing and cell counts but no port, pin or macro, so the views' shapes and
+pin order stay as described here. The timing figures of these notes are
+still ``c4``'s; where ``c6`` differs it is said below.
+
 Views
 -----
 
@@ -693,7 +700,11 @@ outputs and 17.7 ps inside the block, and hold by up to 14.4 ps (FF) inside
 the block and, in ``scan_shift``, by 38.3 ps (SS) from the inputs (worst
 ``rsp_ready``) and 11.7 ps (FF) on the ``apb_prdata`` outputs. Its ``clk``
 port registers lie at most 28.8 ps (FF) from the mean clock arrival in every
-mode, within the 46.85 ps that the specification allows.
+mode, within the 46.85 ps that the specification allows. Run ``c6`` misses
+setup at SS by 3.1 ps in func on ``req_valid`` and 11.6 ps in
+``scan_capture``, passes hold in func, ``scan_capture`` and ``mbist``, and
+misses hold in ``scan_shift`` by up to 20.6 ps (FF) from the inputs (worst
+``scan_in[0]``); no output misses hold in any mode.
 
 Power
 -----

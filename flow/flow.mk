@@ -82,13 +82,13 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_ROOT)/flow/
 eco: route
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile $(FLOW_RESULTS)/5_3_fillcell.odb
 
-# The ECO stage is off by default: on run c5 its whole route again left
-# corner spacing misses between nets on M2 to M5 (signoff routing), DRC
-# markers (V1.M2.EN.2, M3.S.6 and others) and 13 M2 shapes of the database
-# missing from the GDS, where the flow's own detailed routing was clean
-# (runs/flow_c5.rst). LLC_ECO=1 puts it in the flow, on a variant of
-# its own (FLOW_VARIANT), since both paths write 5_3_fillcell.odb.
-LLC_ECO ?= 0
+# The ECO stage is on by default since run c6, whose ECO database passed
+# sign-off's routing, drc and lvs once the stage wrote its database before
+# extracting it (runs/flow_c6.rst). LLC_ECO=0 builds the stages of release
+# 1.0 (dd8aaff) instead: the flow's own fill stage after detailed routing.
+# Both paths write 5_3_fillcell.odb, so switching needs a variant of its own
+# (FLOW_VARIANT) or a clean results folder.
+LLC_ECO ?= 1
 ifeq ($(LLC_ECO),1)
 final: eco
 	cd $(FLOW_ROOT) && $(ORFS) finish

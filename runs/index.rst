@@ -17,7 +17,8 @@ routing, and commit 14df6c9 retimed it; run ``c3`` is the routed and signed
 run of that RTL. Run ``c4``, the release 1.0 run, adds the credit select of
 commit c388499. Run ``c5`` is ``c4``'s clone with the ECO stage of commits
 e39ce56 and e50b941 on its routed database; ``c5i`` is that stage's first
-attempt.
+attempt. Run ``c6`` is the same clone with the ECO stage of commit f021be1,
+which writes its database before extracting it.
 
 .. list-table::
    :header-rows: 1
@@ -502,3 +503,33 @@ attempt.
      - 0 in the router; corner spacing misses in signoff
      - 76,986 cells, utilization 54.8%
      - `ECO stage on the routed database, run c5 <flow_c5.rst>`_
+   * - c6
+     - the same; c4's routed database, ECO stage of f021be1
+     - ECO functional session routed again, flow's reading after routing
+     - -40.8
+     - -0.37
+     - +7.3
+     - --
+     - 0
+     - 1,959 new cells
+     - `ECO stage with a clean route, run c6 <flow_c6.rst>`_
+   * - c6
+     - the same
+     - ECO threshold voltage session on the routed database (59 swaps)
+     - -20.4
+     - --
+     - +7.3
+     - --
+     - 0
+     - --
+     - `ECO stage with a clean route, run c6 <flow_c6.rst>`_
+   * - c6
+     - the same
+     - 6_final, make signoff at f021be1: SIGNOFF FAIL only on slack and on c4's pending rows; routing, drc and lvs pass
+     - -11.6
+     - -0.02
+     - +7.3 (worst of the functional modes; scan shift -20.6)
+     - --
+     - 0; signoff routing passes
+     - 77,010 cells, utilization 55.2%
+     - `ECO stage with a clean route, run c6 <flow_c6.rst>`_

@@ -8,70 +8,67 @@ whose corrected errors pass a threshold. It is built in ASAP7 at 1.067 GHz
 production test through an IEEE 1149.1 TAP (March C- memory BIST and 16 scan
 chains).
 
-<img src="runs/route_c4.png" width="320" alt="routed layout of run c4">
+<img src="runs/route_c6.png" width="320" alt="routed layout of run c6">
 
-*Run `c4` after detailed routing: data macros in MY/R0 pairs along the south
-edge, tag and spare macros in the north band, signal wires in colour.*
+*Run `c6` after its ECO stage's detailed routing: data macros in MY/R0 pairs
+along the south edge, tag and spare macros in the north band, signal wires
+in colour.*
 
 ## Targets and results
 
-**Release 1.0 is not signed off.** Its `make signoff` ended `SIGNOFF OPEN`
-(25 checks passed; slack, clocks, electrical and record open), and the
-release run `signoff run --release` ended `SIGNOFF FAIL` on the same four,
-since the release bars allow no open item. Every own check passed except the
-clock report. Every miss stands in `signoff/pending` with its best figure
-and cause.
+**Nothing is signed off yet.** Release 1.0 (commit dd8aaff, tag `v1.0`,
+run `c4`: a fresh clone through `make signoff`, `make views` and `signoff
+run signoff/llc_bank.toml --release`, runs/flow_c4.rst) ended `SIGNOFF
+OPEN` (25 checks passed; slack, clocks, electrical and record open), and its
+release run `SIGNOFF FAIL` on the same four.
 
-Release 1.0 is commit dd8aaff (tag `v1.0`), built as run `c4`: a fresh
-clone through `make signoff`, `make views` and `signoff run
-signoff/llc_bank.toml --release` (runs/flow_c4.rst). The commits after it
-add the ECO stage, which `make final` leaves out by default, and records
-and documents; `make final` builds the same stages as at dd8aaff.
+Since commit f021be1 the flow adds an ECO stage on the routed database
+(below), and `make final` runs it by default. Its run `c6` (runs/flow_c6.rst)
+is `c4`'s routed database through that stage and `make signoff`, which
+ended `SIGNOFF FAIL` with 25 checks passed: `slack` stays open, and
+`clocks`, `electrical` and `record` failed only because `c4`'s pending rows
+had nothing left under them, so those rows are removed. `c6` is not a
+release: its views were not rebuilt and no release run was made. Every
+miss stands in `signoff/pending` with its best figure and cause.
 
-| target | specification | run `c4` |
-|---|---|---|
-| read bandwidth, sustained hits with the scrubber on | at least 34.0 GB/s | 34.12 GB/s (signoff `bench`) |
-| read-hit latency, first beat | at most 8 cycles | 7 cycles, both slot phases |
-| March C- through the TAP | at most 25,000 cycles | 22,779 core cycles, also on the final netlist (`gatesim`, 24 of 24); 1,069 `tck` cycles |
-| cells | about 50,000 (the limits allow 100,000) | 70,025 at synthesis, 63,509 logic cells without buffers and ties; 75,051 placed |
-| setup slack, every mode and corner | not negative | -17.7 ps on registers (func SS, 42 endpoints, the tag compare from the corrected entries); -20.8 ps on `wb_data` (11); -22.3 ps scan_capture |
-| hold slack, functional modes | not negative | passes at SS; -2.1 ps TT (2 endpoints), -14.4 ps FF (22) |
-| hold slack, scan shift | not negative | -38.3 ps SS (104 endpoints), -28.8 ps FF (241), on the mesh inputs |
-| port registers from the mean clock arrival | within 46 ps at every corner | pass at every mode and corner (signoff `clocks`) |
-| clock slew | at most 60 ps at TT | 66.8 ps on 36 of 13,009 register clock pins |
-| SRAM clock lead | 30 to 40 ps | 39.4 to 61.1 ps at SS, 28.8 to 42.6 ps at FF (own clock report); 13 of 14 macros outside at SS |
-| slew, capacitance, fanout | Liberty's limits; fanout at most 32 | 32 pins over the slew limit at SS (worst 410 ps); capacitance and fanout pass |
-| routing | no signal above M7, clean | 0 overflow, 0 router violations; `routing`, `drc`, `lvs` pass |
-| power, static IR drop | drop at most 2.4% per rail | 48.8 mW at TT on the workload; VDD 1.41%, VSS 2.14% |
-| equivalence, RTL checks | clean | `equiv` 6 of 6, `rtl` pass |
-| coverage, mutants | 90% of lines and branches | 97.7% and 95.2%; mutants 93% and 95% killed |
-| die area | at most 78,300 um2 (goal) | 78,253 um2, utilization 55.0% |
+| target | specification | run `c4` (release 1.0) | run `c6` (ECO stage, f021be1) |
+|---|---|---|---|
+| read bandwidth, sustained hits with the scrubber on | at least 34.0 GB/s | 34.12 GB/s (signoff `bench`) | 34.12 GB/s (signoff `bench`) |
+| read-hit latency, first beat | at most 8 cycles | 7 cycles, both slot phases | 7 cycles (signoff `bench`) |
+| March C- through the TAP | at most 25,000 cycles | 22,779 core cycles, also on the final netlist (`gatesim`, 24 of 24); 1,069 `tck` cycles | `gatesim` 24 of 24 on its final netlist |
+| cells | about 50,000 (the limits allow 100,000) | 70,025 at synthesis, 63,509 logic cells without buffers and ties; 75,051 placed | 70,011 in signoff's synthesis count, 63,509 logic cells; 77,010 placed |
+| setup slack, every mode and corner | not negative | -17.7 ps on registers (func SS, 42 endpoints); -20.8 ps on `wb_data` (11); -22.3 ps scan_capture | -3.1 ps func and mbist SS (1 endpoint, `req_valid` into `u_req_port.req_ready`); -11.6 ps scan_capture SS (3) |
+| hold slack, functional modes | not negative | passes at SS; -2.1 ps TT (2 endpoints), -14.4 ps FF (22) | passes at every corner (worst +7.3 ps FF) |
+| hold slack, scan shift | not negative | -38.3 ps SS (104 endpoints), -28.8 ps FF (241), on the mesh inputs | -11.1 ps SS (2), -12.6 ps TT (8), -20.6 ps FF (100), on `scan_in` and the mesh inputs |
+| port registers from the mean clock arrival | within 46 ps at every corner | pass at every mode and corner (signoff `clocks`) | pass (signoff `clocks`) |
+| clock slew | at most 60 ps at TT | 66.8 ps on 36 of 13,009 register clock pins | passes (signoff `clocks`) |
+| SRAM clock lead | 30 to 40 ps | 39.4 to 61.1 ps at SS, 28.8 to 42.6 ps at FF (own clock report); 13 of 14 macros outside at SS | 39.3 to 61.0 ps at SS, 29.3 to 41.9 ps at FF (own clock report); 13 of 14 macros outside at SS |
+| slew, capacitance, fanout | Liberty's limits; fanout at most 32 | 32 pins over the slew limit at SS (worst 410 ps); capacitance and fanout pass | pass at every mode and corner |
+| routing | no signal above M7, clean | 0 overflow, 0 router violations; `routing`, `drc`, `lvs` pass | 0 router violations; `routing`, `drc`, `lvs` pass |
+| power, static IR drop | drop at most 2.4% per rail | 48.8 mW at TT on the workload; VDD 1.41%, VSS 2.14% | 48.9 mW at TT on the workload; VDD 1.43%, VSS 2.16% |
+| equivalence, RTL checks | clean | `equiv` 6 of 6, `rtl` pass | the same |
+| coverage, mutants | 90% of lines and branches | 97.7% and 95.2%; mutants 93% and 95% killed | the same RTL: `coverage` and `mutants` pass |
+| die area | at most 78,300 um2 (goal) | 78,253 um2, utilization 55.0% | 78,253 um2, utilization 55.2% (signoff `placement` figure) |
 
 SRAM timing rests on the kit's typical-only views, so the slack figures are
 estimates where paths touch a macro, and so are the power and IR figures.
 
-### ECO stage on the routed database (run `c5`)
+### ECO stage on the routed database (runs `c5` and `c6`)
 
-`make final LLC_ECO=1` adds an ECO stage after detailed routing
-(flow/eco.tcl, flow/eco_setup.tcl): threshold voltage swaps, design rule,
-setup and hold repair, stronger clock gates on slow leaves, and delay cells
-for the scan shift hold needs, judged on the extracted routes, then the
-whole design routed again and a last round of threshold voltage swaps. Run
-`c5` ran it on `c4`'s routed database (runs/flow_c5.rst) and `make signoff`
-after it, which ended `SIGNOFF FAIL`. It is off by default, because its
-route broke three checks that `c4` passed: `routing` (corner spacing
-between nets on M2 to M5), `drc` (V1.M2.EN.2 and corner spacing markers)
-and `lvs` (13 M2 shapes of the database missing from the GDS). Against
-`c4`, `c5` read:
+`make final` adds an ECO stage after detailed routing (flow/eco.tcl,
+flow/eco_setup.tcl; `LLC_ECO=0` leaves it out and builds release 1.0's
+stages). Judged on the extracted routes, it swaps threshold voltages on
+setup misses, puts a buffer beside each delay cell that drives a slow net,
+repairs design rules, setup and hold, puts stronger clock gates on slow
+leaves, and adds delay cells for the scan shift hold needs where the
+functional setup slack pays for them. It then routes the whole design
+again, writes the database, and a last session swaps threshold voltages on
+the setup misses of the routed database.
 
-| figure | run `c4` | run `c5` (ECO stage) |
-|---|---|---|
-| setup, worst of every mode | -22.3 ps (scan_capture), -17.7 ps on registers, -20.8 ps on `wb_data` | -10.8 ps scan_capture, -2.9 ps func and mbist, one path (`req_valid` into `u_req_port.req_ready`) |
-| hold, func, scan_capture and mbist | -14.4 ps FF (22 endpoints) | passes at every corner |
-| hold, scan shift | -38.3 ps SS (104), -28.8 ps FF (241) | -22.1 ps SS (18), -24.8 ps FF (89), worst on `fill_data` |
-| slew, capacitance, fanout | 32 slew pins at SS | pass at every mode and corner |
-| register clock slew at TT | 66.8 ps on 36 pins | 46.9 ps (own clock report); signoff `clocks` passes every item |
-| `routing`, `drc`, `lvs` | pass | fail (corner spacing on M2 to M5; V1.M2.EN.2; 13 M2 shapes missing from the GDS) |
+Its first full run, `c5` (runs/flow_c5.rst), broke `routing`, `drc` and
+`lvs`: the session extracted the new routes before writing its database,
+and the extraction dropped the router's min area patches from every wire.
+`c6` writes the database first, and all three pass.
 
 ## Status
 
@@ -82,25 +79,24 @@ the scan chains and memory BIST, the hand-off views (`make views`), the
 integration notes and the test note, and the project's own checks, each seen
 to fail on a bad input.
 
-Open, with their causes read on `c4`:
+Open, with their causes read on `c6` (the default flow):
 
-- Setup: the tag compare from the corrected tag entries into the pending
-  write entry (-17.7 ps), `wb_data` behind its beat select (-20.8 ps), the
-  tag macros' addresses, and the credit count from `rsp_ready`, which
-  synthesis still forms as an adder with the departure in it.
-- Hold: the mesh inputs in scan shift (-38.3 ps), which the hold repair
-  after global routing leaves out because their capture paths lack the
-  setup slack; small misses at TT and FF on scan inputs.
-- Slew: 16 nets from a hold delay cell to an input port buffer (32 pins),
-  and 36 register clock pins over 60 ps at TT.
+- Setup: `req_valid` into `u_req_port.req_ready` (-3.1 ps func, -11.6 ps
+  scan_capture), which carries two scan shift delay cells, and `rsp_ready`
+  into the credit count in scan_capture (-4.8 ps).
+- Scan shift hold: `scan_in[0]` and `scan_in[3]` into the first flops of
+  their chains, which functional mode does not time, so the ECO stage gives
+  them no delay cell; and at FF the mesh inputs (68 `req_data` endpoints,
+  worst -11.9 ps), whose delay cells must leave 12 ps of functional setup.
+  tck reaches the core registers through the test clock mux about 780 ps
+  at SS against 390 for clk (read on `c4`), and the derates on that longer
+  tree make the gap.
 - The SRAM clock lead lies above 40 ps at SS. The lead scales with the
   corner, so no buffer delay gives 30 to 40 ps at all three, and the SRAM
   read paths use the lead (0.3 ps of setup on the spare data macro's read
   on run `c3`).
-- The ECO stage closes most of the timing and design rule misses on run
-  `c5` (above) but breaks `routing`, `drc` and `lvs`, so `make final`
-  leaves it out until its route is clean.
-- `runs/signoff.csv` still holds run `c1`'s figures, so `record` fails.
+- `runs/signoff.csv` holds run `c6`'s figures (`--record`), which the next
+  `make signoff` compares against.
 - Three mutants survive the bench (doc/spec.rst, Verification figures).
 
 ## Building
@@ -110,7 +106,7 @@ Open, with their causes read on `c4`:
 lock,design,bench,coverage,mutants`, the unit tests and the models' tests)
 on 8 cores beside the flow through global placement on 7, and then the
 checks of the placed design five at a time. Continuous integration passed
-the last landing in 1,692 s (28 minutes) against the 20-minute aim; global
+the last landing in 1,687 s (28 minutes) against the 20-minute aim; global
 placement alone takes 10 to 16 minutes.
 
 `make signoff` builds to GDS, runs the whole sign-off and then `make
@@ -119,8 +115,10 @@ simulations on the final netlist, and the clock report, each with its
 failing case). `make views` writes the hand-off views from that final
 database. Run `c4` took 2 h 25 min of stage time (detailed routing 1 h 06 min) from synthesis to GDS on 8 and 12
 threads, and the whole sign-off 60 minutes on 8 cores. The ECO stage of
-run `c5` took 88 minutes on 12 threads, 70 of them in routing the whole
-design again.
+run `c6` took 96 minutes on 12 threads (the scan shift session 4, the
+functional session 89, 60 of them in routing the whole design again, and
+the threshold voltage session 2), and its whole sign-off 43 minutes on 12
+cores.
 
 Required tools: the installed `signoff` command (the project's sign-off;
 only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the
