@@ -180,4 +180,8 @@ Open after this run
   230 ps of it; by the 5% derates, early and late, that is about 23 ps of
   the hold gap, an estimate that no run has measured. A shorter test clock
   path is a change to the tree, not to the ECO.
-- The views were not rebuilt for this run.
+- ``make views -j3`` then rebuilt the hand-off views from this run's final
+  database in 10 minutes and passed its own view checks (exit 0). The
+  integration notes still give ``c4``'s timing model comparison; this
+  run's is in ``build/flow/views/base/model_comparison.rst`` and was not
+  read into the notes. No release run (``signoff run --release``) was made.

@@ -28,7 +28,8 @@ is `c4`'s routed database through that stage and `make signoff`, which
 ended `SIGNOFF FAIL` with 25 checks passed: `slack` stays open, and
 `clocks`, `electrical` and `record` failed only because `c4`'s pending rows
 had nothing left under them, so those rows are removed. `c6` is not a
-release: its views were not rebuilt and no release run was made. Every
+release: `make views` rebuilt its views from its final database and
+passed its own view checks, but no release run was made. Every
 miss stands in `signoff/pending` with its best figure and cause.
 
 | target | specification | run `c4` (release 1.0) | run `c6` (ECO stage, f021be1) |
