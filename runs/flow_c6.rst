@@ -148,6 +148,16 @@ SRAM lead only; every port register, clock slew and scope item passes::
 The scan shift row shows the test clock's path: 780.2 ps of mean insertion
 at SS against 391.9 ps for clk in func.
 
+After the commit that removed those rows and renewed the record, ``signoff
+run signoff/llc_bank.toml -j 8 -D variant=base --only
+clocks,electrical,record,slack`` on the same final database ended::
+
+    SIGNOFF PARTIAL llc_bank (not signed off): 3 passed; open: slack; not run: (the other checks)
+
+with ``clocks`` 38 of 38, ``electrical`` 37 of 37 and ``record`` 4 of 4
+passing and ``slack`` open under its pending row. A whole ``make signoff``
+with the new pending file and record was not run.
+
 Figures against c4 and c5
 -------------------------
 

@@ -27,7 +27,10 @@ Since commit f021be1 the flow adds an ECO stage on the routed database
 is `c4`'s routed database through that stage and `make signoff`, which
 ended `SIGNOFF FAIL` with 25 checks passed: `slack` stays open, and
 `clocks`, `electrical` and `record` failed only because `c4`'s pending rows
-had nothing left under them, so those rows are removed. `c6` is not a
+had nothing left under them, so those rows are removed. A rerun of
+those three checks and `slack` alone, with the rows removed and the record
+renewed, passed the three and left `slack` open under its row; a whole
+`make signoff` with them was not run. `c6` is not a
 release: `make views` rebuilt its views from its final database and
 passed its own view checks, but no release run was made. Every
 miss stands in `signoff/pending` with its best figure and cause.
