@@ -124,8 +124,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export LLC_ECO_HOLD_MARGIN = 10
 export LLC_ECO_SETUP_MARGIN = 5
 # Functional setup margin that a scan shift delay cell must leave on its
-# path (flow/eco.tcl, step 5)
-export LLC_ECO_SHIFT_SETUP_MARGIN = 12
+# path (flow/eco.tcl, step 5). The same port paths read about 8 ps less in
+# scan capture at sign-off (c6: req_valid into u_req_port.req_ready -3.1 ps
+# in func, -11.6 ps in scan_capture), which the functional session does not
+# time.
+export LLC_ECO_SHIFT_SETUP_MARGIN = 20
 # Slew and capacitance margin, percent of the library limits
 export LLC_ECO_SLEW_MARGIN = 10
 # A delay cell whose loads see more slew than this, in ps at either corner,

@@ -38,6 +38,49 @@ proc eco_log {text} {
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
+
+# Clock gates in scan shift
+# The kit's ICG arcs from CLK to GCLK carry the condition (ENA) + (!ENA * SE),
+# and OpenSTA passes no edge through a gate whose SE the scan shift
+# constraints hold at 1, so every gated register went untimed in that mode
+# here (c4's routed database: no path from scan_in[0] into the first flop of
+# its chain, which sign-off reads at -20.4 ps at FF). Sign-off drops the
+# condition, and so does this stage, in copies of the sequential libraries.
+set eco_liberty $::env(OBJECTS_DIR)/eco_liberty
+file mkdir $eco_liberty
+set copies {}
+foreach key [list LIB_FILES {*}[lmap corner $::env(CORNERS) { string toupper ${corner}_LIB_FILES }]] {
+  if {![info exists ::env($key)]} {
+    continue
+  }
+  set files {}
+  foreach path $::env($key) {
+    if {[string match *_SEQ_* [file tail $path]]} {
+      set copy $eco_liberty/[file tail [regsub {\.gz$} $path {}]]
+      if {![dict exists $copies $copy]} {
+        if {[file extension $path] eq ".gz"} {
+          set text [exec gzip -dc $path]
+        } else {
+          set handle [open $path]
+          set text [read $handle]
+          close $handle
+        }
+        set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+        set handle [open $copy w]
+        puts -nonewline $handle $text
+        close $handle
+        dict set copies $copy $count
+        eco_log "[file tail $path]: $count clock gate conditions dropped"
+      }
+      set path $copy
+    }
+    lappend files $path
+  }
+  set ::env($key) $files
+}
+if {![llength [dict keys $copies]] || [tcl::mathop::+ {*}[dict values $copies]] == 0} {
+  error "eco: no clock gate condition found in the sequential libraries"
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(LLC_ECO_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -95,6 +138,86 @@ proc eco_guard {label} {
   }
 }
 
+# Nets that change here are estimated from their Steiner trees. The estimate
+# needs a layer for its cut resistance (the platform's wire values have
+# none): signal nets on M3, clock nets on M5, where the tree was built.
+set_wire_rc -signal -layer M3
+set_wire_rc -clock -layer M5
+
+proc eco_estimate {nets} {
+  foreach net $nets {
+    if {$net ne "NULL"} {
+      est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+  }
+}
+
+# Test clock root
+# The tree builder left a chain of delay buffers (delaybuf_*) on tck's root
+# net, between the branch to the TAP's ungated registers and the branch to
+# the shift gates of the core and APB domains and the TAP's data register
+# gate (c4: 10 BUFx24, 230 ps at SS). The gated branch is the longer one
+# already, so the chain only delays every chain register in shift, and the
+# 5% derates on that path cost the input ports' shift hold about a tenth of
+# it (c6: 100 misses at FF, worst -20.6 ps; 1 miss at -1.1 ps with the chain
+# taken out of c6's database in a timing probe). Take the chain out and let
+# its input net drive its load.
+proc eco_remove_tck_chain {} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [$block findNet tck]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set delay ""
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match delaybuf_* [$inst getName]]} {
+        set delay $inst
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      }
+    }
+    if {$delay ne ""} {
+      lappend chain $delay
+      set net [[$delay findITerm Y] getNet]
+      continue
+    }
+    # Follow a single root buffer down to the chain
+    if {[llength $chain] || [llength $buffers] != 1} {
+      break
+    }
+    set net [[[lindex $buffers 0] findITerm Y] getNet]
+  }
+  if {![llength $chain]} {
+    eco_log "tck root: no delay buffer chain"
+    return
+  }
+  set in_net [[[lindex $chain 0] findITerm A] getNet]
+  set out_net [[[lindex $chain end] findITerm Y] getNet]
+  if {[llength [$out_net getBTerms]] > 0 || [llength [$out_net getITerms]] != 2} {
+    error "eco: the tck delay chain ends on [llength [$out_net getITerms]] pins"
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne [lindex $chain end]} {
+      set load $iterm
+    }
+  }
+  set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+  $load disconnect
+  foreach inst $chain {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  $load connect $in_net
+  eco_estimate [list $in_net]
+  sta::delays_invalid
+  eco_log "tck root: [llength $chain] delay buffers taken out, [$in_net getName] drives $load_name"
+}
+
 # Slack of the worst path between two objects at one corner, in ps
 proc eco_path_slack {from to delay corner} {
   set paths [find_timing_paths -from $from -to $to -path_delay $delay -corner $corner]
@@ -103,42 +226,6 @@ proc eco_path_slack {from to delay corner} {
   }
   return [get_property [lindex $paths 0] slack]
 }
-
-# ---------------------------------------------------------------------------
-# Scan shift session: the hold needs
-# ---------------------------------------------------------------------------
-if {$mode eq "scan_shift"} {
-  set spef $::env(RESULTS_DIR)/$::env(LLC_ECO_SPEF)
-  eco_extract $spef
-  eco_read_spef $spef
-  eco_report "scan shift on the routed extraction"
-  set margin $::env(LLC_ECO_SHIFT_MARGIN)
-  set out [open $::env(RESULTS_DIR)/$::env(LLC_ECO_NEEDS) w]
-  puts $out "# corner slack_ps startpoint endpoint: scan shift hold under $margin ps, generated by flow/eco.tcl"
-  set count 0
-  foreach corner {slow fast} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max $margin] {
-      puts $out [format "%s %.2f %s %s" $corner [get_property $path slack] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-      incr count
-    }
-  }
-  close $out
-  eco_log "$count scan shift hold needs written to $::env(LLC_ECO_NEEDS)"
-  exit
-}
-
-# ---------------------------------------------------------------------------
-# Functional session
-# ---------------------------------------------------------------------------
-eco_read_spef $::env(RESULTS_DIR)/$::env(LLC_ECO_SPEF)
-# Nets that change here are estimated from their Steiner trees. The estimate
-# needs a layer for its cut resistance (the platform's wire values have
-# none): signal nets on M3, clock nets on M5, where the tree was built.
-set_wire_rc -signal -layer M3
-set_wire_rc -clock -layer M5
-eco_report "before"
 
 # The database instance of a timing name: the database keeps the brackets
 # of bus bits escaped
@@ -166,15 +253,101 @@ proc eco_object {name} {
   return [get_ports $name]
 }
 
+# Delay cells, shortest first
+set delay_ladder {}
+foreach size {1 2 3 4} {
+  foreach flavour {SL L R} {
+    lappend delay_ladder HB${size}xp67_ASAP7_75t_$flavour
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Scan shift session: the hold needs
+# ---------------------------------------------------------------------------
+if {$mode eq "scan_shift"} {
+  set spef $::env(RESULTS_DIR)/$::env(LLC_ECO_SPEF)
+  eco_extract $spef
+  eco_read_spef $spef
+  eco_report "scan shift on the routed extraction"
+  eco_remove_tck_chain
+  eco_report "scan shift after the tck root"
+  set margin $::env(LLC_ECO_SHIFT_MARGIN)
+  set out [open $::env(RESULTS_DIR)/$::env(LLC_ECO_NEEDS) w]
+  puts $out "# corner slack_ps startpoint endpoint: scan shift hold under $margin ps, generated by flow/eco.tcl"
+  set count 0
+  set scan_ends {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      puts $out [format "%s %.2f %s %s" $corner [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      incr count
+      set end [get_property $path endpoint]
+      if {[string match scan_in* [get_full_name [get_property $path startpoint]]] &&
+          [get_property $end is_port] == 0 && [get_property $end lib_pin_name] eq "SI"} {
+        dict set scan_ends [get_full_name $end] $end
+      }
+    }
+  }
+
+  # Delay cells at the chains' first flops
+  # Functional mode does not time a scan input into its chain's first flop,
+  # so the functional session cannot size a delay cell there. Each such need
+  # gets the smallest delay cell at the flop's scan input that meets the
+  # margin at both corners in this session, and the functional session
+  # inserts the cell that the needs file names.
+  set cells 0
+  foreach {name end} $scan_ends {
+    set inst [eco_pin_inst $end]
+    lassign [$inst getLocation] px py
+    insert_buffer -buffer_cell [lindex $delay_ladder 0] -load_pins [list $end] \
+      -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]] -buffer_name eco_scan_in_trial_$cells -net_name eco_scan_in_trial_${cells}_net
+    set driver [eco_pin_inst [get_pins -of_objects [get_nets -of_objects $end] -filter "direction == output"]]
+    if {![string match HB* [[$driver getMaster] getName]]} {
+      error "eco: no delay cell at $name"
+    }
+    eco_estimate [list [[$driver findITerm A] getNet] [[$driver findITerm Y] getNet]]
+    set kept ""
+    foreach cell $delay_ladder {
+      $driver swapMaster [[ord::get_db] findMaster $cell]
+      set kept $cell
+      set slacks {}
+      foreach corner {slow fast} {
+        lappend slacks [get_property [lindex [find_timing_paths -to $end -path_delay min -corner $corner] 0] slack]
+      }
+      if {[lindex $slacks 0] >= $margin && [lindex $slacks 1] >= $margin} {
+        break
+      }
+    }
+    puts $out [format "cell %s %s %.2f %.2f" $name $kept {*}$slacks]
+    eco_log [format "scan input delay cell %s at %s: slack %.1f ps slow, %.1f ps fast" $kept $name {*}$slacks]
+    incr cells
+  }
+  close $out
+  eco_log "$count scan shift hold needs and $cells scan input delay cells written to $::env(LLC_ECO_NEEDS)"
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Functional session
+# ---------------------------------------------------------------------------
+eco_read_spef $::env(RESULTS_DIR)/$::env(LLC_ECO_SPEF)
+eco_report "before"
+
 # Scan shift hold needs, and the functional slack of each such path as the
 # routed database stands, before any edit: the edits change both modes'
 # slack on a path alike, so what a path needs later is its shift need less
 # what its functional slack has gained since.
 set shift_margin $::env(LLC_ECO_SHIFT_MARGIN)
 set needs {}
+set scan_in_cells {}
 set in [open $::env(RESULTS_DIR)/$::env(LLC_ECO_NEEDS) r]
 while {[gets $in line] >= 0} {
   if {[string match "#*" $line]} {
+    continue
+  }
+  if {[lindex $line 0] eq "cell"} {
+    dict set scan_in_cells [lindex $line 1] [lindex $line 2]
     continue
   }
   lassign $line corner slack from to
@@ -195,14 +368,6 @@ foreach key [dict keys $needs] {
   dict set needs $key base_fast [eco_path_slack $from $to min fast]
 }
 eco_log "functional slack of the scan shift needs read"
-
-proc eco_estimate {nets} {
-  foreach net $nets {
-    if {$net ne "NULL"} {
-      est::estimate_parasitic_net [sta::find_net [$net getName]]
-    }
-  }
-}
 
 proc eco_net_driver {net} {
   if {$net eq "NULL" || $net eq ""} {
@@ -257,6 +422,10 @@ set before [eco_snapshot]
 set connections [eco_connections]
 set setup_margin $::env(LLC_ECO_SETUP_MARGIN)
 set hold_margin $::env(LLC_ECO_HOLD_MARGIN)
+
+# 0. Test clock root, as in the scan shift session
+eco_remove_tck_chain
+eco_report "after the tck root"
 
 # 1. Threshold voltage swaps on setup misses
 # The flavours share their layout (the kit's LEFs differ only in the implant
@@ -507,12 +676,6 @@ eco_guard "the clock leaf splits"
 # Steiner estimates, and req_valid into u_req_port.req_ready, at +5.0 ps here,
 # read -2.9 ps in func and -10.8 ps in scan_capture at sign-off.
 set shift_setup_margin $::env(LLC_ECO_SHIFT_SETUP_MARGIN)
-set delay_ladder {}
-foreach size {1 2 3 4} {
-  foreach flavour {SL L R} {
-    lappend delay_ladder HB${size}xp67_ASAP7_75t_$flavour
-  }
-}
 
 # Input pins of the cells along the fast corner's path, in path order
 proc eco_path_input_pins {from to} {
@@ -535,8 +698,40 @@ set partial 0
 set unplaced 0
 set shift_log [open $::env(REPORTS_DIR)/5_2_eco_shift_hold.txt w]
 puts $shift_log "# start end need_slow need_fast pin cell added_slow added_fast setup_after (ps)"
+
+# Insert the scan input cells that the scan shift session sized
+dict for {pin_name cell} $scan_in_cells {
+  set pin [get_pins $pin_name]
+  lassign [[eco_pin_inst $pin] getLocation] px py
+  set name "eco_scan_in_hold_$delay_count"
+  insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+    -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]] -buffer_name $name -net_name "${name}_net"
+  set inst [eco_pin_inst [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  if {[[$inst getMaster] getName] ne $cell} {
+    error "eco: scan input delay cell $name was not inserted at $pin_name"
+  }
+  eco_estimate [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]]
+  puts $shift_log "scan_in $pin_name - - $pin_name $cell sized in scan shift"
+  incr delay_count
+}
+
+set left 0
 foreach key [lsort [dict keys $needs]] {
   lassign $key from_name to_name
+  if {[dict exists $scan_in_cells $to_name]} {
+    continue
+  }
+  # Leave a register's path into a scan input to the functional hold repair
+  # below, which reads it on the same tree branches, where it is no better
+  # than in shift
+  set base_slow [dict get $needs $key base_slow]
+  set base_fast [dict get $needs $key base_fast]
+  if {[string match */SI $to_name] && $base_slow ne "" && $base_fast ne "" &&
+      $base_slow <= [dict get $needs $key slow] + 1.0 && $base_fast <= [dict get $needs $key fast] + 1.0} {
+    puts $shift_log [format "%s %s left to hold repair: functional hold %.1f %.1f" $from_name $to_name $base_slow $base_fast]
+    incr left
+    continue
+  }
   set from [eco_object $from_name]
   set to [eco_object $to_name]
   set slow_before [eco_path_slack $from $to min slow]
@@ -640,7 +835,7 @@ close $shift_log
 # The timer's worst slack kept a vertex of a cell taken out again (-1204.7 ps
 # at SS on c4, with no path under -100 ps reported): time the design afresh.
 sta::delays_invalid
-eco_log "scan shift hold: $delay_count delay cells ($partial short of their need), $unplaced needs without a place"
+eco_log "scan shift hold: $delay_count delay cells ($partial short of their need), $unplaced needs without a place, $left left to hold repair"
 eco_report "after the scan shift hold cells"
 eco_guard "the scan shift hold cells"
 
