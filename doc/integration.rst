@@ -10,11 +10,15 @@ Run ``c4`` is the release 1.0 run, a clean ``make signoff`` of commit
 dd8aaff (RTL c388499), and every figure is from it.
 
 Since commit f021be1 ``make final`` adds an ECO stage after detailed
-routing, and run ``c6`` (runs/flow_c6.rst) built it on ``c4``'s routed
-database with the same RTL, outline, pins and clock tree. The ECO moves
-timing and cell counts but no port, pin or macro, so the views' shapes and
-pin order stay as described here. The timing figures of these notes are
-still ``c4``'s; where ``c6`` differs it is said below.
+routing, and runs ``c6`` and ``c7`` (runs/flow_c6.rst, runs/flow_c7.rst)
+built it on ``c4``'s routed database with the same RTL, outline, pins and
+core clock tree. The ECO moves timing and cell counts but no port, pin or
+macro, so the views' shapes and pin order stay as described here. Since
+commit 9f77ab9 it also takes ten delay buffers off ``tck``'s root, which
+makes the test clock reach the chain registers about 230 ps earlier at SS
+and moves the model's ``tck`` arcs with it. The timing figures of these
+notes are still ``c4``'s, and the views were not rebuilt for ``c7``; where
+``c6`` and ``c7`` differ it is said below.
 
 Views
 -----
@@ -704,7 +708,9 @@ mode, within the 46.85 ps that the specification allows. Run ``c6`` misses
 setup at SS by 3.1 ps in func on ``req_valid`` and 11.6 ps in
 ``scan_capture``, passes hold in func, ``scan_capture`` and ``mbist``, and
 misses hold in ``scan_shift`` by up to 20.6 ps (FF) from the inputs (worst
-``scan_in[0]``); no output misses hold in any mode.
+``scan_in[0]``); no output misses hold in any mode. Run ``c7`` passes
+setup and hold in every mode and corner (worst setup +0.03 ps, worst hold
++3.0 ps).
 
 Power
 -----

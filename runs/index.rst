@@ -18,7 +18,9 @@ run of that RTL. Run ``c4``, the release 1.0 run, adds the credit select of
 commit c388499. Run ``c5`` is ``c4``'s clone with the ECO stage of commits
 e39ce56 and e50b941 on its routed database; ``c5i`` is that stage's first
 attempt. Run ``c6`` is the same clone with the ECO stage of commit f021be1,
-which writes its database before extracting it.
+which writes its database before extracting it, and run ``c7`` the same
+with the ECO stage of commit 9f77ab9, which also takes the delay chain off
+tck's root.
 
 .. list-table::
    :header-rows: 1
@@ -533,3 +535,33 @@ which writes its database before extracting it.
      - 0; signoff routing passes
      - 77,010 cells, utilization 55.2%
      - `ECO stage with a clean route, run c6 <flow_c6.rst>`_
+   * - c7
+     - the same; c4's routed database, ECO stage of 9f77ab9
+     - ECO functional session routed again, flow's reading after routing
+     - -17.6
+     - -0.04
+     - +6.0
+     - --
+     - 0
+     - 1,895 new cells
+     - `ECO stage without the test clock's delay chain, run c7 <flow_c7.rst>`_
+   * - c7
+     - the same
+     - ECO threshold voltage session on the routed database (7 swaps)
+     - -4.8
+     - --
+     - +6.0
+     - --
+     - 0
+     - --
+     - `ECO stage without the test clock's delay chain, run c7 <flow_c7.rst>`_
+   * - c7
+     - the same
+     - 6_final, make signoff at 9f77ab9: SIGNOFF FAIL only on c6's pending slack row; every setup and hold item passes
+     - +0.03
+     - 0
+     - +3.0 (worst of every mode, scan shift included)
+     - --
+     - 0; signoff routing passes
+     - 76,936 cells, placed utilization 54.8% (own check)
+     - `ECO stage without the test clock's delay chain, run c7 <flow_c7.rst>`_

@@ -8,9 +8,9 @@ whose corrected errors pass a threshold. It is built in ASAP7 at 1.067 GHz
 production test through an IEEE 1149.1 TAP (March C- memory BIST and 16 scan
 chains).
 
-<img src="runs/route_c6.png" width="320" alt="routed layout of run c6">
+<img src="runs/route_c7.png" width="320" alt="routed layout of run c7">
 
-*Run `c6` after its ECO stage's detailed routing: data macros in MY/R0 pairs
+*Run `c7` after its ECO stage's detailed routing: data macros in MY/R0 pairs
 along the south edge, tag and spare macros in the north band, signal wires
 in colour.*
 
@@ -23,56 +23,62 @@ OPEN` (25 checks passed; slack, clocks, electrical and record open), and its
 release run `SIGNOFF FAIL` on the same four.
 
 Since commit f021be1 the flow adds an ECO stage on the routed database
-(below), and `make final` runs it by default. Its run `c6` (runs/flow_c6.rst)
-is `c4`'s routed database through that stage and `make signoff`, which
-ended `SIGNOFF FAIL` with 25 checks passed: `slack` stays open, and
-`clocks`, `electrical` and `record` failed only because `c4`'s pending rows
-had nothing left under them, so those rows are removed. A rerun of
-those three checks and `slack` alone, with the rows removed and the record
-renewed, passed the three and left `slack` open under its row; a whole
-`make signoff` with them was not run. `c6` is not a
-release: `make views` rebuilt its views from its final database and
-passed its own view checks, but no release run was made. Every
-miss stands in `signoff/pending` with its best figure and cause.
+(below), and `make final` runs it by default. Its run `c7` (runs/flow_c7.rst)
+is `c4`'s routed database through the stage of commit 9f77ab9 and `make
+signoff`. Every setup and hold item of every mode and corner passed (worst
+setup +0.03 ps, worst hold +3.0 ps), and the run ended `SIGNOFF FAIL` with 27
+checks passed, failing only on the pending row that `c6` had left for
+`slack`, which is removed. With the row removed and the record renewed,
+`signoff run ... --only clocks,electrical,record,slack` on the same final
+database passed `slack` (90 of 90 items) and `electrical` (37 of 37);
+`clocks` and `record` had not ended when this was written. No whole `make
+signoff` has run with the new pending file, and no release run was made
+for `c7`.
 
-| target | specification | run `c4` (release 1.0) | run `c6` (ECO stage, f021be1) |
+| target | specification | run `c4` (release 1.0) | run `c7` (ECO stage, 9f77ab9) |
 |---|---|---|---|
 | read bandwidth, sustained hits with the scrubber on | at least 34.0 GB/s | 34.12 GB/s (signoff `bench`) | 34.12 GB/s (signoff `bench`) |
 | read-hit latency, first beat | at most 8 cycles | 7 cycles, both slot phases | 7 cycles (signoff `bench`) |
 | March C- through the TAP | at most 25,000 cycles | 22,779 core cycles, also on the final netlist (`gatesim`, 24 of 24); 1,069 `tck` cycles | `gatesim` 24 of 24 on its final netlist |
-| cells | about 50,000 (the limits allow 100,000) | 70,025 at synthesis, 63,509 logic cells without buffers and ties; 75,051 placed | 70,011 in signoff's synthesis count, 63,509 logic cells; 77,010 placed |
-| setup slack, every mode and corner | not negative | -17.7 ps on registers (func SS, 42 endpoints); -20.8 ps on `wb_data` (11); -22.3 ps scan_capture | -3.1 ps func and mbist SS (1 endpoint, `req_valid` into `u_req_port.req_ready`); -11.6 ps scan_capture SS (3) |
-| hold slack, functional modes | not negative | passes at SS; -2.1 ps TT (2 endpoints), -14.4 ps FF (22) | passes at every corner (worst +7.3 ps FF) |
-| hold slack, scan shift | not negative | -38.3 ps SS (104 endpoints), -28.8 ps FF (241), on the mesh inputs | -11.1 ps SS (2), -12.6 ps TT (8), -20.6 ps FF (100), on `scan_in` and the mesh inputs |
+| cells | about 50,000 (the limits allow 100,000) | 70,025 at synthesis, 63,509 logic cells without buffers and ties; 75,051 placed | 70,011 in signoff's synthesis count; 76,936 placed |
+| setup slack, every mode and corner | not negative | -17.7 ps on registers (func SS, 42 endpoints); -20.8 ps on `wb_data` (11); -22.3 ps scan_capture | passes, worst +0.03 ps |
+| hold slack, functional modes | not negative | passes at SS; -2.1 ps TT (2 endpoints), -14.4 ps FF (22) | passes at every corner |
+| hold slack, scan shift | not negative | -38.3 ps SS (104 endpoints), -28.8 ps FF (241), on the mesh inputs | passes at every corner (worst hold of all modes +3.0 ps) |
 | port registers from the mean clock arrival | within 46 ps at every corner | pass at every mode and corner (signoff `clocks`) | pass (signoff `clocks`) |
 | clock slew | at most 60 ps at TT | 66.8 ps on 36 of 13,009 register clock pins | passes (signoff `clocks`) |
-| SRAM clock lead | 30 to 40 ps | 39.4 to 61.1 ps at SS, 28.8 to 42.6 ps at FF (own clock report); 13 of 14 macros outside at SS | 39.3 to 61.0 ps at SS, 29.3 to 41.9 ps at FF (own clock report); 13 of 14 macros outside at SS |
+| SRAM clock lead | 30 to 40 ps | 39.4 to 61.1 ps at SS, 28.8 to 42.6 ps at FF (own clock report); 13 of 14 macros outside at SS | 39.5 to 60.7 ps at SS, 28.9 to 42.3 ps at FF (own clock report); 13 of 14 macros outside at SS |
 | slew, capacitance, fanout | Liberty's limits; fanout at most 32 | 32 pins over the slew limit at SS (worst 410 ps); capacitance and fanout pass | pass at every mode and corner |
 | routing | no signal above M7, clean | 0 overflow, 0 router violations; `routing`, `drc`, `lvs` pass | 0 router violations; `routing`, `drc`, `lvs` pass |
-| power, static IR drop | drop at most 2.4% per rail | 48.8 mW at TT on the workload; VDD 1.41%, VSS 2.14% | 48.9 mW at TT on the workload; VDD 1.43%, VSS 2.16% |
+| power, static IR drop | drop at most 2.4% per rail | 48.8 mW at TT on the workload; VDD 1.41%, VSS 2.14% | 48.9 mW at TT on the workload; `ir` passes (its drop figures were lost with the run's reports) |
 | equivalence, RTL checks | clean | `equiv` 6 of 6, `rtl` pass | the same |
 | coverage, mutants | 90% of lines and branches | 97.7% and 95.2%; mutants 93% and 95% killed | the same RTL: `coverage` and `mutants` pass |
-| die area | at most 78,300 um2 (goal) | 78,253 um2, utilization 55.0% | 78,253 um2, utilization 55.2% (signoff `placement` figure) |
+| die area | at most 78,300 um2 (goal) | 78,253 um2, utilization 55.0% | 78,253 um2, placed utilization 54.8% (own check) |
 
 SRAM timing rests on the kit's typical-only views, so the slack figures are
 estimates where paths touch a macro, and so are the power and IR figures.
 
-### ECO stage on the routed database (runs `c5` and `c6`)
+### ECO stage on the routed database (runs `c5` to `c7`)
 
 `make final` adds an ECO stage after detailed routing (flow/eco.tcl,
 flow/eco_setup.tcl; `LLC_ECO=0` leaves it out and builds release 1.0's
-stages). Judged on the extracted routes, it swaps threshold voltages on
+stages). It first takes off tck's root the ten delay buffers that the tree
+builder left there, which delayed every chain register by 230 ps at SS in
+shift. Judged on the extracted routes, it then swaps threshold voltages on
 setup misses, puts a buffer beside each delay cell that drives a slow net,
 repairs design rules, setup and hold, puts stronger clock gates on slow
 leaves, and adds delay cells for the scan shift hold needs where the
-functional setup slack pays for them. It then routes the whole design
-again, writes the database, and a last session swaps threshold voltages on
-the setup misses of the routed database.
+functional setup slack pays for them. It reads the scan shift needs with
+the kit's clock gate condition dropped from the libraries, as sign-off
+does, since otherwise OpenSTA leaves every gated register untimed in that
+mode. It then routes the whole design again, writes the database, and a
+last session swaps threshold voltages on the setup misses of the routed
+database.
 
 Its first full run, `c5` (runs/flow_c5.rst), broke `routing`, `drc` and
 `lvs`: the session extracted the new routes before writing its database,
 and the extraction dropped the router's min area patches from every wire.
-`c6` writes the database first, and all three pass.
+`c6` writes the database first, and all three pass. `c7` adds the test
+clock and clock gate changes and closes every timing item.
 
 ## Status
 
@@ -83,23 +89,20 @@ the scan chains and memory BIST, the hand-off views (`make views`), the
 integration notes and the test note, and the project's own checks, each seen
 to fail on a bad input.
 
-Open, with their causes read on `c6` (the default flow):
+Open, with their causes read on `c7` (the default flow):
 
-- Setup: `req_valid` into `u_req_port.req_ready` (-3.1 ps func, -11.6 ps
-  scan_capture), which carries two scan shift delay cells, and `rsp_ready`
-  into the credit count in scan_capture (-4.8 ps).
-- Scan shift hold: `scan_in[0]` and `scan_in[3]` into the first flops of
-  their chains, which functional mode does not time, so the ECO stage gives
-  them no delay cell; and at FF the mesh inputs (68 `req_data` endpoints,
-  worst -11.9 ps), whose delay cells must leave 12 ps of functional setup.
-  tck reaches the core registers through the test clock mux about 780 ps
-  at SS against 390 for clk (read on `c4`), and the derates on that longer
-  tree make the gap.
 - The SRAM clock lead lies above 40 ps at SS. The lead scales with the
   corner, so no buffer delay gives 30 to 40 ps at all three, and the SRAM
   read paths use the lead (0.3 ps of setup on the spare data macro's read
   on run `c3`).
-- `runs/signoff.csv` holds run `c6`'s figures (`--record`), which the next
+- No whole `make signoff` has run with `c6`'s slack row removed; the check
+  rerun on `c7` stands in (runs/flow_c7.rst).
+- The worst setup slack is +0.03 ps, so a new route can tip a path either
+  way.
+- The tree builder's delay chain on tck's root is taken out by the ECO
+  stage, not by the clock tree stage, where it belongs; that change would
+  rebuild every stage from the tree on.
+- `runs/signoff.csv` holds run `c7`'s figures (`--record`), which the next
   `make signoff` compares against.
 - Three mutants survive the bench (doc/spec.rst, Verification figures).
 
@@ -110,7 +113,7 @@ Open, with their causes read on `c6` (the default flow):
 lock,design,bench,coverage,mutants`, the unit tests and the models' tests)
 on 8 cores beside the flow through global placement on 7, and then the
 checks of the placed design five at a time. Continuous integration passed
-the last landing in 1,687 s (28 minutes) against the 20-minute aim; global
+the last landing in 1,519 s (25 minutes) against the 20-minute aim; global
 placement alone takes 10 to 16 minutes.
 
 `make signoff` builds to GDS, runs the whole sign-off and then `make
@@ -119,9 +122,9 @@ simulations on the final netlist, and the clock report, each with its
 failing case). `make views` writes the hand-off views from that final
 database. Run `c4` took 2 h 25 min of stage time (detailed routing 1 h 06 min) from synthesis to GDS on 8 and 12
 threads, and the whole sign-off 60 minutes on 8 cores. The ECO stage of
-run `c6` took 96 minutes on 12 threads (the scan shift session 4, the
-functional session 89, 60 of them in routing the whole design again, and
-the threshold voltage session 2), and its whole sign-off 43 minutes on 12
+run `c7` took 78 minutes on 12 threads (the scan shift session 4, the
+functional session 71, 54 of them in routing the whole design again, and
+the threshold voltage session 2), and its whole sign-off 47 minutes on 12
 cores.
 
 Required tools: the installed `signoff` command (the project's sign-off;
