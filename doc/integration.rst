@@ -17,7 +17,8 @@ macro, so the views' shapes and pin order stay as described here. Since
 commit 9f77ab9 it also takes ten delay buffers off ``tck``'s root, which
 makes the test clock reach the chain registers about 230 ps earlier at SS
 and moves the model's ``tck`` arcs with it. The timing figures of these
-notes are still ``c4``'s, and the views were not rebuilt for ``c7``; where
+notes are still ``c4``'s, including the timing model comparison, which
+``make views`` wrote again for ``c7`` but which is not read in here; where
 ``c6`` and ``c7`` differ it is said below.
 
 Views

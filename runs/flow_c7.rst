@@ -176,5 +176,7 @@ Open after this run
   stage is where it belongs, but that change rebuilds every stage from the
   tree on, about four and a half hours here, and was not run.
 - The SRAM clock lead stays outside its band at SS, under its pending row.
-- ``make views`` was not run on this database, and no release run was
-  made.
+- ``make views -j3`` rebuilt the hand-off views from this run's final
+  database in 16 minutes and passed its own view checks (exit 0). Its
+  timing model comparison (``build/flow/views/base/model_comparison.rst``)
+  was not read into the integration notes. No release run was made.

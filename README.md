@@ -32,8 +32,9 @@ checks passed, failing only on the pending row that `c6` had left for
 `signoff run ... --only clocks,electrical,record,slack` on the same final
 database passed `slack` (90 of 90 items) and `electrical` (37 of 37);
 `clocks` and `record` had not ended when this was written. No whole `make
-signoff` has run with the new pending file, and no release run was made
-for `c7`.
+signoff` has run with the new pending file. `make views` rebuilt `c7`'s
+hand-off views and passed its own view checks, and no release run was
+made.
 
 | target | specification | run `c4` (release 1.0) | run `c7` (ECO stage, 9f77ab9) |
 |---|---|---|---|
