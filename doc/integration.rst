@@ -6,20 +6,24 @@ times in each slice. It is a 279.738 um square with 14 SRAM macros inside,
 signals on M1 to M7 and its power mesh on M8 and M9. The ports and registers
 are defined in the LLC bank interface, and the design in the LLC bank
 specification. Every figure in these notes names the run that measured it.
-Run ``c4`` is the release 1.0 run, a clean ``make signoff`` of commit
-dd8aaff (RTL c388499), and every figure is from it.
+Run ``c7`` is the default flow's result, and the views and the timing
+figures below are its own. Run ``c4`` is the release 1.0 run, a clean
+``make signoff`` of commit dd8aaff (RTL c388499), and it gives the figures
+that ``c7`` did not measure again.
 
 Since commit f021be1 ``make final`` adds an ECO stage after detailed
-routing, and runs ``c6`` and ``c7`` (runs/flow_c6.rst, runs/flow_c7.rst)
-built it on ``c4``'s routed database with the same RTL, outline, pins and
-core clock tree. The ECO moves timing and cell counts but no port, pin or
-macro, so the views' shapes and pin order stay as described here. Since
-commit 9f77ab9 it also takes ten delay buffers off ``tck``'s root, which
-makes the test clock reach the chain registers about 230 ps earlier at SS
-and moves the model's ``tck`` arcs with it. The timing figures of these
-notes are still ``c4``'s, including the timing model comparison, which
-``make views`` wrote again for ``c7`` but which is not read in here; where
-``c6`` and ``c7`` differ it is said below.
+routing. Run ``c7`` (run record "ECO stage without the test clock's delay
+chain, run c7") built the stage of commit 9f77ab9 on ``c4``'s routed
+database with the same RTL, outline, pins and core clock tree, and ``make
+views`` wrote the hand-off views from its final database. The ECO moves
+timing and cell counts but no port, pin or macro, so the views' shapes and
+pin order are those of ``c4``. The stage also takes ten delay buffers off
+``tck``'s root, which makes the test clock reach the chain registers about
+230 ps earlier at SS in scan shift. In the functional mode that the timing
+model holds, the latest ``tck`` register at SS moves from 465.2 ps in run
+``c4`` to 252.2 ps in run ``c7``, and the mean ``tck`` arrival from the pin
+from 291.6 ps to 197.1 ps. The sign-off figures of ``c7`` below are from
+its whole ``make signoff`` at commit 01c1191, which ended ``SIGNOFF PASS``.
 
 Views
 -----
@@ -37,7 +41,7 @@ mode's constraints take a timing session of their own.
    * - view
      - file
      - contents
-     - size in run ``c4``
+     - size in run ``c7``
    * - GDS
      - ``llc_bank.gds``
      - the final layout: standard cells, fill cells, routing and the power
@@ -46,7 +50,7 @@ mode's constraints take a timing session of their own.
        ``fakeram7_2048x39``, 4 of ``fakeram7_128x64`` and one each of
        ``fakeram7_64x256`` and ``fakeram7_64x21``). They stay black boxes in
        the slice's GDS as well.
-     - 121.9 MB
+     - 122.9 MB
    * - LEF
      - ``llc_bank.lef``
      - abstract with the 1,317 signal pins on their edges, VDD and VSS as
@@ -62,21 +66,23 @@ mode's constraints take a timing session of their own.
      - ``llc_bank.v``
      - the final Verilog netlist, with the 16 scan chains stitched
        (12,884 scan flops, each with a scan input of its own). In run
-       ``c4`` it is the netlist that sign-off judged, byte for byte.
-     - 9.9 MB
+       ``c4`` and in run ``c7`` it is the netlist that sign-off judged,
+       byte for byte.
+     - 10.0 MB
    * - SPEF
      - ``llc_bank_SS.spef``, ``llc_bank_TT.spef``, ``llc_bank_FF.spef``
      - parasitics of the final layout, extracted by OpenRCX in the flow
        with the platform's rules. The ASAP7 rules have one process corner,
-       so the three files hold the same extraction. In run ``c4`` it equals
-       sign-off's own extraction apart from its date line.
-     - 139.5 MB each
+       so the three files hold the same extraction. In runs ``c4`` and
+       ``c7`` it equals sign-off's own extraction apart from its date
+       line.
+     - 140.9 MB each
    * - SDC
      - ``llc_bank_func.sdc``, ``llc_bank_scan_shift.sdc``,
        ``llc_bank_scan_capture.sdc``, ``llc_bank_mbist.sdc``
      - the constraints of each mode as sign-off read them,
        written out by OpenSTA on the final layout (see Constraints)
-     - 0.56 MB each, scan shift 2.35 MB
+     - 0.57 MB each, scan shift 2.29 MB
    * - pin order
      - ``llc_bank.pins``
      - the file that the floorplan placed the pins from (see Pins)
@@ -84,7 +90,7 @@ mode's constraints take a timing session of their own.
 
 ``model_comparison.rst`` and ``model_comparison.txt`` beside the views hold
 the comparison of the timing model with the block, given below for run
-``c4``.
+``c7``.
 
 Constraints
 ~~~~~~~~~~~
@@ -95,8 +101,10 @@ resolved, so they need neither the project's scripts nor the sign-off
 constraint library. Each port budget refers to the register clock pin that lies nearest
 the mean clock arrival at all three corners. Sign-off picks that register at
 each corner alone, so its port slacks can differ from a session on these
-files by a picosecond or so. In run ``c4`` the worst functional hold slack
-at SS is 4.8 ps, both at sign-off and with ``llc_bank_func.sdc``. The
+files by a picosecond or so. In run ``c7`` a session on
+``llc_bank_func.sdc`` gives a worst functional setup slack of 0.03 ps at SS,
+the worst setup slack that sign-off recorded over every mode, and a worst
+functional hold slack of 15.7 ps at SS, 12.0 ps at TT and 6.0 ps at FF. The
 sources give the reason for every exception. Use the SDC views to time the
 block flat inside the slice with the netlist and SPEF views.
 
@@ -133,7 +141,7 @@ negative setup means that data may arrive after the clock edge at the pin.
 The scripts are ``scripts/views/compare_model.*``, and ``make views``
 repeats the comparison.
 
-.. list-table:: Timing model against the block, in ps (run c4)
+.. list-table:: Timing model against the block, in ps (run c7)
    :header-rows: 1
 
    * - interface
@@ -148,396 +156,397 @@ repeats the comparison.
    * - mesh request
      - ``req_valid`` (clk)
      - setup
-     - -140.0
-     - -160.9
-     - -120.4
-     - -134.3
-     - -106.7
-     - -117.8
+     - -137.3
+     - -159.8
+     - -109.9
+     - -125.2
+     - -91.8
+     - -103.7
    * - mesh request
      - ``req_valid`` (clk)
      - hold
-     - 307.1
-     - 278.8
-     - 230.5
-     - 208.6
-     - 188.1
-     - 170.2
+     - 284.3
+     - 255.0
+     - 213.6
+     - 190.9
+     - 174.6
+     - 156.1
    * - mesh request
      - ``req_addr[21]`` (clk)
      - setup
-     - -154.3
-     - -174.3
-     - -134.8
-     - -149.8
-     - -120.2
-     - -132.5
-   * - mesh request
-     - ``req_addr[21]`` (clk)
-     - hold
-     - 258.1
-     - 232.7
-     - 202.4
-     - 184.4
-     - 173.9
-     - 159.4
-   * - mesh request
-     - ``req_data[255]`` (clk)
-     - setup
-     - -168.6
-     - -188.4
-     - -143.4
-     - -158.3
      - -125.6
-     - -137.8
+     - -147.5
+     - -114.5
+     - -130.8
+     - -105.0
+     - -118.2
+   * - mesh request
+     - ``req_addr[21]`` (clk)
+     - hold
+     - 234.8
+     - 207.6
+     - 186.0
+     - 166.7
+     - 161.6
+     - 146.6
+   * - mesh request
+     - ``req_data[255]`` (clk)
+     - setup
+     - -125.7
+     - -147.5
+     - -113.8
+     - -130.2
+     - -103.3
+     - -116.7
    * - mesh request
      - ``req_data[255]`` (clk)
      - hold
-     - 274.6
-     - 248.9
-     - 211.9
-     - 193.8
-     - 179.7
-     - 165.2
+     - 243.8
+     - 215.7
+     - 189.8
+     - 169.9
+     - 161.0
+     - 145.8
    * - mesh request
      - ``req_ready`` (clk)
      - clock to output, latest
-     - 589.3
-     - 552.9
-     - 429.5
-     - 403.9
-     - 341.8
-     - 322.4
-   * - mesh request
-     - ``req_ready`` (clk)
-     - clock to output, earliest
-     - 499.6
-     - 548.0
-     - 368.7
-     - 403.1
-     - 293.0
-     - 319.6
-   * - mesh response
-     - ``rsp_ready`` (clk)
-     - setup
-     - -98.8
-     - -121.3
-     - -81.5
-     - -100.2
-     - -67.0
-     - -83.5
-   * - mesh response
-     - ``rsp_ready`` (clk)
-     - hold
-     - 305.3
-     - 276.7
-     - 232.2
-     - 211.2
-     - 189.4
-     - 173.0
-   * - mesh response
-     - ``rsp_valid`` (clk)
-     - clock to output, latest
-     - 614.8
-     - 577.2
-     - 444.7
-     - 418.4
-     - 348.8
-     - 329.1
-   * - mesh response
-     - ``rsp_valid`` (clk)
-     - clock to output, earliest
-     - 473.6
-     - 558.6
-     - 347.7
+     - 590.8
+     - 554.2
+     - 431.2
      - 405.5
-     - 275.6
-     - 319.1
-   * - mesh response
-     - ``rsp_data[0]`` (clk)
-     - clock to output, latest
-     - 656.6
-     - 616.6
-     - 487.7
-     - 458.9
-     - 394.0
-     - 371.5
-   * - mesh response
-     - ``rsp_data[0]`` (clk)
+     - 343.5
+     - 324.0
+   * - mesh request
+     - ``req_ready`` (clk)
      - clock to output, earliest
-     - 448.5
-     - 609.6
-     - 332.6
-     - 452.9
-     - 266.7
-     - 365.9
-   * - fill
-     - ``fill_valid`` (clk)
+     - 501.2
+     - 549.8
+     - 370.1
+     - 404.4
+     - 294.4
+     - 321.0
+   * - mesh response
+     - ``rsp_ready`` (clk)
      - setup
-     - 77.6
-     - 54.3
-     - 20.2
-     - 8.2
-     - -8.2
-     - -14.6
-   * - fill
-     - ``fill_valid`` (clk)
+     - -98.7
+     - -124.2
+     - -73.7
+     - -93.2
+     - -61.1
+     - -77.6
+   * - mesh response
+     - ``rsp_ready`` (clk)
      - hold
-     - 229.7
-     - 190.7
-     - 177.5
-     - 144.8
-     - 155.7
-     - 126.0
-   * - fill
-     - ``fill_data[0]`` (clk)
-     - setup
-     - -62.0
-     - -88.5
-     - -68.5
-     - -86.6
-     - -70.3
-     - -83.5
-   * - fill
-     - ``fill_data[0]`` (clk)
-     - hold
-     - 174.3
-     - 142.9
-     - 148.0
-     - 124.2
-     - 134.6
-     - 114.8
-   * - fill
-     - ``fill_ready`` (clk)
+     - 271.2
+     - 241.3
+     - 203.5
+     - 181.8
+     - 165.1
+     - 149.8
+   * - mesh response
+     - ``rsp_valid`` (clk)
      - clock to output, latest
-     - 618.0
-     - 574.9
-     - 456.4
-     - 424.6
-     - 366.5
-     - 340.4
-   * - fill
-     - ``fill_ready`` (clk)
-     - clock to output, earliest
-     - 509.7
-     - 557.5
-     - 384.8
-     - 418.1
-     - 312.8
-     - 338.1
-   * - writeback
-     - ``wb_ready`` (clk)
-     - setup
-     - 36.3
-     - 0.9
-     - 1.5
-     - -21.8
-     - -15.6
-     - -32.7
-   * - writeback
-     - ``wb_ready`` (clk)
-     - hold
-     - 219.0
-     - 189.5
-     - 181.6
-     - 157.9
-     - 160.2
-     - 140.3
-   * - writeback
-     - ``wb_valid`` (clk)
-     - clock to output, latest
-     - 636.1
-     - 590.6
-     - 466.3
+     - 596.8
+     - 560.0
      - 431.4
-     - 372.6
-     - 342.9
+     - 405.7
+     - 339.4
+     - 320.1
+   * - mesh response
+     - ``rsp_valid`` (clk)
+     - clock to output, earliest
+     - 455.9
+     - 547.6
+     - 337.3
+     - 397.7
+     - 269.1
+     - 313.7
+   * - mesh response
+     - ``rsp_data[0]`` (clk)
+     - clock to output, latest
+     - 637.0
+     - 597.8
+     - 475.9
+     - 447.6
+     - 386.4
+     - 364.3
+   * - mesh response
+     - ``rsp_data[0]`` (clk)
+     - clock to output, earliest
+     - 447.9
+     - 591.2
+     - 332.0
+     - 442.0
+     - 266.1
+     - 359.0
+   * - fill
+     - ``fill_valid`` (clk)
+     - setup
+     - 79.4
+     - 55.9
+     - 22.0
+     - 10.1
+     - -6.5
+     - -12.9
+   * - fill
+     - ``fill_valid`` (clk)
+     - hold
+     - 230.7
+     - 191.6
+     - 178.2
+     - 145.4
+     - 155.0
+     - 126.6
+   * - fill
+     - ``fill_data[0]`` (clk)
+     - setup
+     - -63.8
+     - -90.2
+     - -69.6
+     - -87.6
+     - -70.9
+     - -84.1
+   * - fill
+     - ``fill_data[0]`` (clk)
+     - hold
+     - 174.8
+     - 143.8
+     - 148.1
+     - 124.5
+     - 134.4
+     - 114.7
+   * - fill
+     - ``fill_ready`` (clk)
+     - clock to output, latest
+     - 615.7
+     - 572.7
+     - 454.5
+     - 422.8
+     - 364.8
+     - 338.8
+   * - fill
+     - ``fill_ready`` (clk)
+     - clock to output, earliest
+     - 507.9
+     - 555.4
+     - 383.2
+     - 416.4
+     - 311.5
+     - 336.5
+   * - writeback
+     - ``wb_ready`` (clk)
+     - setup
+     - 41.0
+     - 5.6
+     - 4.5
+     - -18.6
+     - -12.2
+     - -29.1
+   * - writeback
+     - ``wb_ready`` (clk)
+     - hold
+     - 214.6
+     - 185.2
+     - 177.0
+     - 153.5
+     - 155.5
+     - 135.9
+   * - writeback
+     - ``wb_valid`` (clk)
+     - clock to output, latest
+     - 634.1
+     - 588.7
+     - 463.3
+     - 428.6
+     - 369.1
+     - 339.6
    * - writeback
      - ``wb_valid`` (clk)
      - clock to output, earliest
-     - 524.7
-     - 568.1
-     - 394.2
-     - 423.0
-     - 320.0
-     - 340.5
+     - 521.6
+     - 566.3
+     - 390.8
+     - 420.2
+     - 316.6
+     - 337.2
    * - writeback
      - ``wb_data[255]`` (clk)
      - clock to output, latest
-     - 890.0
-     - 837.8
-     - 681.5
-     - 642.6
-     - 564.4
-     - 533.2
+     - 856.7
+     - 806.1
+     - 660.4
+     - 622.5
+     - 550.5
+     - 519.9
    * - writeback
      - ``wb_data[255]`` (clk)
      - clock to output, earliest
-     - 448.7
-     - 828.9
-     - 330.1
-     - 623.8
+     - 450.0
+     - 797.3
+     - 330.7
+     - 604.2
      - 262.4
-     - 512.0
+     - 499.2
    * - APB
      - ``apb_psel`` (pclk)
      - setup
-     - 348.1
-     - 308.9
+     - 345.6
+     - 306.6
+     - 225.6
+     - 194.2
+     - 162.5
+     - 135.3
+   * - APB
+     - ``apb_psel`` (pclk)
+     - hold
+     - 38.4
+     - 19.5
+     - 34.1
+     - 25.9
+     - 35.9
+     - 33.1
+   * - APB
+     - ``apb_pwdata[0]`` (pclk)
+     - setup
+     - 124.2
+     - 89.0
+     - 62.4
+     - 34.0
+     - 29.6
+     - 5.5
+   * - APB
+     - ``apb_pwdata[0]`` (pclk)
+     - hold
+     - 5.3
+     - -20.2
+     - 23.3
+     - 10.5
+     - 32.7
+     - 26.2
+   * - APB
+     - ``apb_prdata[0]`` (pclk)
+     - clock to output, latest
+     - 472.2
+     - 448.8
+     - 326.8
+     - 315.5
+     - 245.9
+     - 240.9
+   * - APB
+     - ``apb_prdata[0]`` (pclk)
+     - clock to output, earliest
+     - 392.7
+     - 433.4
+     - 276.4
+     - 309.4
+     - 210.8
+     - 238.8
+   * - TAP
+     - ``tdi`` (tck)
+     - setup
+     - 354.3
+     - 311.7
+     - 211.6
+     - 179.6
+     - 135.1
+     - 109.2
+   * - TAP
+     - ``tdi`` (tck)
+     - hold
+     - -110.5
+     - -126.9
+     - -49.8
+     - -58.7
+     - -13.8
+     - -18.8
+   * - TAP
+     - ``tdo`` (tck)
+     - clock to output, latest
+     - 407.4
+     - 382.6
+     - 300.4
+     - 282.7
+     - 242.2
      - 227.3
-     - 195.7
-     - 163.8
-     - 136.5
-   * - APB
-     - ``apb_psel`` (pclk)
-     - hold
-     - 39.4
-     - 20.4
-     - 34.7
-     - 26.5
-     - 36.3
-     - 33.5
-   * - APB
-     - ``apb_pwdata[0]`` (pclk)
-     - setup
-     - 128.4
-     - 92.9
-     - 65.4
-     - 36.7
-     - 31.8
-     - 7.6
-   * - APB
-     - ``apb_pwdata[0]`` (pclk)
-     - hold
-     - 1.0
-     - -24.7
-     - 20.6
-     - 7.6
-     - 30.7
-     - 24.1
-   * - APB
-     - ``apb_prdata[0]`` (pclk)
-     - clock to output, latest
-     - 415.9
-     - 395.1
-     - 290.4
-     - 280.8
-     - 220.3
-     - 216.6
-   * - APB
-     - ``apb_prdata[0]`` (pclk)
-     - clock to output, earliest
-     - 352.6
-     - 387.8
-     - 249.1
-     - 278.7
-     - 191.0
-     - 216.6
-   * - TAP
-     - ``tdi`` (tck)
-     - setup
-     - 237.2
-     - 203.3
-     - 139.4
-     - 113.5
-     - 85.1
-     - 63.6
-   * - TAP
-     - ``tdi`` (tck)
-     - hold
-     - 48.3
-     - 13.7
-     - 73.1
-     - 50.9
-     - 90.6
-     - 75.1
-   * - TAP
-     - ``tdo`` (tck)
-     - clock to output, latest
-     - 403.2
-     - 378.5
-     - 296.0
-     - 278.5
-     - 237.7
-     - 222.9
    * - TAP
      - ``tdo`` (tck)
      - clock to output, earliest
-     - 340.1
-     - 364.4
-     - 253.9
-     - 272.3
-     - 206.1
-     - 220.5
+     - 342.9
+     - 368.5
+     - 256.9
+     - 276.5
+     - 209.3
+     - 224.8
    * - clock pin
      - ``clk``
      - insertion delay, earliest register
-     - 275.6
-     - 283.4
-     - 205.9
-     - 212.6
-     - 165.3
-     - 171.7
+     - 275.4
+     - 283.1
+     - 205.6
+     - 212.3
+     - 165.1
+     - 171.4
    * - clock pin
      - ``clk``
      - insertion delay, latest register
-     - 425.2
-     - 397.2
-     - 322.2
-     - 302.3
-     - 268.4
-     - 253.1
+     - 419.9
+     - 392.2
+     - 321.6
+     - 301.7
+     - 267.9
+     - 252.6
    * - clock pin
      - ``pclk``
      - insertion delay, earliest register
-     - 208.0
-     - 218.2
-     - 148.8
-     - 160.9
-     - 116.4
-     - 129.1
-   * - clock pin
-     - ``pclk``
-     - insertion delay, latest register
-     - 319.1
-     - 303.8
-     - 228.0
-     - 222.3
-     - 178.2
-     - 177.3
-   * - clock pin
-     - ``tck``
-     - insertion delay, earliest register
+     - 206.9
+     - 217.0
      - 148.1
-     - 159.9
-     - 117.3
-     - 129.9
-     - 99.6
-     - 112.5
+     - 160.1
+     - 115.8
+     - 128.6
+   * - clock pin
+     - ``pclk``
+     - insertion delay, latest register
+     - 317.6
+     - 302.4
+     - 227.0
+     - 221.3
+     - 177.5
+     - 176.6
+   * - clock pin
+     - ``tck``
+     - insertion delay, earliest register
+     - 150.8
+     - 162.8
+     - 120.2
+     - 132.9
+     - 102.7
+     - 115.8
    * - clock pin
      - ``tck``
      - insertion delay, latest register
-     - 465.2
-     - 447.4
-     - 351.6
-     - 341.8
-     - 288.4
-     - 282.9
+     - 252.2
+     - 245.0
+     - 205.2
+     - 202.6
+     - 177.4
+     - 177.3
 
 Once the port drivers and the derates are taken away from the block as
 well, as ``write_timing_model`` takes them away, every setup, hold and
-insertion figure of the model equals the block's to 0.1 ps. What separates
-the two columns is the following, and it makes the model optimistic.
+insertion figure of the model equals the block's within 0.01 ps in run
+``c7``. What separates the two columns is the following, and it makes the
+model optimistic.
 
 .. list-table::
    :header-rows: 1
 
    * - cause
-     - effect in run ``c4``
+     - effect in run ``c7``
    * - The model holds no derate. ``write_timing_model`` sets the SDC's
        derates aside, so the model leaves out the 5% OCV on cells and nets
        and the 10% on the SRAM views.
-     - up to 43.7 ps at SS (``tdi`` hold), 32.2 ps at TT and 26.8 ps at FF
+     - up to 40.4 ps at SS, 31.2 ps at TT and 26.1 ps at FF
        (``wb_data[255]``, latest clock to output)
    * - The model counts every arc from an ideal edge at its pin, while the
        block was timed with a BUFx4 driver on each input. The driver's delay
@@ -547,17 +556,21 @@ the two columns is the following, and it makes the model optimistic.
        (``fill_valid`` setup)
    * - The model has one clock-to-output arc for each clock edge, the
        latest, and no earliest one.
-     - a slice timing hold against the model sees each output 24.3 to
-       380.2 ps later than the block's earliest at SS, 18.4 to 293.7 ps at
-       TT and 14.4 to 249.6 ps at FF
+     - a slice timing hold against the model sees each output 25.6 to
+       347.3 ps later than the block's earliest at SS, 19.6 to 273.5 ps at
+       TT and 15.6 to 236.8 ps at FF (``tdo`` to ``wb_data[255]``)
    * - A clock-to-output arc adds the output load's effect on the last
        driver's delay only. The load's extra delay on the wire from that
        driver to the pin is missing.
-     - up to 8.8 ps early at SS, 9.4 ps at TT and 11.0 ps at FF (``tdo``,
-       then ``wb_valid``)
+     - up to 8.8 ps early at SS, 9.4 ps at TT and 11.0 ps at FF
+       (``tdo``)
 
-Together these make the model's setup up to 39.3 ps (SS) smaller than the
-block's and its clock-to-output up to 52.2 ps (SS) earlier. Use the model to
+Together these make the model's setup up to 42.6 ps smaller than the
+block's (SS, ``tdi``), its hold up to 39.1 ps smaller (SS, ``fill_valid``)
+and its latest clock-to-output up to 50.6 ps earlier (SS,
+``wb_data[255]``). The model's earliest clock insertion delay at SS lies
+7.7 to 12.0 ps later than the block's, and its latest 7.2 to 27.7 ps
+earlier, so the model also narrows the spread of each clock. Use the model to
 plan and build the slice, and sign off the slice flat with the netlist, SPEF
 and SDC views. Where you time the slice with the model, derate the block's
 instance as the block was derated and keep the earliest clock-to-output of
@@ -581,7 +594,7 @@ sign-off reports. The earliest and latest register of each clock are in the
 clock pin rows of the timing model table, where the model's figures are
 those of its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
-.. list-table:: Mean clock arrival at the registers, in ps (run c4)
+.. list-table:: Mean clock arrival at the registers, in ps (run c7)
    :header-rows: 1
 
    * - clock
@@ -592,26 +605,26 @@ those of its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
      - TT from the pin
      - FF from the pin
    * - ``clk``
-     - 362.6
-     - 272.0
-     - 221.8
-     - 345.1
-     - 260.8
-     - 213.8
+     - 362.1
+     - 271.5
+     - 221.2
+     - 344.6
+     - 260.2
+     - 213.2
    * - ``pclk``
-     - 278.1
-     - 200.5
-     - 158.8
-     - 247.7
-     - 183.5
-     - 147.9
+     - 277.0
+     - 199.8
+     - 158.3
+     - 246.6
+     - 182.8
+     - 147.4
    * - ``tck``
-     - 312.3
-     - 239.6
-     - 199.6
-     - 291.6
-     - 227.9
-     - 192.0
+     - 217.7
+     - 169.8
+     - 143.6
+     - 197.1
+     - 158.2
+     - 136.0
 
 Pins
 ----
@@ -665,7 +678,7 @@ east and west edges):
      - pin shape in um
 
 The placer moves each pin onto its nearest track, at most 0.032 um along the
-edge in run ``c4``, so the LEF gives the exact shapes. ``make views`` checks
+edge in run ``c7``, so the LEF gives the exact shapes. ``make views`` checks
 that every pin of the final layout is in the file once, on its edge and
 layer, in the file's order. Place the mesh stop north of the bank and the
 memory controller's channels to the east, since the budgets below assume
@@ -700,18 +713,21 @@ within them.
 Each input was driven by BUFx4_ASAP7_75t_R and each output loaded with
 10 fF. In ``scan_shift`` every port is held to 9 ns against ``tck``. The
 resets and ``bank_id`` are bounded to one core period (0.937 ns) with no hold
-check. Run ``c4`` misses setup at SS by up to 22.3 ps on the ``wb_data``
-outputs and 17.7 ps inside the block, and hold by up to 14.4 ps (FF) inside
-the block and, in ``scan_shift``, by 38.3 ps (SS) from the inputs (worst
-``rsp_ready``) and 11.7 ps (FF) on the ``apb_prdata`` outputs. Its ``clk``
-port registers lie at most 28.8 ps (FF) from the mean clock arrival in every
-mode, within the 46.85 ps that the specification allows. Run ``c6`` misses
-setup at SS by 3.1 ps in func on ``req_valid`` and 11.6 ps in
-``scan_capture``, passes hold in func, ``scan_capture`` and ``mbist``, and
-misses hold in ``scan_shift`` by up to 20.6 ps (FF) from the inputs (worst
-``scan_in[0]``); no output misses hold in any mode. Run ``c7`` passes
-setup and hold in every mode and corner (worst setup +0.03 ps, worst hold
-+3.0 ps).
+check. Run ``c7`` passes setup and hold in every mode and corner (worst
+setup +0.03 ps, worst hold +3.0 ps). Its sign-off ``clocks`` check, which
+holds the ``clk`` port registers within 46.85 ps of the mean clock arrival,
+passed 38 of 38 items, with the ``clk`` port registers at most 29.0 ps
+(FF) from the mean clock arrival in every mode. The release run ``c4`` misses setup at SS by up to 22.3 ps on the
+``wb_data`` outputs and 17.7 ps inside the block, and hold by up to 14.4 ps
+(FF) inside the block and, in ``scan_shift``, by 38.3 ps (SS) from the
+inputs (worst ``rsp_ready``) and 11.7 ps (FF) on the ``apb_prdata``
+outputs. Its ``clk`` port registers lie at most 28.8 ps (FF) from the mean
+clock arrival in every mode, within the 46.85 ps that the specification
+allows. Run ``c6`` misses setup at SS by 3.1 ps in func on ``req_valid``
+and 11.6 ps in ``scan_capture``, passes hold in func, ``scan_capture`` and
+``mbist``, and misses hold in ``scan_shift`` by up to 20.6 ps (FF) from the
+inputs (worst ``scan_in[0]``). No output of ``c6`` misses hold in any
+mode.
 
 Power
 -----
@@ -737,16 +753,19 @@ M9 straps in the same way.
 
    * - figure
      - run ``c4``
+     - run ``c7``
    * - workload power at TT
      - 48.8 mW, of which 22.3 mW in the SRAMs
+     - 48.9 mW, of which 22.3 mW in the SRAMs
    * - VDD drop
      - 1.41% (9.9 mV), worst at (140.9, 277.3) um
+     - 1.43% (10.0 mV), worst at (140.9, 277.3) um
    * - VSS drop
      - 2.14% (15.0 mV), worst at (140.9, 277.0) um
+     - 2.16% (15.1 mV), worst at (140.9, 277.0) um
 
-Both worst points lie at the north edge, beyond the last row of bumps. The
-SRAM power comes from their Liberty views alone, so the power and the drop
-are estimates.
+The worst points lie at the north edge, beyond the last row of bumps. The SRAM power comes from their Liberty views
+alone, so the power and the drop are estimates.
 
 Resets and test mode
 --------------------

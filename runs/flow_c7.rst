@@ -130,8 +130,57 @@ clocks,electrical,record,slack`` on the same final database passed::
     PASS  slack        90 of 90 items passed, 692 s
 
 ``clocks`` and ``record`` had not ended when this record was written
-(``clocks`` took 45 minutes in the same rerun on ``c6``). No whole ``make
-signoff`` has run with the new pending file.
+(``clocks`` took 45 minutes in the same rerun on ``c6``).
+
+Whole sign-off at commit 01c1191
+--------------------------------
+
+The clone was then brought to commit 01c1191, which changes no input of any
+stage (``make -n final LLC_ECO=1 FLOW_CORES=12`` listed nothing to build),
+and ``make signoff LLC_ECO=1 FLOW_CORES=12 SIGNOFF_CORES=12`` ran again on
+the same final database, comparing with the renewed record. Sign-off took
+50 minutes and ended::
+
+    PASS  slack        90 of 90 items passed, 825 s
+    PASS  clocks       38 of 38 items passed, 2625 s
+    PASS  drc          3 of 3 items passed, 2786 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS llc_bank: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+``lock`` is not applicable in the clone, which has no locked limits beside
+it. Among its figures: worst setup +0.03 ps (func, scan_capture and mbist
+at SS), worst hold +3.0 ps (scan shift at FF) and +6.0 ps in the functional
+modes (FF), port registers at most 29.0 ps from the mean clock arrival
+(func FF, limit 46.85 ps), register clock slew 46.2 ps at TT, 48.9 mW at TT
+on the workload, static IR drop 1.43% on VDD and 2.16% on VSS (limit 2.4%),
+0 router and 0 DRC violations, and 76,936 placed cells.
+
+The own checks then took 38 minutes. Every one passed except the clock
+report, which failed on the SRAM lead alone with the same figures as above,
+so the target ended with ``Error 1``::
+
+    check_floorplan: all targets met
+    SCAN_SHIFT PASS
+    RESET_X PASS 13 control outputs known for 240 cycles
+    CLOCK_REPORT FAIL
+    bad_clock_tree: the report failed as expected
+    check-routing-bad: the check failed as expected
+
+A timing probe on the same database, with sign-off's extraction and its
+functional constraints at SS loaded into OpenROAD, read the setup slack of
+each macro's read paths (through its outputs) and of the paths into its
+inputs. Three read paths have less slack than the part of their lead above
+40 ps, so a later clock on those macros would fail setup:
+
+==============================  =======  ==============  =============
+macro                           lead ps  read setup ps   input setup ps
+==============================  =======  ==============  =============
+``u_data_sram_0``               47.9     6.1             135.4
+``u_data_sram_7``               52.5     5.9             183.7
+``u_spare_data_sram``           59.8     12.3            4.1
+``u_tag_sram_3``                46.3     33.2            1.3
+``u_tag_sram_0``                60.7     100.5           15.0
+==============================  =======  ==============  =============
 
 The own checks on the same final database: the floorplan and scan targets
 pass (placed utilization 54.8%, SLVT 4,750 of 76,936 cells, 6.2%), the scan
@@ -177,6 +226,5 @@ Open after this run
   tree on, about four and a half hours here, and was not run.
 - The SRAM clock lead stays outside its band at SS, under its pending row.
 - ``make views -j3`` rebuilt the hand-off views from this run's final
-  database in 16 minutes and passed its own view checks (exit 0). Its
-  timing model comparison (``build/flow/views/base/model_comparison.rst``)
-  was not read into the integration notes. No release run was made.
+  database in 16 minutes and passed its own view checks (exit 0). The
+  integration notes give its timing model comparison.

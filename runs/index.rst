@@ -565,3 +565,13 @@ tck's root.
      - 0; signoff routing passes
      - 76,936 cells, placed utilization 54.8% (own check)
      - `ECO stage without the test clock's delay chain, run c7 <flow_c7.rst>`_
+   * - c7
+     - the same
+     - 6_final, whole make signoff at 01c1191: SIGNOFF PASS (29 passed); own checks pass but for the SRAM clock lead
+     - +0.03
+     - 0
+     - +3.0 (worst of every mode, scan shift included)
+     - --
+     - 0; signoff routing and drc pass
+     - 76,936 cells, placed utilization 54.8% (own check)
+     - `ECO stage without the test clock's delay chain, run c7 <flow_c7.rst>`_

@@ -16,41 +16,37 @@ in colour.*
 
 ## Targets and results
 
-**Nothing is signed off yet.** Release 1.0 (commit dd8aaff, tag `v1.0`,
-run `c4`: a fresh clone through `make signoff`, `make views` and `signoff
-run signoff/llc_bank.toml --release`, runs/flow_c4.rst) ended `SIGNOFF
-OPEN` (25 checks passed; slack, clocks, electrical and record open), and its
-release run `SIGNOFF FAIL` on the same four.
+**Signed off by `signoff`, with one own check open.** Run `c7`
+(runs/flow_c7.rst) is release 1.0's routed database (run `c4`, commit
+dd8aaff, tag `v1.0`) through the ECO stage of commit 9f77ab9. At commit
+01c1191, where `make -n final` found every stage up to date, `make signoff`
+ended `SIGNOFF PASS llc_bank: 29 passed` (`lock` is not applicable in that
+clone, which has no locked limits beside it), and every own check passed
+except the clock report, which fails on the SRAM clock lead alone (below,
+and its row in signoff/pending). The target therefore exits with an error.
 
-Since commit f021be1 the flow adds an ECO stage on the routed database
-(below), and `make final` runs it by default. Its run `c7` (runs/flow_c7.rst)
-is `c4`'s routed database through the stage of commit 9f77ab9 and `make
-signoff`. Every setup and hold item of every mode and corner passed (worst
-setup +0.03 ps, worst hold +3.0 ps), and the run ended `SIGNOFF FAIL` with 27
-checks passed, failing only on the pending row that `c6` had left for
-`slack`, which is removed. With the row removed and the record renewed,
-`signoff run ... --only clocks,electrical,record,slack` on the same final
-database passed `slack` (90 of 90 items) and `electrical` (37 of 37);
-`clocks` and `record` had not ended when this was written. No whole `make
-signoff` has run with the new pending file. `make views` rebuilt `c7`'s
-hand-off views and passed its own view checks, and no release run was
-made.
+Release 1.0 (`c4`, a fresh clone through `make signoff`, `make views` and
+`signoff run signoff/llc_bank.toml --release`, runs/flow_c4.rst) had ended
+`SIGNOFF OPEN` with slack, clocks, electrical and record open. Since commit
+f021be1 the flow adds an ECO stage on the routed database (below), and
+`make final` runs it by default. `make views` rebuilt the hand-off views
+from `c7`'s final database and passed its own view checks.
 
-| target | specification | run `c4` (release 1.0) | run `c7` (ECO stage, 9f77ab9) |
+| target | specification | run `c4` (release 1.0) | run `c7` (ECO stage 9f77ab9, `make signoff` at 01c1191) |
 |---|---|---|---|
 | read bandwidth, sustained hits with the scrubber on | at least 34.0 GB/s | 34.12 GB/s (signoff `bench`) | 34.12 GB/s (signoff `bench`) |
 | read-hit latency, first beat | at most 8 cycles | 7 cycles, both slot phases | 7 cycles (signoff `bench`) |
 | March C- through the TAP | at most 25,000 cycles | 22,779 core cycles, also on the final netlist (`gatesim`, 24 of 24); 1,069 `tck` cycles | `gatesim` 24 of 24 on its final netlist |
 | cells | about 50,000 (the limits allow 100,000) | 70,025 at synthesis, 63,509 logic cells without buffers and ties; 75,051 placed | 70,011 in signoff's synthesis count; 76,936 placed |
-| setup slack, every mode and corner | not negative | -17.7 ps on registers (func SS, 42 endpoints); -20.8 ps on `wb_data` (11); -22.3 ps scan_capture | passes, worst +0.03 ps |
-| hold slack, functional modes | not negative | passes at SS; -2.1 ps TT (2 endpoints), -14.4 ps FF (22) | passes at every corner |
+| setup slack, every mode and corner | not negative | -17.7 ps on registers (func SS, 42 endpoints); -20.8 ps on `wb_data` (11); -22.3 ps scan_capture | passes, worst +0.03 ps (func, scan_capture and mbist at SS) |
+| hold slack, functional modes | not negative | passes at SS; -2.1 ps TT (2 endpoints), -14.4 ps FF (22) | passes at every corner, worst +6.0 ps (FF) |
 | hold slack, scan shift | not negative | -38.3 ps SS (104 endpoints), -28.8 ps FF (241), on the mesh inputs | passes at every corner (worst hold of all modes +3.0 ps) |
-| port registers from the mean clock arrival | within 46 ps at every corner | pass at every mode and corner (signoff `clocks`) | pass (signoff `clocks`) |
-| clock slew | at most 60 ps at TT | 66.8 ps on 36 of 13,009 register clock pins | passes (signoff `clocks`) |
+| port registers from the mean clock arrival | within 46 ps at every corner | pass at every mode and corner (signoff `clocks`) | at most 29.0 ps (signoff `clocks`, 38 of 38) |
+| clock slew | at most 60 ps at TT | 66.8 ps on 36 of 13,009 register clock pins | 46.2 ps (signoff `clocks`) |
 | SRAM clock lead | 30 to 40 ps | 39.4 to 61.1 ps at SS, 28.8 to 42.6 ps at FF (own clock report); 13 of 14 macros outside at SS | 39.5 to 60.7 ps at SS, 28.9 to 42.3 ps at FF (own clock report); 13 of 14 macros outside at SS |
 | slew, capacitance, fanout | Liberty's limits; fanout at most 32 | 32 pins over the slew limit at SS (worst 410 ps); capacitance and fanout pass | pass at every mode and corner |
-| routing | no signal above M7, clean | 0 overflow, 0 router violations; `routing`, `drc`, `lvs` pass | 0 router violations; `routing`, `drc`, `lvs` pass |
-| power, static IR drop | drop at most 2.4% per rail | 48.8 mW at TT on the workload; VDD 1.41%, VSS 2.14% | 48.9 mW at TT on the workload; `ir` passes (its drop figures were lost with the run's reports) |
+| routing | no signal above M7, clean | 0 overflow, 0 router violations; `routing`, `drc`, `lvs` pass | 0 router and 0 DRC violations; `routing`, `drc`, `lvs` pass |
+| power, static IR drop | drop at most 2.4% per rail | 48.8 mW at TT on the workload; VDD 1.41%, VSS 2.14% | 48.9 mW at TT on the workload; VDD 1.43%, VSS 2.16% |
 | equivalence, RTL checks | clean | `equiv` 6 of 6, `rtl` pass | the same |
 | coverage, mutants | 90% of lines and branches | 97.7% and 95.2%; mutants 93% and 95% killed | the same RTL: `coverage` and `mutants` pass |
 | die area | at most 78,300 um2 (goal) | 78,253 um2, utilization 55.0% | 78,253 um2, placed utilization 54.8% (own check) |
@@ -92,19 +88,19 @@ to fail on a bad input.
 
 Open, with their causes read on `c7` (the default flow):
 
-- The SRAM clock lead lies above 40 ps at SS. The lead scales with the
-  corner, so no buffer delay gives 30 to 40 ps at all three, and the SRAM
-  read paths use the lead (0.3 ps of setup on the spare data macro's read
-  on run `c3`).
-- No whole `make signoff` has run with `c6`'s slack row removed; the check
-  rerun on `c7` stands in (runs/flow_c7.rst).
+- The SRAM clock lead lies above 40 ps at SS on 13 of 14 macros, which
+  fails the own clock report. The lead scales with the corner (39.5 ps at SS
+  is 28.9 ps at FF on the same macro), so no added delay gives 30 to 40 ps
+  at all three. Three read paths also use their lead: a probe with
+  sign-off's extraction and constraints reads 5.9 to 12.3 ps of setup on
+  them at SS, less than their lead above 40 ps.
 - The worst setup slack is +0.03 ps, so a new route can tip a path either
   way.
 - The tree builder's delay chain on tck's root is taken out by the ECO
   stage, not by the clock tree stage, where it belongs; that change would
   rebuild every stage from the tree on.
-- `runs/signoff.csv` holds run `c7`'s figures (`--record`), which the next
-  `make signoff` compares against.
+- `runs/signoff.csv` holds run `c7`'s figures (`--record`), and the whole
+  sign-off at 01c1191 compared equal (`record`, 18 of 18).
 - Three mutants survive the bench (doc/spec.rst, Verification figures).
 
 ## Building
@@ -125,8 +121,8 @@ database. Run `c4` took 2 h 25 min of stage time (detailed routing 1 h 06 min) f
 threads, and the whole sign-off 60 minutes on 8 cores. The ECO stage of
 run `c7` took 78 minutes on 12 threads (the scan shift session 4, the
 functional session 71, 54 of them in routing the whole design again, and
-the threshold voltage session 2), and its whole sign-off 47 minutes on 12
-cores.
+the threshold voltage session 2), its whole sign-off 47 to 50 minutes on
+12 cores, and the own checks 38 minutes.
 
 Required tools: the installed `signoff` command (the project's sign-off;
 only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the
