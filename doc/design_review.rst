@@ -139,8 +139,11 @@ models, and ``signoff`` checks are named by their group.
        at the top beside the north band. Read data is carried north in
        cycle 6.
      - ``scripts/check_floorplan.py`` on the placed floorplan
-       (orientation, clock pins at the top), ``signoff`` clocks. A report of
-       the SRAM clock arrivals: planned.
+       (orientation, clock pins at the top), ``signoff`` clocks, and the
+       SRAM clock arrivals in ``scripts/clock_report.py`` (``make
+       own-checks``). On run ``c7`` the data macros' clocks arrive 39.5 to
+       58.1 ps before the register mean at SS with 52 to 56 ps of slew, and
+       the report fails on the planned 30 to 40 ps lead alone.
    * - R13
      - A forced scrub slot every 1,024 cycles costs 0.2% and leaves
        34.08 GB/s against 34.0.
@@ -228,8 +231,10 @@ models, and ``signoff`` checks are named by their group.
        are gated off.
      - ``tests/scan_clock/run.sh`` in ``make test`` (400 capture windows a
        run at both clock rates; a planted third pulse fails it), ``signoff``
-       timing in ``scan_shift`` and ``scan_capture``. Scan shift simulation
-       through every chain: planned.
+       timing in ``scan_shift`` and ``scan_capture``, and the scan shift
+       simulation through every chain (``tests/scan_shift/run.sh``, in
+       ``make test`` on the placed netlist and in ``make own-checks`` on
+       the final one).
    * - R26
      - After two core resets the one-bit epoch is back at its old value, so
        a fill requested before the first reset is accepted as the data of a

@@ -781,6 +781,19 @@ gives the read paths more time and meets the macros' 50 ps hold with few
 buffers. Port registers must stay within 46 ps of the mean clock arrival at
 every corner, which is 5% of the period rounded down.
 
+The lead is a difference of two tree paths, so it scales with the cell
+delays. On run ``c7`` it is 39.5 to 60.7 ps at SS and 28.9 to 42.3 ps at FF,
+and a macro at 39.5 ps at SS reads 28.9 ps at FF, so no delay holds one
+macro inside the band at both corners. The read paths of
+``u_data_sram_0``, ``u_data_sram_7`` and ``u_spare_data_sram`` also use
+more than 40 ps of lead at SS. The clock report checks the band in the
+functional mode at every corner, and fails on it for ``c7``.
+
+The tree builder puts a chain of delay buffers on ``tck``'s root, ahead of
+the branch to the shift gates, which delays every chain register in shift
+and balances nothing. The ECO stage takes the chain out and lets its input
+net drive its load (about 230 ps less insertion at SS).
+
 The 23 registers of slot 2's tag (``u_access_pipe.miss_alloc_tag``) are
 clocked one trunk buffer early, about 40 ps at SS. The tag compare, the hit
 decision and the tag write entry all start from them and held most of the
