@@ -99,6 +99,9 @@ Open, with their causes read on `c7` (the default flow):
 - The tree builder's delay chain on tck's root is taken out by the ECO
   stage, not by the clock tree stage, where it belongs; that change would
   rebuild every stage from the tree on.
+- No fresh clone has built every stage at the current commit. `c7`'s
+  stages up to detailed routing are `c4`'s (commit dd8aaff), whose inputs
+  no later commit has changed, and its ECO stage ran at 9f77ab9.
 - `runs/signoff.csv` holds run `c7`'s figures (`--record`), and the whole
   sign-off at 01c1191 compared equal (`record`, 18 of 18).
 - Three mutants survive the bench (doc/spec.rst, Verification figures).
@@ -110,8 +113,11 @@ Open, with their causes read on `c7` (the default flow):
 lock,design,bench,coverage,mutants`, the unit tests and the models' tests)
 on 8 cores beside the flow through global placement on 7, and then the
 checks of the placed design five at a time. Continuous integration passed
-the last landing in 1,519 s (25 minutes) against the 20-minute aim; global
-placement alone takes 10 to 16 minutes.
+the last two landings in 1,519 s and 2,085 s (25 and 35 minutes) against the
+20-minute aim. Of a 1,489 s `make test` of commit 74352c2 in a fresh clone
+on this machine, the flow took 1,067 s to global placement (synthesis 4
+minutes, global placement 10) and the checks of the placed design 422 s,
+while the function checks ended after 580 s.
 
 `make signoff` builds to GDS, runs the whole sign-off and then `make
 own-checks` (floorplan and scan targets, the scan shift and four-state reset
