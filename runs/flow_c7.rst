@@ -166,6 +166,16 @@ so the target ended with ``Error 1``::
     bad_clock_tree: the report failed as expected
     check-routing-bad: the check failed as expected
 
+A release run, ``signoff run signoff/llc_bank.toml -j 10 -D variant=base
+--release`` in a second clone of 01c1191 beside the locked limits, on the
+same build folder, took 70 minutes and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS llc_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Commit 01c1191 is tagged ``v1.1``.
+
 A timing probe on the same database, with sign-off's extraction and its
 functional constraints at SS loaded into OpenROAD, read the setup slack of
 each macro's read paths (through its outputs) and of the paths into its

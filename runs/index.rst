@@ -567,7 +567,7 @@ tck's root.
      - `ECO stage without the test clock's delay chain, run c7 <flow_c7.rst>`_
    * - c7
      - the same
-     - 6_final, whole make signoff at 01c1191: SIGNOFF PASS (29 passed); own checks pass but for the SRAM clock lead
+     - 6_final, whole make signoff at 01c1191: SIGNOFF PASS (29 passed); own checks pass but for the SRAM clock lead; release run SIGNOFF PASS (30 passed), tag v1.1
      - +0.03
      - 0
      - +3.0 (worst of every mode, scan shift included)

@@ -24,6 +24,9 @@ ended `SIGNOFF PASS llc_bank: 29 passed` (`lock` is not applicable in that
 clone, which has no locked limits beside it), and every own check passed
 except the clock report, which fails on the SRAM clock lead alone (below,
 and its row in signoff/pending). The target therefore exits with an error.
+The release run (`signoff run signoff/llc_bank.toml --release`, in a clone
+beside the locked limits) ended `SIGNOFF PASS llc_bank: 30 passed` with
+`lock` passing, and commit 01c1191 is tagged `v1.1` (release 1.1).
 
 Release 1.0 (`c4`, a fresh clone through `make signoff`, `make views` and
 `signoff run signoff/llc_bank.toml --release`, runs/flow_c4.rst) had ended
