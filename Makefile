@@ -71,6 +71,7 @@ mutants:
 # Directed unit tests of the project's own
 unit-tests: reset-x-rtl
 	tests/scan_clock/run.sh
+	tests/reset_sync/run.sh
 
 # Protocol models, outside continuous integration
 model:

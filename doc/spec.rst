@@ -1152,17 +1152,30 @@ error-table entry, is now killed by a check in ``test=migrate``: a line in
 way 2 keeps its count while the line in way 0 of its set migrates, and then
 migrates at its next count (``make migrate-release-bad`` runs the bench on
 that mutant, which fails; sign-off runs ``mut_head`` on commit b81b14a and
-``mut_c4`` on commit c388499 leave the other three). No test kills the other
-three yet:
+``mut_c4`` on commit c388499 leave the other three). The bench leaves
+those three alive, for these reasons:
 
 - ``data_slice``: bit 35 of the echo code stuck at 0 in slice 2's decode
-  input.
+  input. The echo path takes a fill beat, or a write-line sent straight to
+  memory, back through the decoder. A good word then has one wrong bit at
+  most, which the decoder corrects, and echo slots count no corrected
+  error. A beat with ``fill_err`` is poisoned in every word, so ``rsp_err``
+  stays high whatever slice 2's word decodes to, and such a beat carries no
+  defined data. No port shows this mutant. This was found by reading the
+  RTL and was not proved by a tool.
 - ``scan_clock_ctrl``: the core shift clock gate's enable stuck at 0. The
-  bench never shifts; the unit test of tests/scan_clock and the scan shift
-  simulations of the netlist do, but the mutants check runs the bench only.
-- ``reset_sync``: the reset input of the APB clock controller's grant echo
-  synchronizer stuck inactive in the test-mode bypass (``test_mode ? rst_n :
-  released``). The bench does not run test mode.
+  bench never shifts. ``tests/scan_clock/run.sh``, in ``make test``, fails
+  on the same fault in the module (``tests/faults/shift_gate_closed.patch``
+  in sign-off's ``faults`` check).
+- ``reset_sync``: ``test_mode`` stuck at 1 in the bypass of the TAP's core
+  link reset synchronizer (``test_mode ? rst_n : released``), reported
+  under the name ``u_apb_clock.u_grant_echo_sync.rst_n`` of the same net.
+  The synchronizer then passes the raw reset in functional mode, which
+  moves the release by two core cycles, less than one ``tck`` period, and
+  the bench cannot see that at the ports. ``tests/reset_sync/run.sh``, in
+  ``make test``, fails on the same fault in the module
+  (``tests/faults/reset_sync_bypass_stuck.patch`` in sign-off's ``faults``
+  check).
 
 Protocol models
 ---------------

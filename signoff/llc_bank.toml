@@ -137,3 +137,18 @@ says = "SCAN_CLOCK_CTRL FAIL"
 patch = "tests/faults/unreset_response_valid.patch"
 command = "tests/reset_x/run.sh --rtl"
 says = "RESET_X FAIL rsp_valid"
+
+# Shift clock gate: an enable stuck at 0 must fail the project's own test.
+# The bench never shifts, so the mutants check leaves this mutant alive.
+[[fault]]
+patch = "tests/faults/shift_gate_closed.patch"
+command = "tests/scan_clock/run.sh"
+says = "0 shift pulses for"
+
+# Reset synchronizer: a bypass that passes the raw reset in functional mode
+# must fail the project's own test. The release moves by two core cycles,
+# which the bench cannot see at its ports.
+[[fault]]
+patch = "tests/faults/reset_sync_bypass_stuck.patch"
+command = "tests/reset_sync/run.sh"
+says = "RESET_SYNC FAIL"

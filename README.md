@@ -108,6 +108,8 @@ Open, with their causes read on `c7` (the default flow):
 - `runs/signoff.csv` holds run `c7`'s figures (`--record`), and the whole
   sign-off at 01c1191 compared equal (`record`, 18 of 18).
 - Three mutants survive the bench (doc/spec.rst, Verification figures).
+  One shows at no port, and the project's unit tests fail on the faults of
+  the other two (sign-off's `faults` check, 4 of 4 with them).
 
 ## Building
 
