@@ -115,7 +115,7 @@ Open, with their causes read on `c7` (the default flow):
 
 `make test` is the test command, which continuous integration runs through
 `.ci/run`. It runs the function checks (`signoff run --only
-lock,design,bench,coverage,mutants`, the unit tests and the models' tests)
+lock,design,bench,coverage,mutants,faults`, the unit tests and the models' tests)
 on 8 cores beside the flow through global placement on 7, and then the
 checks of the placed design five at a time. Continuous integration passed
 the last two landings in 1,519 s and 2,085 s (25 and 35 minutes) against the
