@@ -174,7 +174,9 @@ same build folder, took 70 minutes and ended::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS llc_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Commit 01c1191 is tagged ``v1.1``.
+Commit 01c1191 is tagged ``v1.1``. Commit 33d9a1a then added two fault
+entries to the sign-off configuration, and ``signoff run
+signoff/llc_bank.toml -j 4 --only faults`` passed 4 of 4 on it.
 
 A timing probe on the same database, with sign-off's extraction and its
 functional constraints at SS loaded into OpenROAD, read the setup slack of
