@@ -94,12 +94,14 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
 # Whole sign-off on the final layout, then the project's own checks
-# The own checks run after any verdict; the target fails if either fails.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
+# The own checks run after any verdict, four at a time; the target fails if
+# either fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from this
+# run's figures.
 SIGNOFF_ARGS ?=
+OWN_CHECK_JOBS ?= 4
 signoff: final
 	rc=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS) || rc=$$?; \
-	$(MAKE) --no-print-directory -k own-checks || rc=1; \
+	$(MAKE) --no-print-directory -k -j$(OWN_CHECK_JOBS) -Otarget own-checks || rc=1; \
 	exit $$rc
 
 # Own checks on the final layout: floorplan and scan targets, SLVT share,

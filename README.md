@@ -133,7 +133,9 @@ threads, and the whole sign-off 60 minutes on 8 cores. The ECO stage of
 run `c7` took 78 minutes on 12 threads (the scan shift session 4, the
 functional session 71, 54 of them in routing the whole design again, and
 the threshold voltage session 2), its whole sign-off 47 to 50 minutes on
-12 cores, and the own checks 38 minutes.
+12 cores, and the own checks 38 minutes one at a time. `make signoff` now
+runs them four at a time (`OWN_CHECK_JOBS`), which took 20 minutes on the
+same database beside a CI run, with the same verdicts.
 
 Required tools: the installed `signoff` command (the project's sign-off;
 only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the
