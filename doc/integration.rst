@@ -25,6 +25,14 @@ model holds, the latest ``tck`` register at SS moves from 465.2 ps in run
 from 291.6 ps to 197.1 ps. The sign-off figures of ``c7`` below are from
 its whole ``make signoff`` at commit 01c1191, which ended ``SIGNOFF PASS``.
 
+Run ``c8`` (run record "Every stage from a fresh clone at the current
+commit, run c8") then built every stage again in a fresh clone of commit
+cf45717, on an empty build folder, and its whole ``make signoff`` ended
+``SIGNOFF PASS`` with the 18 recorded figures equal to ``c7``'s. ``make
+views`` wrote its views in 5.5 minutes and passed its own view checks, and
+its timing model comparison and mean clock arrival tables equal the two
+tables of ``c7`` below, figure for figure.
+
 Views
 -----
 

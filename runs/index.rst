@@ -20,7 +20,9 @@ e39ce56 and e50b941 on its routed database; ``c5i`` is that stage's first
 attempt. Run ``c6`` is the same clone with the ECO stage of commit f021be1,
 which writes its database before extracting it, and run ``c7`` the same
 with the ECO stage of commit 9f77ab9, which also takes the delay chain off
-tck's root.
+tck's root. Run ``c8`` is a fresh clone of commit cf45717 built through
+every stage on a new machine, and ``c8v`` a probe on a copy of its build
+folder.
 
 .. list-table::
    :header-rows: 1
@@ -575,3 +577,33 @@ tck's root.
      - 0; signoff routing and drc pass
      - 76,936 cells, placed utilization 54.8% (own check)
      - `ECO stage without the test clock's delay chain, run c7 <flow_c7.rst>`_
+   * - c8
+     - cf45717 (the RTL of c4)
+     - every stage in one fresh clone: make cts FLOW_CORES=8, make signoff FLOW_CORES=12; ECO functional session after routing, flow's reading
+     - -17.6
+     - -0.04
+     - +6.0
+     - --
+     - 0
+     - 1,895 new cells in the ECO stage, as c7
+     - `Every stage from a fresh clone at the current commit, run c8 <flow_c8.rst>`_
+   * - c8
+     - the same
+     - 6_final, make signoff: SIGNOFF PASS (30 passed, lock among them, record 18 of 18 equal to c7); own checks pass but for the SRAM clock lead
+     - +0.03
+     - 0
+     - +3.0 (worst of every mode, scan shift included)
+     - --
+     - 0; signoff routing and drc pass
+     - 76,936 cells, placed utilization 54.8% (own check)
+     - `Every stage from a fresh clone at the current commit, run c8 <flow_c8.rst>`_
+   * - c8v
+     - the same, threshold voltage session with a 10 ps margin on register paths (probe, not adopted)
+     - 6_final, signoff --only slack,electrical: both pass
+     - +0.48
+     - 0
+     - +3.0
+     - --
+     - --
+     - 75 swaps in place of 7
+     - `Every stage from a fresh clone at the current commit, run c8 <flow_c8.rst>`_

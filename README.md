@@ -8,25 +8,31 @@ whose corrected errors pass a threshold. It is built in ASAP7 at 1.067 GHz
 production test through an IEEE 1149.1 TAP (March C- memory BIST and 16 scan
 chains).
 
-<img src="runs/route_c7.png" width="320" alt="routed layout of run c7">
+<img src="runs/route_c7.png" width="320" alt="routed layout of runs c7 and c8">
 
-*Run `c7` after its ECO stage's detailed routing: data macros in MY/R0 pairs
-along the south edge, tag and spare macros in the north band, signal wires
-in colour.*
+*Run `c8` (the same picture as run `c7`'s, byte for byte) after the ECO
+stage's detailed routing: data macros in MY/R0 pairs along the south edge,
+tag and spare macros in the north band, signal wires in colour.*
 
 ## Targets and results
 
-**Signed off by `signoff`, with one own check open.** Run `c7`
-(runs/flow_c7.rst) is release 1.0's routed database (run `c4`, commit
-dd8aaff, tag `v1.0`) through the ECO stage of commit 9f77ab9. At commit
-01c1191, where `make -n final` found every stage up to date, `make signoff`
-ended `SIGNOFF PASS llc_bank: 29 passed` (`lock` is not applicable in that
-clone, which has no locked limits beside it), and every own check passed
-except the clock report, which fails on the SRAM clock lead alone (below,
-and its row in signoff/pending). The target therefore exits with an error.
-The release run (`signoff run signoff/llc_bank.toml --release`, in a clone
-beside the locked limits) ended `SIGNOFF PASS llc_bank: 30 passed` with
-`lock` passing, and commit 01c1191 is tagged `v1.1` (release 1.1).
+**Signed off by `signoff`, with one own check open.** Run `c8`
+(runs/flow_c8.rst) is a fresh clone of commit cf45717 on an empty build
+folder, built through every stage with `make cts FLOW_CORES=8` and `make
+signoff FLOW_CORES=12 SIGNOFF_CORES=12`. Sign-off ended `SIGNOFF PASS
+llc_bank: 30 passed`, with `lock` passing (the clone lay beside the locked
+limits) and `record` finding all 18 figures equal to run `c7`'s. Every own
+check passed except the clock report, which fails on the SRAM clock lead
+alone (below, and its row in signoff/pending), so the target exits with an
+error. Every stage figure that the records of runs `c4` and `c7` give came
+out the same, and so did the layout picture, byte for byte.
+
+Run `c7` (runs/flow_c7.rst) had been release 1.0's routed database (run
+`c4`, commit dd8aaff, tag `v1.0`) through the ECO stage of commit 9f77ab9;
+at commit 01c1191 its `make signoff` ended `SIGNOFF PASS llc_bank: 29
+passed`, and its release run (`signoff run signoff/llc_bank.toml
+--release`, in a clone beside the locked limits) `SIGNOFF PASS llc_bank: 30
+passed`. Commit 01c1191 is tagged `v1.1` (release 1.1).
 
 Release 1.0 (`c4`, a fresh clone through `make signoff`, `make views` and
 `signoff run signoff/llc_bank.toml --release`, runs/flow_c4.rst) had ended
@@ -35,7 +41,7 @@ f021be1 the flow adds an ECO stage on the routed database (below), and
 `make final` runs it by default. `make views` rebuilt the hand-off views
 from `c7`'s final database and passed its own view checks.
 
-| target | specification | run `c4` (release 1.0) | run `c7` (ECO stage 9f77ab9, `make signoff` at 01c1191) |
+| target | specification | run `c4` (release 1.0) | runs `c7` and `c8` (`c8`: every stage at cf45717, `make signoff`; `record` equal to `c7`) |
 |---|---|---|---|
 | read bandwidth, sustained hits with the scrubber on | at least 34.0 GB/s | 34.12 GB/s (signoff `bench`) | 34.12 GB/s (signoff `bench`) |
 | read-hit latency, first beat | at most 8 cycles | 7 cycles, both slot phases | 7 cycles (signoff `bench`) |
@@ -89,7 +95,7 @@ the scan chains and memory BIST, the hand-off views (`make views`), the
 integration notes and the test note, and the project's own checks, each seen
 to fail on a bad input.
 
-Open, with their causes read on `c7` (the default flow):
+Open, with their causes read on `c7` and `c8` (the default flow):
 
 - The SRAM clock lead lies above 40 ps at SS on 13 of 14 macros, which
   fails the own clock report. The lead scales with the corner (39.5 ps at SS
@@ -98,15 +104,18 @@ Open, with their causes read on `c7` (the default flow):
   sign-off's extraction and constraints reads 5.9 to 12.3 ps of setup on
   them at SS, less than their lead above 40 ps.
 - The worst setup slack is +0.03 ps, so a new route can tip a path either
-  way.
+  way. A probe on `c8` that let the threshold voltage session also swap
+  register paths under 10 ps reached +0.48 ps at sign-off: the next paths
+  are a scan capture port path (+0.5 ps) and a tag macro's inputs (+1.3 ps),
+  so it was not adopted (runs/flow_c8.rst).
 - The tree builder's delay chain on tck's root is taken out by the ECO
   stage, not by the clock tree stage, where it belongs; that change would
   rebuild every stage from the tree on.
-- No fresh clone has built every stage at the current commit. `c7`'s
-  stages up to detailed routing are `c4`'s (commit dd8aaff), whose inputs
-  no later commit has changed, and its ECO stage ran at 9f77ab9.
-- `runs/signoff.csv` holds run `c7`'s figures (`--record`), and the whole
-  sign-off at 01c1191 compared equal (`record`, 18 of 18).
+- `runs/signoff.csv` holds run `c7`'s figures (`--record`); the whole
+  sign-off of `c7` at 01c1191 and that of `c8` compared equal (`record`, 18
+  of 18).
+- No release run (`--release`) has been made of `c8`; its whole sign-off
+  ran every check, `lock` among them.
 - Three mutants survive the bench (doc/spec.rst, Verification figures).
   One shows at no port, and the project's unit tests fail on the faults of
   the other two (sign-off's `faults` check, 4 of 4 with them).
@@ -119,23 +128,23 @@ lock,design,bench,coverage,mutants,faults`, the unit tests and the models' tests
 on 8 cores beside the flow through global placement on 7, and then the
 checks of the placed design five at a time. Continuous integration passed
 the last two landings in 1,519 s and 2,085 s (25 and 35 minutes) against the
-20-minute aim. Of a 1,489 s `make test` of commit 74352c2 in a fresh clone
-on this machine, the flow took 1,067 s to global placement (synthesis 4
-minutes, global placement 10) and the checks of the placed design 422 s,
-while the function checks ended after 580 s.
+20-minute aim, on the machine before this one. On the present machine a
+`.ci/run` of commit cf45717 in a fresh clone with an empty HOME passed in
+837 s (14 minutes): the function checks ended after 331 s, the flow reached
+placement after 602 s, and the checks of the placed design ended at 831 s.
 
 `make signoff` builds to GDS, runs the whole sign-off and then `make
 own-checks` (floorplan and scan targets, the scan shift and four-state reset
 simulations on the final netlist, and the clock report, each with its
 failing case). `make views` writes the hand-off views from that final
-database. Run `c4` took 2 h 25 min of stage time (detailed routing 1 h 06 min) from synthesis to GDS on 8 and 12
-threads, and the whole sign-off 60 minutes on 8 cores. The ECO stage of
-run `c7` took 78 minutes on 12 threads (the scan shift session 4, the
-functional session 71, 54 of them in routing the whole design again, and
-the threshold voltage session 2), its whole sign-off 47 to 50 minutes on
-12 cores, and the own checks 38 minutes one at a time. `make signoff` now
-runs them four at a time (`OWN_CHECK_JOBS`), which took 20 minutes on the
-same database beside a CI run, with the same verdicts.
+database. On the present machine, run `c8` took 2 h 10 min from synthesis
+to GDS on 8 threads up to the clock tree and 12 after it (detailed routing
+34 minutes, the ECO stage 52, 40 of them in routing the whole design
+again), the whole sign-off 28 minutes on 12 cores, and the own checks 8
+minutes four at a time (`OWN_CHECK_JOBS`); `make signoff` took 143 minutes.
+On the machine before, run `c4` took 2 h 25 min of stage time from
+synthesis to GDS, `c7`'s ECO stage 78 minutes and its whole sign-off 47 to
+50 minutes.
 
 Required tools: the installed `signoff` command (the project's sign-off;
 only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the
