@@ -10,8 +10,20 @@
 # clock cells, clock gates and registers aside. The flavours share their
 # layout, so no wire changes and the extraction stays that of the routes.
 #
+# Paths under LLC_ECO_VT_MARGIN ps get the same swaps, since sign-off reads
+# some paths a few ps worse than this session does. On run c8 it read
+# u_mbist.load_retire_line[1] into u_mbist.data_new, eleven RVT gates, at
+# +0.03 ps, where this session saw no miss. On a register to register path
+# every cell is swapped. On a path from an input port or into a macro or an
+# output port, whose hold needs are the tight ones (the scan shift delay
+# cells on the mesh inputs, the macros' input hold), a cell is swapped only
+# if the worst hold path through it keeps LLC_ECO_VT_HOLD_GUARD ps at FF in
+# this session's functional reading; the other modes' hold is sign-off's to
+# judge. Every cell of a path under zero is swapped.
+#
 # Environment: LLC_ECO_IN, LLC_ECO_OUT (file names in RESULTS_DIR),
-# LLC_ECO_SPEF (the extraction of LLC_ECO_IN), LLC_ECO_SETUP_ROUNDS.
+# LLC_ECO_SPEF (the extraction of LLC_ECO_IN), LLC_ECO_SETUP_ROUNDS,
+# LLC_ECO_VT_MARGIN, LLC_ECO_VT_HOLD_GUARD.
 
 set started [clock seconds]
 proc eco_log {text} {
@@ -54,16 +66,51 @@ proc eco_setup_report {label} {
   eco_log "$label:$text $misses setup misses at SS"
 }
 
+# A path whose two ends are registers: a start with an instance and an end
+# on a flip-flop's pin
+proc eco_register_path {path} {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  if {[string first / $start] < 0 || [string first / $end] < 0} {
+    return 0
+  }
+  set inst [eco_db_inst [string range $end 0 [expr {[string last / $end] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: setup: no instance for $end"
+  }
+  return [regexp {^(S?DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+set vt_margin $::env(LLC_ECO_VT_MARGIN)
 eco_setup_report "before"
 set swapped 0
 for {set round 1} {$round <= $::env(LLC_ECO_SETUP_ROUNDS)} {incr round} {
-  set paths [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  # The paths under the margin, and those of them whose cells need the hold
+  # guard
+  set paths {}
+  set misses 0
+  set guarded {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $vt_margin -group_path_count 100000 -endpoint_path_count 1] {
+    lappend paths $path
+    if {[get_property $path slack] < 0} {
+      incr misses
+    } elseif {![eco_register_path $path]} {
+      dict set guarded $path 1
+    }
+  }
+  eco_log "round $round: [llength $paths] paths under $vt_margin ps, $misses of them under zero, [dict size $guarded] with the hold guard"
   if {[llength $paths] == 0} {
     break
   }
+  # The cells of those paths, collected before any hold path is searched,
+  # since a new search frees the paths found before it. A cell on any path
+  # without the guard goes without it.
   set count 0
+  set kept 0
   set seen {}
+  set cells {}
   foreach path $paths {
+    set guard [dict exists $guarded $path]
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set name [get_full_name $pin]
@@ -72,28 +119,46 @@ for {set round 1} {$round <= $::env(LLC_ECO_SETUP_ROUNDS)} {incr round} {
       }
       set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
       if {[dict exists $seen $inst_name]} {
+        if {!$guard} {
+          dict set cells $inst_name [list $name 0]
+        }
         continue
       }
       dict set seen $inst_name 1
-      set inst [eco_db_inst $inst_name]
-      if {$inst eq "NULL"} {
-        error "eco: setup: no instance for $name"
-      }
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour] || [string match ICG* $master] ||
-          [string match *DFF* $master] || [string match SDF* $master] || [string match clk* $inst_name]} {
-        continue
-      }
-      set target [$db findMaster ${base}_ASAP7_75t_[expr {$flavour eq "R" ? "L" : "SL"}]]
-      if {$target eq "NULL"} {
-        continue
-      }
-      $inst swapMaster $target
-      incr count
+      dict set cells $inst_name [list $name $guard]
     }
   }
+  dict for {inst_name cell} $cells {
+    lassign $cell name guard
+    set inst [eco_db_inst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: setup: no instance for $name"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour] || [string match ICG* $master] ||
+        [string match *DFF* $master] || [string match SDF* $master] || [string match clk* $inst_name]} {
+      continue
+    }
+    if {$guard} {
+      set hold_paths [find_timing_paths -path_delay min -through [get_pins $name] -corner fast]
+      if {[llength $hold_paths]} {
+        set hold [get_property [lindex $hold_paths 0] slack]
+        if {$hold < $::env(LLC_ECO_VT_HOLD_GUARD)} {
+          eco_log "round $round: $inst_name kept, hold [format %.1f $hold] ps at FF"
+          incr kept
+          continue
+        }
+      }
+    }
+    set target [$db findMaster ${base}_ASAP7_75t_[expr {$flavour eq "R" ? "L" : "SL"}]]
+    if {$target eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $target
+    incr count
+  }
   incr swapped $count
-  eco_setup_report "round $round, $count cells swapped one flavour faster"
+  eco_setup_report "round $round, $count cells swapped one flavour faster, $kept kept for hold"
   if {$count == 0} {
     break
   }
