@@ -96,31 +96,53 @@ HOME, passed in 837 s (``test: function checks passed, flow passed``).
 ``make -j3 views VIEWS_RUN=c8`` then rebuilt the hand-off views from this
 run's final database.
 
-A probe: a setup margin for the threshold voltage session
----------------------------------------------------------
+Release run
+-----------
+
+After the commit of this record (abf8ffb, which changes no stage's input),
+``signoff run signoff/llc_bank.toml -j 10 -D variant=base --release`` in
+the same clone took 29 minutes and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS llc_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Probes: a setup margin for the threshold voltage session
+--------------------------------------------------------
 
 The worst setup path at sign-off, ``u_mbist.load_retire_line[1]`` into
 ``u_mbist.data_new`` (+0.03 ps in func, scan_capture and mbist at SS),
 runs through eleven RVT gates that the threshold voltage session did not
-swap, since it did not read that path below zero. A probe in a copy of this run's
-build folder let the session also swap the cells of register to register
-paths under 10 ps (paths from input ports and into macros or output ports
-stayed at zero, since their hold is the tight one). It swapped 75 cells in
-place of 7, and ``signoff run --only slack,electrical`` on its final
-database passed both checks with the worst setup at +0.48 ps and hold
-unchanged at +2.97 ps. The worst path became ``rsp_ready`` into
-``u_rsp_port.credits[2]`` in scan_capture (+0.5 ps), an input port path
-that the session, which times the functional mode, cannot see, followed by
-two paths into ``u_tag_sram_3``'s inputs (+1.3 and +1.5 ps). The probe
-gained 0.45 ps, so the change was not adopted, and the flow is as at
-cf45717.
+swap, since it did not read that path below zero. Two probes in a copy of
+this run's build folder (variant ``c8v``) let the session swap the cells
+of paths under 10 ps as well, and ``signoff run --only slack,electrical``
+judged each final database; both checks passed both times, with the worst
+hold unchanged at +2.97 ps (scan shift, FF).
+
+- Register to register paths only (paths from input ports and into macros
+  or output ports stayed at zero): 75 swaps in place of 7. The worst setup
+  was +0.48 ps, and the paths behind it ``rsp_ready`` into
+  ``u_rsp_port.credits[2]`` in scan_capture (+0.5 ps) and two paths into
+  ``u_tag_sram_3``'s inputs (+1.3 and +1.5 ps).
+- Every path under 10 ps, a cell on a port or macro path being swapped only
+  if the worst hold path through it kept 30 ps at FF in the session's
+  functional reading (16 cells were kept): 146 swaps. Sign-off's worst
+  setup was then +5.9 ps in func (``u_req_port.capture_addr[12]`` into
+  ``u_tag_sram_3``), +7.9 ps in mbist, and +0.48 ps in scan_capture on the
+  same ``rsp_ready`` path, whose cells are all SLVT already: its capture
+  register's clock arrives 52 ps before that of the register that the
+  input budget is measured from, and in scan_capture the clock also passes
+  the capture gate and the test clock mux on both sides of the path, where
+  an input port's path gets no reconvergence credit, so the late and early
+  derates on those two cells take 7.6 ps more than in func (+9.1 ps).
+
+The second form is commit 317b076, and run ``c9`` builds it.
 
 Open after this run
 -------------------
 
 - The SRAM clock lead stays outside its band at SS, under its pending row.
-- The worst setup slack is +0.03 ps; the probe above shows that the next
-  paths behind it are within 1.5 ps, on a scan capture port path and on a
-  tag macro's inputs.
+- The worst setup slack is +0.03 ps; the probes above take func to +5.9 ps
+  but leave scan_capture at +0.48 ps on an all-SLVT input port path.
 - The delay chain is still taken off tck's root by the ECO stage, not by
   the clock tree stage.

@@ -21,8 +21,9 @@ attempt. Run ``c6`` is the same clone with the ECO stage of commit f021be1,
 which writes its database before extracting it, and run ``c7`` the same
 with the ECO stage of commit 9f77ab9, which also takes the delay chain off
 tck's root. Run ``c8`` is a fresh clone of commit cf45717 built through
-every stage on a new machine, and ``c8v`` a probe on a copy of its build
-folder.
+every stage on a new machine, and ``c8v`` two probes on a copy of its build
+folder. Run ``c9`` is ``c8``'s clone with the threshold voltage session of
+commit 317b076.
 
 .. list-table::
    :header-rows: 1
@@ -598,7 +599,7 @@ folder.
      - 76,936 cells, placed utilization 54.8% (own check)
      - `Every stage from a fresh clone at the current commit, run c8 <flow_c8.rst>`_
    * - c8v
-     - the same, threshold voltage session with a 10 ps margin on register paths (probe, not adopted)
+     - the same, threshold voltage session with a 10 ps margin on register paths (probe)
      - 6_final, signoff --only slack,electrical: both pass
      - +0.48
      - 0
@@ -607,3 +608,33 @@ folder.
      - --
      - 75 swaps in place of 7
      - `Every stage from a fresh clone at the current commit, run c8 <flow_c8.rst>`_
+   * - c8v
+     - the same, 10 ps margin on every path, 30 ps hold guard on port and macro paths (probe; commit 317b076)
+     - 6_final, signoff --only slack,electrical: both pass; func +5.9, mbist +7.9, scan_capture +0.48
+     - +0.48
+     - 0
+     - +3.0
+     - --
+     - --
+     - 146 swaps in place of 7
+     - `Every stage from a fresh clone at the current commit, run c8 <flow_c8.rst>`_
+   * - c9
+     - 317b076 (the RTL of c4); c8's clone, threshold voltage session with a 10 ps margin
+     - ECO threshold voltage session on the routed database (146 swaps)
+     - -4.8
+     - --
+     - +6.0
+     - --
+     - 0
+     - --
+     - `A setup margin in the threshold voltage session, run c9 <flow_c9.rst>`_
+   * - c9
+     - the same
+     - 6_final, make signoff: SIGNOFF PASS (29 passed, lock among them; record renewed); own checks pass but for the SRAM clock lead
+     - +0.48 (scan_capture; func +5.9, mbist +7.9)
+     - 0
+     - +3.0 (worst of every mode, scan shift included)
+     - --
+     - 0; signoff routing and drc pass
+     - 76,936 cells, placed utilization 54.8% (own check)
+     - `A setup margin in the threshold voltage session, run c9 <flow_c9.rst>`_

@@ -10,8 +10,8 @@ llc_bank,exceptions,16
 llc_bank,hold_slack_ns,0.002968
 llc_bank,max_delays_ns,0.937
 llc_bank,period_ns,0.937
-llc_bank,power_mw,48.9196
-llc_bank,setup_slack_ns,3.2e-05
+llc_bank,power_mw,48.9216
+llc_bank,setup_slack_ns,0.000482
 llc_bank,synth_cells,70011
 llc_bank,timed_endpoints,113037
 llc_bank,wire_length_um,688155

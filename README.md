@@ -21,11 +21,19 @@ tag and spare macros in the north band, signal wires in colour.*
 folder, built through every stage with `make cts FLOW_CORES=8` and `make
 signoff FLOW_CORES=12 SIGNOFF_CORES=12`. Sign-off ended `SIGNOFF PASS
 llc_bank: 30 passed`, with `lock` passing (the clone lay beside the locked
-limits) and `record` finding all 18 figures equal to run `c7`'s. Every own
-check passed except the clock report, which fails on the SRAM clock lead
-alone (below, and its row in signoff/pending), so the target exits with an
-error. Every stage figure that the records of runs `c4` and `c7` give came
-out the same, and so did the layout picture, byte for byte.
+limits) and `record` finding all 18 figures equal to run `c7`'s, and a
+release run (`--release`) of it also ended `SIGNOFF PASS llc_bank: 30
+passed`. Every stage figure that the records of runs `c4` and `c7` give
+came out the same, and so did the layout picture, byte for byte.
+
+Run `c9` (runs/flow_c9.rst) is the same clone at commit 317b076, whose
+threshold voltage session works to a 10 ps setup margin: `make signoff`
+rebuilt that session and the final stage, and sign-off ended `SIGNOFF PASS
+llc_bank: 29 passed` (`record` renewed, so not compared), with the worst
+setup at +5.9 ps in func, +7.9 ps in mbist and +0.48 ps in scan_capture.
+In both runs every own check passed except the clock report, which fails on
+the SRAM clock lead alone (below, and its row in signoff/pending), so the
+target exits with an error.
 
 Run `c7` (runs/flow_c7.rst) had been release 1.0's routed database (run
 `c4`, commit dd8aaff, tag `v1.0`) through the ECO stage of commit 9f77ab9;
@@ -41,13 +49,13 @@ f021be1 the flow adds an ECO stage on the routed database (below), and
 `make final` runs it by default. `make views` rebuilt the hand-off views
 from `c7`'s final database and passed its own view checks.
 
-| target | specification | run `c4` (release 1.0) | runs `c7` and `c8` (`c8`: every stage at cf45717, `make signoff`; `record` equal to `c7`) |
+| target | specification | run `c4` (release 1.0) | run `c9` (commit 317b076; its stages before the threshold voltage session are `c8`'s, built at cf45717 in one fresh clone) |
 |---|---|---|---|
 | read bandwidth, sustained hits with the scrubber on | at least 34.0 GB/s | 34.12 GB/s (signoff `bench`) | 34.12 GB/s (signoff `bench`) |
 | read-hit latency, first beat | at most 8 cycles | 7 cycles, both slot phases | 7 cycles (signoff `bench`) |
 | March C- through the TAP | at most 25,000 cycles | 22,779 core cycles, also on the final netlist (`gatesim`, 24 of 24); 1,069 `tck` cycles | `gatesim` 24 of 24 on its final netlist |
 | cells | about 50,000 (the limits allow 100,000) | 70,025 at synthesis, 63,509 logic cells without buffers and ties; 75,051 placed | 70,011 in signoff's synthesis count; 76,936 placed |
-| setup slack, every mode and corner | not negative | -17.7 ps on registers (func SS, 42 endpoints); -20.8 ps on `wb_data` (11); -22.3 ps scan_capture | passes, worst +0.03 ps (func, scan_capture and mbist at SS) |
+| setup slack, every mode and corner | not negative | -17.7 ps on registers (func SS, 42 endpoints); -20.8 ps on `wb_data` (11); -22.3 ps scan_capture | passes; worst +0.48 ps (scan_capture SS, `rsp_ready` into `u_rsp_port.credits[2]`), func +5.9 ps, mbist +7.9 ps (`c8`: +0.03 ps in all three) |
 | hold slack, functional modes | not negative | passes at SS; -2.1 ps TT (2 endpoints), -14.4 ps FF (22) | passes at every corner, worst +6.0 ps (FF) |
 | hold slack, scan shift | not negative | -38.3 ps SS (104 endpoints), -28.8 ps FF (241), on the mesh inputs | passes at every corner (worst hold of all modes +3.0 ps) |
 | port registers from the mean clock arrival | within 46 ps at every corner | pass at every mode and corner (signoff `clocks`) | at most 29.0 ps (signoff `clocks`, 38 of 38) |
@@ -95,7 +103,7 @@ the scan chains and memory BIST, the hand-off views (`make views`), the
 integration notes and the test note, and the project's own checks, each seen
 to fail on a bad input.
 
-Open, with their causes read on `c7` and `c8` (the default flow):
+Open, with their causes read on `c7` to `c9` (the default flow):
 
 - The SRAM clock lead lies above 40 ps at SS on 13 of 14 macros, which
   fails the own clock report. The lead scales with the corner (39.5 ps at SS
@@ -103,19 +111,18 @@ Open, with their causes read on `c7` and `c8` (the default flow):
   at all three. Three read paths also use their lead: a probe with
   sign-off's extraction and constraints reads 5.9 to 12.3 ps of setup on
   them at SS, less than their lead above 40 ps.
-- The worst setup slack is +0.03 ps, so a new route can tip a path either
-  way. A probe on `c8` that let the threshold voltage session also swap
-  register paths under 10 ps reached +0.48 ps at sign-off: the next paths
-  are a scan capture port path (+0.5 ps) and a tag macro's inputs (+1.3 ps),
-  so it was not adopted (runs/flow_c8.rst).
+- The worst setup slack is +0.48 ps, on `rsp_ready` into
+  `u_rsp_port.credits[2]` in scan_capture (run `c9`). Its cells are all
+  SLVT, its capture register is clocked 52 ps before the register that the
+  input budget counts from, and the derates on the capture gate and test
+  clock mux cost it 7.6 ps more than in func (+9.1 ps there). A later clock
+  on that register or a retimed credit count would close it.
 - The tree builder's delay chain on tck's root is taken out by the ECO
   stage, not by the clock tree stage, where it belongs; that change would
   rebuild every stage from the tree on.
-- `runs/signoff.csv` holds run `c7`'s figures (`--record`); the whole
-  sign-off of `c7` at 01c1191 and that of `c8` compared equal (`record`, 18
-  of 18).
-- No release run (`--release`) has been made of `c8`; its whole sign-off
-  ran every check, `lock` among them.
+- `runs/signoff.csv` holds run `c9`'s figures (`--record`). The whole
+  sign-offs of `c7` at 01c1191 and of `c8` compared equal with `c7`'s
+  record (18 of 18).
 - Three mutants survive the bench (doc/spec.rst, Verification figures).
   One shows at no port, and the project's unit tests fail on the faults of
   the other two (sign-off's `faults` check, 4 of 4 with them).
