@@ -32,6 +32,12 @@ cf45717, on an empty build folder, and its whole ``make signoff`` ended
 views`` wrote its views in 5.5 minutes and passed its own view checks, and
 its timing model comparison and mean clock arrival tables equal the two
 tables of ``c7`` below, figure for figure.
+Run ``c9`` (run record "A setup margin in the threshold voltage session,
+run c9") is the same clone with the threshold voltage session of commit
+317b076, which swapped 146 data path cells one flavour faster where ``c8``
+swapped 7. It changes no port, pin, macro or clock cell. ``make views``
+wrote its views in 8 minutes and passed its own view checks, and its two
+tables again equal those below, figure for figure.
 
 Views
 -----

@@ -91,3 +91,29 @@ reconvergence credit, so the late and early derates on those two cells take
 7.6 ps more than in func, where the same path reads +9.1 ps. A later clock
 on that register, or the credit count retimed in the RTL, would close it;
 neither was done here.
+
+Views and continuous integration
+--------------------------------
+
+``make -j3 views VIEWS_RUN=c9`` rebuilt the hand-off views from this run's
+final database in 8 minutes and passed its own view checks; its timing
+model comparison and mean clock arrival tables equal ``c8``'s (and ``c7``'s
+in the integration notes) figure for figure. A local ``.ci/run`` of commit
+a936189 in a fresh clone with an empty HOME passed in 1,367 s, beside the
+release run below on 8 cores.
+
+Release run
+-----------
+
+``signoff run signoff/llc_bank.toml -j 8 -D variant=base --release`` in
+the same clone at commit a936189 (this record's first commit, with the
+renewed ``runs/signoff.csv``) took 45 minutes beside the CI run and the
+views, and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        90 of 90 items passed, 699 s
+    PASS  clocks       38 of 38 items passed, 2687 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS llc_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Commit a936189 is tagged ``v1.2`` (release 1.2).

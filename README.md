@@ -31,6 +31,9 @@ threshold voltage session works to a 10 ps setup margin: `make signoff`
 rebuilt that session and the final stage, and sign-off ended `SIGNOFF PASS
 llc_bank: 29 passed` (`record` renewed, so not compared), with the worst
 setup at +5.9 ps in func, +7.9 ps in mbist and +0.48 ps in scan_capture.
+Its release run at commit a936189 ended `SIGNOFF PASS llc_bank: 30 passed`
+with `lock` passing and `record` equal (18 of 18), and that commit is
+tagged `v1.2` (release 1.2).
 In both runs every own check passed except the clock report, which fails on
 the SRAM clock lead alone (below, and its row in signoff/pending), so the
 target exits with an error.
@@ -71,7 +74,7 @@ from `c7`'s final database and passed its own view checks.
 SRAM timing rests on the kit's typical-only views, so the slack figures are
 estimates where paths touch a macro, and so are the power and IR figures.
 
-### ECO stage on the routed database (runs `c5` to `c7`)
+### ECO stage on the routed database (runs `c5` to `c9`)
 
 `make final` adds an ECO stage after detailed routing (flow/eco.tcl,
 flow/eco_setup.tcl; `LLC_ECO=0` leaves it out and builds release 1.0's
@@ -85,14 +88,17 @@ functional setup slack pays for them. It reads the scan shift needs with
 the kit's clock gate condition dropped from the libraries, as sign-off
 does, since otherwise OpenSTA leaves every gated register untimed in that
 mode. It then routes the whole design again, writes the database, and a
-last session swaps threshold voltages on the setup misses of the routed
-database.
+last session swaps threshold voltages on the paths of the routed database
+under a 10 ps setup margin (since commit 317b076, run `c9`; before it, on
+the misses alone), sparing a cell on a port or macro path whose hold at FF
+would fall below 30 ps.
 
 Its first full run, `c5` (runs/flow_c5.rst), broke `routing`, `drc` and
 `lvs`: the session extracted the new routes before writing its database,
 and the extraction dropped the router's min area patches from every wire.
 `c6` writes the database first, and all three pass. `c7` adds the test
-clock and clock gate changes and closes every timing item.
+clock and clock gate changes and closes every timing item, and `c9` the
+setup margin.
 
 ## Status
 
