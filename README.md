@@ -114,9 +114,10 @@ Open, with their causes read on `c7` to `c9` (the default flow):
 - The SRAM clock lead lies above 40 ps at SS on 13 of 14 macros, which
   fails the own clock report. The lead scales with the corner (39.5 ps at SS
   is 28.9 ps at FF on the same macro), so no added delay gives 30 to 40 ps
-  at all three. Three read paths also use their lead: a probe with
-  sign-off's extraction and constraints reads 5.9 to 12.3 ps of setup on
-  them at SS, less than their lead above 40 ps.
+  at all three. Three read paths also use their lead: a probe on `c7` with
+  sign-off's extraction and constraints read 5.9 to 12.3 ps of setup on
+  them at SS, less than their lead above 40 ps (not measured again on
+  `c9`, whose threshold voltage session may have sped them up).
 - The worst setup slack is +0.48 ps, on `rsp_ready` into
   `u_rsp_port.credits[2]` in scan_capture (run `c9`). Its cells are all
   SLVT, its capture register is clocked 52 ps before the register that the
