@@ -360,10 +360,16 @@ Misses
 ~~~~~~
 
 Up to four read misses to different sets are outstanding at once, one in
-each miss entry. The victim is the lowest empty way that can be allocated,
-or else the pseudo-LRU choice among the ways that can. A way can be allocated
-when it is neither retired, disabled, being disabled nor reserved by another
-miss. The victim is read in the lookup's own data slot and invalidated in the
+each miss entry. A way can be allocated when it is neither retired, disabled,
+being disabled nor reserved by another miss. The victim is the lowest
+allocatable way whose tag entry is uncorrectable, else the lowest empty
+allocatable way, else the way found by walking the tree from its root,
+turning at each node toward the half that holds an allocatable way and
+following the node's bit when both halves do. Read hits, write-lines and
+fills point the three nodes on their path away from the way they use.
+Flushes change nothing.
+
+The victim is read in the lookup's own data slot and invalidated in the
 tag array at compare, and the miss entry keeps its way. If the victim was M,
 its beats go to the line buffer and leave on the writeback channel.
 
@@ -372,8 +378,7 @@ The miss then sends its fill request, with its miss entry (0 to 3) as
 slot. At its compare it checks that the way can still be allocated, writes the
 two beats and the tag (S for read-shared, E for read-unique), and forwards the
 beats to the response port. If a fault-map command has meanwhile retired or
-disabled the way, the fill is forwarded only and never written into it. The
-pseudo-LRU state is updated on hits, write-lines and fills.
+disabled the way, the fill is forwarded only and never written into it.
 
 A write-line that misses takes no miss entry, because its two request beats
 are the whole line. A clean or empty victim is overwritten in the same slot.
@@ -483,9 +488,12 @@ The 16-entry corrected-error table counts corrected errors by line
 {set, way}. A slot adds at most one to its line, however many words it
 corrected. Counts come from read hits to ways and from patrol visits, for
 data words and for the tag entry of the way that the slot acts on. Reads of
-victims, flushes, evictions and migrations are logged but not counted,
-because the line is leaving. Retired ways are never counted, so a stuck bit
-in a retired way's tag entry cannot use up the spare lines.
+victims, flushes, evictions and migrations are not counted, because the line
+is leaving. The copy of a migration is logged, but a victim, flushed or
+evicted line is checked and logged only when it is M and written back. A
+clean line with poisoned words leaves with nothing logged. Retired ways are
+never counted, so a stuck bit in a retired way's tag entry cannot use up the
+spare lines.
 
 A spare entry is counted under an entry of its own, marked by one more bit
 than a line, and only by patrol visits. A read hit does not rewrite a spare
@@ -634,9 +642,9 @@ never masks a live dirty line.
 - The restore commands clear the bit. The line, way or entry is then empty
   and is allocated afresh.
 
-An eviction slot starts only while the line buffer is free. The BIST clear
-also resets the command sequencer, so a fault-map command written after a
-BIST has started is lost.
+An eviction slot starts only while the line buffer is free. A fault-map
+command written during a BIST waits, with ``STATUS.MAINT_BUSY`` high, and runs
+when the BIST is done.
 
 Memory BIST
 -----------
@@ -887,7 +895,7 @@ driven by BUFx4_ASAP7_75t_R and every output drives 10 fF.
 Floorplan
 ---------
 
-The outline is a 265 um square. The eight data macros stand in a row along
+The outline is a 279.738 um square. The eight data macros stand in a row along
 the south edge, 166.6 um tall, in four pairs. The left macro of each pair is
 placed MY and the right one R0, so that their pin edges face each other
 across a channel of about 12 um. Both macros then have their clock, enable
@@ -947,7 +955,7 @@ break the cut spacing rule.
 
 The bumps lie on a 50 um grid with VDD and VSS alternating, and each bump
 feeds the IR-drop analysis as source points on the M9 straps under a pad
-20 um across.
+16 um across.
 
 Sizes, budgets and margins
 --------------------------
@@ -973,19 +981,19 @@ Area
    * - total
      - 36,160 um2
 
-At 52% utilization the total needs 69,540 um2, a square of 263.7 um, which
-is rounded up to 265 um (70,225 um2, 51.5%). Across the south edge the eight
-data macros, four channels and three gaps between pairs take
-8 x 20.33 + 4 x 12 + 3 x 2 = 216.6 um, which leaves about 24 um for each of
-the east and west columns. Above the data macros 265 - 166.6 = 98.4 um
-remain, about 90 um for the north band once the core margin and halos are
-taken off.
+At 52% utilization the total needs 69,540 um2, a square of 263.7 um. The
+flow's first synthesis of the full RTL, at ``SPARE_LINES`` 16, gave 76,024
+cells and 40,095 um2 including the macros, about 0.13 um2 a cell. The outline
+was therefore fixed when the RTL was frozen, as the square that gave the
+frozen RTL 52% starting utilization. It is 279.738 um across, and its core,
+inside a 2 um margin, is 275.738 um square (76,031 um2). The limits allow
+synthesis up to 100,000 cells.
 
-The flow's first synthesis of the full RTL, at ``SPARE_LINES`` 16, gave 76,024
-cells and 40,095 um2 including the macros, about 0.13 um2 a cell. At 52% that
-sets a core of about 279 um square, and a 265 um outline would start at 57%.
-The outline is fixed when the RTL is frozen. The limits allow synthesis up to
-100,000 cells.
+Across the south edge the eight data macros, four channels and three gaps
+between pairs take 8 x 20.33 + 4 x 12 + 3 x 2 = 216.64 um of the core, which
+leaves (275.738 - 216.64) / 2 = 29.55 um for each of the east and west
+columns. Above the data macros 275.738 - 166.6 = 109.14 um of the core remain
+for the north band.
 
 The largest parts, mapped to RVT cells without timing at ``SPARE_LINES`` 32,
 are the response queue (10,900 cells for eight beats of 266 bits), the BIST
@@ -1117,10 +1125,10 @@ BIST run time
 ~~~~~~~~~~~~~
 
 The extended March C- takes 11 x 2,048 = 22,528 cycles of operations. The
-sequencer needs one more cycle to see the core idle and four to drain the
-collars after the last operation, so a start on an idle core ends 22,533
+sequencer needs one more cycle to see the core idle and five to drain the
+collars after the last operation, so a start on an idle core ends 22,534
 cycles later, 21.1 us at 0.937 ns. The specification allows 25,000 cycles
-from the TAP start to done, which leaves 2,467 cycles for quiescing the
+from the TAP start to done, which leaves 2,466 cycles for quiescing the
 traffic in flight and the start handshake from ``tck``.
 
 Verification figures

@@ -183,7 +183,8 @@ Run time
 
 In the bench run the BIST waits for a miss in flight whose fill takes 600
 cycles, so the count holds that wait. A start on an idle core is derived in
-the specification (BIST run time) as 22,533 cycles, and was not measured.
+the specification (BIST run time) as 22,534 cycles, and was not measured in
+run ``c4``.
 
 ``make mbist-tck`` runs the bench's ``test=mbist`` with a probe that counts
 ``tck`` edges from the edge that leaves Update-DR to the edge at which the
