@@ -331,6 +331,7 @@ Ordering
 ~~~~~~~~
 
 Responses to requests for one set leave in the order of the requests.
+A misrouted request is outside this order.
 Responses for different sets may leave in any order. A request to a set
 that has a miss or a migration outstanding waits at the request port
 (``req_ready`` low), and no later request overtakes it.
@@ -437,6 +438,9 @@ The bank never returns or writes back damaged data as good.
      - ``rsp_err`` on that beat, ``IRQ_STATUS.UE``
    * - uncorrectable data word in a victim
      - ``wb_err`` on that beat
+   * - uncorrectable data word found by a patrol visit
+     - logged as kind 2, counted in ``LOG_COUNT``, ``IRQ_STATUS.UE``; never
+       written back
    * - uncorrectable tag entry in a lookup
      - the set's tag-loss flag is set (``IRQ_STATUS.TAGLOSS``); later read
        misses in that set answer ``rsp_err`` until software clears the flag;
@@ -458,9 +462,12 @@ APB registers
 
 The registers live in the core domain and are reached through a handshake
 from ``pclk``. An access takes at least six ``pclk`` cycles. While the core is
-in reset an access ends at once with ``apb_pslverr``. An access to an address
-not listed below ends with ``apb_pslverr``. Writes to read-only registers
-are ignored.
+in reset an access ends at once with ``apb_pslverr``. An access whose setup
+phase begins before the second ``pclk`` edge after ``presetn`` is released
+also ends with ``apb_pslverr``. An access to an address not listed below
+ends with ``apb_pslverr``. Writes to read-only registers are ignored. Bits
+outside the listed fields read 0, and writes to them are ignored.
+``FMAP_CMD`` and ``LOSS_CLEAR`` read 0.
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +492,8 @@ are ignored.
      - RO
      - 0
      - [0] ``INIT_DONE``, [1] ``MAINT_BUSY``, [2] ``BIST_BUSY``, [3]
-       ``BIST_DONE``, [4] ``BIST_FAIL``, [13:8] ``SPARE_USED``
+       ``BIST_DONE`` (cleared when a run starts), [4] ``BIST_FAIL``, [13:8]
+       ``SPARE_USED``
    * - 0x00C
      - ``SCRUB_INTERVAL``
      - RW
@@ -518,7 +526,9 @@ are ignored.
      - ``LOG_COUNT``
      - RO, write clears
      - 0
-     - [15:0] corrected errors, [31:16] uncorrectable errors, each saturating
+     - [15:0] corrected errors, [31:16] uncorrectable errors, each saturating.
+       Each count grows by at most one per slot, however many words the slot
+       meets.
    * - 0x024
      - ``FMAP_CMD``
      - WO
@@ -560,9 +570,10 @@ Fault-map commands
 
 A write to ``FMAP_CMD`` starts one command, and ``STATUS.MAINT_BUSY`` stays
 high until it ends. A write while ``MAINT_BUSY`` is high ends with
-``apb_pslverr`` and has no effect. The patrol runs the spare-bad command
-itself on an entry whose count passes ``ERR_THRESHOLD``, with
-``MAINT_BUSY`` high as for a written command.
+``apb_pslverr`` and has no effect. A fault-map command written during a BIST
+waits, with ``STATUS.MAINT_BUSY`` high, and runs when the BIST is done. The
+patrol runs the spare-bad command itself on an entry whose count passes
+``ERR_THRESHOLD``, with ``MAINT_BUSY`` high as for a written command.
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +626,7 @@ cycles with ``tms`` high, selects ``IDCODE``.
    * - 0x9
      - ``MBIST_STATUS``
      - 32 bits: [0] done, [1] busy, [2] fail, [31:16] core cycles from start
-       to done
+       to done, saturating at 0xFFFF
    * - 0xA
      - ``MBIST_FAULTS``
      - 32 bits: [10:0] lines retired, [18:11] ways disabled, [24:19] spare
@@ -630,8 +641,10 @@ Memory BIST
 ``MBIST_START`` is ignored while the core is in reset or a BIST is running.
 Otherwise the bank stops taking requests, waits until nothing is in flight,
 and clears the fault map, the spare CAM, the error table and the tag-loss
-flags. It then runs March C- with its third element extended to read 0
-again, {w0; up(r0,w1); up(r1,w0,r0); down(r0,w1); down(r1,w0); r0}, on all
+flags. Requests taken but not yet started wait through the run and are then
+served from the cleared arrays. The bank then runs March C- with its third
+element extended to read 0 again,
+{w0; up(r0,w1); up(r1,w0,r0); down(r0,w1); down(r1,w0); r0}, on all
 14 macros at once, 11 operations a row. It takes 22,528 cycles for the
 2,048-row data macros plus a few cycles of start and finish, within 25,000
 cycles. The failing lines are loaded into the fault map as it runs:
