@@ -37,6 +37,7 @@
   request_record send_queue [$];
   request_record sending = null;
   int            sending_beat = 0;
+  bit            first_beat_in_reset = 0;
   int            request_gap = 0;
   int            gap_left = 0;
   bit            id_busy [256] = '{default: 0};
@@ -151,14 +152,6 @@
     request.transfer_cycle = cycle;
     requests_sent++;
 
-    // Drop a request taken in the first edge of a reset, as the bank does
-    if (!rst_n) begin
-      id_busy[request.id] = 0;
-      request.lost = 1;
-      request.done = 1;
-      return;
-    end
-
     if (request.misrouted) begin
       request.zero_data = 1;
       request.fixed_policy = 1;
@@ -190,6 +183,7 @@
     if (sending != null && req_valid && req_ready) begin
       if (sending.op == OP_WRITE_LINE && sending_beat == 0) begin
         sending_beat = 1;
+        first_beat_in_reset = !rst_n;
         req_data <= beat_of(sending.data, 1);
       end else begin
         accept_request(sending);
@@ -199,8 +193,10 @@
       end
     end
 
-    // Withdraw a write-line cut between its beats; it is sent whole after the reset
-    if (!rst_n && sending != null && sending_beat == 1) begin
+    // Withdraw a write-line whose first beat was taken before the reset, and
+    // send it whole after the reset. A first beat taken in reset keeps its
+    // second beat offered, as the mesh stop rules allow.
+    if (!rst_n && sending != null && sending_beat == 1 && !first_beat_in_reset) begin
       req_valid <= 0;
       send_queue.push_front(sending);
       sending = null;
@@ -507,14 +503,16 @@
     wb_held = wb_now;
   endfunction
 
-  // No transfer and no ready once the reset has acted
+  // No ready and no valid at any edge with rst_n low, the first one included
   function automatic void check_in_reset();
-    if (!checks_armed || rst_n || rst_n_last_edge) return;
-    if (req_ready) fail("req_ready high while the core is in reset");
-    if (fill_ready) fail("fill_ready high while the core is in reset");
-    if (rsp_valid && rsp_ready) fail("response transfer while the core is in reset");
-    if (fill_req_valid && fill_req_ready) fail("fill request transfer while the core is in reset");
-    if (wb_valid && wb_ready) fail("writeback transfer while the core is in reset");
+    string edge_name;
+    if (!checks_armed || rst_n) return;
+    edge_name = rst_n_last_edge ? "the first edge" : "an edge";
+    if (req_ready) fail($sformatf("req_ready high at %s in core reset", edge_name));
+    if (fill_ready) fail($sformatf("fill_ready high at %s in core reset", edge_name));
+    if (rsp_valid) fail($sformatf("rsp_valid high at %s in core reset", edge_name));
+    if (fill_req_valid) fail($sformatf("fill_req_valid high at %s in core reset", edge_name));
+    if (wb_valid) fail($sformatf("wb_valid high at %s in core reset", edge_name));
   endfunction
 
   // Core reset acting at this edge: the cache is lost, cut transfers owe a beat

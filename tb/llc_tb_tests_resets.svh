@@ -81,6 +81,7 @@
     logic [31:0] value;
     logic [43:0] address;
     line_addr_t  cut_line;
+    request_record request;
     int          core_delays [6] = '{0, 8, 11, 14, 24, 60};
     int          tap_delays [6] = '{4, 11, 13, 16, 30, 55};
     longint      start;
@@ -164,9 +165,51 @@
     tap_read(IR_IDCODE, value);
     if (value != IDCODE_VALUE) fail($sformatf("IDCODE %h after resets at TAP phases", value));
 
-    note("rst_n between the two beats of a write-line");
+    note("rst_n between two clk edges, with a request offered at the second");
     tap_reset();
     set_readiness(100, 100, 100, 1);
+    for (int trial = 0; trial < 2; trial++) begin
+      address = line_address(1160, 39);
+      if (trial == 0) request = new(OP_READ_SHARED, address, '0);
+      else request = new(OP_WRITE_LINE, address, random_line());
+      wait_idle();
+
+      // Offer the request just after an edge, with both readies high
+      send(request);
+      start = cycle;
+      do after_edge(); while (sending != request && cycle - start < 2000);
+      if (!(req_valid && req_ready && fill_ready))
+        fail("request not offered with req_ready and fill_ready high");
+      core_reset();
+      wait_init_done();
+      wait_idle();
+      if (!request.done || request.lost)
+        fail($sformatf("request %0d (op %0d), offered at the first edge of a core reset, was not answered",
+                       request.id, request.op));
+    end
+    read_line(address);
+    wait_idle();
+
+    note("rst_n between two clk edges, with a fill request offered at the second");
+    start = cycle;
+    while ((sync_outstanding || fill_queue.size() != 0) && cycle - start < 2000) after_edge();
+
+    // Hold back the synchronization request that follows a reset, then
+    // raise fill_req_ready for the edge after the next reset asserts
+    fill_req_ready_control.percent = 0;
+    fill_req_ready = 0;
+    core_reset();
+    start = cycle;
+    do after_edge(); while (!fill_req_valid && cycle - start < 2000);
+    fill_req_ready = 1;
+    if (!fill_req_valid) fail("no synchronization request offered after a core reset");
+    core_reset();
+    fill_req_ready_control.percent = 100;
+    wait_init_done();
+    read_line(address);
+    wait_idle();
+
+    note("rst_n between the two beats of a write-line");
     for (int trial = 0; trial < 3; trial++) begin
       address = line_address(1100 + trial, 33);
       write_line(address, random_line());
@@ -223,7 +266,9 @@
       while (!wb_valid && cycle - start < 2000) after_edge();
       wb_ready = 1;
       do after_edge(); while (!wb_second_beat && cycle - start < 2000);
-      wb_ready = 0;
+
+      // Keep wb_ready high for the second beat at the reset edge in the first trial
+      wb_ready = trial == 0;
       cut_line = wb_line;
       core_reset();
 
@@ -381,15 +426,22 @@
       fail($sformatf("apb_irq back after %0d captures, two pulses a capture give %0d", captures,
                      expected));
 
+    // Pulse rst_n with the core clock stopped. req_ready falls with it and
+    // returns with it, because no edge has cleared the register behind it.
+    rst_n = 0;
+    repeat (20) @(posedge tck);
+    if (req_ready !== 0) fail("req_ready high with rst_n low in scan capture");
+    rst_n = 1;
+    repeat (20) @(posedge tck);
+    if (req_ready !== 1) fail("req_ready changed while the core clock was stopped in scan capture");
+
     // Reset the core at one capture, then count captures until the tag arrays are clear
     rst_n = 0;
     repeat (20) @(posedge tck);
-    if (req_ready !== 1) fail("req_ready changed while the core clock was stopped in scan capture");
     capture_once();
-    if (req_ready !== 0) fail("rst_n did not clear req_ready at the capture pulses");
     rst_n = 1;
     repeat (20) @(posedge tck);
-    if (req_ready !== 0) fail("req_ready rose while the core clock was stopped in scan capture");
+    if (req_ready !== 0) fail("rst_n did not clear req_ready at the capture pulses");
     captures_until_high(0, 200, captures);
     expected = (core_edges - 2 + 1) / 2;
     note($sformatf("req_ready after %0d captures, %0d expected", captures, expected));
