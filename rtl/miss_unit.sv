@@ -91,6 +91,7 @@ module miss_unit
   logic [MISS_ENTRIES-1:0] request_candidate;
   logic                    request_found;
   logic [1:0]              request_index;
+  logic                    request_valid;
   logic                    request_taken;
 
   // Hold a fill request behind the writeback of the same line. Tag and set
@@ -115,6 +116,10 @@ module miss_unit
     end
   end
 
+  // Gate fill_req_valid with the reset so that it falls as soon as the
+  // reset asserts, not at the next edge. The synchronization flag counts
+  // the transfers at the gated port.
+  assign fill_req_valid = request_valid && rst_n;
   assign request_taken = fill_req_valid && fill_req_ready;
 
   // Keep an unanswered synchronization request across core resets, so that
@@ -139,7 +144,7 @@ module miss_unit
   // request until its answer has arrived
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_req_valid <= 1'b0;
+      request_valid <= 1'b0;
       fill_req_id <= 3'd4;
       fill_req_addr <= '0;
       sync_state <= SYNC_SEND;
@@ -149,10 +154,10 @@ module miss_unit
           fill_req_id <= 3'd4;
           fill_req_addr <= '0;
           if (request_taken || sync_outstanding) begin
-            fill_req_valid <= 1'b0;
+            request_valid <= 1'b0;
             sync_state <= SYNC_WAIT;
           end else begin
-            fill_req_valid <= !tail_owed;
+            request_valid <= !tail_owed;
           end
         end
         SYNC_WAIT: begin
@@ -161,8 +166,8 @@ module miss_unit
           end
         end
         default: begin
-          if (!fill_req_valid || request_taken) begin
-            fill_req_valid <= request_found;
+          if (!request_valid || request_taken) begin
+            request_valid <= request_found;
             fill_req_id <= {1'b0, request_index};
             fill_req_addr <= {entry_tag[request_index], bank_id, entry_set[request_index]};
           end
@@ -189,7 +194,7 @@ module miss_unit
           entry_valid[index] <= 1'b0;
         end
 
-        if ((!fill_req_valid || request_taken) && sync_state == SYNC_DONE
+        if ((!request_valid || request_taken) && sync_state == SYNC_DONE
             && request_found && request_index == 2'(index)) begin
           entry_requested[index] <= 1'b1;
         end
@@ -210,9 +215,9 @@ module miss_unit
     end
   end
 
-  // Fill beats. The data registers load while fill_ready is high, so that
-  // no input pin fans out to their enables. A beat whose ID matches no
-  // waiting entry is accepted and dropped.
+  // Fill beats. The data registers load while the ready register is high,
+  // so that no input pin or reset fans out to their enables. A beat whose
+  // ID matches no waiting entry is accepted and dropped.
   typedef enum logic [1:0] {
     BUFFER_EMPTY,
     BUFFER_PARTIAL,
@@ -222,10 +227,14 @@ module miss_unit
 
   buffer_state_t buffer_state;
   logic [1:0]    buffer_entry;
+  logic          ready_register;
   logic          accept;
   logic          keep;
   logic          beat_index;
 
+  // Gate fill_ready in the same way. A synchronization answer offered at
+  // the edge after the reset asserts is then taken after the reset.
+  assign fill_ready = ready_register && rst_n;
   assign accept = fill_valid && fill_ready;
   assign beat_index = buffer_state == BUFFER_PARTIAL;
 
@@ -237,7 +246,7 @@ module miss_unit
   end
 
   always_ff @(posedge clk) begin
-    if (fill_ready) begin
+    if (ready_register) begin
       fill_beat[beat_index] <= fill_data;
       fill_beat_error[beat_index] <= fill_err;
     end
@@ -276,10 +285,10 @@ module miss_unit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_state <= BUFFER_EMPTY;
-      fill_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
       buffer_state <= buffer_next;
-      fill_ready <= buffer_next == BUFFER_EMPTY || buffer_next == BUFFER_PARTIAL;
+      ready_register <= buffer_next == BUFFER_EMPTY || buffer_next == BUFFER_PARTIAL;
     end
   end
 

@@ -73,6 +73,7 @@ module req_port
   logic [2:0] unissued;
 
   logic capture_misroute;
+  logic ready_register;
 
   assign capture_misroute = capture_addr[20:13] != bank_id;
 
@@ -149,7 +150,7 @@ module req_port
       retire_pointer <= '0;
       count <= '0;
       unissued <= '0;
-      req_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
       if (capture_valid) begin
         write_pointer <= write_pointer + 2'd1;
@@ -174,10 +175,15 @@ module req_port
       count <= count_next;
 
       // Leave room for the beat in the capture register and one more
-      req_ready <= accept_enable
-                   && (count_next + 3'(req_valid && req_ready)) < 3'(DEPTH);
+      ready_register <= accept_enable
+                        && (count_next + 3'(req_valid && req_ready)) < 3'(DEPTH);
     end
   end
+
+  // Gate req_ready with the reset so that it falls as soon as the reset
+  // asserts. The register clears only at the next edge, and a request taken
+  // there would be lost.
+  assign req_ready = ready_register && rst_n;
 
   // Write beats by entry
   assign beat_data = entry_data[beat_index];

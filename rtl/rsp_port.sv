@@ -61,7 +61,9 @@ module rsp_port
   // rsp_ready reaches only the departure: the valid bits, the head, the
   // credits and the tail state. An entry is loaded only when the flops say
   // it is free, so the ready input enables none of the data registers.
-  assign rsp_valid = out_valid[head];
+  // rsp_valid is gated with the reset so that it falls as soon as the reset
+  // asserts, and a second beat held back at the next edge is owed.
+  assign rsp_valid = out_valid[head] && rst_n;
   assign rsp_id = out_id[head];
   assign rsp_err = out_err[head];
   assign rsp_last = out_last[head];

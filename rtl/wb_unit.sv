@@ -61,8 +61,14 @@ module wb_unit
   logic        ack;
   logic [1:0]  beat_error;
   logic [1:0]  beat_present;
+  logic        send_valid;
   logic        depart;
   logic        after_reset;
+
+  // Gate wb_valid with the reset so that it falls as soon as the reset
+  // asserts, not at the next edge. The tail flag counts the gated
+  // transfers, so a second beat held back at that edge is owed.
+  assign wb_valid = send_valid && rst_n;
 
   // Tail of a writeback cut by a core reset
   logic tail_pending;
@@ -135,7 +141,7 @@ module wb_unit
       ack <= 1'b0;
       beat_error <= '0;
       beat_present <= '0;
-      wb_valid <= 1'b0;
+      send_valid <= 1'b0;
       wb_last <= 1'b0;
       wb_err <= 1'b0;
       after_reset <= 1'b1;
@@ -150,7 +156,7 @@ module wb_unit
       case (state)
         LINE_FREE: begin
           if (after_reset && tail_pending) begin
-            wb_valid <= 1'b1;
+            send_valid <= 1'b1;
             wb_last <= 1'b1;
             wb_err <= 1'b1;
             state <= LINE_TAIL;
@@ -164,7 +170,7 @@ module wb_unit
 
         LINE_FILLING: begin
           if (send_start) begin
-            wb_valid <= 1'b1;
+            send_valid <= 1'b1;
             wb_last <= 1'b0;
             wb_err <= beat_error[0];
             state <= LINE_SENDING;
@@ -178,7 +184,7 @@ module wb_unit
             wb_last <= 1'b1;
             wb_err <= beat_error[1];
           end else if (depart) begin
-            wb_valid <= 1'b0;
+            send_valid <= 1'b0;
             wb_last <= 1'b0;
             wb_err <= 1'b0;
             if (ack) begin
@@ -209,7 +215,7 @@ module wb_unit
 
         default: begin
           if (depart) begin
-            wb_valid <= 1'b0;
+            send_valid <= 1'b0;
             wb_last <= 1'b0;
             wb_err <= 1'b0;
             state <= LINE_FREE;
