@@ -239,7 +239,9 @@ Every transfer on a valid/ready channel happens in a cycle in which both
 valid and ready are high at the rising edge of ``clk``. Once valid is high it
 stays high, with its payload unchanged, until the transfer, except when the
 sender's own reset asserts. Ready may change in any cycle. The bank never
-raises a ready while the logic behind that port is in reset.
+raises a ready while the logic behind that port is in reset. Its readies and
+valids on the ``clk`` ports fall as soon as ``rst_n`` asserts, and no
+transfer happens at the next edge.
 
 Addresses
 ---------
