@@ -18,13 +18,13 @@ module access_pipe
   input  logic [7:0]                 head_id,
   input  logic [LINE_BITS-1:0]       head_line,
   input  logic                       head_misroute,
-  input  logic [1:0]                 head_index,
-  input  logic [4:0]                 head_pick,
-  input  logic [6:0]                 candidate_set   [5],
+  input  logic [REQ_INDEX_BITS-1:0]  head_index,
+  input  logic [REQ_QUEUE_BEATS:0]   head_pick,
+  input  logic [6:0]                 candidate_set   [REQ_QUEUE_BEATS+1],
   output logic                       issue,
   output logic                       retire,
   output logic                       replay,
-  output logic [1:0]                 beat_index,
+  output logic [REQ_INDEX_BITS-1:0]  beat_index,
   input  logic [255:0]               request_beat,
 
   // Response port
@@ -277,10 +277,10 @@ module access_pipe
   // Check the set of every possible head and pick the result afterwards,
   // which keeps the head select out of the compares in front of the tag
   // address
-  logic [4:0] candidate_busy;
+  logic [REQ_QUEUE_BEATS:0] candidate_busy;
 
   always_comb begin
-    for (int candidate = 0; candidate < 5; candidate++) begin
+    for (int candidate = 0; candidate <= REQ_QUEUE_BEATS; candidate++) begin
       candidate_busy[candidate] = (migrate_active && migrate_set == candidate_set[candidate])
                                   || (hold_valid && hold_set == candidate_set[candidate])
                                   || (ack_hold && ack_set == candidate_set[candidate]);
@@ -1266,7 +1266,7 @@ module access_pipe
   assign early_beat = !(slot1.valid && (slot1.kind == SLOT_REQUEST || slot1.kind == SLOT_FILL
                                         || slot1.kind == SLOT_CORRECT || slot1.kind == SLOT_MIGRATE_WRITE));
   assign early_slot = early_beat ? slot2 : slot1;
-  assign beat_index = early_slot.port_index + 2'(early_beat);
+  assign beat_index = early_slot.port_index + REQ_INDEX_BITS'(early_beat);
 
   always_comb begin
     early_poison = 1'b0;

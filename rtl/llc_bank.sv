@@ -322,19 +322,19 @@ module llc_bank
   end
 
   // Request and response ports
-  logic                 head_valid;
-  logic [1:0]           head_op;
-  logic [7:0]           head_id;
-  logic [LINE_BITS-1:0] head_line;
-  logic                 head_misroute;
-  logic [1:0]           head_index;
-  logic [4:0]           head_pick;
-  logic [6:0]           candidate_set [5];
-  logic                 issue;
-  logic                 retire;
-  logic                 replay;
-  logic [1:0]           beat_index;
-  logic [255:0]         request_beat;
+  logic                      head_valid;
+  logic [1:0]                head_op;
+  logic [7:0]                head_id;
+  logic [LINE_BITS-1:0]      head_line;
+  logic                      head_misroute;
+  logic [REQ_INDEX_BITS-1:0] head_index;
+  logic [REQ_QUEUE_BEATS:0]  head_pick;
+  logic [6:0]                candidate_set [REQ_QUEUE_BEATS+1];
+  logic                      issue;
+  logic                      retire;
+  logic                      replay;
+  logic [REQ_INDEX_BITS-1:0] beat_index;
+  logic [255:0]              request_beat;
 
   req_port u_req_port (
     .clk           (core_clk),

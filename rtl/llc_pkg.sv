@@ -11,6 +11,11 @@ package llc_pkg;
   localparam int ERROR_ENTRIES = 16;
   localparam int RSP_CREDITS = 8;
 
+  // Request queue of four requests with their write beats. The depth must be
+  // a power of two, because its pointers wrap by overflow.
+  localparam int REQ_QUEUE_BEATS = 8;
+  localparam int REQ_INDEX_BITS = $clog2(REQ_QUEUE_BEATS);
+
   // Line states
   localparam logic [1:0] MESI_I = 2'd0;
   localparam logic [1:0] MESI_S = 2'd1;
@@ -74,7 +79,7 @@ package llc_pkg;
     logic [2:0]          way;
     logic [4:0]          entry;
     logic [1:0]          miss;
-    logic [1:0]          port_index;
+    logic [REQ_INDEX_BITS-1:0] port_index;
     logic                misroute;
     logic                to_spare;
     logic [1:0]          credits;

@@ -23,19 +23,22 @@ module req_port
   output logic [7:0]           head_id,
   output logic [LINE_BITS-1:0] head_line,
   output logic                 head_misroute,
-  output logic [1:0]           head_index,
-  output logic [4:0]           head_pick,
-  output logic [6:0]           candidate_set [5],
+  output logic [REQ_INDEX_BITS-1:0] head_index,
+  output logic [REQ_QUEUE_BEATS:0]  head_pick,
+  output logic [6:0]           candidate_set [REQ_QUEUE_BEATS+1],
 
   input  logic                 issue,
   input  logic                 retire,
   input  logic                 replay,
 
-  input  logic [1:0]           beat_index,
+  input  logic [REQ_INDEX_BITS-1:0] beat_index,
   output logic [255:0]         beat_data
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = REQ_QUEUE_BEATS;
+
+  typedef logic [REQ_INDEX_BITS-1:0] index_t;
+  typedef logic [REQ_INDEX_BITS:0]   count_t;
 
   // Capture register, loaded from the pins in every cycle
   logic                 capture_valid;
@@ -66,11 +69,11 @@ module req_port
   logic                 entry_misroute [DEPTH];
   logic [255:0]         entry_data     [DEPTH];
 
-  logic [1:0] write_pointer;
-  logic [1:0] issue_pointer;
-  logic [1:0] retire_pointer;
-  logic [2:0] count;
-  logic [2:0] unissued;
+  index_t write_pointer;
+  index_t issue_pointer;
+  index_t retire_pointer;
+  count_t count;
+  count_t unissued;
 
   logic capture_misroute;
 
@@ -91,7 +94,7 @@ module req_port
   logic       head_from_capture;
   logic       beat1_present;
 
-  assign head_from_capture = unissued == 3'd0;
+  assign head_from_capture = unissued == '0;
 
   always_comb begin
     if (head_from_capture) begin
@@ -108,7 +111,7 @@ module req_port
   end
 
   // A write-line needs both beats before it starts
-  assign beat1_present = unissued >= 3'd2 || (unissued == 3'd1 && capture_valid);
+  assign beat1_present = unissued >= count_t'(2) || (unissued == count_t'(1) && capture_valid);
 
   always_comb begin
     if (head_from_capture) begin
@@ -127,20 +130,20 @@ module req_port
   // before the head is known
   for (genvar index = 0; index < DEPTH; index++) begin : g_candidate
     assign candidate_set[index] = entry_line[index][6:0];
-    assign head_pick[index] = !head_from_capture && issue_pointer == 2'(index);
+    assign head_pick[index] = !head_from_capture && issue_pointer == index_t'(index);
   end
 
   assign candidate_set[DEPTH] = capture_addr[12:6];
   assign head_pick[DEPTH] = head_from_capture;
 
   // Pointer update
-  logic [1:0] issue_size;
-  logic [1:0] retire_size;
-  logic [2:0] count_next;
+  index_t issue_size;
+  index_t retire_size;
+  count_t count_next;
 
-  assign issue_size = head_op == OP_WRITE_LINE ? 2'd2 : 2'd1;
-  assign retire_size = entry_op[retire_pointer] == OP_WRITE_LINE ? 2'd2 : 2'd1;
-  assign count_next = count + 3'(capture_valid) - (retire ? 3'(retire_size) : 3'd0);
+  assign issue_size = head_op == OP_WRITE_LINE ? index_t'(2) : index_t'(1);
+  assign retire_size = entry_op[retire_pointer] == OP_WRITE_LINE ? index_t'(2) : index_t'(1);
+  assign count_next = count + count_t'(capture_valid) - (retire ? count_t'(retire_size) : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,7 +155,7 @@ module req_port
       req_ready <= 1'b0;
     end else begin
       if (capture_valid) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + index_t'(1);
       end
 
       if (retire) begin
@@ -163,19 +166,19 @@ module req_port
       // ahead of every younger request
       if (replay) begin
         issue_pointer <= retire_pointer;
-        unissued <= count + 3'(capture_valid);
+        unissued <= count + count_t'(capture_valid);
       end else begin
         if (issue) begin
           issue_pointer <= issue_pointer + issue_size;
         end
-        unissued <= unissued + 3'(capture_valid) - (issue ? 3'(issue_size) : 3'd0);
+        unissued <= unissued + count_t'(capture_valid) - (issue ? count_t'(issue_size) : '0);
       end
 
       count <= count_next;
 
       // Leave room for the beat in the capture register and one more
       req_ready <= accept_enable
-                   && (count_next + 3'(req_valid && req_ready)) < 3'(DEPTH);
+                   && (count_next + count_t'(req_valid && req_ready)) < count_t'(DEPTH);
     end
   end
 

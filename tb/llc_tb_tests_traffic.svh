@@ -40,6 +40,9 @@
     real    bytes_per_cycle;
     real    bandwidth;
     int     reads;
+    int     writes;
+    longint writes_start;
+    longint window_writes;
 
     watchdog_cycles = 40000;
     start_bank();
@@ -80,6 +83,39 @@
     if (bytes_per_cycle < 31.9)
       fail($sformatf("sustained read hits deliver %.3f bytes a cycle, below one line every two cycles",
                      bytes_per_cycle));
+
+    // Stream write-line hits to the same lines, both beats back to back
+    note("streaming write-line hits with the scrubber on");
+    writes = 3000;
+    writes_start = responses_done;
+    fork
+      begin
+        for (int i = 0; i < writes; i++)
+          write_line(line_address(500 + (i / 128) % 2, i % 128), random_line());
+      end
+      begin
+        wait (responses_done >= writes_start + 400);
+        window_start_cycle = cycle;
+        window_writes = responses_done;
+        wait (responses_done >= writes_start + writes - 100);
+        window_cycles = cycle - window_start_cycle;
+        window_writes = responses_done - window_writes;
+      end
+    join
+    wait_idle();
+
+    bytes_per_cycle = real'(64 * window_writes) / real'(window_cycles);
+    bandwidth = bytes_per_cycle / period_ns;
+    note($sformatf("%0d write-lines in %0d cycles, %.4f cycles each", window_writes, window_cycles,
+                   real'(window_cycles) / real'(window_writes)));
+    $display("FIGURE write_bandwidth_gbps %.2f", bandwidth);
+    if (bytes_per_cycle < 31.9)
+      fail($sformatf("sustained write-line hits move %.3f bytes a cycle, below one line every two cycles",
+                     bytes_per_cycle));
+
+    // Read the written lines back against the scoreboard
+    for (int i = 0; i < 256; i++) read_line(line_address(500 + i / 128, i % 128));
+    wait_idle();
     expect_no_errors();
   endtask
 
