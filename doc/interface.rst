@@ -322,10 +322,29 @@ design, whatever the cycle in which the request arrives.
 Throughput
 ~~~~~~~~~~
 
-The bank accepts one read every two cycles and returns its two beats in
-consecutive cycles, so sustained read hits give 64 bytes every two cycles,
-34.1 GB/s at 1.067 GHz. The patrol scrubber takes a slot only when no request
-is waiting, or after 1,024 slots without one.
+The bank starts one request every two cycles. With ``rsp_ready`` high and no
+misses, a stream of requests of one kind sustains these rates, and any mix of
+read and write-line hits keeps one access every two cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - sustained rate
+   * - read-shared, read-unique hit
+     - one every two cycles, both response beats in consecutive cycles,
+       34.1 GB/s at 1.067 GHz
+   * - write-line hit
+     - one every two cycles, both request beats in consecutive cycles,
+       34.1 GB/s
+   * - flush of a line that is not M
+     - one every two cycles
+   * - flush of an M line
+     - one every 12 cycles with ``wb_ready`` high, because the bank has one
+       line buffer for writebacks
+
+The patrol scrubber takes a slot only when no request is waiting, or after
+1,024 slots without one.
 
 Ordering
 ~~~~~~~~

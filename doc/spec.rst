@@ -138,7 +138,7 @@ State in flops
      - 4
      - set, tag, reserved victim way and the request
    * - request queue
-     - 4 requests
+     - 4 requests, 8 beats
      - behind the capture register, with the write beats
    * - response queue
      - 8 beats
@@ -299,10 +299,19 @@ Request port
 ~~~~~~~~~~~~
 
 The request port has a capture register, loaded from the pins every cycle,
-and a queue of four requests behind it. A write-line starts only when both of
-its beats are held. A misrouted request takes a slot like any other but
-changes no state, and it is answered with ``rsp_err`` as the LLC bank
-interface describes.
+and a queue of eight beats behind it, which holds four requests with their
+write beats. A write-line starts only when both of its beats are held. A
+misrouted request takes a slot like any other but changes no state, and it
+is answered with ``rsp_err`` as the LLC bank interface describes.
+
+A beat stays in the queue until its slot has left compare, because a replay
+issues it again. ``req_ready`` is registered, so it is high only while the
+queue has room for the beat in the capture register and one more. A stream
+of write-line hits at one every two cycles holds four or five beats,
+counting the one in the capture register. A forced patrol slot leaves the
+stream one request behind, which it cannot make up, so after a few such
+slots the queue holds six to eight beats and ``req_ready`` falls for one
+cycle within a patrol slot. The stream then loses only the patrol's slots.
 
 Hazards
 ~~~~~~~
@@ -988,11 +997,11 @@ The outline is fixed when the RTL is frozen. The limits allow synthesis up to
 100,000 cells.
 
 The largest parts, mapped to RVT cells without timing at ``SPARE_LINES`` 32,
-are the response queue (10,900 cells for eight beats of 266 bits), the BIST
-sequencer and the fault map (9,200 each), the spare CAM and the request port
-(6,900 each), the access pipeline (6,600) and the spare store (5,700). Most
-of the BIST sequencer is the 1,024-bit record that lets ``MBIST_FAULTS``
-count each retired line once.
+are the request port (13,300 cells for eight beats of 305 bits), the response
+queue (10,900 cells for eight beats of 266 bits), the BIST sequencer and the
+fault map (9,200 each), the spare CAM (6,900), the access pipeline (6,600)
+and the spare store (5,700). Most of the BIST sequencer is the 1,024-bit
+record that lets ``MBIST_FAULTS`` count each retired line once.
 
 Timing
 ~~~~~~
@@ -1055,6 +1064,10 @@ every 1,024 cycles would have cost 0.2% and left 34.08 GB/s. The visits to
 the spare entries come out of the same patrol slots, so they lengthen a pass
 and leave this figure unchanged. Corrections, migrations and the eviction of
 a bad spare entry take further slots only when errors occur.
+
+Write-line hits take one slot each in the same way, and the request queue
+holds enough beats to keep a stream of them at one a slot, so they reach
+the same figure.
 
 The first beat of a read hit leaves in cycle 7, against the limit of 8.
 
@@ -1126,7 +1139,7 @@ traffic in flight and the start handshake from ``tck``.
 Verification figures
 ~~~~~~~~~~~~~~~~~~~~
 
-The testbench prints three figures, which the limits hold.
+The testbench prints four figures, which the limits hold.
 
 .. list-table::
    :header-rows: 1
@@ -1135,7 +1148,10 @@ The testbench prints three figures, which the limits hold.
      - run
      - limit
    * - ``read_bandwidth_gbps``
-     - ``test=workload``
+     - ``test=workload``, sustained read hits
+     - at least 34.0
+   * - ``write_bandwidth_gbps``
+     - ``test=workload``, sustained write-line hits
      - at least 34.0
    * - ``hit_latency_cycles``
      - ``test=latency``, worst of both arrival phases
