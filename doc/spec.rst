@@ -635,8 +635,7 @@ never masks a live dirty line.
   and is allocated afresh.
 
 An eviction slot starts only while the line buffer is free. The BIST clear
-also resets the command sequencer, so a fault-map command written after a
-BIST has started is lost.
+does not reset the command sequencer or cancel a command it has accepted.
 
 Memory BIST
 -----------

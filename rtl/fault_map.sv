@@ -108,8 +108,11 @@ module fault_map
   // The patrol's spare bad goes after a command from APB
   assign spare_bad_grant = state == MAINT_IDLE && !cmd_valid && spare_bad_request;
 
+  // Leave the sequencer out of the BIST clear. A command accepted in the
+  // cycle of the clear then waits for the end of the run, as one written
+  // during the run does.
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n) begin
       state <= MAINT_IDLE;
       maint_busy <= 1'b0;
       hold_valid <= 1'b0;
@@ -289,48 +292,51 @@ module fault_map
     end
   end
 
-  // Disabled ways; a way being disabled is closed to allocation first
+  // Disabled ways; a way being disabled is closed to allocation first. The
+  // closing bits belong to the sequencer's command, so the clear keeps them.
   for (genvar bit_index = 0; bit_index < WAYS; bit_index++) begin : g_disable
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin
         way_disabled[bit_index] <= 1'b0;
-        way_closing[bit_index] <= 1'b0;
-      end else begin
-        if (load_disable_way[bit_index] || (finish_disable && way == 3'(bit_index))) begin
-          way_disabled[bit_index] <= 1'b1;
-        end else if (state == MAINT_HOLD && op == 3'd5 && way == 3'(bit_index)) begin
-          way_disabled[bit_index] <= 1'b0;
-        end
+      end else if (load_disable_way[bit_index] || (finish_disable && way == 3'(bit_index))) begin
+        way_disabled[bit_index] <= 1'b1;
+      end else if (state == MAINT_HOLD && op == 3'd5 && way == 3'(bit_index)) begin
+        way_disabled[bit_index] <= 1'b0;
+      end
+    end
 
-        if (state == MAINT_IDLE && cmd_valid && cmd_op == 3'd2 && cmd_way == 3'(bit_index)) begin
-          way_closing[bit_index] <= 1'b1;
-        end else if (finish_disable) begin
-          way_closing[bit_index] <= 1'b0;
-        end
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        way_closing[bit_index] <= 1'b0;
+      end else if (state == MAINT_IDLE && cmd_valid && cmd_op == 3'd2 && cmd_way == 3'(bit_index)) begin
+        way_closing[bit_index] <= 1'b1;
+      end else if (finish_disable) begin
+        way_closing[bit_index] <= 1'b0;
       end
     end
   end
 
-  // Spare entry bits
+  // Spare entry bits, with the closing bits kept by the clear as above
   for (genvar index = 0; index < SPARE_LINES; index++) begin : g_spare
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin
         spare_bad[index] <= 1'b0;
-        spare_closing[index] <= 1'b0;
-      end else begin
-        if ((load_spare_bad_valid && load_spare_bad_entry == 5'(index))
-            || (finish_spare && entry == 5'(index))) begin
-          spare_bad[index] <= 1'b1;
-        end else if (state == MAINT_HOLD && op == 3'd6 && entry == 5'(index)) begin
-          spare_bad[index] <= 1'b0;
-        end
+      end else if ((load_spare_bad_valid && load_spare_bad_entry == 5'(index))
+                   || (finish_spare && entry == 5'(index))) begin
+        spare_bad[index] <= 1'b1;
+      end else if (state == MAINT_HOLD && op == 3'd6 && entry == 5'(index)) begin
+        spare_bad[index] <= 1'b0;
+      end
+    end
 
-        if ((state == MAINT_IDLE && cmd_valid && cmd_op == 3'd3 && cmd_entry == 5'(index))
-            || (spare_bad_grant && spare_bad_entry == 5'(index))) begin
-          spare_closing[index] <= 1'b1;
-        end else if (finish_spare || state == MAINT_IDLE) begin
-          spare_closing[index] <= 1'b0;
-        end
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        spare_closing[index] <= 1'b0;
+      end else if ((state == MAINT_IDLE && cmd_valid && cmd_op == 3'd3 && cmd_entry == 5'(index))
+                   || (spare_bad_grant && spare_bad_entry == 5'(index))) begin
+        spare_closing[index] <= 1'b1;
+      end else if (finish_spare || state == MAINT_IDLE) begin
+        spare_closing[index] <= 1'b0;
       end
     end
   end

@@ -535,4 +535,127 @@
     if (ways_written(0) != 7 || ways_written(77) != 7)
       fail($sformatf("sets 0 and 77 used %0d and %0d ways, seven are allocatable",
                      ways_written(0), ways_written(77)));
+
+    command_at_bist_clear();
+  endtask
+
+  // One trial: with line L of set 45 dirty, BIST waits for a held fill of
+  // set 46. The write of FMAP_CMD retire L has its setup edge three pclk
+  // edges after a reference edge, and the fill is released release_edge clk
+  // edges after that reference, which sets the cycle in which the core turns
+  // idle and BIST clears the map.
+  task automatic bist_clear_trial(int release_edge, output int way, output bit written_back);
+    logic [43:0] address;
+    logic [31:0] value;
+    logic [3:0]  captured;
+    longint      writebacks_before;
+    longint      setup_cycle;
+    longint      release_cycle;
+
+    core_reset();
+    wait_init_done();
+
+    // Fill the map ahead of the run, which must clear it
+    fmap_command(FMAP_RETIRE_LINE, 44, 6, 0);
+    fmap_command(FMAP_SPARE_BAD, 0, 0, 2);
+
+    address = line_address(700, 45);
+    place_line(address, random_line(), way);
+    writebacks_before = writebacks;
+
+    // Keep the core busy with a miss whose fill is held
+    while (sync_outstanding) @(posedge clk);
+    fill_hold = 1;
+    read_line(line_address(701, 46));
+    while (line_fills_outstanding() == 0) @(posedge clk);
+    fill_hold = 0;
+
+    tap_ir(IR_MBIST_START, captured);
+    tap_dr(1, 32'h1, value);
+    wait_status(2, 1, 2000);
+
+    // Write the command and release the fill at a set distance
+    @(posedge pclk);
+    fork
+      begin
+        repeat (2) @(posedge pclk);
+        apb_write(REG_FMAP_CMD, {14'b0, 5'd0, 3'(way), 7'd45, 3'(FMAP_RETIRE_LINE)});
+      end
+      begin
+        repeat (release_edge) @(posedge clk);
+        #0.1;
+        release_fills();
+        release_cycle = cycle;
+      end
+      begin
+        @(posedge pclk iff (apb_psel && !apb_penable));
+        @(posedge clk);
+        setup_cycle = cycle;
+      end
+    join
+    wait_idle();
+    wait_cycles(100);
+
+    written_back = 0;
+    for (longint i = writebacks_before; i < writebacks; i++)
+      if (writeback_log[i] == line_of(address)) written_back = 1;
+    if (written_back)
+      note($sformatf("fill released %0d cycles from the write's setup edge: way %0d written back before the clear",
+                     release_cycle - setup_cycle, way));
+    else
+      note($sformatf("fill released %0d cycles from the write's setup edge: way %0d not written back",
+                     release_cycle - setup_cycle, way));
+  endtask
+
+  task automatic expect_command_waiting(int way);
+    logic [31:0] value;
+    apb_read(REG_STATUS, value);
+    if (value[2:1] != 2'b11)
+      fail($sformatf("STATUS %h during the run: the retire of way %0d in set 45 is not waiting", value,
+                     way));
+  endtask
+
+  // FMAP_CMD written as BIST clears the fault map. Each trial releases the
+  // fill one cycle earlier, so the core turns idle one cycle earlier against
+  // the command. The first trial whose line is not written back before the
+  // clear is the one whose command reached the fault map in the cycle that
+  // BIST saw the core idle, or in the next. That command and the one of the
+  // following trial must wait and run after the run.
+  task automatic command_at_bist_clear();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [3:0]  captured;
+    longint      last_busy_capture;
+    int          release_edge;
+    int          way;
+    bit          written_back;
+
+    watchdog_cycles = cycle + 60000;
+    note("FMAP_CMD retire met by the BIST clear");
+    for (release_edge = 29; release_edge > 17; release_edge--) begin
+      bist_clear_trial(release_edge, way, written_back);
+      if (!written_back) break;
+    end
+    if (release_edge == 29) fail("the first trial did not retire the line ahead of the clear");
+    if (written_back) fail("every trial retired the line ahead of the clear");
+    expect_command_waiting(way);
+
+    bist_clear_trial(release_edge - 1, way, written_back);
+    if (written_back) fail("a later trial retired the line ahead of the clear");
+    expect_command_waiting(way);
+
+    tap_ir(IR_MBIST_STATUS, captured);
+    last_busy_capture = cycle;
+    poll_mbist(cycle + 30000, status, last_busy_capture);
+    if (!status[0]) fail("BIST not done within 30,000 cycles");
+    wait_status(1, 0, 2000);
+    forget_cache();
+
+    note("retire after the run, and the map cleared by it");
+    fmap_lines(45, value);
+    if (value[16:0] != 17'(1 << way))
+      fail($sformatf("FMAP_LINES of set 45 is %h after the run, way %0d retired expected", value, way));
+    fmap_lines(44, value);
+    if (value[16:0] != 0) fail($sformatf("FMAP_LINES of set 44 is %h, the run must clear it", value));
+    apb_expect(REG_FMAP_SPARE, 32'h0);
   endtask
