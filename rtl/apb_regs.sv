@@ -117,6 +117,8 @@ module apb_regs #(
   logic        request;
   logic        acknowledge;
   logic        acknowledge_sync;
+  logic        acknowledge_seen;
+  logic        link_ready;
   logic [3:0]  request_index;
   logic        request_write;
   logic [31:0] request_wdata;
@@ -134,9 +136,9 @@ module apb_regs #(
 
   // Forward only from a setup phase. An access phase met with an idle link
   // lost its request to a reset, so it is refused like an access in reset.
-  assign access_forward = access_start && !apb_penable && apb_link_rst_n && address_mapped;
+  assign access_forward = access_start && !apb_penable && link_ready && address_mapped;
   assign access_refuse = access_start && !access_forward;
-  assign link_done = link_state == LINK_RELEASE && !acknowledge_sync;
+  assign link_done = link_state == LINK_RELEASE && !acknowledge_seen;
 
   sync_2ff u_acknowledge_sync (
     .clk   (pclk),
@@ -144,6 +146,19 @@ module apb_regs #(
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );
+
+  // Register the link reset and the acknowledge inside the link reset
+  // domain, so that the APB outputs, which only presetn clears, see an rst_n
+  // alone on a pclk edge, never as it clears the synchronizer
+  always_ff @(posedge pclk) begin
+    if (!apb_link_rst_n) begin
+      link_ready <= 1'b0;
+      acknowledge_seen <= 1'b0;
+    end else begin
+      link_ready <= 1'b1;
+      acknowledge_seen <= acknowledge_sync;
+    end
+  end
 
   // Hold the request until the core answers, then wait for the answer to
   // drop, so that the next access starts from an idle link
@@ -160,13 +175,13 @@ module apb_regs #(
           end
         end
         LINK_REQUEST: begin
-          if (acknowledge_sync) begin
+          if (acknowledge_seen) begin
             request <= 1'b0;
             link_state <= LINK_RELEASE;
           end
         end
         default: begin
-          if (!acknowledge_sync) begin
+          if (!acknowledge_seen) begin
             link_state <= LINK_IDLE;
           end
         end
@@ -202,7 +217,7 @@ module apb_regs #(
         apb_pready <= 1'b1;
         apb_pslverr <= response_error_held;
       end
-      if (link_state == LINK_REQUEST && acknowledge_sync) begin
+      if (link_state == LINK_REQUEST && acknowledge_seen) begin
         apb_prdata <= response_rdata;
         response_error_held <= response_error;
       end
@@ -211,6 +226,7 @@ module apb_regs #(
 
   // Core side of the handshake
   logic request_sync;
+  logic request_seen;
   logic access_strobe;
   logic write_strobe;
 
@@ -221,15 +237,20 @@ module apb_regs #(
     .q     (request_sync)
   );
 
+  // Register the request inside the link reset domain, so that a presetn
+  // alone moves the strobe and the register enables behind it only on a clk
+  // edge, never as it clears the synchronizer
   always_ff @(posedge clk) begin
     if (!core_link_rst_n) begin
+      request_seen <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_sync;
+      request_seen <= request_sync;
+      acknowledge <= request_seen;
     end
   end
 
-  assign access_strobe = request_sync && !acknowledge;
+  assign access_strobe = request_seen && !acknowledge;
   assign write_strobe = access_strobe && request_write;
 
   // Decode writes

@@ -82,7 +82,7 @@ reason = "four-phase APB and TAP handshakes, the interrupt level and the scan cl
 [[crossing]]
 scheme = "reset"
 from = ["presetn", "rst_n"]
-reason = "asserted asynchronously and released through reset_sync in each domain"
+reason = "asserted asynchronously and released through reset_sync in each domain. Where one side's reset reaches the other side's end of the APB or BIST handshake, its link reset clears that end's synchronizer at once, and logic that only the other side's reset clears reads that end through registers with a synchronous link reset, so the assertion reaches that logic on a clock edge of its own domain"
 
 [[crossing]]
 scheme = "qualified"
