@@ -652,8 +652,10 @@ never masks a live dirty line.
   and is allocated afresh.
 
 An eviction slot starts only while the line buffer is free. A fault-map
-command written during a BIST waits, with ``STATUS.MAINT_BUSY`` high, and runs
-when the BIST is done.
+command that evicts (retire line, disable way, or spare bad on a valid entry)
+and is written during a BIST waits, with ``STATUS.MAINT_BUSY`` high, and runs
+when the BIST is done. The other commands act at once. The BIST clear does
+not cancel a command that the sequencer has accepted.
 
 Memory BIST
 -----------
