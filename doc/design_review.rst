@@ -231,7 +231,9 @@ models, and ``signoff`` checks are named by their group.
        are gated off.
      - ``tests/scan_clock/run.sh`` in ``make test`` (400 capture windows a
        run at both clock rates; a planted third pulse fails it), ``signoff``
-       timing in ``scan_shift`` and ``scan_capture``, and the scan shift
+       timing in ``scan_shift`` and ``scan_capture``, with ``scan_en`` timed
+       in ``scan_shift`` to the shift gate flops and the scan enable pins
+       (the clock report lists its arrivals), and the scan shift
        simulation through every chain (``tests/scan_shift/run.sh``, in
        ``make test`` on the placed netlist and in ``make own-checks`` on
        the final one).

@@ -594,8 +594,9 @@ high until it ends. A write while ``MAINT_BUSY`` is high ends with
 ``apb_pslverr`` and has no effect. A fault-map command that evicts (retire
 line, disable way, or spare bad on a valid entry) and is written during a
 BIST waits, with ``STATUS.MAINT_BUSY`` high, and runs when the BIST is done.
-The other commands act at once. The runs the spare-bad command itself on an entry whose count passes
-``ERR_THRESHOLD``, with ``MAINT_BUSY`` high as for a written command.
+The other commands act at once. The patrol runs the spare-bad command itself
+on an entry whose count passes ``ERR_THRESHOLD``, with ``MAINT_BUSY`` high as
+for a written command.
 
 .. list-table::
    :header-rows: 1

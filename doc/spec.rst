@@ -890,7 +890,7 @@ Modes
      - ``test_mode`` 0
      - ``clk``, ``pclk``, ``tck``
    * - ``scan_shift``
-     - ``test_mode`` 1, ``scan_en`` 1
+     - ``test_mode`` 1
      - ``tck``
    * - ``scan_capture``
      - ``test_mode`` 1, ``scan_en`` 0
@@ -900,8 +900,10 @@ Modes
      - ``clk``, ``pclk``, ``tck``
 
 Each mode has its own SDC, arranged by clock and interface. In
-``scan_shift`` every port is timed at 9 ns against ``tck``. Every input is
-driven by BUFx4_ASAP7_75t_R and every output drives 10 fF.
+``scan_shift`` every port is timed at 9 ns against ``tck``, and ``scan_en``
+is left free, so that its paths to the shift gate flops and to the scan
+enable pins are timed. Every input is driven by BUFx4_ASAP7_75t_R and every
+output drives 10 fF.
 
 Floorplan
 ---------

@@ -92,7 +92,9 @@ clock, launch and capture, from its capture clock controller.
    while the next pattern goes in.
 
 The reset synchronizers are bypassed while ``test_mode`` is high, so
-``rst_n`` and ``presetn`` act at a capture pulse like any other input.
+``rst_n`` and ``presetn`` act at a capture pulse like any other input. While
+``rst_n`` is low it also holds the readies and valids of the ``clk`` ports
+low, with no pulse.
 
 The pulse count is checked in two places.
 

@@ -24,6 +24,8 @@ SLEW_CORNER = "typical"
 SRAM_LEAD_PS = (30.0, 40.0)
 SRAM_MODE = "func"
 SRAM_MACROS = 14
+SCAN_ENABLE_MODE = "scan_shift"
+SCAN_ENABLE_GROUPS = ["shift_gate", "enable_pin"]
 MAX_SESSIONS = 4
 
 def port_limit(clock):
@@ -112,7 +114,7 @@ def number(text):
 
 def parse_session(mode, corner, code, result_path, log_path):
     session = {"mode": mode, "corner": corner, "problems": [], "info": {},
-               "clocks": {}, "macros": [], "ports": {}}
+               "clocks": {}, "macros": [], "ports": {}, "scan_enable": {}}
     problems = session["problems"]
     if code != 0:
         problems.append(f"openroad exit {code}, see {log_path}")
@@ -148,6 +150,10 @@ def parse_session(mode, corner, code, result_path, log_path):
                                       "lead": number(fields[4]), "slew": number(fields[5])})
         elif kind == "port":
             session["ports"][fields[1]] = {"count": int(fields[2]), "deviation": number(fields[3]), "pin": fields[4]}
+        elif kind == "scan_enable":
+            figures = dict(zip(["early", "late", "setup", "hold"], [number(value) for value in fields[3:7]]))
+            figures["count"] = int(fields[2])
+            session["scan_enable"][fields[1]] = figures
     if not done:
         problems.append("the session did not finish its measurements")
     return session
@@ -200,6 +206,17 @@ def judge(sessions, verdict):
             verdict.check(abs(deviation) <= limit,
                           f"port registers {where} {clock}: {port['count']} registers, worst {deviation:+.1f} ps "
                           f"from the mean at {port['pin']}, limit {limit:.0f} ps")
+
+        # Scan enable arrivals
+        if mode == SCAN_ENABLE_MODE and not session["problems"]:
+            for group in SCAN_ENABLE_GROUPS:
+                figures = session["scan_enable"].get(group)
+                found = figures is not None and figures["count"] > 0 and \
+                    all(figures[key] is not None and abs(figures[key]) < 1e29 for key in ["early", "late", "setup", "hold"])
+                verdict.check(found, f"scan_en {where} {group}: " +
+                              (f"{figures['count']} pins, arrival {figures['early']:.1f} to {figures['late']:.1f} ps, "
+                               f"slack setup {figures['setup']:+.1f} ps, hold {figures['hold']:+.1f} ps"
+                               if found else "no timed pin reached from scan_en"))
 
         # Clock slew
         if corner == SLEW_CORNER:
@@ -271,6 +288,15 @@ def write_summary(sessions, path, settings):
                     "timer skew ps", "slew ps", "port regs", "port worst ps", "sram lead ps"], rows, 3)
     lines += ["", "SRAM clock pins", ""]
     lines += table(["mode", "corner", "macro", "clock", "arrival ps", "lead ps", "slew ps"], macro_rows, 4)
+    enable_rows = []
+    for session in sessions:
+        for group, figures in sorted(session["scan_enable"].items()):
+            enable_rows.append([session["mode"], session["corner"], group, str(figures["count"]),
+                                show(figures["early"]), show(figures["late"]), show(figures["setup"]),
+                                show(figures["hold"])])
+    lines += ["", "scan_en at the shift gate flops and the scan enable pins", ""]
+    lines += table(["mode", "corner", "pins", "count", "earliest ps", "latest ps", "setup slack ps",
+                    "hold slack ps"], enable_rows, 3)
     path.write_text("\n".join(lines) + "\n")
 
 

@@ -302,6 +302,36 @@ set failed [catch {
     record port $clock [llength $entries] [format %.2f $deviation] $name
   }
   progress "[dict size $port_registers] port registers"
+
+  # Measure scan_en at the shift gate flops and the scan enable pins
+  if {$mode eq "scan_shift"} {
+    set groups [dict create \
+      shift_gate [get_pins -of_objects [get_cells *_clock.shift_enable*] -filter "direction == input && name == D"] \
+      enable_pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* || ref_name =~ ICG*"] -filter "name == SE"]]
+    set reached [dict create]
+    foreach pin [get_fanout -from [get_ports scan_en] -flat -trace_arcs enabled] {
+      dict set reached [get_full_name $pin] 1
+    }
+    dict for {group pins} $groups {
+      set count 0
+      set early 1e30
+      set late -1e30
+      set setup 1e30
+      set hold 1e30
+      foreach pin $pins {
+        if {![dict exists $reached [get_full_name $pin]]} {
+          continue
+        }
+        incr count
+        set early [expr {min($early, [get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+        set late [expr {max($late, [get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+      }
+      record scan_enable $group $count [format %.2f $early] [format %.2f $late] [format %.2f $setup] [format %.2f $hold]
+    }
+    progress "scan_en arrivals measured"
+  }
 } message]
 
 if {$failed} {

@@ -23,13 +23,12 @@ if {$shift || $capture} {
 }
 
 # Scan enable
-if {$shift} {
-  # Shift holds scan_en high throughout
-  set_case_analysis 1 [get_ports scan_en]
-} elseif {$capture} {
+# Shift leaves scan_en free, so that its paths to the shift gate flops and
+# the scan enable pins are timed against tck at the test pins' budget.
+if {$capture} {
   # Capture holds scan_en low throughout
   set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {!$shift} {
   # scan_en acts only while test_mode is high, and its one path here ends in
   # the clock controllers' synchronizers, which test_mode holds in reset
   set_case_analysis 0 [get_ports scan_en]
