@@ -733,7 +733,9 @@ capture gate on the functional clock. The inner select comes from a flop.
 1. Between captures the inner mux selects the shift gate, which follows
    ``scan_en`` from the next falling ``tck`` edge. Its enable also comes from
    a flop, never straight from the pins.
-2. After ``scan_en`` falls, the controller withdraws the shift grant and
+2. After ``scan_en`` falls, as a ``tck`` flop registers it and a
+   synchronizer brings it to the domain clock, the controller withdraws the
+   shift grant and
    waits until the ``tck`` side echoes that the shift gate is closed. Only
    then does the inner select move to capture.
 3. Four functional cycles later the capture gate opens for exactly two whole

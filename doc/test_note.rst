@@ -109,7 +109,7 @@ The pulse count is checked in two places.
        rate
      - RTL of the controller with the kit's cell models
      - exactly two capture pulses in every window at the core and the APB
-       rate, the first at most 56.7 ns (core) and 143.1 ns (APB) after
+       rate, the first at most 76.7 ns (core) and 163.1 ns (APB) after
        ``scan_en`` fell, ``SCAN_CLOCK_CTRL PASS``. Sign-off ``faults``
        shows it failing on a controller that gives three pulses.
    * - bench run ``test=resets``, captures counted against a reset's

@@ -61,16 +61,28 @@ module scan_clock_ctrl (
 
   capture_state_t state;
   logic [1:0]     count;
+  logic           scan_en_held;
   logic           scan_en_sync;
   logic           grant_echo;
   logic           select_shift;
   logic           capture_enable;
   logic           capture_clk;
 
+  // Register scan_en on tck before it crosses, so that the crossing starts
+  // at a flop and is bounded like the others, while the pin keeps the test
+  // budget against tck
+  always_ff @(posedge tck or negedge test_mode) begin
+    if (!test_mode) begin
+      scan_en_held <= 1'b0;
+    end else begin
+      scan_en_held <= scan_en;
+    end
+  end
+
   sync_2ff u_scan_en_sync (
     .clk   (func_clk),
     .rst_n (test_mode),
-    .d     (scan_en),
+    .d     (scan_en_held),
     .q     (scan_en_sync)
   );
 

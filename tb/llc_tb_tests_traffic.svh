@@ -63,12 +63,15 @@
       end
       begin
         // Measure from the 400th response, well past start-up
+        // The same window gives the activity for power
         wait (responses_done >= 256 + 400);
         window_start_cycle = cycle;
         window_start_bytes = read_bytes;
+        $display("FIGURE read_window_start_ns %.0f", $realtime);
         wait (responses_done >= 256 + reads - 100);
         window_cycles = cycle - window_start_cycle;
         window_bytes = read_bytes - window_start_bytes;
+        $display("FIGURE read_window_end_ns %.0f", $realtime);
       end
     join
     wait_idle();

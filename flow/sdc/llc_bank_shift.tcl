@@ -31,15 +31,6 @@ set_false_path -hold -from $async_inputs
 # flops, which sit on the chains, fails).
 set_false_path -hold -to [get_pins -of_objects [get_cells *_sync.meta*] -filter "direction == input && name == D"]
 
-# Scan enable into the clock controllers
-# scan_en reaches each controller's capture sequence only through its
-# u_scan_en_sync synchronizer, on the raw domain clock, which is asynchronous
-# to tck. A late scan_en only moves the capture sequence by one cycle of
-# that clock, and the test pins' 9 ns budget cannot meet the one core period
-# that bounds the crossings, so the path has no setup check. Its hold check
-# is cut with the other first stages above.
-set_false_path -setup -from [get_ports scan_en] -to [get_pins -of_objects [get_cells *u_scan_en_sync.meta*] -filter "direction == input && name == D"]
-
 # Scan flops' data inputs
 # Shift holds scan_en high, so every scan flop takes its scan input and its
 # data input is not used; the library still times D against the clock, and
