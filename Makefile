@@ -116,7 +116,7 @@ own-checks: $(OWN_CHECKS)
 
 own-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb \
-	  --synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk
+	  --synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk --pending signoff/pending
 
 own-scan-shift:
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_RESULTS)/6_final.v

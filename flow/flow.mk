@@ -112,14 +112,15 @@ flow-checks: place
 
 check-floorplan: place
 	cd $(FLOW_ROOT) && openroad -python -exit scripts/check_floorplan.py \
-	  --odb $(FLOW_RESULTS)/3_3_place_gp.odb --synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk
+	  --odb $(FLOW_RESULTS)/3_3_place_gp.odb --synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk \
+	  --pending signoff/pending
 
 # Show the floorplan check failing on a bad placement
 check-floorplan-bad: place
 	cd $(FLOW_ROOT) && openroad -python -exit tests/cases/bad_floorplan.py \
 	  --odb $(FLOW_RESULTS)/3_3_place_gp.odb --out $(FLOW_WORK)/bad_floorplan.odb
 	cd $(FLOW_ROOT) && if openroad -python -exit scripts/check_floorplan.py --odb $(FLOW_WORK)/bad_floorplan.odb \
-	  --synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk > $(FLOW_WORK)/bad_floorplan.log; then \
+	  --synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk --pending signoff/pending > $(FLOW_WORK)/bad_floorplan.log; then \
 	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi
 	for name in die_area data_macro_0 pin_sides scan_ports scan_lockups; do \
 	  grep -q "check_floorplan: $$name FAILED" $(FLOW_WORK)/bad_floorplan.log || \

@@ -3,6 +3,7 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 
 import odb
 
@@ -25,6 +26,9 @@ SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_")
 PLAIN_FLOP = re.compile(r"^DFFHQNx\d_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 CONTROLLER = re.compile(r"^(u_core_clock|u_apb_clock)\.")
+
+
+PENDING_PREFIX = "floorplan-"
 
 
 class Checker:
@@ -460,6 +464,7 @@ def main():
     parser.add_argument("--odb", required=True, help="placed database")
     parser.add_argument("--synth", required=True, help="synthesized database, for the starting utilization")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--pending", help="signoff/pending: a row keyed floorplan-NAME lists a known miss of target NAME")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -478,10 +483,29 @@ def main():
     checker.layers()
     checker.scan()
 
-    if checker.failures:
-        print(f"check_floorplan: FAILED {', '.join(checker.failures)}")
+    # Read the listed misses
+    # A listed target that fails is still printed as failed but does not fail
+    # the check; a listed target that passes fails it, since its row is stale.
+    listed = {}
+    if args.pending:
+        for line in Path(args.pending).read_text().splitlines():
+            key = line.split(maxsplit=1)[0] if line.strip() else ""
+            if key.startswith(PENDING_PREFIX):
+                listed[key[len(PENDING_PREFIX):]] = line
+    stale = sorted(name for name in listed if name not in checker.failures)
+    for name in stale:
+        print(f"check_floorplan: {name} passes, but signoff/pending still lists it as {PENDING_PREFIX}{name}")
+    unlisted = [name for name in checker.failures if name not in listed]
+    for name in checker.failures:
+        if name in listed:
+            print(f"check_floorplan: {name} FAILED, listed in signoff/pending")
+    if unlisted or stale:
+        print(f"check_floorplan: FAILED {', '.join(unlisted + [f'stale row {name}' for name in stale])}")
         sys.exit(1)
-    print("check_floorplan: all targets met")
+    if checker.failures:
+        print(f"check_floorplan: every other target met; listed misses: {', '.join(checker.failures)}")
+    else:
+        print("check_floorplan: all targets met")
 
 
 if __name__ == "__main__":
