@@ -17,6 +17,15 @@ set_output_delay {*}$shift_ref -min 0 $shift_outputs
 set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
+# Reset gates of the clk ports
+# With test_mode high rst_n bypasses its synchronizer and reaches the clk
+# ports' readies and valids through their reset gates alone, and the bound
+# above cannot hold a path whose output budget already takes 9 ns (-8.6 ns
+# on r1's placement). The tester holds rst_n high while the chains shift,
+# and no shift reads those ports, so the path has no check here. Func and
+# scan capture bound it by one core period.
+set_false_path -from [get_ports rst_n] -to [get_ports {req_ready rsp_valid fill_ready fill_req_valid wb_valid}]
+
 # Synchronizer first stages
 # In shift every domain runs on tck, so the handshake crossings into the
 # two-flop synchronizers are timed as single-clock paths, and the TAP's
