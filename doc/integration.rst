@@ -6,6 +6,17 @@ times in each slice. It is a 279.738 um square with 14 SRAM macros inside,
 signals on M1 to M7 and its power mesh on M8 and M9. The ports and registers
 are defined in the LLC bank interface, and the design in the LLC bank
 specification. Every figure in these notes names the run that measured it.
+
+The views and figures below are those of runs ``c7`` to ``c9`` (releases
+1.1 and 1.2), whose RTL predates five repairs: the ``clk`` ports' readies and valids now fall as soon
+as ``rst_n`` asserts, the request queue holds four write-lines, a fault-map
+command accepted as a BIST starts waits for the end of the run, each end of
+the APB handshake takes one more cycle of its own clock (an access now takes
+about 11 ``pclk`` cycles in the testbench, against 9), and ``scan_en`` is
+registered on ``tck`` before the capture clock controllers synchronize it.
+The repaired RTL has no signed-off layout yet, so it has no views of its own
+(run record "First layout of the repaired RTL, run r1").
+
 Run ``c7`` is the default flow's result, and the views and the timing
 figures below are its own. Run ``c4`` is the release 1.0 run, a clean
 ``make signoff`` of commit dd8aaff (RTL c388499), and it gives the figures

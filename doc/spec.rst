@@ -1126,6 +1126,9 @@ per cycle:
 
 Under the workload the data macros are accessed every cycle and the tag
 macros about one cycle in two, so the SRAMs draw an estimated 21 mW.
+Sign-off reads the power over the read-hit window of ``test=workload``,
+between its ``read_window_start_ns`` and ``read_window_end_ns`` figures, and
+not over the write-line stream that follows it.
 
 The kit's SRAM Liberty charges 1.345 pJ on every clock edge whatever the
 size, which is 2.87 mW for a macro clocked every cycle and would add about

@@ -110,7 +110,8 @@ The pulse count is checked in two places.
      - RTL of the controller with the kit's cell models
      - exactly two capture pulses in every window at the core and the APB
        rate, the first at most 76.7 ns (core) and 163.1 ns (APB) after
-       ``scan_en`` fell, ``SCAN_CLOCK_CTRL PASS``. Sign-off ``faults``
+       ``scan_en`` fell (at commit bc67de8, which registers ``scan_en`` on
+       ``tck``; 56.7 and 143.1 ns in run ``c4``), ``SCAN_CLOCK_CTRL PASS``. Sign-off ``faults``
        shows it failing on a controller that gives three pulses.
    * - bench run ``test=resets``, captures counted against a reset's
        release measured in functional mode
