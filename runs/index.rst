@@ -23,7 +23,10 @@ with the ECO stage of commit 9f77ab9, which also takes the delay chain off
 tck's root. Run ``c8`` is a fresh clone of commit cf45717 built through
 every stage on a new machine, and ``c8v`` two probes on a copy of its build
 folder. Run ``c9`` is ``c8``'s clone with the threshold voltage session of
-commit 317b076.
+commit 317b076. Run ``r1p`` is a scratch clone of commit 927c4e7 built to
+the clock tree, on which the scan enable constraints were probed, and run
+``r1`` is a fresh clone of commit bc67de8, the RTL with five repairs and
+an eight-beat request queue.
 
 .. list-table::
    :header-rows: 1
@@ -638,3 +641,56 @@ commit 317b076.
      - 0; signoff routing and drc pass
      - 76,936 cells, placed utilization 54.8% (own check)
      - `A setup margin in the threshold voltage session, run c9 <flow_c9.rst>`_
+   * - r1p
+     - 927c4e7 (the RTL of c4); scan_en left free in scan shift
+     - 4_cts, clock report and timing probes in scan_shift; signoff --early
+       on its placement: ``constrained`` fails on the synchronizer path
+     - +108.5 (scan_en to the shift gate flop, scan_shift SS, placement
+       parasitics)
+     - --
+     - +383.5 (scan_en to the scan enable pins, FF)
+     - --
+     - --
+     - --
+     - `First layout of the repaired RTL, run r1 <flow_r1.rst>`_
+   * - r1
+     - bc67de8 (five repairs, eight-beat request queue)
+     - 3_place, after the repair
+     - -11.3
+     - -0.13
+     - -11.1
+     - --
+     - --
+     - 74,027 cells at synthesis, start utilization 53.0% (own check)
+     - `First layout of the repaired RTL, run r1 <flow_r1.rst>`_
+   * - r1
+     - the same
+     - 4_cts, after the repair (1,131 hold buffers)
+     - -46.0
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `First layout of the repaired RTL, run r1 <flow_r1.rst>`_
+   * - r1
+     - the same
+     - 5_1_grt, after the setup and hold repair and the whole route again
+     - -53.8
+     - -2.45
+     - -13.6
+     - 0 (14.54%)
+     - --
+     - --
+     - `First layout of the repaired RTL, run r1 <flow_r1.rst>`_
+   * - r1
+     - the same
+     - 5_2_route, detailed routing; ECO stage running when this row was
+       written
+     - --
+     - --
+     - -16.3 (scan shift FF, ECO session, routed extraction)
+     - --
+     - 0
+     - --
+     - `First layout of the repaired RTL, run r1 <flow_r1.rst>`_

@@ -16,60 +16,59 @@ tag and spare macros in the north band, signal wires in colour.*
 
 ## Targets and results
 
-**Signed off by `signoff`, with one own check open.** Run `c8`
-(runs/flow_c8.rst) is a fresh clone of commit cf45717 on an empty build
-folder, built through every stage with `make cts FLOW_CORES=8` and `make
-signoff FLOW_CORES=12 SIGNOFF_CORES=12`. Sign-off ended `SIGNOFF PASS
-llc_bank: 30 passed`, with `lock` passing (the clone lay beside the locked
-limits) and `record` finding all 18 figures equal to run `c7`'s, and a
-release run (`--release`) of it also ended `SIGNOFF PASS llc_bank: 30
-passed`. Every stage figure that the records of runs `c4` and `c7` give
-came out the same, and so did the layout picture, byte for byte.
+**The current RTL is not signed off.** Commits 448bee4 to bc67de8 repair
+five defects of the RTL that release 1.2 was built from. Each of the first
+three has a bench test that failed before the repair and passes after it:
 
-Run `c9` (runs/flow_c9.rst) is the same clone at commit 317b076, whose
-threshold voltage session works to a 10 ps setup margin: `make signoff`
-rebuilt that session and the final stage, and sign-off ended `SIGNOFF PASS
-llc_bank: 29 passed` (`record` renewed, so not compared), with the worst
-setup at +5.9 ps in func, +7.9 ps in mbist and +0.48 ps in scan_capture.
-Its release run at commit a936189 ended `SIGNOFF PASS llc_bank: 30 passed`
-with `lock` passing and `record` equal (18 of 18), and that commit is
-tagged `v1.2` (release 1.2).
-In both runs every own check passed except the clock report, which fails on
-the SRAM clock lead alone (below, and its row in signoff/pending), so the
-target exits with an error.
+- every ready and valid of the `clk` ports falls as soon as `rst_n`
+  asserts, so nothing is transferred at the next edge (`test=resets`);
+- the request queue holds four requests with their write beats, so
+  write-line hits sustain one access every two cycles (`test=workload`,
+  `FIGURE write_bandwidth_gbps`);
+- a fault-map command accepted as a BIST starts waits for the end of the
+  run instead of being erased by the BIST clear (`test=mbist`);
+- each end of the APB handshake sees the other side's reset only on its own
+  clock edge (no test: a simulation without delays cannot show it);
+- `scan_en` is timed in scan shift, to the shift gate flops and the scan
+  enable pins, and each scan clock controller registers it on `tck` before
+  its synchronizer.
 
-Run `c7` (runs/flow_c7.rst) had been release 1.0's routed database (run
-`c4`, commit dd8aaff, tag `v1.0`) through the ECO stage of commit 9f77ab9;
-at commit 01c1191 its `make signoff` ended `SIGNOFF PASS llc_bank: 29
-passed`, and its release run (`signoff run signoff/llc_bank.toml
---release`, in a clone beside the locked limits) `SIGNOFF PASS llc_bank: 30
-passed`. Commit 01c1191 is tagged `v1.1` (release 1.1).
+At bc67de8 the function checks pass (`signoff run --only
+lock,design,bench,coverage,mutants,faults`: 6 of 6, mutants 28 of 30 and 19
+of 20 caught), as do the unit tests and the models' tests. The first
+layout of this RTL is run `r1` (runs/flow_r1.rst), a fresh clone of
+bc67de8. Detailed routing ended with 0 violations; its ECO
+stage, its sign-off and the own checks had not ended when this was written,
+so it has no sign-off verdict. The flow's own figures and its mode checks
+already show that it will not close as run `c4` did, for the causes listed
+under Status.
 
-Release 1.0 (`c4`, a fresh clone through `make signoff`, `make views` and
-`signoff run signoff/llc_bank.toml --release`, runs/flow_c4.rst) had ended
-`SIGNOFF OPEN` with slack, clocks, electrical and record open. Since commit
-f021be1 the flow adds an ECO stage on the routed database (below), and
-`make final` runs it by default. `make views` rebuilt the hand-off views
-from `c7`'s final database and passed its own view checks.
+**Release 1.2 is the last signed-off layout, of the RTL before these
+repairs.** Run `c9` (runs/flow_c9.rst, commit 317b076 on run `c8`'s stages,
+built in a fresh clone of cf45717) ended `SIGNOFF PASS llc_bank: 29 passed`
+with `record` renewed, and its release run at commit a936189 (tag `v1.2`)
+ended `SIGNOFF PASS llc_bank: 30 passed`. Every own check passed except the
+clock report, which fails on the SRAM clock lead alone (its row in
+signoff/pending). Release 1.0 (run `c4`, tag `v1.0`) and 1.1 (run `c7`, tag
+`v1.1`) are described in their records.
 
-| target | specification | run `c4` (release 1.0) | run `c9` (commit 317b076; its stages before the threshold voltage session are `c8`'s, built at cf45717 in one fresh clone) |
+| target | specification | current RTL (bc67de8): bench and run `r1` | run `c9` (release 1.2, earlier RTL) |
 |---|---|---|---|
-| read bandwidth, sustained hits with the scrubber on | at least 34.0 GB/s | 34.12 GB/s (signoff `bench`) | 34.12 GB/s (signoff `bench`) |
-| read-hit latency, first beat | at most 8 cycles | 7 cycles, both slot phases | 7 cycles (signoff `bench`) |
-| March C- through the TAP | at most 25,000 cycles | 22,779 core cycles, also on the final netlist (`gatesim`, 24 of 24); 1,069 `tck` cycles | `gatesim` 24 of 24 on its final netlist |
-| cells | about 50,000 (the limits allow 100,000) | 70,025 at synthesis, 63,509 logic cells without buffers and ties; 75,051 placed | 70,011 in signoff's synthesis count; 76,936 placed |
-| setup slack, every mode and corner | not negative | -17.7 ps on registers (func SS, 42 endpoints); -20.8 ps on `wb_data` (11); -22.3 ps scan_capture | passes; worst +0.48 ps (scan_capture SS, `rsp_ready` into `u_rsp_port.credits[2]`), func +5.9 ps, mbist +7.9 ps (`c8`: +0.03 ps in all three) |
-| hold slack, functional modes | not negative | passes at SS; -2.1 ps TT (2 endpoints), -14.4 ps FF (22) | passes at every corner, worst +6.0 ps (FF) |
-| hold slack, scan shift | not negative | -38.3 ps SS (104 endpoints), -28.8 ps FF (241), on the mesh inputs | passes at every corner (worst hold of all modes +3.0 ps) |
-| port registers from the mean clock arrival | within 46 ps at every corner | pass at every mode and corner (signoff `clocks`) | at most 29.0 ps (signoff `clocks`, 38 of 38) |
-| clock slew | at most 60 ps at TT | 66.8 ps on 36 of 13,009 register clock pins | 46.2 ps (signoff `clocks`) |
-| SRAM clock lead | 30 to 40 ps | 39.4 to 61.1 ps at SS, 28.8 to 42.6 ps at FF (own clock report); 13 of 14 macros outside at SS | 39.5 to 60.7 ps at SS, 28.9 to 42.3 ps at FF (own clock report); 13 of 14 macros outside at SS |
-| slew, capacitance, fanout | Liberty's limits; fanout at most 32 | 32 pins over the slew limit at SS (worst 410 ps); capacitance and fanout pass | pass at every mode and corner |
-| routing | no signal above M7, clean | 0 overflow, 0 router violations; `routing`, `drc`, `lvs` pass | 0 router and 0 DRC violations; `routing`, `drc`, `lvs` pass |
-| power, static IR drop | drop at most 2.4% per rail | 48.8 mW at TT on the workload; VDD 1.41%, VSS 2.14% | 48.9 mW at TT on the workload; VDD 1.43%, VSS 2.16% |
-| equivalence, RTL checks | clean | `equiv` 6 of 6, `rtl` pass | the same |
-| coverage, mutants | 90% of lines and branches | 97.7% and 95.2%; mutants 93% and 95% killed | the same RTL: `coverage` and `mutants` pass |
-| die area | at most 78,300 um2 (goal) | 78,253 um2, utilization 55.0% | 78,253 um2, placed utilization 54.8% (own check) |
+| read bandwidth, sustained hits with the scrubber on | at least 34.0 GB/s | 34.13 GB/s (signoff `bench`) | 34.12 GB/s |
+| write-line bandwidth, sustained hits | at least 34.0 GB/s | 34.12 GB/s (signoff `bench`) | 22.77 GB/s (three cycles a write-line; measured on that RTL by the new check) |
+| read-hit latency, first beat | at most 8 cycles | 7 cycles (signoff `bench`) | 7 cycles |
+| March C- through the TAP | at most 25,000 cycles | 22,779 core cycles (signoff `bench`) | 22,779; `gatesim` 24 of 24 on its final netlist |
+| cells | about 50,000 (the limits allow 100,000) | 74,027 at synthesis | 70,011 in signoff's synthesis count; 76,936 placed |
+| setup slack, every mode and corner | not negative | not signed off; the flow read -53.8 ps (TNS -2.45 ns) after global routing and its repairs | passes; worst +0.48 ps (scan_capture SS, `rsp_ready` into `u_rsp_port.credits[2]`), func +5.9 ps, mbist +7.9 ps |
+| hold slack, every mode | not negative | not signed off; the flow read -13.6 ps after global routing | passes at every corner; worst +3.0 ps (scan shift FF), func +6.0 ps (FF) |
+| `scan_en` in scan shift | timed at 9 ns against `tck` | timed; on `r1`'s clock tree (placement parasitics, own clock report): +150.9 ps of setup to the shift gate flops at SS, +130.4 ps of hold at the scan enable pins at FF | not timed (held by case analysis) |
+| port registers from the mean clock arrival | within 46 ps at every corner | on `r1`'s clock tree (placement parasitics): at most 29.6 ps (func FF) | at most 29.0 ps (signoff `clocks`, 38 of 38) |
+| clock slew | at most 60 ps at TT | not measured on routed wires | 46.2 ps (signoff `clocks`) |
+| SRAM clock lead | 30 to 40 ps | on `r1`'s clock tree (placement parasitics): 47.5 to 75.5 ps at SS, 31.8 to 50.1 ps at FF | 39.5 to 60.7 ps at SS, 28.9 to 42.3 ps at FF (own clock report); 13 of 14 macros outside at SS |
+| slew, capacitance, fanout | Liberty's limits; fanout at most 32 | not measured on routed wires | pass at every mode and corner |
+| routing | no signal above M7, clean | 0 overflow at global routing (14.54%), 0 violations after detailed routing (flow); `routing`, `drc`, `lvs` not run | 0 router and 0 DRC violations; `routing`, `drc`, `lvs` pass |
+| power, static IR drop | drop at most 2.4% per rail | not measured; sign-off now reads the read-hit window of the workload run | 48.9 mW at TT on the whole workload run; VDD 1.43%, VSS 2.16% |
+| die area | at most 78,300 um2 (goal) | 78,253 um2 (the same outline); the cells take 53.0% of the placed rows at synthesis, outside the own check's 52% within one point (listed in signoff/pending) | 78,253 um2, placed utilization 54.8% (own check) |
 
 SRAM timing rests on the kit's typical-only views, so the slack figures are
 estimates where paths touch a macro, and so are the power and IR figures.
@@ -109,27 +108,32 @@ the scan chains and memory BIST, the hand-off views (`make views`), the
 integration notes and the test note, and the project's own checks, each seen
 to fail on a bad input.
 
-Open, with their causes read on `c7` to `c9` (the default flow):
+Open:
 
-- The SRAM clock lead lies above 40 ps at SS on 13 of 14 macros, which
-  fails the own clock report. The lead scales with the corner (39.5 ps at SS
-  is 28.9 ps at FF on the same macro), so no added delay gives 30 to 40 ps
-  at all three. Three read paths also use their lead: a probe on `c7` with
-  sign-off's extraction and constraints read 5.9 to 12.3 ps of setup on
-  them at SS, less than their lead above 40 ps (not measured again on
-  `c9`, whose threshold voltage session may have sped them up).
-- The worst setup slack is +0.48 ps, on `rsp_ready` into
-  `u_rsp_port.credits[2]` in scan_capture (run `c9`). Its cells are all
-  SLVT, its capture register is clocked 52 ps before the register that the
-  input budget counts from, and the derates on the capture gate and test
-  clock mux cost it 7.6 ps more than in func (+9.1 ps there). A later clock
-  on that register or a retimed credit count would close it.
+- **The repaired RTL has no signed-off layout.** Run `r1` (runs/flow_r1.rst)
+  is its first. Its mode checks at placement found the reset gates of the
+  `clk` ports' readies and valids at the end of the core reset's buffer
+  tree: -102.8 ps in func, and from `rst_n`, which `test_mode` routes past
+  its synchronizer, -160.0 ps in scan_capture and -8.6 ns in scan_shift,
+  where one core period cannot hold a path whose output budget is 9 ns.
+  Since commit a2d4f7f the scan shift constraints cut `rst_n`'s paths to
+  those five ports, which no shift reads, while func and scan capture bound
+  them by one core period; those two want the gates driven from a reset of
+  their own near the ports. The repair at the
+  tree also put hold cells on setup paths, and the nine-place head
+  selection of the request queue slows the tag macros' address paths.
+- The SRAM clock lead lies above 40 ps at SS on 13 of 14 macros in run
+  `c9`, which fails the own clock report (its row in signoff/pending). The
+  lead scales with the corner (39.5 ps at SS is 28.9 ps at FF on the same
+  macro), so no added delay gives 30 to 40 ps at all three.
+- Run `c9`'s worst setup slack is +0.48 ps, on `rsp_ready` into
+  `u_rsp_port.credits[2]` in scan_capture.
 - The tree builder's delay chain on tck's root is taken out by the ECO
-  stage, not by the clock tree stage, where it belongs; that change would
-  rebuild every stage from the tree on.
-- `runs/signoff.csv` holds run `c9`'s figures (`--record`). The whole
-  sign-offs of `c7` at 01c1191 and of `c8` compared equal with `c7`'s
-  record (18 of 18).
+  stage, not by the clock tree stage, where it belongs.
+- The current RTL's cells take 53.0% of the core at synthesis, outside the
+  floorplan check's 52% within one point, with the outline fixed by the die
+  area goal (its row in signoff/pending).
+- `runs/signoff.csv` holds run `c9`'s figures (`--record`).
 - Three mutants survive the bench (doc/spec.rst, Verification figures).
   One shows at no port, and the project's unit tests fail on the faults of
   the other two (sign-off's `faults` check, 4 of 4 with them).
@@ -156,6 +160,8 @@ to GDS on 8 threads up to the clock tree and 12 after it (detailed routing
 34 minutes, the ECO stage 52, 40 of them in routing the whole design
 again), the whole sign-off 28 minutes on 12 cores, and the own checks 8
 minutes four at a time (`OWN_CHECK_JOBS`); `make signoff` took 143 minutes.
+Run `r1`, with the repaired RTL, took 44 minutes to the clock tree and
+about 65 minutes in global routing, 36 of them in its setup repair.
 On the machine before, run `c4` took 2 h 25 min of stage time from
 synthesis to GDS, `c7`'s ECO stage 78 minutes and its whole sign-off 47 to
 50 minutes.
