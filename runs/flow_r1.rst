@@ -23,14 +23,14 @@ these changes against run ``c9``'s RTL (commit 317b076):
 Result
 ------
 
-At this record's commit the run was in its ECO stage. Detailed routing
+The run was stopped in its ECO stage, to free the machine for a run of
+continuous integration before the hand-in. Detailed routing
 ended with 0 violations after 1 h 27 min on 12 threads (35.9 GB at its
 peak), against 34 minutes on ``c8``, and runs/route_r1.png is its picture.
 The ECO stage's scan shift session, reading the routed extraction with the
 scan shift constraints of bc67de8, found the ``rst_n`` paths below at
--8,567.6 ps and left 2,406 hold needs; its functional session, the
-threshold voltage session, the final stage and sign-off had not ended, so
-this run has no sign-off verdict. The flow's own figures below already show that its timing would
+-8,567.6 ps and left 2,406 hold needs. Its functional session was stopped
+a minute in, so the run has no final database and no sign-off verdict. The flow's own figures below already show that its timing would
 not close as ``c4``'s did: at global routing the setup repair took 36
 minutes and left -53.8 ps and -2.45 ns after the whole route again, against
 -30.2 ps and -0.75 ns on ``c4``, whose ECO stage then closed timing. Its mode

@@ -685,8 +685,7 @@ an eight-beat request queue.
      - `First layout of the repaired RTL, run r1 <flow_r1.rst>`_
    * - r1
      - the same
-     - 5_2_route, detailed routing; ECO stage running when this row was
-       written
+     - 5_2_route, detailed routing; stopped in the ECO stage
      - --
      - --
      - -16.3 (scan shift FF, ECO session, routed extraction)

@@ -37,9 +37,8 @@ At bc67de8 the function checks pass (`signoff run --only
 lock,design,bench,coverage,mutants,faults`: 6 of 6, mutants 28 of 30 and 19
 of 20 caught), as do the unit tests and the models' tests. The first
 layout of this RTL is run `r1` (runs/flow_r1.rst), a fresh clone of
-bc67de8. Detailed routing ended with 0 violations; its ECO
-stage, its sign-off and the own checks had not ended when this was written,
-so it has no sign-off verdict. The flow's own figures and its mode checks
+bc67de8. Detailed routing ended with 0 violations, and the run
+was stopped in its ECO stage, so it has no sign-off verdict. The flow's own figures and its mode checks
 already show that it will not close as run `c4` did, for the causes listed
 under Status.
 
