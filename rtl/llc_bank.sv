@@ -103,6 +103,24 @@ module llc_bank
     .rst_sync_n (core_rst_n)
   );
 
+  // Reset of the clk ports' readies and valids
+  // A second synchronizer of rst_n, which drives only the reset gates of
+  // req_ready, rsp_valid, fill_ready, fill_req_valid and wb_valid, so that
+  // the path to those ports does not pass through the core reset's buffer
+  // tree. It asserts with the core reset at once. Its release may come one
+  // edge before or after the core reset's, when rst_n rises close to an
+  // edge: before, the registers behind the gates are still held clear; after,
+  // the gates hold every ready and valid low one cycle longer, and the units
+  // count only the gated transfers, so neither order moves a transfer.
+  logic port_rst_n;
+
+  reset_sync u_port_reset (
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (port_rst_n)
+  );
+
   reset_sync u_power_reset (
     .clk        (core_clk),
     .rst_n      (power_up_n),
@@ -339,6 +357,7 @@ module llc_bank
   req_port u_req_port (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (port_rst_n),
     .bank_id       (bank_id_q),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
@@ -374,6 +393,7 @@ module llc_bank
   rsp_port u_rsp_port (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .port_rst_n  (port_rst_n),
     .power_rst_n (power_rst_n),
     .rsp_valid   (rsp_valid),
     .rsp_ready   (rsp_ready),
@@ -729,6 +749,7 @@ module llc_bank
   miss_unit u_miss_unit (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .port_rst_n        (port_rst_n),
     .power_rst_n       (power_rst_n),
     .bank_id           (bank_id_q),
     .fill_req_valid    (fill_req_valid),
@@ -799,6 +820,7 @@ module llc_bank
   wb_unit u_wb_unit (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .port_rst_n        (port_rst_n),
     .power_rst_n       (power_rst_n),
     .wb_valid          (wb_valid),
     .wb_ready          (wb_ready),

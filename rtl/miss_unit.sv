@@ -7,6 +7,7 @@ module miss_unit
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       port_rst_n,
   input  logic                       power_rst_n,
   input  logic [7:0]                 bank_id,
 
@@ -116,10 +117,10 @@ module miss_unit
     end
   end
 
-  // Gate fill_req_valid with the reset so that it falls as soon as the
+  // Gate fill_req_valid with the port reset so that it falls as soon as the
   // reset asserts, not at the next edge. The synchronization flag counts
   // the transfers at the gated port.
-  assign fill_req_valid = request_valid && rst_n;
+  assign fill_req_valid = request_valid && port_rst_n;
   assign request_taken = fill_req_valid && fill_req_ready;
 
   // Keep an unanswered synchronization request across core resets, so that
@@ -234,7 +235,7 @@ module miss_unit
 
   // Gate fill_ready in the same way. A synchronization answer offered at
   // the edge after the reset asserts is then taken after the reset.
-  assign fill_ready = ready_register && rst_n;
+  assign fill_ready = ready_register && port_rst_n;
   assign accept = fill_valid && fill_ready;
   assign beat_index = buffer_state == BUFFER_PARTIAL;
 

@@ -7,6 +7,7 @@ module req_port
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic [7:0]           bank_id,
 
   input  logic                 req_valid,
@@ -183,10 +184,11 @@ module req_port
     end
   end
 
-  // Gate req_ready with the reset so that it falls as soon as the reset
-  // asserts. The register clears only at the next edge, and a request taken
-  // there would be lost.
-  assign req_ready = ready_register && rst_n;
+  // Gate req_ready with the port reset so that it falls as soon as the
+  // reset asserts. The register clears only at the next edge, and a request
+  // taken there would be lost. The port reset is the core reset from a
+  // synchronizer of its own, which drives only the port gates.
+  assign req_ready = ready_register && port_rst_n;
 
   // Write beats by entry
   assign beat_data = entry_data[beat_index];

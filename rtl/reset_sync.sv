@@ -13,6 +13,10 @@ module reset_sync (
   logic released;
 
   // Assert at once, release after two clock edges
+  // Kept, so that synthesis does not merge two synchronizers of one reset
+  // in one clock domain, which are placed apart on purpose (the core's and
+  // the clk ports' gates).
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meta <= 1'b0;

@@ -7,6 +7,7 @@ module rsp_port
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         power_rst_n,
 
   output logic         rsp_valid,
@@ -61,9 +62,9 @@ module rsp_port
   // rsp_ready reaches only the departure: the valid bits, the head, the
   // credits and the tail state. An entry is loaded only when the flops say
   // it is free, so the ready input enables none of the data registers.
-  // rsp_valid is gated with the reset so that it falls as soon as the reset
-  // asserts, and a second beat held back at the next edge is owed.
-  assign rsp_valid = out_valid[head] && rst_n;
+  // rsp_valid is gated with the port reset so that it falls as soon as the
+  // reset asserts, and a second beat held back at the next edge is owed.
+  assign rsp_valid = out_valid[head] && port_rst_n;
   assign rsp_id = out_id[head];
   assign rsp_err = out_err[head];
   assign rsp_last = out_last[head];

@@ -7,6 +7,7 @@ module wb_unit
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 power_rst_n,
 
   output logic                 wb_valid,
@@ -65,10 +66,10 @@ module wb_unit
   logic        depart;
   logic        after_reset;
 
-  // Gate wb_valid with the reset so that it falls as soon as the reset
+  // Gate wb_valid with the port reset so that it falls as soon as the reset
   // asserts, not at the next edge. The tail flag counts the gated
   // transfers, so a second beat held back at that edge is owed.
-  assign wb_valid = send_valid && rst_n;
+  assign wb_valid = send_valid && port_rst_n;
 
   // Tail of a writeback cut by a core reset
   logic tail_pending;
