@@ -861,7 +861,16 @@ Each synchronizer asserts its output at once and holds its domain in reset
 until two edges of its own clock after the pin is released. Every stage
 register, handshake end and valid bit behind it has a synchronous reset, so
 a single edge in reset clears the whole pipeline at once, without draining
-it. ``rst_n`` and ``presetn`` each reach the far end of the APB handshake
+it. The readies and valids of the ``clk`` ports (``req_ready``,
+``rsp_valid``, ``fill_ready``, ``fill_req_valid``, ``wb_valid``) are also
+gated with the reset, so that each falls as soon as ``rst_n`` asserts and not
+at the next edge. Their gates take a second ``reset_sync`` of ``rst_n`` on
+``clk`` (``u_port_reset``), which drives nothing else, so that the path from
+it to those ports does not run through the core reset's buffer tree. Its
+release may come one edge before or after the core reset's; the registers
+behind the gates are still clear in the first case, and the units count only
+the gated transfers in the second, so neither moves a transfer.
+``rst_n`` and ``presetn`` each reach the far end of the APB handshake
 through a two-stage synchronizer on ``pclk`` or ``clk``. Their 40 ns is four
 ``pclk`` cycles, two to pass that synchronizer and two of margin, and
 ``rst_n`` reaches the ``tck`` end of the BIST handshake asynchronously. The
