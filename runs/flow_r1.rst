@@ -24,7 +24,17 @@ Result
 ------
 
 The run was stopped in its ECO stage, to free the machine for a run of
-continuous integration before the hand-in. Detailed routing
+continuous integration before the hand-in. In the next session its clone
+was brought to commit 3db3062, which changes no RTL and only the scan
+shift constraints among the flow's inputs, and the ECO stage was started
+again (``make final FLOW_CORES=6``): the scan shift session passed setup
+with the new constraints, and the functional session took the routed
+design from -31.4 ps to -14.9 ps of setup at SS before routing it again.
+It was stopped about ten minutes into that routing, to give the machine
+to run ``r2``, whose RTL gives the port gates a reset of their own.
+``r1``'s scan capture paths from ``rst_n`` through the core reset's tree to
+those ports (-160.0 ps at placement, before repair) are timed by no session
+of the flow, and they were not measured on the routed design. Detailed routing
 ended with 0 violations after 1 h 27 min on 12 threads (35.9 GB at its
 peak), against 34 minutes on ``c8``, and runs/route_r1.png is its picture.
 The ECO stage's scan shift session, reading the routed extraction with the
@@ -139,6 +149,14 @@ The hooks' own lines, functional mode, both corners loaded:
      - --; -16.9 and -14.4 ps; 1,853 needs (``c8``)
      - -8,567.6 ps (``rst_n`` into the gated ports); -2.4 and -16.3 ps;
        2,406 needs
+   * - the same session again, with the scan shift constraints of
+       a2d4f7f: setup; hold at SS and FF; hold needs
+     - --
+     - +35.2 ps; -2.4 and -16.3 ps; 2,406 needs
+   * - ECO functional session on the routed extraction: slow setup WNS and
+       TNS, fast hold, before its edits and after them (before its routing)
+     - --
+     - -31.4 ps and -2.16 ns, -14.9 ps; -14.9 ps, -90 ps and +9.9 ps
 
 Causes read on the way
 ----------------------
