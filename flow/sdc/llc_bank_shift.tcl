@@ -22,8 +22,9 @@ set_false_path -hold -from $async_inputs
 # ports' readies and valids through their reset gates alone, and the bound
 # above cannot hold a path whose output budget already takes 9 ns (-8.6 ns
 # on r1's placement). The tester holds rst_n high while the chains shift,
-# and no shift reads those ports, so the path has no check here. Func and
-# scan capture bound it by one core period.
+# and no shift reads those ports, so the path has no check here. Scan
+# capture cuts it too (flow/sdc/llc_bank_ports.tcl), and func, where
+# test_mode is low, has no such path.
 set_false_path -from [get_ports rst_n] -to [get_ports {req_ready rsp_valid fill_ready fill_req_valid wb_valid}]
 
 # Synchronizer first stages
