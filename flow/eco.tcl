@@ -427,6 +427,55 @@ set hold_margin $::env(LLC_ECO_HOLD_MARGIN)
 eco_remove_tck_chain
 eco_report "after the tck root"
 
+# 0b. Tag macro clock delay
+# The four tag macros' address inputs are fed from the request queue's
+# entries through the hazard compares and the head selection, about twenty
+# cells, while their read outputs reach the tag registers with slack to
+# spare. On run r2's clock tree database (placement parasitics, SS) the
+# address inputs read -58.0 to -72.9 ps, the reads +66.4 to +117.2 ps, the
+# macro pins' hold at FF +33.7 ps at the least, and the macros' clock gate
+# enables -4.6 to -25.0 ps. The taps already use the smallest buffer of
+# their ladder. A delay cell between each tag macro's tap and its clock gate
+# moves the difference: in a timing probe on that database an HB1xp67 (35 ps
+# at SS) took the address inputs to -31.2 to -46.5 ps, the reads to +32.0
+# to +82.1 ps, the pins' hold to +15.7 ps and every gate enable above zero.
+# The setup repair below works on what is left, and the hold repair below
+# mends any macro pin under the hold margin.
+set tag_clock_cell $::env(LLC_ECO_TAG_CLOCK_CELL)
+if {$tag_clock_cell ne "none"} {
+  set tag_nets {}
+  foreach m {0 1 2 3} {
+    set gate_clock [get_pins u_tag_lookup.u_tag_sram_$m.u_clock_gate.u_icg/CLK]
+    set gate [eco_pin_inst $gate_clock]
+    if {$gate eq "NULL"} {
+      error "eco: $mode: no clock gate for tag macro $m"
+    }
+    lassign [$gate getLocation] px py
+    insert_buffer -buffer_cell $tag_clock_cell -load_pins [list $gate_clock] \
+      -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]] -buffer_name eco_tag_clock_$m -net_name eco_tag_clock_${m}_net
+    set net [[eco_pin_inst $gate_clock] findITerm CLK]
+    set net [$net getNet]
+    set driver [eco_pin_inst [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]]
+    if {[[$driver getMaster] getName] ne $tag_clock_cell} {
+      error "eco: $mode: tag macro $m's clock gate is not driven by a $tag_clock_cell"
+    }
+    $net setSigType CLOCK
+    lappend tag_nets $net
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setSigType CLOCK
+        lappend tag_nets [$iterm getNet]
+      }
+    }
+  }
+  eco_estimate $tag_nets
+  foreach m {0 1 2 3} {
+    eco_log [format "tag macro %d clock at SS: %.1f ps" $m \
+      [expr {[get_property [get_pins u_tag_lookup.u_tag_sram_$m.u_macro/clk] arrival_max_rise]}]]
+  }
+  eco_report "after the tag macro clock delay"
+}
+
 # 1. Threshold voltage swaps on setup misses
 # The flavours share their layout (the kit's LEFs differ only in the implant
 # layers), so these swaps keep every wire. SLVT was 5.8% of the cells on c4,

@@ -61,8 +61,13 @@ route: cts
 # read against: at 5 on c5, the edits and the new routes took paths that had
 # passed by a few ps (the fill inputs) below zero.
 LLC_ECO_SHIFT_MARGIN ?= 10
+# LLC_ECO_TAG_CLOCK_CELL is the delay cell that the functional session puts
+# between each tag macro's clock tap and its clock gate (flow/eco.tcl, step
+# 0b; none leaves them out), since run r2.
+LLC_ECO_TAG_CLOCK_CELL ?= HB1xp67_ASAP7_75t_L
 ECO_RUN = cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=flow/eco.tcl LLC_ECO_IN=5_2_route.odb \
-  LLC_ECO_SPEF=5_2_eco_before.spef LLC_ECO_NEEDS=5_2_eco_shift_needs.txt LLC_ECO_SHIFT_MARGIN=$(LLC_ECO_SHIFT_MARGIN)
+  LLC_ECO_SPEF=5_2_eco_before.spef LLC_ECO_NEEDS=5_2_eco_shift_needs.txt LLC_ECO_SHIFT_MARGIN=$(LLC_ECO_SHIFT_MARGIN) \
+  LLC_ECO_TAG_CLOCK_CELL=$(LLC_ECO_TAG_CLOCK_CELL)
 
 $(FLOW_RESULTS)/5_2_eco_shift_needs.txt: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_ROOT)/flow/eco.tcl $(wildcard $(FLOW_ROOT)/flow/sdc/*)
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_scan_shift LLC_ECO_MODE=scan_shift
