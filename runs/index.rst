@@ -26,7 +26,10 @@ folder. Run ``c9`` is ``c8``'s clone with the threshold voltage session of
 commit 317b076. Run ``r1p`` is a scratch clone of commit 927c4e7 built to
 the clock tree, on which the scan enable constraints were probed, and run
 ``r1`` is a fresh clone of commit bc67de8, the RTL with five repairs and
-an eight-beat request queue.
+an eight-beat request queue. Run ``r2`` is a fresh clone of commit fefd5ab,
+which gives the reset gates of the ``clk`` ports a reset synchronizer of
+their own, brought to commit 6f606be (scan capture constraints only) after
+its clock tree stage.
 
 .. list-table::
    :header-rows: 1
@@ -693,3 +696,34 @@ an eight-beat request queue.
      - 0
      - --
      - `First layout of the repaired RTL, run r1 <flow_r1.rst>`_
+   * - r1
+     - the same
+     - ECO functional session on the routed extraction, before its routing;
+       stopped in that routing
+     - -14.9
+     - -0.09
+     - +9.9
+     - --
+     - --
+     - --
+     - `First layout of the repaired RTL, run r1 <flow_r1.rst>`_
+   * - r2
+     - fefd5ab (r1's RTL, the port gates on a reset of their own)
+     - 3_place, after the repair
+     - -3.4
+     - -0.05
+     - -10.7
+     - --
+     - --
+     - 73,652 cells at synthesis
+     - `Layout of the repaired RTL, run r2 <flow_r2.rst>`_
+   * - r2
+     - the same
+     - 4_cts, after the repair (961 hold buffers)
+     - -78.7
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Layout of the repaired RTL, run r2 <flow_r2.rst>`_
