@@ -823,10 +823,10 @@ about 200 ps of setup to spare. The clock tree hook gives their leaves twins
 on the trunk net one level up, and hold repair covers their inputs.
 
 The four tag macros are clocked one delay cell later than their taps give
-(HB1xp67, about 35 ps at SS), which the ECO stage inserts between each tap
+(HB3xp67, about 62 ps at SS), which the ECO stage inserts between each tap
 and the macro's clock gate. Their address inputs come from the request
-queue's entries through the hazard compares and the head selection over
-nine places, about twenty cells, and missed setup by up to 72.9 ps on run
+queue's entries and the fault map's eviction set through the hazard
+compares and the head selection over nine places, about twenty cells, and missed setup by up to 72.9 ps on run
 ``r2``'s clock tree database, while their reads into the tag registers had
 66.4 to 117.2 ps to spare (placement parasitics, SS).
 

@@ -429,18 +429,24 @@ eco_report "after the tck root"
 
 # 0b. Tag macro clock delay
 # The four tag macros' address inputs are fed from the request queue's
-# entries through the hazard compares and the head selection, about twenty
-# cells, while their read outputs reach the tag registers with slack to
+# entries and the fault map's eviction set through the hazard compares and
+# the head selection, about twenty cells, while their read outputs reach the tag registers with slack to
 # spare. On run r2's clock tree database (placement parasitics, SS) the
 # address inputs read -58.0 to -72.9 ps, the reads +66.4 to +117.2 ps, the
 # macro pins' hold at FF +33.7 ps at the least, and the macros' clock gate
 # enables -4.6 to -25.0 ps. The taps already use the smallest buffer of
 # their ladder. A delay cell between each tag macro's tap and its clock gate
-# moves the difference: in a timing probe on that database an HB1xp67 (35 ps
-# at SS) took the address inputs to -31.2 to -46.5 ps, the reads to +32.0
-# to +82.1 ps, the pins' hold to +15.7 ps and every gate enable above zero.
-# The setup repair below works on what is left, and the hold repair below
-# mends any macro pin under the hold margin.
+# moves the difference. In timing probes on r2's global routing database
+# (placement parasitics; address inputs -23.0 to -59.9 ps, reads +66.4 to
+# +117.2 ps, hold +33.7 ps, gate enables -14.1 to -41.1 ps there), the cells
+# gave, at the worst macro:
+#   HB1xp67 (35 ps at SS): address -33.6, read +32.0, hold +15.7 ps;
+#   HB2xp67 (48 ps):       address -21.9, read +18.2, hold +8.6 ps;
+#   HB3xp67 (62 ps):       address -9.7,  read +4.2,  hold +0.8 ps,
+# with every gate enable above zero and 48.1 ps of slew at SS for HB3xp67.
+# HB3xp67 is used: the address paths are SLVT already, while the reads run
+# through RVT compare cells that the threshold voltage swaps below speed up,
+# and the hold repair below mends any macro pin under the hold margin.
 set tag_clock_cell $::env(LLC_ECO_TAG_CLOCK_CELL)
 if {$tag_clock_cell ne "none"} {
   set tag_nets {}

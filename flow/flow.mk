@@ -64,7 +64,7 @@ LLC_ECO_SHIFT_MARGIN ?= 10
 # LLC_ECO_TAG_CLOCK_CELL is the delay cell that the functional session puts
 # between each tag macro's clock tap and its clock gate (flow/eco.tcl, step
 # 0b; none leaves them out), since run r2.
-LLC_ECO_TAG_CLOCK_CELL ?= HB1xp67_ASAP7_75t_L
+LLC_ECO_TAG_CLOCK_CELL ?= HB3xp67_ASAP7_75t_L
 ECO_RUN = cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=flow/eco.tcl LLC_ECO_IN=5_2_route.odb \
   LLC_ECO_SPEF=5_2_eco_before.spef LLC_ECO_NEEDS=5_2_eco_shift_needs.txt LLC_ECO_SHIFT_MARGIN=$(LLC_ECO_SHIFT_MARGIN) \
   LLC_ECO_TAG_CLOCK_CELL=$(LLC_ECO_TAG_CLOCK_CELL)
