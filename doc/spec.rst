@@ -1020,9 +1020,10 @@ was therefore fixed when the RTL was frozen, as the square that gave the
 frozen RTL 52% starting utilization. It is 279.738 um across, and its core,
 inside a 2 um margin, is 275.738 um square (76,031 um2). The limits allow
 synthesis up to 100,000 cells. The outline stays fixed as the RTL changes:
-the present RTL's cells take 53.0% of the placed rows at synthesis (run
-``r1``), outside the 52% within one point that the floorplan check holds,
-and that miss is listed in signoff/pending.
+the present RTL's cells take 52.998% of the core at synthesis (run ``r2``,
+40,236 um2), inside the 52% within one point that the floorplan check
+holds by 0.002 points; run ``r1``'s RTL, before the port gates had a reset
+of their own, took 53.03% (run ``r1``, 40,259 um2).
 
 Across the south edge the eight data macros, four channels and three gaps
 between pairs take 8 x 20.33 + 4 x 12 + 3 x 2 = 216.64 um of the core, which
