@@ -727,3 +727,13 @@ its clock tree stage.
      - --
      - --
      - `Layout of the repaired RTL, run r2 <flow_r2.rst>`_
+   * - r2
+     - the same
+     - 5_1_grt, after the setup and hold repair and the whole route again
+     - -68.3
+     - -4.30
+     - -16.0
+     - 0 (14.62%)
+     - --
+     - --
+     - `Layout of the repaired RTL, run r2 <flow_r2.rst>`_

@@ -1,0 +1,155 @@
+Layout of the repaired RTL, run r2
+==================================
+
+Run ``r2`` is a fresh clone of commit fefd5ab on an empty build folder. It
+was built to the clock tree with ``make cts FLOW_CORES=8``, and global
+routing followed at 8 threads, detailed routing at 12. Commit fefd5ab
+changes one thing against run ``r1``'s RTL (commit bc67de8): the reset
+gates of ``req_ready``, ``rsp_valid``, ``fill_ready``, ``fill_req_valid``
+and ``wb_valid`` take a reset synchronizer of their own (``u_port_reset``),
+which drives nothing else, in place of the core reset, whose buffer tree
+put them at its end on ``r1``. ``reset_sync``'s flops are kept, so that
+synthesis does not merge the two synchronizers of ``rst_n`` on ``clk``; it
+had merged the core's with the APB registers' copy before.
+
+After the clock tree stage the clone was brought to commit 6f606be, which
+changes only the scan capture constraints (below), and the files under
+flow/sdc were given a date before the synthesis database's, so that make
+did not build the stages again. No stage before the ECO stage reads the
+scan capture constraints, and the ECO stage reads the functional and
+scan shift ones, which 6f606be leaves as they were. The sign-off ran in
+this clone with ``make signoff FLOW_CORES=12 SIGNOFF_CORES=12
+SIGNOFF_ARGS=--record``.
+
+The function checks at fefd5ab pass (``make test-function``: lock, design,
+bench 17 of 17, coverage, mutants 2 of 2, faults 4 of 4, the unit tests and
+the models' tests).
+
+Scan capture and the reset gates
+--------------------------------
+
+The mode checks of the flow (flow/check_mode.tcl, ideal clocks, placement
+parasitics) on this run's placement, before any repair, read with the
+constraints of fefd5ab::
+
+    func:          u_port_reset.released -> rsp_valid   -68.3 ps (r1: -102.8 ps from the core reset)
+    scan_capture:  rst_n -> rsp_valid   -218.1 ps,  rst_n -> req_ready   -187.2 ps
+
+In scan capture ``test_mode`` routes ``rst_n`` past the synchronizer, so
+the path runs from the pin on the west edge through its input buffer
+(fanout 10, 142.7 ps of slew), the bypass gate and the port gates to the
+north and east edges. The flow repairs the functional mode alone, where
+that path does not exist. Commit 6f606be cuts ``rst_n``'s paths to the
+five ports in scan capture, as the scan shift constraints already did: the
+tester applies ``rst_n`` with the other inputs before the capture window
+and holds it through both pulses, so nothing inside the window launches on
+those paths. ``rst_n`` keeps its one-period bound into every register. The
+scan capture mode check then read -153.2 ps, the functional mode's own
+worst path (``u_fault_map.evict_set`` into ``u_tag_sram_3``'s address),
+and ``signoff run --early`` on the placement passed 5 of 5 (``constrained``
+33 of 33, ``sdc`` 44 of 44, 17 exceptions).
+
+Stage figures
+-------------
+
+The hooks' own lines, functional mode, both corners loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``r1``
+     - ``r2``
+   * - cells at synthesis
+     - 74,027
+     - 73,652 (39,859 um2 in Yosys's count)
+   * - scan flops, clock gates on the scan enable
+     - 14,084 flops, 75 gates
+     - 14,084 flops in 16 chains, 1 lockup latch
+   * - setup after the repair after placement
+     - -11.3 ps (from -106.4)
+     - -3.4 ps (from -149.3), TNS -0.05 ns
+   * - core register arrivals after the tree, SS
+     - 346.7 to 461.4 ps, mean 422.7
+     - 355.3 to 450.5 ps, mean 421.3
+   * - setup after the repair at the tree
+     - -46.0 ps (434 endpoints)
+     - -78.7 ps (101 endpoints), ``u_tag_sram_1``'s address
+   * - hold buffers at the tree
+     - 1,131
+     - 961
+   * - global routing, before the repair: setup WNS, TNS; hold
+     - -100.9 ps, -15.83 ns; -13.7 ps
+     - -109.2 ps, -7.44 ns; -47.6 ps
+   * - after the setup repair: setup WNS, TNS
+     - -27.1 ps, -1.17 ns
+     - -54.4 ps, -1.08 ns (``u_tag_sram_1``'s address)
+   * - after the hold repair (18 minutes): setup WNS, TNS; hold
+     - -27.1 ps, -1.33 ns; -12.6 ps
+     - -54.4 ps, -2.98 ns; -16.7 ps
+   * - after the whole route again: setup WNS, TNS; hold; overflow
+     - -53.8 ps, -2.45 ns; -13.6 ps; 0 (14.54%)
+     - -68.3 ps, -4.30 ns; -16.0 ps; 0 (14.62%)
+   * - the global routing stage
+     - about 65 minutes
+     - 53 minutes
+   * - hold cell trim before detailed routing (placement parasitics)
+     - 26 cells stepped down; setup -56.6 ps, TNS -1.56 to -1.17 ns
+     - 77 cells stepped down; setup -76.6 ps, TNS -3.77 to -1.89 ns
+
+The tag macros' address inputs
+------------------------------
+
+From the tree on, the worst setup paths end at the four tag macros'
+address inputs. They start at the request queue's entries or the fault
+map's eviction set (``u_fault_map.evict_set``) and pass the hazard
+compares (an XOR, then OR4, OR5, AND5 and OR5 cells) and the head
+selection, about twenty cells, most of them SLVT already after the
+repairs. A timing probe on the clock tree database (propagated clocks,
+placement parasitics, SS) read the address inputs at -58.0 to -72.9 ps,
+while the macros' reads into the tag registers had +66.4 to +117.2 ps and
+the macro pins' hold at FF +33.7 ps at the least. The macros are clocked
+24 to 45 ps before the registers' mean on that database (the SRAM clock
+lead); the tree hook's taps are already the smallest buffer of their
+ladder.
+
+So the ECO stage now puts a delay cell between each tag macro's tap and
+its clock gate (commits 0a7c417 and 8e917cd, flow/eco.tcl step 0b), before
+its repairs. Probes on the global routing database, with the cell put in
+by the step's own code, read at the worst macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay cell
+     - address inputs, SS
+     - reads, SS
+     - pin hold, FF
+   * - none
+     - -59.9 ps
+     - +66.4 ps
+     - +33.7 ps
+   * - HB1xp67 (35 ps at SS)
+     - -33.6 ps
+     - +32.0 ps
+     - +15.7 ps
+   * - HB2xp67 (48 ps)
+     - -21.9 ps
+     - +18.2 ps
+     - +8.6 ps
+   * - HB3xp67 (62 ps)
+     - -9.7 ps
+     - +4.2 ps
+     - +0.8 ps
+
+HB3xp67 is the stage's setting: the reads run through RVT compare cells,
+which the threshold voltage swaps can speed up, where the address paths
+have little left to swap, and the hold repair mends any macro pin under
+its margin. Every clock gate enable of the tag macros was above zero with
+each cell, and HB3xp67 drives the gate with 48.1 ps of slew at SS.
+
+The hold repair at global routing also put delay cells for the scan shift
+hold of the input ports on input paths with little setup to spare: on the
+global routing database, ``wb_ready`` into ``u_wb_unit.state[2]`` carried an
+HB4xp67 of 127.0 ps and read -46.3 ps of setup, with +98.5 ps of functional
+hold at FF. The trim before detailed routing stepped 77 such cells down.
