@@ -153,3 +153,46 @@ hold of the input ports on input paths with little setup to spare: on the
 global routing database, ``wb_ready`` into ``u_wb_unit.state[2]`` carried an
 HB4xp67 of 127.0 ps and read -46.3 ps of setup, with +98.5 ps of functional
 hold at FF. The trim before detailed routing stepped 77 such cells down.
+
+Detailed routing and the ECO stage
+----------------------------------
+
+Detailed routing ended with 0 violations after 1 h 36 min on 12 threads
+(36.3 GB at its peak), 26,762 markers after its first pass.
+
+The ECO stage's scan shift session read the routed extraction with the
+scan shift constraints at -15.6 ps of hold at SS and -20.7 ps at FF once
+tck's delay chain was out, +26.5 ps of setup, and wrote 2,577 hold needs.
+The functional session's own lines (both corners loaded; nets that the
+edits change estimated from their Steiner trees)::
+
+    before: slow setup -56.4 hold 1.3, fast setup 124.7 hold -8.4, setup TNS -1526, hold TNS -79 ps, 25 slew
+    tag macro clocks at SS after the delay cells: 394.1, 393.0, 409.2 and 409.8 ps
+    after the tag macro clock delay: slow setup -24.6, setup TNS -335 ps
+    threshold voltage rounds: 318, 2, 4 and 3 cells swapped to SLVT (SLVT 4.9% of the cells)
+    after the threshold voltage swaps: slow setup -13.8, setup TNS -57 ps, 25 slew
+    7 delay cells buffered; after design rule repair: slow setup -10.8, 20 slew
+    after setup repair: slow setup 5.1 hold 0.7, fast hold -8.4, setup TNS 0
+    7 clock gates upsized, 1 clock leaf split (worst register clock slew on a leaf before: 97.5 ps)
+    scan shift hold: 189 delay cells (13 short of their need), 2 needs without a place
+    after hold repair: slow setup 5.1 hold 21.6, fast setup 130.2 hold 10.0, 20 slew
+    2,678 new, 19 resized and 331 threshold voltage swapped cells; 5,391 nets touched
+
+The session then removed the wires of all 77,929 nets to route the whole
+design again, as the stage does since run ``c4``. On this run's first
+detailed routing that takes about 1 h 36 min, so with the threshold
+voltage session, the final stage and a sign-off of about 30 minutes after
+it, the run could not end inside the session, and it was stopped at the
+start of that routing. It has no ECO database and no sign-off verdict.
+
+Of the 25 slew misses of the routed extraction, 20 are the far loads of
+one net, and the session's count fell to 20: ``place18048``
+(BUFx10) drives 22 AOI21 gates of the ``wb_data`` output select along the
+east edge, with 25.5 ps of slew at its own pin and up to 386.5 ps at the
+far loads (routed extraction, SS, against the limit of 320 ps), 26.6 fF of
+wire. The design rule repair judges a net at its driver, so it leaves
+such loads. The other five were a delay cell's output (``hold21299``) and
+its load, another load, and a register's output and load
+(``g_slice[0].u_data_slice.channel_data[63]``); the session buffered
+``hold21299`` among its seven delay cells. The session did not list which
+pins remained.

@@ -737,3 +737,24 @@ its clock tree stage.
      - --
      - --
      - `Layout of the repaired RTL, run r2 <flow_r2.rst>`_
+   * - r2
+     - the same
+     - 5_2_route, detailed routing (1 h 36 min on 12 threads)
+     - -56.4 (routed extraction, ECO session)
+     - -1.53
+     - -8.4 (FF); scan shift -20.7 (FF)
+     - --
+     - 0
+     - --
+     - `Layout of the repaired RTL, run r2 <flow_r2.rst>`_
+   * - r2
+     - the same, with the ECO stage of 8e917cd
+     - ECO functional session, after its edits and before its routing;
+       stopped in that routing
+     - +5.1
+     - 0
+     - +10.0 (FF)
+     - --
+     - --
+     - 20 slew misses
+     - `Layout of the repaired RTL, run r2 <flow_r2.rst>`_
