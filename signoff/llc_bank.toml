@@ -66,17 +66,23 @@ names = ["scan_lockup_*"]
 reason = "each holds a chain's bit for half a shift cycle where the chain passes between clock trees"
 
 # Clock domain crossings
-# In scan capture the reset synchronizers are bypassed, so the resets and
-# the TAP reset act on the registers as data at the capture pulses.
+# In scan test the reset synchronizers are bypassed, so the resets and the
+# TAP reset act on the registers as data. Since scan_en is left free in scan
+# shift, the crossings check reads that mode with scan_en at 0, and finds the
+# resets' paths into the functional inputs of the scan flops there too (run
+# r2, without this mode: presetn into u_apb_regs.apb_prdata and 3,000 more).
 [[crossing]]
 scheme = "other"
-modes = ["scan_capture"]
+modes = ["scan_capture", "scan_shift"]
 from = ["presetn", "rst_n", "trst_n", "u_apb_regs.request_index", "u_apb_regs.request_wdata", "u_apb_regs.request_write"]
-reason = "test_mode bypasses the reset synchronizers; scan capture gives each domain two pulses with all inputs held"
+reason = "test_mode bypasses the reset synchronizers; scan capture gives each domain two pulses with all inputs held, and in scan shift the tester holds the resets high while every scan flop takes its scan input"
 
+# The two clock controllers' scan_en_held flops take the same pin on the
+# same clock, and synthesis keeps one of them, u_apb_clock.scan_en_held,
+# which feeds both controllers' synchronizers (run r2's netlist).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_clock.grant_seen", "u_apb_clock.scan_en_held", "u_apb_clock.shift_grant", "u_apb_regs.acknowledge", "u_apb_regs.irq_level", "u_apb_regs.request", "u_core_clock.grant_seen", "u_core_clock.scan_en_held", "u_core_clock.shift_grant", "u_jtag_tap.start_acknowledge", "u_jtag_tap.start_request", "u_mbist.bist_done", "u_mbist.bist_hold"]
+from = ["u_apb_clock.grant_seen", "u_apb_clock.scan_en_held", "u_apb_clock.shift_grant", "u_apb_regs.acknowledge", "u_apb_regs.irq_level", "u_apb_regs.request", "u_core_clock.grant_seen", "u_core_clock.shift_grant", "u_jtag_tap.start_acknowledge", "u_jtag_tap.start_request", "u_mbist.bist_done", "u_mbist.bist_hold"]
 reason = "four-phase APB and TAP handshakes, the interrupt level, the scan clock grants and the registered scan enable, each through sync_2ff"
 
 [[crossing]]
