@@ -15,7 +15,9 @@ the APB handshake takes one more cycle of its own clock (an access now takes
 about 11 ``pclk`` cycles in the testbench, against 9), and ``scan_en`` is
 registered on ``tck`` before the capture clock controllers synchronize it.
 The repaired RTL has no signed-off layout yet, so it has no views of its own
-(run record "First layout of the repaired RTL, run r1").
+(run records "First layout of the repaired RTL, run r1" and "Layout of the
+repaired RTL, run r2"). Since commit fefd5ab the five reset gates take a
+reset synchronizer of their own, which changes nothing at the ports.
 
 Run ``c7`` is the default flow's result, and the views and the timing
 figures below are its own. Run ``c4`` is the release 1.0 run, a clean

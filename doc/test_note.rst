@@ -5,7 +5,11 @@ Test note
 memory BIST of its 14 SRAM macros. The pins and registers named here are
 defined in the LLC bank interface. Every figure in this note was measured in
 run ``c4``, the release 1.0 run, on its final database and netlist unless
-the note says otherwise.
+the note says otherwise. The repaired RTL (commits 448bee4 to fefd5ab) has
+no signed-off layout yet; on run ``r2``'s placement its 14,084 scan flops
+form 16 chains of 880 or 881 flops with one lockup latch (floorplan check),
+and the scan shift simulation shifted every chain of a placed netlist of
+that RTL in a local run of continuous integration at commit c9c1b49.
 
 Scan chains
 -----------
