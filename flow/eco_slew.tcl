@@ -1,7 +1,8 @@
 # Slew ECO on the routed database: buffers for the far loads of long nets
 #
 # On run r2's routed database (5_2_route.odb, its extraction), 25 pins missed
-# the Liberty slew limit of 320 ps at SS, 20 of them the loads of one net:
+# the Liberty slew limit of 320 ps at SS and 20 at TT and FF (sign-off's
+# electrical check), the 20 the loads of one net:
 # place18048 (BUFx10) drives 22 AOI21 gates of the wb_data output select
 # along the east edge with 25.5 ps of slew at its pin, and the wire's
 # resistance takes the far loads to 386.5 ps. The design rule repair of the

@@ -188,9 +188,9 @@ start of that routing. It has no ECO database and no sign-off verdict.
 Of the 25 slew misses of the routed extraction, 20 are the far loads of
 one net, and the session's count fell to 20: ``place18048``
 (BUFx10) drives 22 AOI21 gates of the ``wb_data`` output select along the
-east edge, with 25.5 ps of slew at its own pin and up to 386.5 ps at the
-far loads (routed extraction, SS, against the limit of 320 ps), 26.6 fF of
-wire. The design rule repair judges a net at its driver, so it leaves
+east edge, with 25.5 ps of slew at its own pin at SS and up to 386.5 ps at
+the far loads in a probe on the routed extraction (the worst corner
+reported), against the limit of 320 ps, over 26.6 fF of wire. The design rule repair judges a net at its driver, so it leaves
 such loads. The other five were a delay cell's output (``hold21299``) and
 its load, another load, and a register's output and load
 (``g_slice[0].u_data_slice.channel_data[63]``); the session buffered

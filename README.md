@@ -16,9 +16,9 @@ tag and spare macros in the north band, signal wires in colour.*
 
 ## Targets and results
 
-**The current RTL is not signed off.** Commits 448bee4 to bc67de8 repair
-five defects of the RTL that release 1.2 was built from. Each of the first
-three has a bench test that failed before the repair and passes after it:
+**The current RTL is not signed off.** Commits 448bee4 to bc67de8 repair five defects of the RTL
+that release 1.2 was built from. Each of the first three has a bench test
+that failed before the repair and passes after it:
 
 - every ready and valid of the `clk` ports falls as soon as `rst_n`
   asserts, so nothing is transferred at the next edge (`test=resets`);
@@ -33,41 +33,52 @@ three has a bench test that failed before the repair and passes after it:
   enable pins, and each scan clock controller registers it on `tck` before
   its synchronizer.
 
-At bc67de8 the function checks pass (`signoff run --only
-lock,design,bench,coverage,mutants,faults`: 6 of 6, mutants 28 of 30 and 19
-of 20 caught), as do the unit tests and the models' tests. The first
-layout of this RTL is run `r1` (runs/flow_r1.rst), a fresh clone of
-bc67de8. Detailed routing ended with 0 violations, and the run
-was stopped in its ECO stage, so it has no sign-off verdict. The flow's own figures and its mode checks
-already show that it will not close as run `c4` did, for the causes listed
-under Status.
+The first layout of that RTL, run `r1` (runs/flow_r1.rst), found the five
+reset gates of the `clk` ports at the end of the core reset's buffer tree.
+Commit fefd5ab gives those gates a reset synchronizer of their own
+(`u_port_reset`), commit 6f606be cuts `rst_n`'s paths to those ports in
+scan capture as in scan shift (the tester holds `rst_n` through the capture
+window), and commits 0a7c417 and 8e917cd add an ECO step that clocks the
+four tag macros one delay cell later, which moves slack from their reads to
+their address inputs. At fefd5ab the function checks pass (`signoff run
+--only lock,design,bench,coverage,mutants,faults`: 6 of 6, mutants 2 of 2,
+faults 4 of 4), as do the unit tests and the models' tests.
 
-**Release 1.2 is the last signed-off layout, of the RTL before these
+Run `r2` (runs/flow_r2.rst) is a fresh clone of fefd5ab, brought to the
+later flow commits before its ECO stage. It reached detailed routing with 0
+violations, and its ECO stage's functional session took setup at SS from
+-56.4 ps on the routed extraction to +5.1 ps before its own routing, the
+tag macros' clock delay giving 31.8 ps of that. That routing would have
+ended after the session's time, so the run was stopped in it, and it has no
+sign-off verdict. Its routed extraction also showed 20 load pins of one
+long net over the slew limit, which the ECO's design rule repair leaves
+(flow/eco_slew.tcl is written for them; it is not yet a stage of the flow,
+since its one trial was killed for memory in its routing).
+
+**Release 1.2 is the last signed-off layout of the RTL before these
 repairs.** Run `c9` (runs/flow_c9.rst, commit 317b076 on run `c8`'s stages,
 built in a fresh clone of cf45717) ended `SIGNOFF PASS llc_bank: 29 passed`
 with `record` renewed, and its release run at commit a936189 (tag `v1.2`)
-ended `SIGNOFF PASS llc_bank: 30 passed`. Every own check passed except the
-clock report, which fails on the SRAM clock lead alone (its row in
-signoff/pending). Release 1.0 (run `c4`, tag `v1.0`) and 1.1 (run `c7`, tag
-`v1.1`) are described in their records.
+ended `SIGNOFF PASS llc_bank: 30 passed`. Release 1.0 (run `c4`, tag `v1.0`)
+and 1.1 (run `c7`, tag `v1.1`) are described in their records.
 
-| target | specification | current RTL (bc67de8): bench and run `r1` | run `c9` (release 1.2, earlier RTL) |
+| target | specification | current RTL (fefd5ab): bench and run `r2` (not signed off) | run `c9` (release 1.2, earlier RTL) |
 |---|---|---|---|
 | read bandwidth, sustained hits with the scrubber on | at least 34.0 GB/s | 34.13 GB/s (signoff `bench`) | 34.12 GB/s |
 | write-line bandwidth, sustained hits | at least 34.0 GB/s | 34.12 GB/s (signoff `bench`) | 22.77 GB/s (three cycles a write-line; measured on that RTL by the new check) |
 | read-hit latency, first beat | at most 8 cycles | 7 cycles (signoff `bench`) | 7 cycles |
 | March C- through the TAP | at most 25,000 cycles | 22,779 core cycles (signoff `bench`) | 22,779; `gatesim` 24 of 24 on its final netlist |
-| cells | about 50,000 (the limits allow 100,000) | 74,027 at synthesis | 70,011 in signoff's synthesis count; 76,936 placed |
-| setup slack, every mode and corner | not negative | not signed off; the flow read -53.8 ps (TNS -2.45 ns) after global routing and its repairs | passes; worst +0.48 ps (scan_capture SS, `rsp_ready` into `u_rsp_port.credits[2]`), func +5.9 ps, mbist +7.9 ps |
-| hold slack, every mode | not negative | not signed off; the flow read -13.6 ps after global routing | passes at every corner; worst +3.0 ps (scan shift FF), func +6.0 ps (FF) |
+| cells | about 50,000 (the limits allow 100,000) | 73,652 at synthesis (`r2`) | 70,011 in signoff's synthesis count; 76,936 placed |
+| setup slack, every mode and corner | not negative | not signed off; functional mode at SS on `r2`'s routed extraction, both corners loaded in the ECO session: -56.4 ps (TNS -1.53 ns) before the ECO edits, -24.6 ps after the tag macros' clock delay, +5.1 ps after the edits, with the changed nets estimated and before the ECO's routing, which was stopped | passes; worst +0.48 ps (scan_capture SS, `rsp_ready` into `u_rsp_port.credits[2]`), func +5.9 ps, mbist +7.9 ps |
+| hold slack, every mode | not negative | not signed off; `r2`'s ECO session: -8.4 ps at FF on the routed extraction, +10.0 ps after the edits (before its routing); scan shift -20.7 ps at FF before the edits | passes at every corner; worst +3.0 ps (scan shift FF), func +6.0 ps (FF) |
 | `scan_en` in scan shift | timed at 9 ns against `tck` | timed; on `r1`'s clock tree (placement parasitics, own clock report): +150.9 ps of setup to the shift gate flops at SS, +130.4 ps of hold at the scan enable pins at FF | not timed (held by case analysis) |
 | port registers from the mean clock arrival | within 46 ps at every corner | on `r1`'s clock tree (placement parasitics): at most 29.6 ps (func FF) | at most 29.0 ps (signoff `clocks`, 38 of 38) |
-| clock slew | at most 60 ps at TT | not measured on routed wires | 46.2 ps (signoff `clocks`) |
+| clock slew | at most 60 ps at TT | not measured on `r2`'s routed wires; the tag macros' new HB3xp67 drives 48.1 ps at SS (placement parasitics) | 46.2 ps (signoff `clocks`) |
 | SRAM clock lead | 30 to 40 ps | on `r1`'s clock tree (placement parasitics): 47.5 to 75.5 ps at SS, 31.8 to 50.1 ps at FF | 39.5 to 60.7 ps at SS, 28.9 to 42.3 ps at FF (own clock report); 13 of 14 macros outside at SS |
-| slew, capacitance, fanout | Liberty's limits; fanout at most 32 | not measured on routed wires | pass at every mode and corner |
-| routing | no signal above M7, clean | 0 overflow at global routing (14.54%), 0 violations after detailed routing (flow); `routing`, `drc`, `lvs` not run | 0 router and 0 DRC violations; `routing`, `drc`, `lvs` pass |
+| slew, capacitance, fanout | Liberty's limits; fanout at most 32 | `r2`'s routed extraction: 25 pins over the 320 ps slew limit at SS, 20 of them the far loads of one net (`place18048`, the `wb_data` output select), which the ECO's design rule repair left; sign-off's `electrical` read the same on `r2`'s routed database before the ECO stage: 25 pins at SS, 20 at TT and FF, worst 386.5 ps at FF | pass at every mode and corner |
+| routing | no signal above M7, clean | `r2`: 0 overflow at global routing (14.62%), 0 violations after detailed routing (1 h 36 min on 12 threads, 36.3 GB); `routing`, `drc`, `lvs` not run | 0 router and 0 DRC violations; `routing`, `drc`, `lvs` pass |
 | power, static IR drop | drop at most 2.4% per rail | not measured; sign-off now reads the read-hit window of the workload run | 48.9 mW at TT on the whole workload run; VDD 1.43%, VSS 2.16% |
-| die area | at most 78,300 um2 (goal) | 78,253 um2 (the same outline); the cells take 53.0% of the placed rows at synthesis, outside the own check's 52% within one point (listed in signoff/pending) | 78,253 um2, placed utilization 54.8% (own check) |
+| die area | at most 78,300 um2 (goal) | 78,253 um2 (the same outline); the cells take 52.998% of the core at synthesis (`r2`), inside the own check's 52% within one point | 78,253 um2, placed utilization 54.8% (own check) |
 
 SRAM timing rests on the kit's typical-only views, so the slack figures are
 estimates where paths touch a macro, and so are the power and IR figures.
@@ -109,18 +120,27 @@ to fail on a bad input.
 
 Open:
 
-- **The repaired RTL has no signed-off layout.** Run `r1` (runs/flow_r1.rst)
-  is its first. Its mode checks at placement found the reset gates of the
-  `clk` ports' readies and valids at the end of the core reset's buffer
-  tree: -102.8 ps in func, and from `rst_n`, which `test_mode` routes past
-  its synchronizer, -160.0 ps in scan_capture and -8.6 ns in scan_shift,
-  where one core period cannot hold a path whose output budget is 9 ns.
-  Since commit a2d4f7f the scan shift constraints cut `rst_n`'s paths to
-  those five ports, which no shift reads, while func and scan capture bound
-  them by one core period; those two want the gates driven from a reset of
-  their own near the ports. The repair at the
-  tree also put hold cells on setup paths, and the nine-place head
-  selection of the request queue slows the tag macros' address paths.
+- **The repaired RTL has no signed-off layout.** Run `r2`
+  (runs/flow_r2.rst) reached the ECO stage's routing, which takes about as
+  long as detailed routing (1 h 36 min on `r2`), and was stopped in it. The
+  next run continues from its routed database: the ECO stage, a slew
+  stage built from flow/eco_slew.tcl once it has been tried through its
+  routing, the final stage and `make signoff` with
+  `--record`. Its causes found on the way:
+  - the reset gates of the `clk` ports hung at the end of the core reset's
+    buffer tree on `r1`; since fefd5ab they have a synchronizer of their own
+    (func -68.3 ps before repair on `r2`'s placement, against -102.8 ps);
+  - in scan capture `rst_n` reached those ports past the synchronizers
+    (-218.1 ps on `r2`'s placement), a path that no flow stage repairs;
+    since 6f606be the scan capture constraints cut it, as scan shift's do;
+  - the four tag macros' address inputs, fed through the hazard compares
+    and the nine-place head selection, missed setup by up to 72.9 ps after
+    the tree, and the ECO stage now clocks those macros one delay cell
+    later (steps of the ECO stage, flow/eco.tcl);
+  - the hold repair at global routing puts the scan shift hold of the input
+    ports on input paths with little setup to spare (an HB4xp67 of 127 ps
+    on `wb_ready`), which the trim before detailed routing partly undoes;
+  - one long net's far loads exceed the slew limit after routing.
 - The SRAM clock lead lies above 40 ps at SS on 13 of 14 macros in run
   `c9`, which fails the own clock report (its row in signoff/pending). The
   lead scales with the corner (39.5 ps at SS is 28.9 ps at FF on the same
@@ -129,10 +149,10 @@ Open:
   `u_rsp_port.credits[2]` in scan_capture.
 - The tree builder's delay chain on tck's root is taken out by the ECO
   stage, not by the clock tree stage, where it belongs.
-- The current RTL's cells take 53.0% of the core at synthesis, outside the
-  floorplan check's 52% within one point, with the outline fixed by the die
-  area goal (its row in signoff/pending).
-- `runs/signoff.csv` holds run `c9`'s figures (`--record`).
+- The current RTL's cells take 52.998% of the core at synthesis, inside the
+  floorplan check's 52% within one point by 0.002 points, with the outline
+  fixed by the die area goal; a few more cells would put it outside.
+- `runs/signoff.csv` holds run `c9`'s figures (`--record`), of the RTL before the repairs.
 - Three mutants survive the bench (doc/spec.rst, Verification figures).
   One shows at no port, and the project's unit tests fail on the faults of
   the other two (sign-off's `faults` check, 4 of 4 with them).
