@@ -13,13 +13,16 @@ synthesis does not merge the two synchronizers of ``rst_n`` on ``clk``; it
 had merged the core's with the APB registers' copy before.
 
 After the clock tree stage the clone was brought to commit 6f606be, which
-changes only the scan capture constraints (below), and the files under
-flow/sdc were given a date before the synthesis database's, so that make
-did not build the stages again. No stage before the ECO stage reads the
-scan capture constraints, and the ECO stage reads the functional and
-scan shift ones, which 6f606be leaves as they were. The sign-off ran in
-this clone with ``make signoff FLOW_CORES=12 SIGNOFF_CORES=12
-SIGNOFF_ARGS=--record``.
+changes only the scan capture constraints (below), and during global
+routing to commit 5a33ba8, which adds the ECO stage's tag macro clock step
+(0a7c417, 8e917cd) and takes two rows off signoff/pending. Each time the
+files under flow/sdc were given a date before the synthesis database's, so
+that make did not build the stages again. No stage before the ECO stage
+reads the scan capture constraints, and the ECO stage reads the functional
+and scan shift ones, which those commits leave as they were. The ECO stage
+and sign-off were started in this clone with ``make signoff FLOW_CORES=12
+SIGNOFF_CORES=12 SIGNOFF_ARGS=--record``, which was stopped in the ECO
+stage (below).
 
 The function checks at fefd5ab pass (``make test-function``: lock, design,
 bench 17 of 17, coverage, mutants 2 of 2, faults 4 of 4, the unit tests and
@@ -196,3 +199,34 @@ its load, another load, and a register's output and load
 (``g_slice[0].u_data_slice.channel_data[63]``); the session buffered
 ``hold21299`` among its seven delay cells. The session did not list which
 pins remained.
+
+Sign-off of the routed database before the ECO stage
+----------------------------------------------------
+
+To see every other check on this RTL's layout while the ECO stage could
+not finish, the routed database was copied into a variant of its own
+(``noeco``, every file up to 5_2_route.odb with its date) and built with
+the flow's own fill and final stages (``make final LLC_ECO=0
+FLOW_VARIANT=noeco FLOW_CORES=4``), then signed off at commit 5a33ba8's
+configuration (``signoff run signoff/llc_bank.toml -j 8 -D variant=noeco``,
+no ``--record``). runs/route_r2.png is that final database. The results:
+
+NOECO_RESULTS
+
+The setup and hold misses are the ones that the ECO stage mends (its
+session read the same -56.4 ps of setup at SS on this routing). The slew
+misses are those of the long ``wb_data`` select net above. The crossings
+check failed on two entries of the configuration, both brought in with
+``scan_en`` left free in scan shift (commit bc67de8), which no full
+sign-off had read since:
+
+- synthesis keeps one of the two capture clock controllers' ``scan_en_held``
+  flops (``u_apb_clock.scan_en_held`` feeds both synchronizers), so the
+  synchronizer entry's ``u_core_clock.scan_en_held`` matched nothing;
+- the crossings check reads scan shift with ``scan_en`` at 0, and then
+  finds the resets' bypass paths into the scan flops' functional inputs
+  (``presetn`` into ``u_apb_regs.apb_prdata`` and 3,177 more), which only
+  the scan capture entry covered.
+
+Commit a308f0b corrects both entries, and ``signoff run --only crossings``
+on this netlist then passed 15 of 15.

@@ -102,6 +102,12 @@ under a 10 ps setup margin (since commit 317b076, run `c9`; before it, on
 the misses alone), sparing a cell on a port or macro path whose hold at FF
 would fall below 30 ps.
 
+Since commit 0a7c417 the functional session first puts a delay cell
+(HB3xp67 since 8e917cd) between each tag macro's clock tap and its clock
+gate, which moves slack from the tag reads to the tag address inputs; on
+run `r2`'s routed extraction that took the worst setup from -56.4 to -24.6
+ps. No run has yet been signed off with this step.
+
 Its first full run, `c5` (runs/flow_c5.rst), broke `routing`, `drc` and
 `lvs`: the session extracted the new routes before writing its database,
 and the extraction dropped the router's min area patches from every wire.
@@ -169,6 +175,10 @@ the last two landings in 1,519 s and 2,085 s (25 and 35 minutes) against the
 `.ci/run` of commit cf45717 in a fresh clone with an empty HOME passed in
 837 s (14 minutes): the function checks ended after 331 s, the flow reached
 placement after 602 s, and the checks of the placed design ended at 831 s.
+A `.ci/run` of commit c9c1b49 in the same way passed in 1,803 s (30
+minutes), with a sign-off run and a flow probe beside it on the same cores;
+its function checks ended after 661 s and its placement after 1,261 s. The
+last landing passed continuous integration in 1,363 s.
 
 `make signoff` builds to GDS, runs the whole sign-off and then `make
 own-checks` (floorplan and scan targets, the scan shift and four-state reset
@@ -180,7 +190,11 @@ to GDS on 8 threads up to the clock tree and 12 after it (detailed routing
 again), the whole sign-off 28 minutes on 12 cores, and the own checks 8
 minutes four at a time (`OWN_CHECK_JOBS`); `make signoff` took 143 minutes.
 Run `r1`, with the repaired RTL, took 44 minutes to the clock tree and
-about 65 minutes in global routing, 36 of them in its setup repair.
+about 65 minutes in global routing, 36 of them in its setup repair. Run
+`r2` took 48 minutes to the clock tree on 8 threads, 53 in global routing
+on 8 and 1 h 36 min in detailed routing on 12 (36.3 GB), so a whole
+`make signoff` of the current flow, whose ECO stage routes the design
+again, now takes about five hours.
 On the machine before, run `c4` took 2 h 25 min of stage time from
 synthesis to GDS, `c7`'s ECO stage 78 minutes and its whole sign-off 47 to
 50 minutes.
