@@ -211,7 +211,25 @@ FLOW_VARIANT=noeco FLOW_CORES=4``), then signed off at commit 5a33ba8's
 configuration (``signoff run signoff/llc_bank.toml -j 8 -D variant=noeco``,
 no ``--record``). runs/route_r2.png is that final database. The results:
 
-NOECO_RESULTS
+Passed: ``lock``, ``size``, ``placement``, ``structure``, ``grid``,
+``design``, ``equiv`` (6 of 6), ``bench`` (17 of 17), ``coverage``, ``lvs``
+(7 of 7), ``parasitics``, ``corners``, ``power``, ``ir`` (VDD 1.39%, VSS
+2.10% of drop, estimates on the typical-only SRAM views), ``macros`` (19
+of 19), ``gatesim`` (24 of 24), ``routing`` (6 of 6), ``rtl`` and ``drc``
+(3 of 3, 71 minutes into the run). Failed::
+
+    electrical  24 of 37: slew/func/SS 25 pins over, worst input296/A 0.3941 ns (at most 0.32);
+                slew/func/TT and FF 20 pins over, worst _087373_/A1 0.368 and 0.3865 ns; the same in every mode
+    slack       77 of 90: setup/func/SS -56.4 ps, u_req_port.entry_line[5][6] to u_tag_sram_2's addr_in[4], 51 endpoints;
+                hold/func/FF -8.4 ps (28 endpoints); hold/scan_shift/FF -40.4 ps, scan_in[0] to a
+                collar's kept_mask[13]/SI (246 endpoints); output_hold/scan_shift/FF -20.8 ps on apb_prdata;
+                setup/scan_capture/SS -56.4 ps; setup/mbist/SS -12.9 ps, fill_data[106] into u_miss_unit.fill_beat
+    crossings   13 of 15 (below)
+
+``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``mutants``,
+``faults``, ``goals`` and ``levels`` had not ended when the session's time
+ran out, and the run was stopped; ``frozen``, ``rebuilt`` and ``antenna``
+were not applicable.
 
 The setup and hold misses are the ones that the ECO stage mends (its
 session read the same -56.4 ps of setup at SS on this routing). The slew

@@ -758,3 +758,15 @@ its clock tree stage.
      - --
      - 20 slew misses
      - `Layout of the repaired RTL, run r2 <flow_r2.rst>`_
+   * - r2 (noeco)
+     - the same; its routed database with the flow's own fill and final
+       stages, no ECO stage
+     - 6_final, signoff run (stopped before its end): slack, electrical and
+       crossings fail; drc, lvs, routing, gatesim, equiv, rtl, ir pass
+     - -56.4 (func SS, sign-off)
+     - --
+     - -40.4 (scan shift FF, sign-off)
+     - --
+     - 0; signoff routing and drc pass
+     - 25 slew misses at SS
+     - `Layout of the repaired RTL, run r2 <flow_r2.rst>`_

@@ -53,7 +53,12 @@ ended after the session's time, so the run was stopped in it, and it has no
 sign-off verdict. Its routed extraction also showed 20 load pins of one
 long net over the slew limit, which the ECO's design rule repair leaves
 (flow/eco_slew.tcl is written for them; it is not yet a stage of the flow,
-since its one trial was killed for memory in its routing).
+since its one trial was killed for memory in its routing). A sign-off of
+`r2`'s routed database without the ECO stage (runs/flow_r2.rst) passed
+`drc`, `lvs`, `routing`, `gatesim`, `equiv`, `rtl`, `ir` and the bench
+checks, and failed `slack` and `electrical` as expected and `crossings` on
+two entries of the configuration, which commit a308f0b corrects (the
+crossings check then passed 15 of 15 on that netlist).
 
 **Release 1.2 is the last signed-off layout of the RTL before these
 repairs.** Run `c9` (runs/flow_c9.rst, commit 317b076 on run `c8`'s stages,
