@@ -221,7 +221,7 @@ of 19), ``gatesim`` (24 of 24), ``routing`` (6 of 6), ``rtl`` and ``drc``
     electrical  24 of 37: slew/func/SS 25 pins over, worst input296/A 0.3941 ns (at most 0.32);
                 slew/func/TT and FF 20 pins over, worst _087373_/A1 0.368 and 0.3865 ns; the same in every mode
     slack       77 of 90: setup/func/SS -56.4 ps, u_req_port.entry_line[5][6] to u_tag_sram_2's addr_in[4], 51 endpoints;
-                hold/func/FF -8.4 ps (28 endpoints); hold/scan_shift/FF -40.4 ps, scan_in[0] to a
+                hold/func/FF -8.4 ps (28 endpoints); hold/scan_shift/SS -46.0 ps and FF -40.4 ps, scan_in[0] to a
                 collar's kept_mask[13]/SI (246 endpoints); output_hold/scan_shift/FF -20.8 ps on apb_prdata;
                 setup/scan_capture/SS -56.4 ps; setup/mbist/SS -12.9 ps, fill_data[106] into u_miss_unit.fill_beat
     crossings   13 of 15 (below)

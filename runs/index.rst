@@ -765,7 +765,7 @@ its clock tree stage.
        crossings fail; drc, lvs, routing, gatesim, equiv, rtl, ir pass
      - -56.4 (func SS, sign-off)
      - --
-     - -40.4 (scan shift FF, sign-off)
+     - -46.0 (scan shift SS, sign-off)
      - --
      - 0; signoff routing and drc pass
      - 25 slew misses at SS
