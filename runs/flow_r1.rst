@@ -24,7 +24,7 @@ Result
 ------
 
 The run was stopped in its ECO stage, to free the machine for a run of
-continuous integration before the hand-in. In the next session its clone
+continuous integration before the hand-in. Later its clone
 was brought to commit 3db3062, which changes no RTL and only the scan
 shift constraints among the flow's inputs, and the ECO stage was started
 again (``make final FLOW_CORES=6``): the scan shift session passed setup

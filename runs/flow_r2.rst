@@ -185,7 +185,7 @@ The session then removed the wires of all 77,929 nets to route the whole
 design again, as the stage does since run ``c4``. On this run's first
 detailed routing that takes about 1 h 36 min, so with the threshold
 voltage session, the final stage and a sign-off of about 30 minutes after
-it, the run could not end inside the session, and it was stopped at the
+it, the run could not end before the hand-in, and it was stopped at the
 start of that routing. It has no ECO database and no sign-off verdict.
 
 Of the 25 slew misses of the routed extraction, 20 are the far loads of
@@ -227,8 +227,8 @@ of 19), ``gatesim`` (24 of 24), ``routing`` (6 of 6), ``rtl`` and ``drc``
     crossings   13 of 15 (below)
 
 ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``mutants``,
-``faults``, ``goals`` and ``levels`` had not ended when the session's time
-ran out, and the run was stopped; ``frozen``, ``rebuilt`` and ``antenna``
+``faults``, ``goals`` and ``levels`` had not ended at the hand-in, and the
+run was stopped; ``frozen``, ``rebuilt`` and ``antenna``
 were not applicable.
 
 The setup and hold misses are the ones that the ECO stage mends (its

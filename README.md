@@ -49,7 +49,7 @@ later flow commits before its ECO stage. It reached detailed routing with 0
 violations, and its ECO stage's functional session took setup at SS from
 -56.4 ps on the routed extraction to +5.1 ps before its own routing, the
 tag macros' clock delay giving 31.8 ps of that. That routing would have
-ended after the session's time, so the run was stopped in it, and it has no
+ended too late for the hand-in, so the run was stopped in it, and it has no
 sign-off verdict. Its routed extraction also showed 20 load pins of one
 long net over the slew limit, which the ECO's design rule repair leaves
 (flow/eco_slew.tcl is written for them; it is not yet a stage of the flow,
