@@ -484,8 +484,8 @@ APB registers
 The registers live in the core domain and are reached through a handshake
 from ``pclk``. An access takes at least six ``pclk`` cycles. While the core is
 in reset an access ends at once with ``apb_pslverr``. An access whose setup
-phase begins before the second ``pclk`` edge after ``presetn`` is released
-also ends with ``apb_pslverr``. An access to an address not listed below
+phase begins before the third ``pclk`` edge after ``presetn`` or ``rst_n`` is
+released also ends with ``apb_pslverr``. An access to an address not listed below
 ends with ``apb_pslverr``. Writes to read-only registers are ignored. Bits
 outside the listed fields read 0, and writes to them are ignored.
 ``FMAP_CMD`` and ``LOSS_CLEAR`` read 0.
@@ -729,7 +729,8 @@ Scan test
 With ``test_mode`` high, the reset synchronizers are bypassed and every
 register domain's root clock is selected by ``scan_en``: ``tck`` while it is
 high (shift), the domain's own clock while it is low (capture). After
-``scan_en`` falls, each domain's clock controller waits four of its own
-cycles, then lets exactly two whole pulses through (launch and capture), and
-keeps the clock stopped until ``scan_en`` rises. The 16 chains run from
+``scan_en`` falls, having been high at a rising edge of ``tck``, each
+domain's clock controller waits four of its own cycles, then lets exactly
+two whole pulses through (launch and capture), and keeps the clock stopped
+until ``scan_en`` rises. The 16 chains run from
 ``scan_in[i]`` to ``scan_out[i]``; their lengths are given in the test note.

@@ -75,9 +75,10 @@ Shift and capture
 You run scan test with ``test_mode`` high. While ``scan_en`` is high, every
 register domain is clocked by ``tck`` and the chains shift by one bit on
 each rising edge of ``tck``, at up to 50 MHz. Outside shift, ``scan_in``
-reaches no flop and ``scan_out`` is held low. Each fall of ``scan_en`` gives
-every register domain (``clk`` and ``pclk``) exactly two pulses of its own
-clock, launch and capture, from its capture clock controller.
+reaches no flop and ``scan_out`` is held low. Each fall of ``scan_en`` that
+follows a rising ``tck`` edge with ``scan_en`` high gives every register
+domain (``clk`` and ``pclk``) exactly two pulses of its own clock, launch and
+capture, from its capture clock controller.
 
 1. Hold ``test_mode`` low after power-up, because it is the asynchronous
    reset of the clock controllers, and keep ``clk`` and ``pclk`` running.
@@ -87,7 +88,8 @@ clock, launch and capture, from its capture clock controller.
 3. Raise ``scan_en`` and shift the pattern in. Change ``scan_en`` only while
    ``tck`` is high, because a change in the low half adds or loses one shift
    pulse.
-4. Drop ``scan_en`` while ``tck`` is high. Each controller closes its shift
+4. Drop ``scan_en`` while ``tck`` is high, at least one rising ``tck`` edge
+   after you raised it. Each controller closes its shift
    gate, waits until the ``tck`` side has seen it closed, waits four cycles
    of its own clock and then gives exactly two pulses. The clock then stops
    until ``scan_en`` rises again.
