@@ -136,6 +136,9 @@ export LLC_ECO_SLEW_MARGIN = 10
 # and the 16 such nets of c4 read 330 to 410 ps.
 export LLC_ECO_DELAY_SLEW = 250
 export LLC_ECO_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# Buffer for the loads of a net over the slew limit less the margin above,
+# at the far end of its wire (flow/eco.tcl, step 2b)
+export LLC_ECO_FAR_LOAD_BUFFER = BUFx6f_ASAP7_75t_L
 # Clock leaves with a sink slew above this, in ps at either corner, are split.
 # The specification allows 60 ps at the typical corner, and the routed t1
 # read about 0.86 of the slow corner's clock slew there, so 65 ps at the slow

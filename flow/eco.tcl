@@ -16,7 +16,8 @@
 #
 # The edits of the functional session, in order:
 #   1. threshold voltage swaps on setup misses (same footprint, no routing);
-#   2. design rule repair (slew, capacitance);
+#   2. design rule repair (slew, capacitance), and buffers for the far
+#      loads of resistive nets;
 #   3. setup repair with sizing and buffering;
 #   4. clock leaf splits where the routed leaf slew is over the bound;
 #   5. delay cells for the scan shift hold needs, placed where the
@@ -28,6 +29,7 @@
 # extraction of LLC_ECO_IN), LLC_ECO_ROUTE (1: route, fill and extract again),
 # margins in ps: LLC_ECO_HOLD_MARGIN, LLC_ECO_SETUP_MARGIN,
 # LLC_ECO_SHIFT_MARGIN, LLC_ECO_SHIFT_SETUP_MARGIN; LLC_ECO_SLEW_MARGIN (percent of the library limits);
+# LLC_ECO_FAR_LOAD_BUFFER (the far-load buffer cell);
 # LLC_ECO_CLOCK_SLEW (ps at the slow corner).
 
 set mode $::env(LLC_ECO_MODE)
@@ -604,6 +606,17 @@ eco_log "[llength $held] delay cells held through design rule repair"
 repair_design -slew_margin $::env(LLC_ECO_SLEW_MARGIN) -cap_margin $::env(LLC_ECO_SLEW_MARGIN) -verbose
 unset_dont_touch $held
 eco_report "after design rule repair"
+
+# 2b. Far loads
+# The design rule repair judges a net at its driver; loads at the far end of
+# a resistive wire stay over the limit (flow/eco_far_loads.tcl). Their nets
+# are read here on the routed extraction, and the buffers are timed by the
+# setup repair that follows.
+source $::env(LLC_FLOW_DIR)/eco_far_loads.tcl
+set far_buffers [eco_far_load_buffers $::env(LLC_ECO_SLEW_MARGIN) $::env(LLC_ECO_FAR_LOAD_BUFFER) \
+  $::env(REPORTS_DIR)/5_2_eco_far_loads.txt]
+eco_log "[llength $far_buffers] far-load buffers inserted"
+eco_report "after the far-load buffers"
 
 # 3. Setup with sizing and buffering
 # The delay cells are free here: held, setup stayed at -9.0 ps at SS on the

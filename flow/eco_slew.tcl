@@ -7,10 +7,9 @@
 # along the east edge with 25.5 ps of slew at its pin, and the wire's
 # resistance takes the far loads to 386.5 ps. The design rule repair of the
 # ECO's functional session judges a net by its driver and left 20 misses.
-# This session reads the routed extraction, and for each net with a load over
-# the limit less LLC_ECO_SLEW_MARGIN percent, puts a buffer at the centre of
-# the loads over that bound (beside the driver, where the driver's own pin is
-# over it) and moves them to it. It legalizes the new cells
+# This session reads the routed extraction, and puts the far-load buffers of
+# flow/eco_far_loads.tcl (bound: the limit less LLC_ECO_SLEW_MARGIN percent)
+# on the nets over it. It legalizes the new cells
 # alone, places the filler cells again, routes the changed nets and writes
 # the database, for the final stage to read.
 #
@@ -18,7 +17,8 @@
 # LLC_ECO_SPEF (the extraction of LLC_ECO_IN), LLC_ECO_SLEW_MARGIN,
 # LLC_ECO_SLEW_BUFFER (the buffer cell).
 #
-# Not yet a stage of make final. Its one trial, on r2's routed database
+# Not a stage of make final: the functional ECO session inserts the same
+# buffers before it routes the design again (flow/eco.tcl, step 2b). Its one trial, on r2's routed database
 # (5_2_route.odb with 5_2_eco_before.spef, margin 10, BUFx6f_ASAP7_75t_L, 4
 # threads), found 5 nets with loads over 288 ps (net18047's 20 far loads among
 # them; 4 driver pins and 1 port left alone), placed 5 buffers and removed the
@@ -69,97 +69,12 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 }
 eco_slew_report "before, against the library limits"
 
-# Load pins over the bound, by net
-# The bound is a tighter max_transition in this session: the timer then
-# reports every pin over it, which is read back from its report.
 set bound [expr {320.0 * (1.0 - $::env(LLC_ECO_SLEW_MARGIN) / 100.0)}]
-set_max_transition $bound [current_design]
-set report $::env(REPORTS_DIR)/eco_slew_violators.txt
-sta::redirect_file_begin $report
-report_check_types -max_slew -violators -digits 1
-sta::redirect_file_end
-set far {}
-set drivers 0
-set ports 0
-set handle [open $report]
-while {[gets $handle line] >= 0} {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$pin eq ""} {
-    # An output port: its load is the SDC's, and the driver's own pin is
-    # listed too
-    if {[get_ports -quiet $name] ne "" || [get_ports -quiet [string map {[ \\[ ] \\]} $name]] ne ""} {
-      incr ports
-      continue
-    }
-    error "eco: slew: no pin or port $name"
-  }
-  if {[get_property $pin direction] ne "input"} {
-    incr drivers
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    continue
-  }
-  set db_net [$block findNet [get_full_name $net]]
-  if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} {
-    continue
-  }
-  dict lappend far [get_full_name $net] $pin
-}
-close $handle
-eco_log "[dict size $far] nets with loads over $bound ps, $drivers driver pins and $ports ports over it left alone"
-
+source $::env(LLC_FLOW_DIR)/eco_far_loads.tcl
 global_route -start_incremental
-set new_cells {}
-set count 0
-dict for {net_name pins} $far {
-  set sx 0.0
-  set sy 0.0
-  foreach pin $pins {
-    set name [get_full_name $pin]
-    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {[string last / $name] - 1}]]]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: slew: no instance for $name"
-    }
-    lassign [$inst getLocation] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  set n [llength $pins]
-  set dbu [$block getDbUnitsPerMicron]
-  set x [expr {$sx / $n / $dbu}]
-  set y [expr {$sy / $n / $dbu}]
-  set where "at the centre of those loads"
-  # A driver whose own pin is over the bound is too weak for its wire: the
-  # buffer then goes beside it instead
-  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
-  if {[llength $driver] == 1 && [get_property $driver slew_max] > $bound} {
-    set dname [get_full_name $driver]
-    set dinst [$block findInst [string range $dname 0 [expr {[string last / $dname] - 1}]]]
-    if {$dinst ne "NULL"} {
-      lassign [$dinst getLocation] dx dy
-      set x [expr {double($dx) / $dbu}]
-      set y [expr {double($dy) / $dbu}]
-      set where "beside its driver"
-    }
-  }
-  set name "eco_slew_buffer_$count"
-  insert_buffer -buffer_cell $::env(LLC_ECO_SLEW_BUFFER) -load_pins $pins \
-    -location [list $x $y] -buffer_name $name -net_name "${name}_net"
-  eco_log "net $net_name: $n loads over the bound moved to a $::env(LLC_ECO_SLEW_BUFFER) $where"
-  incr count
-}
-if {$count == 0} {
+set new_cells [eco_far_load_buffers $::env(LLC_ECO_SLEW_MARGIN) $::env(LLC_ECO_SLEW_BUFFER) \
+  $::env(REPORTS_DIR)/eco_slew_violators.txt]
+if {[llength $new_cells] == 0} {
   global_route -end_incremental
   orfs_write_db $::env(RESULTS_DIR)/$::env(LLC_ECO_OUT)
   eco_log "nothing to mend; wrote $::env(LLC_ECO_OUT)"
@@ -167,12 +82,6 @@ if {$count == 0} {
 }
 
 # Legalize the new cells alone, between the filler cells placed again
-set before {}
-foreach inst [$block getInsts] {
-  if {[string match eco_slew_buffer_* [$inst getName]]} {
-    lappend new_cells $inst
-  }
-}
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -239,5 +148,5 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-# The session's tighter bound still stands, so this counts the pins over it
+set_max_transition $bound [current_design]
 eco_slew_report "after routing, against $bound ps"
