@@ -1,5 +1,5 @@
 # Last ECO session on the routed database: threshold voltage swaps on setup
-# misses
+# misses, and on the tag macros' clock delay cells
 #
 # The routes of the ECO's functional session give other wires than its
 # estimates: on c5 its functional reading went from +5.0 ps of setup at SS
@@ -23,7 +23,7 @@
 #
 # Environment: LLC_ECO_IN, LLC_ECO_OUT (file names in RESULTS_DIR),
 # LLC_ECO_SPEF (the extraction of LLC_ECO_IN), LLC_ECO_SETUP_ROUNDS,
-# LLC_ECO_VT_MARGIN, LLC_ECO_VT_HOLD_GUARD.
+# LLC_ECO_VT_MARGIN, LLC_ECO_VT_HOLD_GUARD, LLC_ECO_TAG_HOLD_GUARD.
 
 set started [clock seconds]
 proc eco_log {text} {
@@ -83,6 +83,64 @@ proc eco_register_path {path} {
 
 set vt_margin $::env(LLC_ECO_VT_MARGIN)
 eco_setup_report "before"
+
+# Tag macro clock flavour
+# The tag macros' address inputs come through the hazard compares and the
+# head selection, whose shared tail is SLVT after the functional session, so
+# further swaps on those paths gain nothing (run r2: 5 misses at SS down to
+# -3.7 ps, all into tag macros 1 and 2, after four rounds). The functional
+# session's delay cell on each tag macro's clock (flow/eco.tcl, step 0b)
+# moves slack from the reads to the inputs; one flavour slower (LVT to RVT,
+# same layout) moves about 8 more ps. A macro whose worst input setup at SS
+# is under the margin gets the slower cell, and keeps it only if the lesser
+# of its input and read setup slacks at SS rises and its input hold at FF
+# keeps LLC_ECO_TAG_HOLD_GUARD ps; otherwise the cell goes back. In a timing
+# probe on r2's threshold voltage database (5_3_fillcell.odb, its
+# extraction), all four cells in RVT gave tag macro 2 inputs +13.6, reads
+# +4.8 and input hold at FF +7.9 ps (from -3.7, +25.6 and +14.8 ps).
+proc eco_tag_slacks {m} {
+  set macro [get_cells u_tag_lookup.u_tag_sram_$m.u_macro]
+  set inputs [get_pins -of_objects $macro -filter "direction == input"]
+  set in_setup [get_property [lindex [find_timing_paths -to $inputs -path_delay max -corner slow] 0] slack]
+  set read_setup [get_property [lindex [find_timing_paths -from $macro -path_delay max -corner slow] 0] slack]
+  set in_hold [get_property [lindex [find_timing_paths -to $inputs -path_delay min -corner fast] 0] slack]
+  return [list $in_setup $read_setup $in_hold]
+}
+set tag_swaps 0
+foreach m {0 1 2 3} {
+  # The delay cell drives the macro's clock gate
+  set gate_clock [get_pins u_tag_lookup.u_tag_sram_$m.u_clock_gate.u_icg/CLK]
+  set driver [get_pins -of_objects [get_nets -of_objects $gate_clock] -filter "direction == output"]
+  set dname [get_full_name $driver]
+  set cell [eco_db_inst [string range $dname 0 [expr {[string last / $dname] - 1}]]]
+  if {$cell eq "NULL" || ![string match eco_tag_clock_* [$cell getName]]} {
+    eco_log "tag macro $m: no tag clock delay cell, left alone"
+    continue
+  }
+  set master [[$cell getMaster] getName]
+  lassign [eco_tag_slacks $m] in_setup read_setup in_hold
+  set text [format "tag macro %d (%s): inputs %.1f, reads %.1f ps at SS, input hold %.1f ps at FF" \
+    $m $master $in_setup $read_setup $in_hold]
+  if {$in_setup >= $vt_margin || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    eco_log "$text; left as it is"
+    continue
+  }
+  set slower [$db findMaster ${base}_ASAP7_75t_R]
+  if {$slower eq "NULL"} {
+    error "eco: setup: no RVT flavour of $master"
+  }
+  $cell swapMaster $slower
+  lassign [eco_tag_slacks $m] in_after read_after hold_after
+  set text [format "%s; in RVT: inputs %.1f, reads %.1f, hold %.1f ps" $text $in_after $read_after $hold_after]
+  if {min($in_after, $read_after) > min($in_setup, $read_setup) && $hold_after >= $::env(LLC_ECO_TAG_HOLD_GUARD)} {
+    eco_log "$text; kept"
+    incr tag_swaps
+  } else {
+    $cell swapMaster [$db findMaster $master]
+    eco_log "$text; put back"
+  }
+}
+eco_setup_report "after $tag_swaps tag macro clock cells in RVT"
 set swapped 0
 for {set round 1} {$round <= $::env(LLC_ECO_SETUP_ROUNDS)} {incr round} {
   # The paths under the margin, and those of them whose cells need the hold

@@ -83,10 +83,14 @@ $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_eco_shift_needs.txt
 LLC_ECO_SETUP_ROUNDS ?= 4
 LLC_ECO_VT_MARGIN ?= 10
 LLC_ECO_VT_HOLD_GUARD ?= 30
+# LLC_ECO_TAG_HOLD_GUARD is the input hold in ps at FF that a tag macro must
+# keep for its clock delay cell to go one flavour slower (flow/eco_setup.tcl).
+LLC_ECO_TAG_HOLD_GUARD ?= 5
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_ROOT)/flow/eco_setup.tcl
 	cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_2_eco_setup \
 	  LLC_ECO_IN=5_2_eco.odb LLC_ECO_SPEF=5_2_eco_after.spef LLC_ECO_OUT=5_3_fillcell.odb \
-	  LLC_ECO_SETUP_ROUNDS=$(LLC_ECO_SETUP_ROUNDS) LLC_ECO_VT_MARGIN=$(LLC_ECO_VT_MARGIN) LLC_ECO_VT_HOLD_GUARD=$(LLC_ECO_VT_HOLD_GUARD)
+	  LLC_ECO_SETUP_ROUNDS=$(LLC_ECO_SETUP_ROUNDS) LLC_ECO_VT_MARGIN=$(LLC_ECO_VT_MARGIN) LLC_ECO_VT_HOLD_GUARD=$(LLC_ECO_VT_HOLD_GUARD) \
+	  LLC_ECO_TAG_HOLD_GUARD=$(LLC_ECO_TAG_HOLD_GUARD)
 
 eco: route
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile $(FLOW_RESULTS)/5_3_fillcell.odb
