@@ -185,8 +185,9 @@ The session then removed the wires of all 77,929 nets to route the whole
 design again, as the stage does since run ``c4``. On this run's first
 detailed routing that takes about 1 h 36 min, so with the threshold
 voltage session, the final stage and a sign-off of about 30 minutes after
-it, the run could not end before the hand-in, and it was stopped at the
-start of that routing. It has no ECO database and no sign-off verdict.
+it, this first attempt could not end before that session's hand-in, and it
+was stopped at the start of that routing. The ECO stage was run again in
+full later (below).
 
 Of the 25 slew misses of the routed extraction, 20 are the far loads of
 one net, and the session's count fell to 20: ``place18048``
@@ -209,7 +210,7 @@ not finish, the routed database was copied into a variant of its own
 the flow's own fill and final stages (``make final LLC_ECO=0
 FLOW_VARIANT=noeco FLOW_CORES=4``), then signed off at commit 5a33ba8's
 configuration (``signoff run signoff/llc_bank.toml -j 8 -D variant=noeco``,
-no ``--record``). runs/route_r2.png is that final database. The results:
+no ``--record``). The results:
 
 Passed: ``lock``, ``size``, ``placement``, ``structure``, ``grid``,
 ``design``, ``equiv`` (6 of 6), ``bench`` (17 of 17), ``coverage``, ``lvs``
@@ -248,3 +249,137 @@ sign-off had read since:
 
 Commit a308f0b corrects both entries, and ``signoff run --only crossings``
 on this netlist then passed 15 of 15.
+
+The ECO stage with far-load buffers (commit 977ac01)
+----------------------------------------------------
+
+Commit 977ac01 moves the far-load search of flow/eco_slew.tcl into
+flow/eco_far_loads.tcl and has the functional session insert those
+buffers after its design rule repair, before it routes the design again.
+In a timing probe on the routed database with its extraction (4 threads),
+the search found 5 nets, placed 5 BUFx6f buffers and took the slew misses
+from 25 to 0 on the Steiner estimates of the changed nets, worst setup
+unchanged at -56.4 ps. The clone was brought to 977ac01, flow/eco.tcl was
+given a date before the scan shift needs file (the scan shift session's
+code is unchanged, so its needs stand), and ``make final FLOW_CORES=12``
+ran the functional session, the threshold voltage session and the final
+stage. A local ``.ci/run`` shared the cores during the first half of the
+routing. The functional session's own lines::
+
+    before: slow setup -56.4 hold 1.3, fast hold -8.4, setup TNS -1526 ps, 25 slew
+    after the threshold voltage swaps: slow setup -13.8, 25 slew
+    after design rule repair: slow setup -10.8, setup TNS -30 ps, 20 slew
+    far loads: 2 nets with loads over 288.0 ps (net18047: 20 loads to a BUFx6f at their centre;
+               _000917_: 2 loads to a BUFx6f beside its driver), 1 driver pin and 1 port left alone
+    after the far-load buffers: slow setup -10.8, 0 slew, 0 capacitance misses
+    after setup repair: slow setup 5.1 hold 0.7, fast hold -8.4, setup TNS 0
+    scan shift hold: 189 delay cells (13 short of their need), 2 needs without a place
+    after hold repair: slow setup 5.1 hold 21.6, fast setup 130.2 hold 10.0, 0 slew
+    2,680 new, 19 resized and 331 threshold voltage swapped cells; 5,394 nets touched
+    routed (whole design, 12 threads): 1 h 28 min, 0 violations, 37.9 GB at its peak
+    after routing: slow setup -13.2 hold 21.4, fast setup 128.4 hold 1.4, setup TNS -130 ps, 0 slew
+
+The threshold voltage session (commit 977ac01's) read -12.4 ps at SS with
+21 misses, and after four rounds (96 swaps) -3.7 ps with 5 misses, all
+into the address inputs of tag macros 1 and 2 from ``u_miss_unit.entry_set``
+and the request queue's entries. Those paths share the hazard compares'
+tail, which is SLVT already; a timing probe on that database swapped five
+more of the path's head cells one flavour faster and the worst stayed at
+-3.7 ps, on a parallel path.
+
+A sign-off of that database (``signoff run signoff/llc_bank.toml -j 10
+-D variant=base``, no ``--record``) was stopped after its ``power`` check,
+once the next database was being built. It had passed ``lock``, ``size``,
+``design``, ``placement``, ``structure``, ``grid``, ``bench`` (17 of 17),
+``coverage``, ``equiv`` (6 of 6), ``crossings`` (15 of 15), ``lvs`` (7 of
+7), ``parasitics``, ``corners`` and ``power``, and failed::
+
+    electrical  36 of 37: port_buffers: scan_en meets logic with no buffer or pad between
+    slack       85 of 90: setup/func/SS and setup/scan_capture/SS -3.68 ps (5 endpoints, tag macros 1 and 2);
+                hold/scan_shift/SS -3.5 ps, TT -4.2 ps, FF -10.9 ps (4 endpoints)
+
+Every slew miss of the routed database before the ECO stage was gone.
+
+The tag macros' clock flavour (commit 0326322)
+----------------------------------------------
+
+The tag macros' delay cells (HB3xp67, LVT) can go one flavour slower with
+the same layout. A timing probe on the threshold voltage database above,
+with all four in RVT, read the worst setup at SS at +4.8 ps and tag macro
+2's inputs at +13.6 ps, its reads at +4.8 ps and its input hold at FF at
++7.9 ps (from -3.7, +25.6 and +14.8 ps). Commit 0326322 makes this a step
+of the threshold voltage session, before its rounds: a tag macro whose
+input setup at SS is under the 10 ps margin gets the RVT cell, kept only if
+the lesser of its input and read setup slacks rises and its input hold at
+FF keeps 5 ps (``LLC_ECO_TAG_HOLD_GUARD``). The base results were copied
+into a variant of their own (``vt``) and ``make final FLOW_VARIANT=vt
+FLOW_CORES=4`` ran that session and the final stage again::
+
+    before: slow setup -12.4 hold 21.4, fast hold 1.4, 21 setup misses at SS
+    tag macro 0: inputs 8.2, reads 58.8 ps, hold 9.9 ps; in RVT 25.0, 38.2, 3.2 ps: put back
+    tag macro 1: inputs -9.0, reads 27.8 ps, hold 28.9 ps; in RVT 7.7, 7.5, 22.4 ps: kept
+    tag macro 2: inputs -10.0, reads 25.6 ps, hold 14.8 ps; in RVT 7.2, 4.8, 7.9 ps: kept
+    tag macro 3: inputs -0.8, reads 36.7 ps, hold 15.1 ps; in RVT 17.5, 14.9, 7.8 ps: kept
+    after 3 tag macro clock cells in RVT: 7 setup misses at SS
+    rounds 1 to 4: 91, 6, 5 and 7 cells swapped; slow setup 4.8, 7.0, 8.7, 8.7 ps; 0 misses
+
+The final stage's report counts 82,779 cells besides the macros, filler
+and tap cells, and 56% utilization in the functional session's area
+report. runs/route_r2.png is this ``vt`` final database.
+
+Sign-off of the ``vt`` database
+-------------------------------
+
+``make signoff FLOW_VARIANT=vt FLOW_CORES=12 SIGNOFF_CORES=12
+SIGNOFF_ARGS=--record`` at commit 0326322 ran ``signoff run
+signoff/llc_bank.toml -j 12 -D variant=vt --out build/signoff/full
+--record`` (about 63 minutes, a local ``.ci/run`` sharing the cores for
+part of it) and renewed runs/signoff.csv. Its verdict is FAIL: 27 checks
+passed, ``frozen``, ``rebuilt``, ``antenna``, ``levels`` and ``record``
+were not applicable, and three failed::
+
+    slack       87 of 90: hold/scan_shift/SS -3.46 ps (req_data[112] to u_req_port.capture_data[112], 1 endpoint);
+                TT -4.25 ps (3 endpoints); FF -10.86 ps, rsp_ready to u_rsp_port.credits[2] (4 endpoints, -26.8 ps in all)
+    clocks      29 of 38: port_skew/clk in func, scan_capture and mbist at SS, TT and FF: 66.2 ps at SS
+                (at most 46.85), u_miss_unit.fill_beat[382] at 437.9 ps against the mean 371.7 ps;
+                334 of 1,979 port registers over
+    electrical  36 of 37: port_buffers: scan_en meets logic with no buffer or pad between
+
+The worst setup is +9.7 ps (scan_capture SS, into a tag macro's address),
+func +10.6 ps and mbist +10.9 ps at SS; the worst hold outside scan shift
+is +0.7 ps (scan_capture FF). Slew, capacitance and fanout pass at every
+mode and corner (worst slew 289.6 ps at SS). ``clocks`` reads the register
+clock slew at 45.5 ps at TT. ``ir`` reads VDD 1.41% and VSS 2.11%
+(estimates on the typical-only SRAM views), ``power`` 52.3 mW in the read-hit
+window. ``drc`` (3 of 3), ``lvs`` (7 of 7), ``routing`` (6 of 6),
+``gatesim`` (24 of 24), ``equiv`` (6 of 6), ``crossings`` (15 of 15),
+``sdc`` (44 of 44), ``constrained`` (33 of 33), ``exceptions``, ``goals``
+(5 of 5), ``mutants`` (2 of 2), ``faults`` (4 of 4), ``macros`` (19 of 19)
+and the bench checks pass.
+
+The scan shift hold misses are the needs that the functional session left
+short (13 cells short of their need, 2 needs without a place): a shift
+delay cell is kept only where 20 ps of functional setup stay on its pin
+(``LLC_ECO_SHIFT_SETUP_MARGIN``). A timing probe on the database before the
+tag macro step, with the functional constraints, read ``rsp_ready`` into
+``u_rsp_port.credits[2]`` at +26.7 ps of setup at SS and +11.6 ps of
+functional hold at FF; in sign-off's scan shift report at FF, that flop is
+clocked at 382.1 ps by tck against the reference register's 292.3 ps.
+
+The port skew misses lie in the clock tree: 334 port registers, among
+them ``u_miss_unit.fill_beat``, are clocked more than 46.85 ps after the
+mean arrival of the ``clk`` registers. After the tree stage (placement
+parasitics) this run's core register arrivals spread from 355.3 to 450.5
+ps at SS around a mean of 421.3 ps; the stage's hook reports no port skew.
+Run ``c9`` read at most 29.0 ps on the RTL before the repairs. The cause
+on this tree was not traced further.
+
+``scan_en`` fed the scan enable gate, two shift gate enables and the
+capture clock controller's ``scan_en_held`` flop directly: global
+placement's ``buffer_ports`` leaves an input under case analysis alone.
+Commit cac4b09 puts a buffer beside the port in the scan enable hook; no
+layout has been built with it.
+
+The own checks were run after the sign-off (``make own-checks
+FLOW_VARIANT=vt``), since the sign-off's make was started with ``-n`` and
+ran its own-checks line as a dry run.

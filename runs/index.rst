@@ -29,7 +29,9 @@ the clock tree, on which the scan enable constraints were probed, and run
 an eight-beat request queue. Run ``r2`` is a fresh clone of commit fefd5ab,
 which gives the reset gates of the ``clk`` ports a reset synchronizer of
 their own, brought to commit 6f606be (scan capture constraints only) after
-its clock tree stage.
+its clock tree stage, to commit 977ac01 for its ECO stage (far-load
+buffers), and to commit 0326322 for the threshold voltage session of its
+variant ``vt`` (the tag macros' clock flavour), whose sign-off failed.
 
 .. list-table::
    :header-rows: 1
@@ -769,4 +771,28 @@ its clock tree stage.
      - --
      - 0; signoff routing and drc pass
      - 25 slew misses at SS
+     - `Layout of the repaired RTL, run r2 <flow_r2.rst>`_
+   * - r2
+     - the same, with the ECO stage of 977ac01
+     - 5_2_eco, the functional session's whole routing (1 h 28 min on 12
+       threads, 37.9 GB); threshold voltage session after it
+     - -13.2 after routing; -3.7 after the session (5 misses, tag macros 1
+       and 2)
+     - -0.13 after routing
+     - +1.4 (FF)
+     - --
+     - 0
+     - 0 slew misses
+     - `Layout of the repaired RTL, run r2 <flow_r2.rst>`_
+   * - r2 (vt)
+     - the same, with the threshold voltage session of 0326322
+     - 6_final, ``make signoff`` with ``--record``: FAIL (slack: scan shift
+       hold; clocks: clk port skew; electrical: scan_en port buffer); 27
+       checks pass
+     - +9.7 (scan_capture SS, sign-off)
+     - --
+     - -10.9 (scan shift FF, sign-off)
+     - --
+     - 0; signoff routing, drc and lvs pass
+     - 82,779 cells besides macros, filler and taps
      - `Layout of the repaired RTL, run r2 <flow_r2.rst>`_

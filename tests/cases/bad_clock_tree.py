@@ -128,7 +128,9 @@ def main():
     parser.add_argument("--list", required=True, help="names of the broken instances")
     parser.add_argument("--odb", help="database with a built clock tree")
     parser.add_argument("--out", help="broken database to write")
-    parser.add_argument("--port", default="wb_valid")  # driven by its register; rsp_data now leaves through the entry select
+    # Driven by its register through buffers: rsp_data leaves through the
+    # entry select, and wb_valid through its reset gate
+    parser.add_argument("--port", default="wb_last")
     parser.add_argument("--macro", default=r"u_data_sram_0\b")
     parser.add_argument("--check", dest="report", help="clock report to judge instead")
     args = parser.parse_args()
