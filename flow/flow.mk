@@ -56,7 +56,7 @@ route: cts
 # that mode from the extracted routes, and a functional session makes the
 # edits, routes the design again and places the filler cells (5_2_eco.odb);
 # a last session swaps threshold voltages on the setup misses of the routed
-# database and writes 5_3_fillcell.odb, which the final stage reads.
+# database and writes 5_2_eco_vt.odb, which the port sessions below read.
 # LLC_ECO_SHIFT_MARGIN is the hold margin in ps that the scan shift needs are
 # read against: at 5 on c5, the edits and the new routes took paths that had
 # passed by a few ps (the fill inputs) below zero.
@@ -86,11 +86,49 @@ LLC_ECO_VT_HOLD_GUARD ?= 30
 # LLC_ECO_TAG_HOLD_GUARD is the input hold in ps at FF that a tag macro must
 # keep for its clock delay cell to go one flavour slower (flow/eco_setup.tcl).
 LLC_ECO_TAG_HOLD_GUARD ?= 5
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_ROOT)/flow/eco_setup.tcl
+$(FLOW_RESULTS)/5_2_eco_vt.odb: $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_ROOT)/flow/eco_setup.tcl
 	cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_2_eco_setup \
-	  LLC_ECO_IN=5_2_eco.odb LLC_ECO_SPEF=5_2_eco_after.spef LLC_ECO_OUT=5_3_fillcell.odb \
+	  LLC_ECO_IN=5_2_eco.odb LLC_ECO_SPEF=5_2_eco_after.spef LLC_ECO_OUT=5_2_eco_vt.odb \
 	  LLC_ECO_SETUP_ROUNDS=$(LLC_ECO_SETUP_ROUNDS) LLC_ECO_VT_MARGIN=$(LLC_ECO_VT_MARGIN) LLC_ECO_VT_HOLD_GUARD=$(LLC_ECO_VT_HOLD_GUARD) \
 	  LLC_ECO_TAG_HOLD_GUARD=$(LLC_ECO_TAG_HOLD_GUARD)
+
+# Port sessions on the threshold voltage database (flow/eco_ports.tcl): a
+# scan shift session writes the hold needs of the input port paths, and a
+# functional session buffers scan_en at its port, swaps the clock cells above
+# late clk port registers one flavour faster, meets the scan shift needs by
+# a moved clock pin or a delay cell, routes the touched nets again and writes
+# 5_3_fillcell.odb, which the final stage reads. In ps: the largest distance
+# of a port register from the mean clock arrival at SS that the swaps leave
+# (the specification's bound is 5% of the period, 46.85 ps, and sign-off
+# read the worst register 5.1 ps nearer the mean than this session's own
+# reading on r2), the functional setup at SS and hold at FF that an edit
+# keeps, and the scan shift hold margin; in um: how far a clock pin may
+# move, and the reach around each new or moved cell whose nets are routed
+# again. The scan shift margin is below zero on purpose: on r2's threshold
+# voltage database this session's extraction read the scan shift hold of
+# the input port paths 6.8 ps below sign-off's at FF and 7.3 ps at SS
+# (u_req_port.capture_data[112] and [190], u_rsp_port.credits[2]), so -2
+# here stands for about +5 ps at sign-off.
+LLC_ECO_PORT_SKEW_TARGET ?= 42
+LLC_ECO_PORT_SETUP_GUARD ?= 5
+LLC_ECO_PORT_HOLD_GUARD ?= 5
+LLC_ECO_PORT_SHIFT_MARGIN ?= -2
+LLC_ECO_PORT_LEAF_REACH ?= 40
+LLC_ECO_PORT_RIPUP ?= 2
+LLC_ECO_PORT_ROUTE ?= 1
+PORTS_RUN = cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=flow/eco_ports.tcl LLC_ECO_IN=5_2_eco_vt.odb \
+  LLC_ECO_SPEF=5_2_eco_after.spef LLC_ECO_NEEDS=5_3_eco_port_needs.txt \
+  LLC_ECO_PORT_SKEW_TARGET=$(LLC_ECO_PORT_SKEW_TARGET) LLC_ECO_PORT_SETUP_GUARD=$(LLC_ECO_PORT_SETUP_GUARD) \
+  LLC_ECO_PORT_HOLD_GUARD=$(LLC_ECO_PORT_HOLD_GUARD) LLC_ECO_PORT_SHIFT_MARGIN=$(LLC_ECO_PORT_SHIFT_MARGIN) \
+  LLC_ECO_PORT_LEAF_REACH=$(LLC_ECO_PORT_LEAF_REACH) LLC_ECO_PORT_RIPUP=$(LLC_ECO_PORT_RIPUP)
+
+$(FLOW_RESULTS)/5_3_eco_port_needs.txt: $(FLOW_RESULTS)/5_2_eco_vt.odb $(FLOW_ROOT)/flow/eco_ports.tcl \
+  $(FLOW_ROOT)/flow/eco_liberty.tcl $(wildcard $(FLOW_ROOT)/flow/sdc/*)
+	$(PORTS_RUN) RUN_LOG_NAME_STEM=5_3_eco_ports_scan_shift LLC_ECO_MODE=scan_shift
+
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_3_eco_port_needs.txt
+	$(PORTS_RUN) RUN_LOG_NAME_STEM=5_3_eco_ports_func LLC_ECO_MODE=func LLC_ECO_OUT=5_3_fillcell.odb \
+	  LLC_ECO_ROUTE=$(LLC_ECO_PORT_ROUTE)
 
 eco: route
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile $(FLOW_RESULTS)/5_3_fillcell.odb

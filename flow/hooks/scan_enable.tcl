@@ -1,38 +1,6 @@
 # Scan enable buffer tree
 
 set block [ord::get_db_block]
-
-# Input buffer of scan_en
-# The flow's port buffering (global placement) skips an input held by case
-# analysis, and the functional constraints hold scan_en at 0, so the port
-# met the scan enable gate, the shift gate enables and the capture clock
-# controller's scan_en_held flop with no buffer between (run r2, sign-off's
-# electrical check, port_buffers). A buffer beside the port takes every load;
-# detailed placement legalizes it.
-set scan_en_port [$block findBTerm scan_en]
-set scan_en_net [$scan_en_port getNet]
-set scan_en_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_en_input_buffer]
-set scan_en_buffered [odb::dbNet_create $block scan_en_buffered]
-set moved 0
-foreach iterm [$scan_en_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    $iterm disconnect
-    $iterm connect $scan_en_buffered
-    incr moved
-  }
-}
-[$scan_en_buffer findITerm A] connect $scan_en_net
-[$scan_en_buffer findITerm Y] connect $scan_en_buffered
-set port_box [$scan_en_port getBBox]
-set core [$block getCoreArea]
-set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
-set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
-$scan_en_buffer setLocation $x $y
-$scan_en_buffer setPlacementStatus PLACED
-if {$moved == 0} {
-  error "scan_enable: scan_en has no loads"
-}
-puts "scan_enable: scan_en buffered by scan_en_input_buffer, $moved loads"
 set scan_enable [$block findNet scan_enable]
 
 # Split sinks into clusters of nearby pins
