@@ -15,8 +15,13 @@ the APB handshake takes one more cycle of its own clock (an access now takes
 about 11 ``pclk`` cycles in the testbench, against 9), and ``scan_en`` is
 registered on ``tck`` before the capture clock controllers synchronize it.
 The repaired RTL has no signed-off layout yet, so it has no views of its own
-(run records "First layout of the repaired RTL, run r1" and "Layout of the
-repaired RTL, run r2"). Since commit fefd5ab the five reset gates take a
+(run records "First layout of the repaired RTL, run r1", "Layout of the
+repaired RTL, run r2" and "Port ECO on the repaired RTL's layout, run r3").
+The sign-off of run ``r3`` fails only on the ``clk`` port registers at FF:
+112 of them lie up to 53.5 ps after the mean clock arrival, against the
+46.85 ps that the port budgets assume (37.8 ps at SS and 46.56 ps at TT).
+Its setup and hold pass in every mode and corner, and ``scan_en`` enters
+through an input buffer. Since commit fefd5ab the five reset gates take a
 reset synchronizer of their own, which changes nothing at the ports.
 
 Run ``c7`` is the default flow's result, and the views and the timing

@@ -6,10 +6,15 @@ memory BIST of its 14 SRAM macros. The pins and registers named here are
 defined in the LLC bank interface. Every figure in this note was measured in
 run ``c4``, the release 1.0 run, on its final database and netlist unless
 the note says otherwise. The repaired RTL (commits 448bee4 to fefd5ab) has
-no signed-off layout yet; on run ``r2``'s placement its 14,084 scan flops
-form 16 chains of 880 or 881 flops with one lockup latch (floorplan check),
-and the scan shift simulation shifted every chain of a placed netlist of
-that RTL in a local run of continuous integration at commit c9c1b49.
+no signed-off layout yet: the sign-off of run ``r3`` fails only on the
+distance of 112 ``clk`` port registers from the mean clock arrival at FF
+(run record "Port ECO on the repaired RTL's layout, run r3"). On that
+run's final database its 14,084 scan flops form 16 chains of 880 or 881
+flops with one lockup latch (floorplan check), the scan shift simulation
+shifts every chain of its final netlist, also with every scan flop's data
+input and every moving synchronizer first stage read as X, and the
+four-state reset simulation passes; sign-off's ``faults`` and ``gatesim``
+pass there, and scan shift hold passes at every corner (+4.8 ps at FF).
 
 Scan chains
 -----------

@@ -31,7 +31,9 @@ which gives the reset gates of the ``clk`` ports a reset synchronizer of
 their own, brought to commit 6f606be (scan capture constraints only) after
 its clock tree stage, to commit 977ac01 for its ECO stage (far-load
 buffers), and to commit 0326322 for the threshold voltage session of its
-variant ``vt`` (the tag macros' clock flavour), whose sign-off failed.
+variant ``vt`` (the tag macros' clock flavour), whose sign-off failed. Run
+``r3`` is the same clone at commit ac913e7, on a copy of ``vt``'s stages,
+with the port sessions after the threshold voltage session.
 
 .. list-table::
    :header-rows: 1
@@ -796,3 +798,16 @@ variant ``vt`` (the tag macros' clock flavour), whose sign-off failed.
      - 0; signoff routing, drc and lvs pass
      - 82,779 cells besides macros, filler and taps
      - `Layout of the repaired RTL, run r2 <flow_r2.rst>`_
+   * - r3
+     - the same, with the port sessions of ac913e7 on ``vt``'s stages
+     - 6_final, ``make signoff`` with ``--record``: FAIL (clocks: clk port
+       skew at FF, 53.5 ps, 112 registers); 28 checks pass, slack and
+       electrical among them
+     - +7.4 (func SS, sign-off)
+     - --
+     - +1.4 (func FF, sign-off); scan shift +4.8 (FF)
+     - --
+     - 0 after the port session's routing; signoff routing, drc and lvs
+       pass
+     - 82,784 placed cells (56.0%)
+     - `Port ECO on the repaired RTL's layout, run r3 <flow_r3.rst>`_

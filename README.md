@@ -45,36 +45,34 @@ their address inputs. At fefd5ab the function checks pass (`signoff run
 faults 4 of 4), as do the unit tests and the models' tests.
 
 Run `r2` (runs/flow_r2.rst) is a fresh clone of fefd5ab, brought to the
-later flow commits before its ECO stage. Its ECO stage (commit 977ac01,
-whose functional session also buffers the far loads of resistive nets)
-routed the whole design again with 0 violations, and its threshold voltage
-session, with the tag macros' clock flavour step of commit 0326322 (variant
-`vt`), ended at +8.7 ps of setup at SS. `make signoff FLOW_VARIANT=vt
-SIGNOFF_ARGS=--record` at commit 0326322 ended **FAIL**: 27 checks
-passed, 5 were not applicable and three failed:
+later flow commits before its ECO stage; the sign-off of its final database
+(variant `vt`, commit 0326322) failed three checks: scan shift hold from
+the input ports (-10.9 ps at FF), the `clk` port registers' distance from
+the mean clock arrival (334 registers over, worst 66.2 ps at SS), and the
+input buffer of `scan_en`.
 
-- `slack`: scan shift hold at four endpoints from the input ports, worst
-  -10.9 ps at FF (`rsp_ready` into `u_rsp_port.credits[2]`; also
-  `credits[0]`, `credits[3]` and `req_data[112]` into
-  `u_req_port.capture_data[112]`, -3.5 ps at SS, -4.2 ps at TT). The ECO
-  stage puts a shift delay cell only where 20 ps of functional setup stay,
-  and `rsp_ready` into `credits[2]` had 26.7 ps at SS (timing probe on the
-  database before the tag macro step), so it left those needs short. Setup passes in every mode, worst +9.7 ps
-  (scan_capture SS).
-- `clocks`: 334 of 1,979 `clk` port registers lie more than the
-  specification's 46.85 ps from the mean clock arrival, worst
-  `u_miss_unit.fill_beat[382]` at +66.2 ps at SS, in func, scan_capture and
-  mbist.
-- `electrical`: `scan_en` meets logic with no input buffer, since the
-  flow's port buffering skips an input held by case analysis. Commit
-  cac4b09 gives it one in the placement hook; no layout has been built with
-  it.
+Run `r3` (runs/flow_r3.rst) adds the port sessions of commit ac913e7 to
+`r2`'s `vt` stages in the same clone. `make signoff FLOW_VARIANT=r3
+SIGNOFF_ARGS=--record` at ac913e7 ended **FAIL** on one check: 28 passed,
+5 were not applicable, and `clocks` failed 3 of its 38 items:
 
-Every other check passed on that database, among them `drc`, `lvs`,
-`routing`, `gatesim` (24 of 24), `equiv`, `crossings` (15 of 15), `sdc`,
-`constrained`, `exceptions`, `goals`, `mutants` and `faults`, slew and
-capacitance at every mode and corner, and `ir` (VDD 1.41%, VSS 2.11%).
-runs/signoff.csv holds that run's figures.
+- `clocks`: at FF, 112 of 1,979 `clk` port registers lie more than the
+  specification's 46.85 ps after the mean clock arrival, worst
+  `u_miss_unit.fill_beat[382]` at 53.5 ps (280.1 ps against the mean
+  226.6 ps), in func, scan_capture and mbist. At SS the worst is now 37.8
+  ps and at TT 46.56 ps, both inside. The port session judged the
+  registers at SS alone, where threshold voltage swaps on the clock cells
+  gain most; these registers are late because of the wires below the
+  trunk buffer `clktrunk_1_0_1`, whose delay does not shrink at FF as the
+  cells' does.
+
+`slack` passes in every mode and corner: setup worst +7.4 ps (func, SS),
+hold worst +1.4 ps (func, FF), scan shift hold +4.8 ps (FF), +9.0 ps (TT)
+and +16.0 ps (SS). `electrical` passes, its `port_buffers` item too. Every
+other check passed on that database, among them `drc`, `lvs`, `routing`,
+`gatesim` (24 of 24), `equiv`, `crossings` (15 of 15), `sdc`,
+`constrained`, `exceptions`, `goals`, `mutants` and `faults`, and `ir`
+(VDD 1.41%, VSS 2.12%). runs/signoff.csv holds that run's figures.
 
 **Release 1.2 is the last signed-off layout of the RTL before these
 repairs.** Run `c9` (runs/flow_c9.rst, commit 317b076 on run `c8`'s stages,
@@ -83,28 +81,28 @@ with `record` renewed, and its release run at commit a936189 (tag `v1.2`)
 ended `SIGNOFF PASS llc_bank: 30 passed`. Release 1.0 (run `c4`, tag `v1.0`)
 and 1.1 (run `c7`, tag `v1.1`) are described in their records.
 
-| target | specification | current RTL (fefd5ab): bench and run `r2` (`vt`, sign-off FAIL) | run `c9` (release 1.2, earlier RTL) |
+| target | specification | current RTL (fefd5ab): bench and run `r3` (sign-off FAIL) | run `c9` (release 1.2, earlier RTL) |
 |---|---|---|---|
 | read bandwidth, sustained hits with the scrubber on | at least 34.0 GB/s | 34.13 GB/s (signoff `bench`) | 34.12 GB/s |
 | write-line bandwidth, sustained hits | at least 34.0 GB/s | 34.12 GB/s (signoff `bench`) | 22.77 GB/s (three cycles a write-line; measured on that RTL by the new check) |
 | read-hit latency, first beat | at most 8 cycles | 7 cycles (signoff `bench`) | 7 cycles |
 | March C- through the TAP | at most 25,000 cycles | 22,779 core cycles (signoff `bench`) | 22,779; `gatesim` 24 of 24 on its final netlist |
-| cells | about 50,000 (the limits allow 100,000) | 73,638 in signoff's synthesis count; 82,779 in the final stage's report besides macros, filler and tap cells (`r2` `vt`) | 70,011 in signoff's synthesis count; 76,936 placed |
-| setup slack, every mode and corner | not negative | passes (signoff `slack`, `r2` `vt`); worst +9.7 ps (scan_capture SS, into a tag macro's address), func +10.6 ps, mbist +10.9 ps | passes; worst +0.48 ps (scan_capture SS, `rsp_ready` into `u_rsp_port.credits[2]`), func +5.9 ps, mbist +7.9 ps |
-| hold slack, every mode | not negative | **fails** in scan shift (signoff `slack`, `r2` `vt`): 4 endpoints from `rsp_ready` and `req_data[112]`, worst -10.9 ps at FF, -4.2 ps at TT, -3.5 ps at SS; func +1.4 ps (FF), scan_capture +0.7 ps (FF), mbist +1.4 ps (FF) | passes at every corner; worst +3.0 ps (scan shift FF), func +6.0 ps (FF) |
-| `scan_en` in scan shift | timed at 9 ns against `tck` | timed; on `r1`'s clock tree (placement parasitics, own clock report): +150.9 ps of setup to the shift gate flops at SS, +130.4 ps of hold at the scan enable pins at FF | not timed (held by case analysis) |
-| port registers from the mean clock arrival | within 46 ps at every corner | **fails** for `clk` (signoff `clocks`, `r2` `vt`): 334 of 1,979 port registers over, worst 66.2 ps at SS (`u_miss_unit.fill_beat[382]`, mean 371.7 ps); `pclk` at most 56.3 ps against its 500 ps, `tck` pass | at most 29.0 ps (signoff `clocks`, 38 of 38) |
-| clock slew | at most 60 ps at TT | 45.5 ps at TT (signoff `clocks`, `r2` `vt`) | 46.2 ps (signoff `clocks`) |
-| SRAM clock lead | 30 to 40 ps | on `r1`'s clock tree (placement parasitics): 47.5 to 75.5 ps at SS, 31.8 to 50.1 ps at FF | 39.5 to 60.7 ps at SS, 28.9 to 42.3 ps at FF (own clock report); 13 of 14 macros outside at SS |
-| slew, capacitance, fanout | Liberty's limits; fanout at most 32 | pass at every mode and corner (signoff `electrical`, `r2` `vt`; worst slew 289.6 ps at SS, fanout 32); its `port_buffers` item fails on `scan_en` (no input buffer) | pass at every mode and corner |
-| routing | no signal above M7, clean | `r2`: 0 overflow at global routing (14.62%), 0 violations after the ECO stage's routing (1 h 28 min on 12 threads, 37.9 GB); `routing`, `drc`, `lvs` pass (`vt`) | 0 router and 0 DRC violations; `routing`, `drc`, `lvs` pass |
-| power, static IR drop | drop at most 2.4% per rail | 52.3 mW (signoff `power`, `r2` `vt`, the read-hit window of the workload run); VDD 1.41%, VSS 2.11% (signoff `ir`) | 48.9 mW at TT on the whole workload run; VDD 1.43%, VSS 2.16% |
-| die area | at most 78,300 um2 (goal) | 78,253 um2 (the same outline); the cells take 52.998% of the core at synthesis (`r2`), inside the own check's 52% within one point | 78,253 um2, placed utilization 54.8% (own check) |
+| cells | about 50,000 (the limits allow 100,000) | 73,638 in signoff's synthesis count; 82,784 placed (signoff `placement` figure, `r3`) | 70,011 in signoff's synthesis count; 76,936 placed |
+| setup slack, every mode and corner | not negative | passes (signoff `slack`, `r3`); worst +7.4 ps in func, scan_capture and mbist at SS (a spare data macro's read into `u_spare_store.read_data[164]`), scan shift +29.6 ps | passes; worst +0.48 ps (scan_capture SS, `rsp_ready` into `u_rsp_port.credits[2]`), func +5.9 ps, mbist +7.9 ps |
+| hold slack, every mode | not negative | passes (signoff `slack`, `r3`); worst +1.4 ps in func, scan_capture and mbist (FF); scan shift +4.8 ps (FF, `req_data[245]`), +9.0 ps (TT) and +16.0 ps (SS), both at `req_data[112]` | passes at every corner; worst +3.0 ps (scan shift FF), func +6.0 ps (FF) |
+| `scan_en` in scan shift | timed at 9 ns against `tck` | timed, through its input buffer; on `r3`'s final database (own clock report): +379.4 ps of setup to the shift gate flops at SS, +137.8 ps of hold at the scan enable pins at FF | not timed (held by case analysis) |
+| port registers from the mean clock arrival | within 46 ps at every corner | **fails** for `clk` at FF (signoff `clocks`, `r3`): 112 of 1,979 port registers over, worst 53.5 ps (`u_miss_unit.fill_beat[382]`, mean 226.6 ps) in func, scan_capture and mbist; 37.8 ps at SS and 46.56 ps at TT pass; `pclk` at most 56.2 ps against its 500 ps, `tck` pass | at most 29.0 ps (signoff `clocks`, 38 of 38) |
+| clock slew | at most 60 ps at TT | 45.5 ps at TT (signoff `clocks`, `r3`) | 46.2 ps (signoff `clocks`) |
+| SRAM clock lead | 30 to 40 ps | own clock report, `r3`: data and spare macros 47.3 to 66.1 ps at SS, 34.5 to 46.8 ps at FF; tag macros, one delay cell later on purpose, -37.2 to +7.1 ps at SS (the pending row) | 39.5 to 60.7 ps at SS, 28.9 to 42.3 ps at FF (own clock report); 13 of 14 macros outside at SS |
+| slew, capacitance, fanout | Liberty's limits; fanout at most 32 | pass at every mode and corner (signoff `electrical`, `r3`; worst slew 289.6 ps at SS, fanout 32), and every switching port meets a buffer (`port_buffers`) | pass at every mode and corner |
+| routing | no signal above M7, clean | `r2`: 0 overflow at global routing (14.62%), 0 violations after the ECO stage's routing; `r3`: 0 violations after the port session's routing of 588 nets (40 min on 12 threads, 38.2 GB); `routing`, `drc`, `lvs` pass (`r3`) | 0 router and 0 DRC violations; `routing`, `drc`, `lvs` pass |
+| power, static IR drop | drop at most 2.4% per rail | 52.4 mW (signoff `power`, `r3`, the read-hit window of the workload run); VDD 1.41%, VSS 2.12% (signoff `ir`) | 48.9 mW at TT on the whole workload run; VDD 1.43%, VSS 2.16% |
+| die area | at most 78,300 um2 (goal) | 78,253 um2 (the same outline); the cells take 52.998% of the core at synthesis (`r2`), inside the own check's 52% within one point; placed utilization 56.0% (own check, `r3`) | 78,253 um2, placed utilization 54.8% (own check) |
 
 SRAM timing rests on the kit's typical-only views, so the slack figures are
 estimates where paths touch a macro, and so are the power and IR figures.
 
-### ECO stage on the routed database (runs `c5` to `c9`)
+### ECO stage on the routed database (runs `c5` to `c9`, `r2`, `r3`)
 
 `make final` adds an ECO stage after detailed routing (flow/eco.tcl,
 flow/eco_setup.tcl; `LLC_ECO=0` leaves it out and builds release 1.0's
@@ -140,6 +138,28 @@ buffers as a session of its own on a routed database with a routing of
 the changed nets, runs at commit 977ac01 and later but is no stage of the
 flow; its routing has never run to the end.
 
+Since commit ac913e7 two port sessions follow the threshold voltage session
+(flow/eco_ports.tcl). A scan shift session writes the scan shift hold needs
+of the paths from input ports. The functional session puts an input buffer
+beside `scan_en`, which the flow's port buffering skips under case
+analysis; it then takes the clock cells above each `clk` port register
+that lies more than 42 ps after the mean clock arrival at SS one flavour
+faster (same layout), leaves first, then their trunk buffers, keeping a
+swap only where setup into and hold from the registers below it keep 5 ps
+(setup may be won back by swapping the data path cells of those paths one
+flavour faster); and it meets each scan shift need by a delay cell at the
+register's data pin where 5 ps of functional setup stay, or else by moving
+the clock pins of that leaf's registers with needs to a nearby ungated
+leaf that clocks them earlier. It legalizes the new cells, routes their
+nets and the nets within 2 um of them again, and places the filler cells.
+On run `r2`'s threshold voltage database (run `r3`, runs/flow_r3.rst) it
+took the worst port register from +71.4 to +41.6 ps of the mean by its own
+reading (27 clock cells swapped), and met its seven scan shift needs with
+three delay cells and four moved clock pins: those of the credit counter
+(`rsp_ready` into `u_rsp_port.credits[0..3]`), whose functional setup is
+too small for a delay cell. A chain's scan input after a moved credit
+register took one more delay cell for its hold.
+
 Its first full run, `c5` (runs/flow_c5.rst), broke `routing`, `drc` and
 `lvs`: the session extracted the new routes before writing its database,
 and the extraction dropped the router's min area patches from every wire.
@@ -158,18 +178,18 @@ to fail on a bad input.
 
 Open:
 
-- **The repaired RTL has no signed-off layout.** The sign-off of run `r2`
-  (variant `vt`, runs/flow_r2.rst) fails three checks:
-  - scan shift hold at four input-port endpoints (worst -10.9 ps at FF):
-    the ECO stage's shift delay cells need 20 ps of functional setup on the
-    path, which `rsp_ready` into `u_rsp_port.credits[2]` does not have;
-  - 334 `clk` port registers more than 46.85 ps from the mean clock
-    arrival (worst 66.2 ps at SS), which the tree stage must mend, since
-    port budgets follow the mean;
-  - `scan_en` without an input buffer, mended in the flow by commit
-    cac4b09, with no layout built since.
-  A new run from the placement stage is needed for the last two. Its
-  causes found on the way, each mended in the flow:
+- **The repaired RTL has no signed-off layout.** The sign-off of run `r3`
+  (runs/flow_r3.rst) fails one check, `clocks`: at FF, 112 `clk` port
+  registers lie up to 53.5 ps after the mean clock arrival, against the
+  specification's 46.85 ps (TT 46.56 ps and SS 37.8 ps pass). They hang
+  below the trunk buffer `clktrunk_1_0_1`, whose routed nets are long; the
+  port session swapped the clock cells above them to SLVT, judged at SS
+  only, and cell swaps cannot shorten the wire delay that dominates at FF.
+  The mend belongs to the clock tree stage (a stronger or split branch for
+  those gates, or their clusters nearer the trunk), or to an ECO that
+  re-drives those clock gates from a new buffer and routes them, judged at
+  every corner; either needs a new layout and sign-off. Its causes found
+  on the way, each mended in the flow:
   - the reset gates of the `clk` ports hung at the end of the core reset's
     buffer tree on `r1`; since fefd5ab they have a synchronizer of their own
     (func -68.3 ps before repair on `r2`'s placement, against -102.8 ps);
@@ -181,24 +201,33 @@ Open:
     the tree; the ECO stage clocks those macros one delay cell later, and
     its last session puts that cell in RVT where the inputs still miss;
   - one long net's far loads exceeded the slew limit after routing; the
-    ECO's functional session buffers them since 977ac01.
+    ECO's functional session buffers them since 977ac01;
+  - `scan_en` met its loads with no input buffer, and the credit counter's
+    scan shift hold from `rsp_ready` (-10.9 ps at FF on `r2`) could not take
+    a delay cell; since ac913e7 the port sessions buffer `scan_en` and move
+    the counter's clock pins to an earlier leaf (+4.8 ps of scan shift hold
+    at FF on `r3`).
 - The hold repair at global routing puts the scan shift hold of the input
   ports on input paths with little setup to spare (an HB4xp67 of 127 ps on
   `wb_ready` on `r2`), which the trim before detailed routing partly
   undoes.
-- The SRAM clock lead lies above 40 ps at SS on 13 of 14 macros in run
-  `c9`, which fails the own clock report (its row in signoff/pending). The
+- The SRAM clock lead lies outside 30 to 40 ps at SS on all 14 macros in
+  run `r3` (13 of 14 in `c9`), which fails the own clock report (its row
+  in signoff/pending). The
   lead scales with the corner (39.5 ps at SS is 28.9 ps at FF on the same
   macro), so no added delay gives 30 to 40 ps at all three.
-- `rsp_ready` into `u_rsp_port.credits[2]` is where scan capture setup
-  and scan shift hold meet: run `c9` passed them by +0.48 and +3.0 ps, and
-  `r2` misses the hold by 10.9 ps at FF.
+- `rsp_ready` into `u_rsp_port.credits[2]` is where functional setup and
+  scan shift hold meet: sign-off times an input port against a register at
+  the corner's mean clock arrival, and these flops' clock is mostly wire,
+  so they are early at SS and late at FF against that register. Run `c9`
+  passed them by +0.48 and +3.0 ps, `r2` missed the hold by 10.9 ps at FF,
+  and `r3` passes after the port session moved their clock pins.
 - The tree builder's delay chain on tck's root is taken out by the ECO
   stage, not by the clock tree stage, where it belongs.
 - The current RTL's cells take 52.998% of the core at synthesis, inside the
   floorplan check's 52% within one point by 0.002 points, with the outline
   fixed by the die area goal; a few more cells would put it outside.
-- `runs/signoff.csv` holds run `r2` `vt`'s figures (`--record`), whose
+- `runs/signoff.csv` holds run `r3`'s figures (`--record`), whose
   sign-off failed (above).
 - Three mutants survive the bench (doc/spec.rst, Verification figures).
   One shows at no port, and the project's unit tests fail on the faults of
@@ -236,8 +265,10 @@ about 65 minutes in global routing, 36 of them in its setup repair. Run
 on 8 and 1 h 36 min in detailed routing on 12 (36.3 GB); its ECO stage
 took 16 minutes of edits and 1 h 28 min of routing on 12 threads (37.9
 GB), its threshold voltage session 4 minutes and the final stage 11, and
-its sign-off about 63 minutes on 12 cores. A whole `make signoff` of the
-current flow therefore takes about six hours.
+its sign-off about 63 minutes on 12 cores. Run `r3`'s port sessions took
+about 3 minutes (scan shift) and 54 minutes (functional, 41 of them in
+detailed routing) on 12 threads, and its sign-off about 62 minutes. A whole
+`make signoff` of the current flow therefore takes about seven hours.
 On the machine before, run `c4` took 2 h 25 min of stage time from
 synthesis to GDS, `c7`'s ECO stage 78 minutes and its whole sign-off 47 to
 50 minutes.
