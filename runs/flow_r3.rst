@@ -20,10 +20,9 @@ the way (timing probes on ``vt``'s final database with sign-off's
 extraction):
 
 - ``clocks``, port_skew: the 334 late ``clk`` port registers all hang
-  below the trunk buffer ``clktrunk_1_0_1`` (BUFx10 after the tree
-  stage's balancing), whose routed net reaches its twelve children 330.6 to
-  359.3 ps after the edge at SS, and whose children's nets take another 55
-  to 70 ps to the leaves. Most are the write-back and fill data registers
+  below the trunk buffer ``clktrunk_1_0_1`` (BUFx10), whose children's
+  inputs see the edge 330.6 to 359.3 ps after it at SS, and whose
+  children take another 55 to 70 ps to the leaves. Most are the write-back and fill data registers
   (``u_wb_unit.hold_beat``, 174; ``u_miss_unit.fill_beat``, 160) behind
   ICGx5 clock gates, which sit at the same depth as the leaf buffers and
   are slower than they are. In a probe, all those leaves and gates, their
@@ -37,12 +36,12 @@ extraction):
   Sign-off times an input port against a reference register at the mean
   arrival of the corner, and gives the port path no clock pessimism
   credit; the credit flops are clocked 35 ps before that reference at SS
-  (376.1 against 411.4 ps, setup) and 67 ps after it at FF (284.0 against
-  216.6 ps, hold), since most of their clock delay is wire, which does not
-  scale with the corner. ``rsp_ready`` into ``credits[2]`` had +26.7 ps of
+  (376.1 against 411.4 ps, setup, with the early derate) and 67 ps after
+  it at FF (284.0 against 216.6 ps, hold). ``rsp_ready`` into ``credits[2]`` had +26.7 ps of
   functional setup at SS and -10.9 ps of scan shift hold at FF; a delay
-  cell gains about half as much hold at FF as it costs setup at SS, and a
-  clock moved earlier gains about as much as it costs.
+  cell gains about half as much hold at FF as it costs setup at SS (the
+  session's HB1xp67 trials below), while moving their clock to an earlier
+  leaf gained about as much hold as it cost setup.
 - ``electrical``, port_buffers: ``scan_en`` met its four loads directly.
 
 The port sessions
@@ -117,10 +116,10 @@ FAIL: 28 checks passed, ``frozen``, ``rebuilt``, ``antenna``, ``levels`` and
 At SS the same register lies 37.8 ps from the mean (407.5 against 369.6
 ps) and at TT 46.56 ps (324.3 against 277.8 ps), both inside; on ``vt`` it
 lay 66.2, 64.9 and 64.3 ps out at SS, TT and FF. The swaps gained 28.4 ps
-at SS and 10.8 ps at FF on that register: they shorten cell delays, which
-shrink from SS to FF, while most of its lateness is the routed wire below
-``clktrunk_1_0_1``, which does not. The session judged the port registers
-at SS alone.
+at SS and 10.8 ps at FF on that register: a flavour swap gains less at FF,
+where every cell is faster, while the register's distance from the mean
+stays about the same at every corner (below). The session judged the port
+registers at SS alone.
 
 ``slack`` passes all 90 items. The worst setup is +7.4 ps in func,
 scan_capture and mbist at SS (``u_spare_store.u_spare_data_sram`` read
@@ -156,9 +155,24 @@ and +137.8 ps of hold at the scan enable pins at FF.
 What is left
 ------------
 
-The port registers' miss at FF needs the wire below ``clktrunk_1_0_1``
-shortened or re-driven, which only a placement or routing change gives: a
-branch of its own for the write-back and fill data clock gates from a
-stronger or earlier trunk buffer, built by the clock tree stage or by an
-ECO that places that buffer and routes its nets, and judged at SS, TT and
-FF alike. Neither was tried in this run.
+A timing probe on ``r3``'s final database with sign-off's extraction (one
+session, both corners) traced the late branch. ``clktrunk_1_0_1``, a
+BUFx10 (SLVT since the port session), drives eleven clock buffers over 187
+um of M4 and M5 (32.5 fF of wire). From its input to its children's inputs
+it takes 77 to 87 ps at FF and 90 to 99 ps at SS, against 40 ps at FF for
+its sibling
+``clktrunk_1_0_0`` (BUFx16f) over 224 um; the resistance of the two nets
+is alike (4.6 and 5.1 kohm in all), so the weaker driver is the likely
+difference. The fill and write-back clock gates below it then reach
+their registers at up to 302.1 ps at FF (``u_miss_unit.fill_beat[382]``),
+against a mean of 244.1 ps by the probe's reading.
+
+Moving the whole branch earlier does not serve: the port session found
+setup into its 1,727 registers at +7.9 ps before the last swap, so the
+branch's lateness carries other paths. The registers that the miss is
+about sit behind 15 clock gates with about 47 to 59 ps of setup into them
+at SS after the swaps. The next step is a branch of their own: a strong
+buffer beside those gates, fed from ahead of ``clktrunk_1_0_1``, with the
+scan inputs after them given delay cells for hold, as this session did for
+the moved credit flops; it needs placing and routing, and a check of the
+port registers at SS, TT and FF. It was not tried in this run.

@@ -62,9 +62,11 @@ SIGNOFF_ARGS=--record` at ac913e7 ended **FAIL** on one check: 28 passed,
   226.6 ps), in func, scan_capture and mbist. At SS the worst is now 37.8
   ps and at TT 46.56 ps, both inside. The port session judged the
   registers at SS alone, where threshold voltage swaps on the clock cells
-  gain most; these registers are late because of the wires below the
-  trunk buffer `clktrunk_1_0_1`, whose delay does not shrink at FF as the
-  cells' does.
+  gain most; at FF they gained 10.8 ps against 28.4 at SS. These
+  registers hang below the trunk buffer `clktrunk_1_0_1`, a BUFx10 that
+  takes 77 to 87 ps at FF to its children's inputs, against 40 ps for its
+  BUFx16f sibling on a net of alike resistance (timing probe,
+  runs/flow_r3.rst).
 
 `slack` passes in every mode and corner: setup worst +7.4 ps (func, SS),
 hold worst +1.4 ps (func, FF), scan shift hold +4.8 ps (FF), +9.0 ps (TT)
@@ -182,14 +184,15 @@ Open:
   (runs/flow_r3.rst) fails one check, `clocks`: at FF, 112 `clk` port
   registers lie up to 53.5 ps after the mean clock arrival, against the
   specification's 46.85 ps (TT 46.56 ps and SS 37.8 ps pass). They hang
-  below the trunk buffer `clktrunk_1_0_1`, whose routed nets are long; the
-  port session swapped the clock cells above them to SLVT, judged at SS
-  only, and cell swaps cannot shorten the wire delay that dominates at FF.
-  The mend belongs to the clock tree stage (a stronger or split branch for
-  those gates, or their clusters nearer the trunk), or to an ECO that
-  re-drives those clock gates from a new buffer and routes them, judged at
-  every corner; either needs a new layout and sign-off. Its causes found
-  on the way, each mended in the flow:
+  below the trunk buffer `clktrunk_1_0_1`, a BUFx10 that is slow on its
+  load; the port session swapped the clock cells above them to SLVT,
+  judged at SS only. The whole branch cannot move earlier, since setup
+  into its 1,727 registers had only +7.9 ps to give; the 15 clock gates of
+  the late registers had 47 to 59 ps. The mend is a branch of their own
+  from a strong buffer fed ahead of `clktrunk_1_0_1`, by the clock tree
+  stage or by an ECO that places and routes it, judged at every corner; it
+  needs a new layout and sign-off. Its causes found on the way, each
+  mended in the flow:
   - the reset gates of the `clk` ports hung at the end of the core reset's
     buffer tree on `r1`; since fefd5ab they have a synchronizer of their own
     (func -68.3 ps before repair on `r2`'s placement, against -102.8 ps);
@@ -218,8 +221,8 @@ Open:
   macro), so no added delay gives 30 to 40 ps at all three.
 - `rsp_ready` into `u_rsp_port.credits[2]` is where functional setup and
   scan shift hold meet: sign-off times an input port against a register at
-  the corner's mean clock arrival, and these flops' clock is mostly wire,
-  so they are early at SS and late at FF against that register. Run `c9`
+  the corner's mean clock arrival, and on `vt` these flops were clocked 35
+  ps before that register at SS and 67 ps after it at FF. Run `c9`
   passed them by +0.48 and +3.0 ps, `r2` missed the hold by 10.9 ps at FF,
   and `r3` passes after the port session moved their clock pins.
 - The tree builder's delay chain on tck's root is taken out by the ECO
