@@ -170,9 +170,16 @@ against a mean of 244.1 ps by the probe's reading.
 Moving the whole branch earlier does not serve: the port session found
 setup into its 1,727 registers at +7.9 ps before the last swap, so the
 branch's lateness carries other paths. The registers that the miss is
-about sit behind 15 clock gates with about 47 to 59 ps of setup into them
-at SS after the swaps. The next step is a branch of their own: a strong
-buffer beside those gates, fed from ahead of ``clktrunk_1_0_1``, with the
-scan inputs after them given delay cells for hold, as this session did for
-the moved credit flops; it needs placing and routing, and a check of the
-port registers at SS, TT and FF. It was not tried in this run.
+about sit behind 15 clock gates (``clkgate_16_*``, ``clkgate_20_*``,
+``clkgate_21_*``); a second probe read setup into those registers at
++15.1 ps at SS and hold from them at +6.6 ps at FF
+(``u_scrubber.correct_beat[395]``'s scan input), with the latest of them
++40.5 ps from the mean at SS and +58.1 ps at FF by its reading. Fed from a
+new BUFx16f (or BUFx24) in SLVT on ``clktrunk_1_0_1``'s input net, placed
+at the gates' centroid, with parasitics estimated for the changed nets,
+they moved to 91.5 ps before the mean at SS and 53.5 ps before it at FF,
+with setup into them at -79.1 ps: far too early. They can move only about
+10 ps at FF, so the next step is a branch of their own with a delay
+between those two, the scan inputs after them given delay cells for hold,
+placed and routed, and the port registers judged at SS, TT and FF. It was
+not tried as a layout in this run.

@@ -187,12 +187,14 @@ Open:
   below the trunk buffer `clktrunk_1_0_1`, a BUFx10 that is slow on its
   load; the port session swapped the clock cells above them to SLVT,
   judged at SS only. The whole branch cannot move earlier, since setup
-  into its 1,727 registers had only +7.9 ps to give; the 15 clock gates of
-  the late registers had 47 to 59 ps. The mend is a branch of their own
-  from a strong buffer fed ahead of `clktrunk_1_0_1`, by the clock tree
-  stage or by an ECO that places and routes it, judged at every corner; it
-  needs a new layout and sign-off. Its causes found on the way, each
-  mended in the flow:
+  into its 1,727 registers had only +7.9 ps to give, and setup into the
+  registers of the 15 late clock gates is +15.1 ps at SS on `r3` (timing
+  probe), so they can move only about 10 ps earlier at FF. A branch of
+  their own from a new buffer on `clktrunk_1_0_1`'s input net put them
+  91.5 ps before the mean at SS in a probe, far too early; the mend needs
+  a branch delay between the two, by the clock tree stage or by an ECO that
+  places and routes it, judged at every corner, and then a new layout and
+  sign-off. Its causes found on the way, each mended in the flow:
   - the reset gates of the `clk` ports hung at the end of the core reset's
     buffer tree on `r1`; since fefd5ab they have a synchronizer of their own
     (func -68.3 ps before repair on `r2`'s placement, against -102.8 ps);
