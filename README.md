@@ -252,8 +252,10 @@ the last two landings in 1,519 s and 2,085 s (25 and 35 minutes) against the
 placement after 602 s, and the checks of the placed design ended at 831 s.
 A `.ci/run` of commit c9c1b49 in the same way passed in 1,803 s (30
 minutes), with a sign-off run and a flow probe beside it on the same cores;
-its function checks ended after 661 s and its placement after 1,261 s. The
-last landing passed continuous integration in 1,363 s.
+its function checks ended after 661 s and its placement after 1,261 s. A
+`.ci/run` of commit 48e1b66 in a fresh clone passed in 1,924 s with timing
+probes beside it (function checks 742 s, placement 1,437 s). The landing
+before it passed continuous integration in 1,776 s.
 
 `make signoff` builds to GDS, runs the whole sign-off and then `make
 own-checks` (floorplan and scan targets, the scan shift and four-state reset
