@@ -36,7 +36,11 @@ variant ``vt`` (the tag macros' clock flavour), whose sign-off failed. Run
 with the port sessions after the threshold voltage session. Run ``r4`` is a
 fresh clone of commit 840bf7a on a new machine, built through the
 threshold voltage session, with trials of the port register branch of commits
-6700c5b and c3699b3 on two of its databases.
+6700c5b and c3699b3 on two of its databases. Run ``r5`` is a fresh clone
+of commit 7815514 on another new machine, brought to commit 7243343 for its
+functional port session, and ended by the machine's replacement in that
+session's routing. Run ``r6`` builds commit 7243343 again from an empty
+build folder.
 
 .. list-table::
    :header-rows: 1
@@ -826,3 +830,15 @@ threshold voltage session, with trials of the port register branch of commits
      - 0 (detailed routing)
      - 73,652 cells at synthesis
      - `Port register branches on the repaired RTL, run r4 <flow_r4.rst>`_
+   * - r5
+     - fefd5ab's RTL, fresh clone of 7815514, at 7243343 for the port
+       sessions
+     - detailed routing of the functional port session (273 violations
+       left when the machine was replaced); no final database
+     - +5.3 (port session's own reading, SS)
+     - --
+     - +1.3 (port session's own reading, FF)
+     - 0 (14.62%)
+     - 0 after the ECO stage's routing
+     - 73,652 cells at synthesis
+     - `Port register branches in a layout, run r5 <flow_r5.rst>`_
