@@ -33,7 +33,7 @@
 #   3. for each scan shift need: the clock pin of its register moved to a
 #      nearby ungated leaf that clocks it earlier by the need, or a delay
 #      cell at its data pin, whichever keeps the functional setup guard;
-#   then legalizes the new cells, routes the touched nets again, places
+#   then legalizes the new cells, routes the whole design again, places
 #   the filler cells and writes LLC_ECO_OUT.
 #
 # Environment: LLC_ECO_MODE, LLC_ECO_IN, LLC_ECO_OUT (file names in
@@ -1100,67 +1100,28 @@ foreach net [$block getNets] {
   }
 }
 set edited [dict size $touched]
-# The router computes pin access only for the pins of unrouted nets, and an
-# ECO route on a routed block stopped on a kept net's pin beside an edit
-# (DRT-1231): the nets of every cell within LLC_ECO_PORT_RIPUP um of a new or
-# moved cell are routed again too.
-set ripup [expr {round($::env(LLC_ECO_PORT_RIPUP) * [$block getDbUnitsPerMicron])}]
-eco_log "[llength $new_cells] new or moved cells ($new_count new, $resized_count of another footprint, $moved_count moved), $edited nets edited; finding the cells within $::env(LLC_ECO_PORT_RIPUP) um of them"
-# Every cell's box once, in bins of 10 um, since a pass over every cell
-# for each new one grows with the product of the two counts
-set bin_size [expr {10 * [$block getDbUnitsPerMicron]}]
-set bins {}
-foreach near [$block getInsts] {
-  set other [$near getBBox]
-  set box [list $near [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
-  for {set bx [expr {[$other xMin] / $bin_size}]} {$bx <= [$other xMax] / $bin_size} {incr bx} {
-    for {set by [expr {[$other yMin] / $bin_size}]} {$by <= [$other yMax] / $bin_size} {incr by} {
-      dict lappend bins $bx,$by $box
-    }
-  }
-}
-set near_cells {}
-foreach cell $new_cells {
-  set box [$cell getBBox]
-  set x0 [expr {[$box xMin] - $ripup}]
-  set y0 [expr {[$box yMin] - $ripup}]
-  set x1 [expr {[$box xMax] + $ripup}]
-  set y1 [expr {[$box yMax] + $ripup}]
-  for {set bx [expr {max(0, $x0) / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
-    for {set by [expr {max(0, $y0) / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
-      if {![dict exists $bins $bx,$by]} {
-        continue
-      }
-      foreach entry [dict get $bins $bx,$by] {
-        lassign $entry near nx0 ny0 nx1 ny1
-        if {$nx1 < $x0 || $nx0 > $x1 || $ny1 < $y0 || $ny0 > $y1} {
-          continue
-        }
-        dict set near_cells $near 1
-      }
-    }
-  }
-}
-foreach near [dict keys $near_cells] {
-  foreach iterm [$near getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-eco_log "[llength $new_cells] new or moved cells, $edited nets edited, [dict size $touched] nets to route again"
+eco_log "[llength $new_cells] new or moved cells ($new_count new, $resized_count of another footprint, $moved_count moved), $edited nets edited"
 if {!$::env(LLC_ECO_ROUTE)} {
   eco_log "LLC_ECO_ROUTE is 0: edits only, nothing written"
   exit
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_3_eco_ports.rpt
-dict for {name net} $touched {
+
+# Route the whole design again from the guides
+# The router computes pin access only for the pins of unrouted nets. On run
+# r6, with the wires of 4,486 nets near the edits removed, it stopped in its
+# third pass with DRT-1231 on a kept net's pin
+# (u_access_pipe.claim_ack_id[7]$_SDFF_PN0_/D), as the ECO stage's routing
+# did on c4 (flow/eco.tcl).
+set removed 0
+foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr removed
   }
 }
+eco_log "wires of $removed nets removed ($edited nets edited)"
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1

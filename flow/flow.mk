@@ -98,7 +98,7 @@ $(FLOW_RESULTS)/5_2_eco_vt.odb: $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_ROOT)/flow/ec
 # late clk port registers one flavour faster, feeds the clock cells of the
 # port registers still late at SS, TT or FF from a clock branch of their own
 # with a chain of delay cells, meets the scan shift needs by a moved clock
-# pin or a delay cell, routes the touched nets again and writes
+# pin or a delay cell, routes the whole design again and writes
 # 5_3_eco_ports.odb; a last session (flow/eco_port_tune.tcl) sets the
 # flavours of each branch's delay cells on the routed extraction and writes
 # 5_3_fillcell.odb, which the final stage reads. In ps: the largest distance
@@ -107,8 +107,7 @@ $(FLOW_RESULTS)/5_2_eco_vt.odb: $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_ROOT)/flow/ec
 # sign-off read the worst register 5.1 ps nearer the mean than this
 # session's own reading on r2), the functional setup at SS and hold at FF that an edit
 # keeps, and the scan shift hold margin; in um: how far a clock pin may
-# move, and the reach around each new or moved cell whose nets are routed
-# again. The scan shift margin is below zero on purpose: on r2's threshold
+# move. The scan shift margin is below zero on purpose: on r2's threshold
 # voltage database this session's extraction read the scan shift hold of
 # the input port paths 6.8 ps below sign-off's at FF and 7.3 ps at SS
 # (u_req_port.capture_data[112] and [190], u_rsp_port.credits[2]), so -2
@@ -118,13 +117,12 @@ LLC_ECO_PORT_SETUP_GUARD ?= 5
 LLC_ECO_PORT_HOLD_GUARD ?= 5
 LLC_ECO_PORT_SHIFT_MARGIN ?= -2
 LLC_ECO_PORT_LEAF_REACH ?= 40
-LLC_ECO_PORT_RIPUP ?= 2
 LLC_ECO_PORT_ROUTE ?= 1
 PORTS_RUN = cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=flow/eco_ports.tcl LLC_ECO_IN=5_2_eco_vt.odb \
   LLC_ECO_SPEF=5_2_eco_after.spef LLC_ECO_NEEDS=5_3_eco_port_needs.txt \
   LLC_ECO_PORT_SKEW_TARGET=$(LLC_ECO_PORT_SKEW_TARGET) LLC_ECO_PORT_SETUP_GUARD=$(LLC_ECO_PORT_SETUP_GUARD) \
   LLC_ECO_PORT_HOLD_GUARD=$(LLC_ECO_PORT_HOLD_GUARD) LLC_ECO_PORT_SHIFT_MARGIN=$(LLC_ECO_PORT_SHIFT_MARGIN) \
-  LLC_ECO_PORT_LEAF_REACH=$(LLC_ECO_PORT_LEAF_REACH) LLC_ECO_PORT_RIPUP=$(LLC_ECO_PORT_RIPUP)
+  LLC_ECO_PORT_LEAF_REACH=$(LLC_ECO_PORT_LEAF_REACH)
 
 $(FLOW_RESULTS)/5_3_eco_port_needs.txt: $(FLOW_RESULTS)/5_2_eco_vt.odb $(FLOW_ROOT)/flow/eco_ports.tcl \
   $(FLOW_ROOT)/flow/eco_port_common.tcl $(FLOW_ROOT)/flow/eco_liberty.tcl $(wildcard $(FLOW_ROOT)/flow/sdc/*)
