@@ -66,8 +66,14 @@ proc eco_tune_measure {group_names group_ports} {
   set all [eco_spread_worst $distances]
   set own [eco_spread_worst $distances $group_ports]
   lassign [eco_group_slacks $group_names] setup_in setup_from hold_from
+  set cells [get_cells [lmap name $group_names { eco_sta_name $name }]]
+  set data [get_pins -of_objects $cells -filter "direction == input && name != CLK && name != clk"]
+  set hold_in 1e9
+  foreach corner $::spread_corners {
+    set hold_in [expr {min($hold_in, [eco_slack -to $data -path_delay min -corner $corner])}]
+  }
   return [dict create all $all own $own all_max [eco_spread_max $all] own_max [eco_spread_max $own] \
-    setup_in $setup_in setup_from $setup_from hold_from $hold_from]
+    setup_in $setup_in setup_from $setup_from hold_from $hold_from hold_in $hold_in]
 }
 
 proc eco_tune_text {m} {
@@ -75,8 +81,8 @@ proc eco_tune_text {m} {
   foreach corner $::spread_corners {
     lappend parts [format "%s %+.1f" [dict get $::corner_names $corner] [lindex [dict get $m own $corner] 0]]
   }
-  return [format "branch worst %s; all port registers within %.1f ps; setup into %.1f, from %.1f ps at SS, hold from %.1f ps at FF" \
-    [join $parts ", "] [dict get $m all_max] [dict get $m setup_in] [dict get $m setup_from] [dict get $m hold_from]]
+  return [format "branch worst %s; all port registers within %.1f ps; setup into %.1f, from %.1f ps at SS, hold from %.1f ps at FF, into %.1f ps at the worst corner" \
+    [join $parts ", "] [dict get $m all_max] [dict get $m setup_in] [dict get $m setup_from] [dict get $m hold_from] [dict get $m hold_in]]
 }
 
 set branches 0
@@ -114,7 +120,7 @@ foreach head [$block getInsts] {
       lappend group_ports $sta_name
     }
   }
-  set cells [expr {[llength $delays] ? $delays : [list $head $tail]}]
+  set cells [list $head {*}$delays $tail]
   set routed [lmap cell $cells { [$cell getMaster] getName }]
   set now [eco_tune_measure $group_names $group_ports]
   eco_log "branch $prefix as routed ([join $routed " "]): [eco_tune_text $now]"
@@ -132,6 +138,7 @@ foreach head [$block getInsts] {
     }
   }
   set chosen ""
+  set nearest ""
   foreach setting $settings {
     foreach cell $cells flavour $setting {
       eco_flavour $cell $flavour
@@ -142,6 +149,12 @@ foreach head [$block getInsts] {
     eco_log "branch $prefix with [join $setting " "]: [eco_tune_text $m][expr {$feasible ? "" : "; out"}]"
     if {$feasible && ($chosen eq "" || [dict get $m own_max] < [dict get [lindex $chosen 1] own_max])} {
       set chosen [list $setting $m]
+    }
+    # Failing that, the setting with every port register nearest the mean
+    # that keeps setup; the hold step below mends the hold it leaves
+    if {[dict get $m setup_in] >= $setup_in_floor && [dict get $m setup_from] >= $setup_from_floor &&
+        ($nearest eq "" || [dict get $m all_max] < [dict get [lindex $nearest 1] all_max])} {
+      set nearest [list $setting $m]
     }
   }
   # The routed setting measured again must read as before: on a trial with
@@ -159,6 +172,10 @@ foreach head [$block getInsts] {
     eco_log [format "branch %s: the routed setting reads %.1f ps away from its first reading; kept as routed" $prefix $drift]
     continue
   }
+  if {$chosen eq "" && $nearest ne "" && [dict get [lindex $nearest 1] all_max] < [dict get $now all_max]} {
+    eco_log "branch $prefix: no setting meets every bound; the one with every port register nearest the mean is kept"
+    set chosen $nearest
+  }
   if {$chosen eq ""} {
     eco_log "branch $prefix: no setting meets every bound; kept as routed"
     continue
@@ -173,6 +190,95 @@ foreach head [$block getInsts] {
   eco_log "branch $prefix: kept [join $masters " "]: [eco_tune_text [lindex $chosen 1]]"
 }
 eco_log "$branches port register branches, $changed changed"
+
+# Mend hold by slower flavours
+# A branch routed later than its estimate leaves hold misses on the scan
+# inputs of its registers, fed straight from a flop clocked early. Delay
+# cells would need routing again, so the driver of each missed pin, or the
+# driver before a buffer there, goes one flavour slower where setup through
+# it at SS keeps the guard.
+proc eco_slower {inst} {
+  regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base flavour
+  set next [dict get {SL L L R R ""} $flavour]
+  if {$next eq ""} {
+    return ""
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+}
+proc eco_setup_through {inst} {
+  set pins [get_pins -of_objects [get_cells [eco_sta_name [$inst getName]]] -filter "direction == output"]
+  return [eco_slack -through $pins -path_delay max -corner slow]
+}
+set hold_swaps 0
+foreach round {1 2 3} {
+  set missed {}
+  foreach corner $::spread_corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_guard -group_path_count 1000 -endpoint_path_count 1] {
+      set endpoint [get_property $path endpoint]
+      dict set missed [get_full_name $endpoint] $endpoint
+    }
+  }
+  eco_log "hold round $round: [dict size $missed] pins under $hold_guard ps at some corner"
+  set swapped 0
+  dict for {pin_name pin} $missed {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm $pin_name]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set before 1e9
+    foreach corner $::spread_corners {
+      set before [expr {min($before, [eco_slack -to $pin -path_delay min -corner $corner])}]
+    }
+    set drivers {}
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && [llength $drivers] < 2} {
+      set inst [$driver getInst]
+      lappend drivers $inst
+      if {![string match {HB*} [[$inst getMaster] getName]] && ![string match {BUF*} [[$inst getMaster] getName]]} {
+        break
+      }
+      set driver NULL
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set driver [[$input getNet] getFirstOutput]
+          break
+        }
+      }
+    }
+    foreach inst $drivers {
+      if {[eco_is_clock_cell $inst]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set slower [eco_slower $inst]
+      if {$slower eq "" || $slower eq "NULL"} {
+        continue
+      }
+      set setup_before [eco_setup_through $inst]
+      $inst swapMaster $slower
+      set after 1e9
+      foreach corner $::spread_corners {
+        set after [expr {min($after, [eco_slack -to $pin -path_delay min -corner $corner])}]
+      }
+      set setup_after [eco_setup_through $inst]
+      if {$after > $before && $setup_after >= min($setup_guard, $setup_before)} {
+        incr swapped
+        eco_log [format "hold %s: %s to %s, hold %.1f to %.1f ps, setup through it %.1f to %.1f ps at SS" $pin_name \
+          [$inst getName] [$slower getName] $before $after $setup_before $setup_after]
+        break
+      }
+      $inst swapMaster $master
+    }
+  }
+  incr hold_swaps $swapped
+  if {!$swapped} {
+    break
+  }
+}
+eco_log "hold: $hold_swaps cells one flavour slower"
 lassign [eco_spread_all] means distances
 eco_log "port registers at SS, TT and FF: [eco_spread_text $means [eco_spread_worst $distances]]"
 eco_report "after"
