@@ -3,76 +3,39 @@ Test note
 
 ``llc_bank`` is tested in production by 16 full-scan chains and by the
 memory BIST of its 14 SRAM macros. The pins and registers named here are
-defined in the LLC bank interface. Every figure in this note was measured in
-run ``c4``, the release 1.0 run, on its final database and netlist unless
-the note says otherwise. The repaired RTL (commits 448bee4 to fefd5ab) has
-no signed-off layout yet: the sign-off of run ``r3`` fails only on the
-distance of 112 ``clk`` port registers from the mean clock arrival at FF
-(run record "Port ECO on the repaired RTL's layout, run r3"). On that
-run's final database its 14,084 scan flops form 16 chains of 880 or 881
-flops with one lockup latch (floorplan check), the scan shift simulation
-shifts every chain of its final netlist, also with every scan flop's data
-input and every moving synchronizer first stage read as X, and the
-four-state reset simulation passes; sign-off's ``faults`` and ``gatesim``
-pass there, and scan shift hold passes at every corner (+4.8 ps at FF).
+defined in the LLC bank interface. The tables that name a run are generated
+from that run's final netlist, its own clock report and its sign-off, which
+is the run whose views you receive.
 
 Scan chains
 -----------
 
 Every flop of the bank is a mux-D scan flop on one of 16 chains, from
 ``scan_in[i]`` to ``scan_out[i]``. The flops left off the chains are those
-with an asynchronous reset: the reset and handshake synchronizers, the TAP and
-the two clock controllers. The chains are ordered by placement. Each scan flop
-(SDFHx1) has an inverting output, so a chain of N flops inverts its data N
-times. The lockup latch does not invert.
+with an asynchronous reset: the reset and handshake synchronizers, the TAP
+and the two clock controllers. The chains are ordered by placement and
+balanced to within 2% of each other. Each scan flop (SDFHx1) has an
+inverting output, so a chain of N flops inverts its data N times. The lockup
+latches do not invert.
 
-.. list-table::
-   :header-rows: 1
+A lockup latch (DLLx1, transparent while its clock is low) joins every chain
+segment that changes clock domain. It is clocked from the clock net of the
+flop before it, and holds that flop's previous bit through the high half of
+``tck``, so the next flop, on another clock tree, still samples that bit
+when its clock arrives late.
 
-   * - chains
-     - flops each
-     - lockup latch
-   * - 0 to 3
-     - 806
-     - none
-   * - 4 to 14
-     - 805
-     - none
-   * - 15
-     - 805
-     - ``scan_lockup_15``, where the chain passes from the core domain to
-       the APB domain
+.. include:: run_figures.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
 
-The chains hold 12,884 flops in all. The longest is one flop (0.12%) longer
-than the shortest, against the specification's 2%. Chain 15 is the only chain
-that changes clock domain. Its latch (DLLx1, transparent while its clock is
-low) is clocked from the core register tree and sits between
-``u_req_port.capture_data[9]``, the last core flop of the chain, and
-``u_apb_regs.apb_prdata[25]``, the first APB flop. It holds the core flop's
-previous bit through the high half of ``tck``, so the APB flop, on its own
-clock tree, still samples that bit when its clock arrives late.
-
-The figures come from three sources in run ``c4``, which agree:
-
-.. list-table::
-   :header-rows: 1
-
-   * - source
-     - result
-   * - the stitcher's chain report after placement
-     - 16 chains, 805 to 806 flops, one lockup latch on chain 15
-   * - the floorplan and scan check on the final database
-       (scripts/check_floorplan.py)
-     - ``scan_chains ok (16 chains, 805 to 806 flops, 12884 of 12884)``,
-       ``scan_lockups ok (1 clock domain changes, 0 without a lockup latch,
-       1 latches, 0 flops without a clock controller)``
-   * - the scan shift simulation on the final netlist (``make scan-shift``)
-     - every chain's length as listed, 0 mismatches in a 256-bit random
-       pattern on each chain, verdict PASS
-
-The scan shift simulation shifts a marker through every chain of a gate
-netlist to measure its length, and then compares a random pattern at every
-``scan_out``.
+The lengths in the table are measured by the scan shift simulation on the
+final netlist (``make scan-shift``, which ``make signoff`` runs). It shifts a
+marker through every chain to measure its length, then sends a 256-bit
+random pattern down each chain and compares it at every ``scan_out``, and it
+requires the chains to hold every scan flop of the netlist. The floorplan
+and scan check on the final database (``scripts/check_floorplan.py``) holds
+the same chains to the 2% spread and requires a lockup latch at every change
+of clock domain.
 
 Shift and capture
 -----------------
@@ -94,10 +57,10 @@ capture, from its capture clock controller.
    ``tck`` is high, because a change in the low half adds or loses one shift
    pulse.
 4. Drop ``scan_en`` while ``tck`` is high, at least one rising ``tck`` edge
-   after you raised it. Each controller closes its shift
-   gate, waits until the ``tck`` side has seen it closed, waits four cycles
-   of its own clock and then gives exactly two pulses. The clock then stops
-   until ``scan_en`` rises again.
+   after you raised it. Each controller registers ``scan_en`` on ``tck``,
+   closes its shift gate, waits until the ``tck`` side has seen it closed,
+   waits four cycles of its own clock and then gives exactly two pulses. The
+   clock then stops until ``scan_en`` rises again.
 5. Hold ``scan_en`` low for at least 12 ``tck`` cycles (240 ns), which
    covers the slower ``pclk`` domain, then raise it and shift the result out
    while the next pattern goes in.
@@ -107,6 +70,14 @@ The reset synchronizers are bypassed while ``test_mode`` is high, so
 ``rst_n`` is low it also holds the readies and valids of the ``clk`` ports
 low, with no pulse.
 
+``scan_en`` is timed in scan shift against ``tck`` at the test pins' 9 ns,
+through its own input buffer, to the shift gate flops of the clock
+controllers and to the scan enable pins of the flops and clock gates.
+
+.. include:: run_figures.rst
+   :start-after: .. begin shift-enable
+   :end-before: .. end shift-enable
+
 The pulse count is checked in two places.
 
 .. list-table::
@@ -114,28 +85,29 @@ The pulse count is checked in two places.
 
    * - test
      - netlist
-     - result in run ``c4``
+     - result
    * - capture clock controller test (``tests/scan_clock/run.sh``), 400
        capture windows of random shift length and idle time at each clock
        rate
      - RTL of the controller with the kit's cell models
      - exactly two capture pulses in every window at the core and the APB
        rate, the first at most 76.7 ns (core) and 163.1 ns (APB) after
-       ``scan_en`` fell (at commit bc67de8, which registers ``scan_en`` on
-       ``tck``; 56.7 and 143.1 ns in run ``c4``), ``SCAN_CLOCK_CTRL PASS``. Sign-off ``faults``
-       shows it failing on a controller that gives three pulses.
-   * - bench run ``test=resets``, captures counted against a reset's
-       release measured in functional mode
-     - final netlist (sign-off ``gatesim``, three random starts and all ones)
-     - ``req_ready`` back after 65 captures for 131 core edges, ``apb_irq``
-       after 2 captures for 5 APB edges, both as two pulses a capture give
+       ``scan_en`` fell, ``SCAN_CLOCK_CTRL PASS``. Sign-off ``faults`` shows
+       the test failing on a controller that gives three pulses.
+   * - bench run ``test=resets``, which counts the captures that a reset's
+       release takes against the core and APB edges it takes in functional
+       mode
+     - final netlist, in sign-off ``gatesim`` (three random starts and all
+       ones)
+     - the ``final/test=resets`` row of the gate simulation table under
+       Memory BIST
 
 What a shift does not use
 -------------------------
 
 Two kinds of pin take data during a shift that the chains never see, and
-the scan shift constraints do not check their hold (``llc_bank_shift.tcl``,
-both kinds; setup stays timed):
+the scan shift constraints do not check their hold
+(``flow/sdc/llc_bank_shift.tcl``, both kinds; setup stays timed):
 
 - The first stages of the synchronizers, which are off the chains. On the
   routed netlist, ``make scan-shift-stages`` forces X onto every first stage
@@ -148,10 +120,10 @@ both kinds; setup stays timed):
 
 Each is shown failing on a bad input: the same watcher on the APB register
 flops, which are on the chains (``make scan-shift-stages-bad``), and the
-scan input read as X (``make scan-shift-unknown-si-bad``). Both checks run
-with the functional inputs held and one random pattern. They show that the
-chains read neither kind of pin in that run; they are not a proof for
-every input and state.
+scan input read as X (``make scan-shift-unknown-si-bad``). ``make signoff``
+runs all four on the final netlist. Both checks run with the functional
+inputs held and one random pattern. They show that the chains read neither
+kind of pin in that run, and are not a proof for every input and state.
 
 Memory BIST
 -----------
@@ -176,43 +148,22 @@ and loads every failing line and way into its fault map as the run goes.
 Run time
 ~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+The specification allows 25,000 core cycles from the start to done
+(``MBIST_STATUS[31:16]``). A start on an idle core is derived in the
+specification (BIST run time) as 22,534 cycles. In the bench's run
+``test=mbist`` the BIST also waits for a miss in flight whose fill takes 600
+cycles, so its count holds that wait. The table gives the bench's count and
+the gate simulations of the final netlist.
 
-   * - figure
-     - value
-     - limit
-     - source
-   * - core cycles from the start to done (``MBIST_STATUS[31:16]``)
-     - 22,779
-     - 25,000
-     - bench run ``test=mbist`` in run ``c4``, the same on the RTL, the
-       synthesized netlist and the final netlist
-   * - ``tck`` cycles from the Update-DR edge of ``MBIST_START`` until done
-       reaches ``MBIST_STATUS``
-     - 1,069
-     - none
-     - ``make mbist-tck`` on the RTL of commit c388499 (the RTL of run
-       ``c4``), seed 1
+.. include:: run_figures.rst
+   :start-after: .. begin bist
+   :end-before: .. end bist
 
-In the bench run the BIST waits for a miss in flight whose fill takes 600
-cycles, so the count holds that wait. A start on an idle core is derived in
-the specification (BIST run time) as 22,534 cycles, and was not measured in
-run ``c4``.
-
-``make mbist-tck`` runs the bench's ``test=mbist`` with a probe that counts
-``tck`` edges from the edge that leaves Update-DR to the edge at which the
-TAP's done synchronizer rises. A Capture-DR of ``MBIST_STATUS`` on any later
-edge reads done. The start request takes four core edges through its
-handshake before the count begins, and done passes two ``tck`` flops. The
-count therefore follows from the core figure: (22,779 + 4) x 0.937 ns is
-1,067.4 periods of 20 ns, and the two flops add two edges to the 1,067 whole
-periods. The probe reads names inside the RTL, so it runs on the RTL only.
-The final netlist gives the same core count in sign-off ``gatesim``, which
-simulates it without delays, so the same ``tck`` count follows there. With
-seeds 2 and 3 the bench
-gives 22,795 and 22,780 core cycles and 1,070 and 1,069 ``tck`` cycles,
-because the seed moves the clock phases and the miss in flight.
+``make mbist-tck`` runs the bench's ``test=mbist`` on the RTL with a probe
+that counts ``tck`` edges from the edge that leaves Update-DR to the edge at
+which the TAP's done synchronizer rises. A Capture-DR of ``MBIST_STATUS`` on
+any later edge reads done. The probe reads names inside the RTL, so it runs
+on the RTL only.
 
 Fault-load case on the final netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,31 +184,23 @@ rows 2e and 2e + 1.
 
    * - injected fault
      - expected
-     - final netlist, run ``c4``
    * - ``u_data_sram_2`` row 0x155, bit 9 stuck at 1
      - one failing bit, counted, set 21 way 2 kept
-     - kept
    * - ``u_data_sram_5`` row 0x2A7, bit 3 stuck at 0 and bit 30 stuck at 1
      - two bits over the r1 and r0 reads, set 42 way 3 retired
-     - retired
    * - ``u_data_sram_6`` column 17 stuck at 0
      - 2,048 single-bit words, no line retired, count saturates at 127
-     - 127, no line retired
    * - ``u_tag_sram_1`` row 33, bit 40 stuck at 1
      - set 33 way 3 retired
-     - retired
    * - ``u_tag_sram_2`` column 39 stuck at 0
      - way 5 disabled, and its 128 lines retired
-     - way 5 disabled in all 128 sets
    * - ``u_spare_data_sram`` row 9, bit 100 stuck at 1
      - spare entry 4 bad
-     - bad
    * - ``u_spare_check_sram`` rows 22 and 40, bit 5 stuck at 0
      - entry 11 bad, entry 20 ignored (at or above ``SPARE_LINES``, 16)
-     - entry 11 bad, entry 20 not counted
 
-The registers read back as follows in every start (three random starts and
-all ones).
+The bench requires the registers to read back as follows, and compares the
+whole line map of every set.
 
 .. list-table::
    :header-rows: 1
@@ -266,40 +209,31 @@ all ones).
      - value
      - meaning
    * - ``MBIST_STATUS``
-     - 0x58FB0005
-     - done, fail, 22,779 cycles
+     - 0x0005 in bits 15:0
+     - done and fail, with the core cycle count in bits 31:16
    * - ``MBIST_FAULTS``
      - 0xFE110082
      - 130 lines retired, ways disabled 0x20, 2 spare entries bad, 127
        single-bit words
    * - ``FMAP_LINES``, every set
-     - disabled ways 0x20, retired set 33 way 3 and set 42 way 3, tag-loss
-       flag clear
-     - as expected
+     - disabled ways 0x20, retired way 5, and way 3 in sets 33 and 42
+     - tag-loss flag clear
    * - ``FMAP_SPARE``
      - 0x00000810
      - entries 4 and 11
 
-The run passed (``BENCH PASS``, sign-off ``gatesim`` item
-``final/test=mbist``, three random starts and all ones). The bench expects
-way 5 retired in every set, compares each set's whole line map, and
-requires exactly the 130 retired lines that the loading rules give; on the
-final netlist it read ``MBIST_FAULTS fe110082, 130 retired lines in the
-fault map, 130 expected``. Run ``c1``'s final netlist had passed an earlier
-version of the case, which compared only the count of retired lines.
+The case passes on the final netlist when the ``final/test=mbist`` row of
+the table under Run time passes.
 
 ``make mbist-retire-cut-bad`` shows that the case fails when the BIST stops
 retiring lines from failing data words (``tests/cases/mbist_retire_cut.patch``
-on a copy of the RTL). It ends with ``BENCH FAIL`` and these lines::
-
-    ERROR [cycle 39502] FMAP_LINES of set 42 is 00002020, expected retired 28 and way 5 disabled
-    ERROR [cycle 56688] retired line: set 42 way 3 was written
-
-``make mbist-disable-unretired-bad`` shows the case failing when a stuck tag
-column disables its way but no longer retires the way's lines
-(``tests/cases/mbist_disable_unretired.patch``). The bench then stops on
-``FMAP_LINES of set 1 is 00002000, expected retired 20 and way 5 disabled``,
-where the earlier check passed with 4 retired lines.
+on a copy of the RTL). The bench then ends with ``BENCH FAIL``, reporting the
+line map of set 42 (``00002020``, expected retired 28 and way 5 disabled)
+and a write to the retired line, set 42 way 3. ``make
+mbist-disable-unretired-bad`` shows the case failing when a stuck tag column
+disables its way but no longer retires the way's lines
+(``tests/cases/mbist_disable_unretired.patch``). The bench then stops on the
+first set whose ``FMAP_LINES`` does not hold way 5 among its retired lines.
 
 The bad cases run on the RTL and not on a netlist. Neither ``make mbist-tck``
 nor the bad cases are part of ``make test`` or ``make signoff``. You run them

@@ -3,14 +3,17 @@
 # The port functional session (flow/eco_ports.tcl, step 2b) chooses the
 # delay chain of each port register branch on estimated parasitics of the
 # branch's new wires. This session reads the routed database and its
-# extraction, and sets the flavours of each chain's delay cells again (same
-# layout, so every wire stays): the settings from all SLVT to all RVT, one
-# cell a step, are measured, and of those that leave every port register
-# within the target of the mean at SS, TT and FF, keep the guards of setup
-# at SS into and from the registers below the branch, and keep their hold
-# at FF above its guard (or above its routed value, if that is lower), the
-# one that puts the branch's port registers nearest the mean is kept. It
-# writes LLC_ECO_OUT, which the final stage reads.
+# extraction, and sets the flavours of each branch's head buffer, delay
+# cells and tail buffer again (same layout, so every wire stays): the
+# settings from all SLVT to all RVT, one cell a step, are measured, and of
+# those that leave every port register within the target of the mean at
+# SS, TT and FF, keep the guards of setup at SS into and from the registers
+# below the branch, and keep their hold at FF above its guard (or above its
+# routed value, if that is lower), the one that puts the branch's port
+# registers nearest the mean is kept. Failing that, the setting with every
+# port register nearest the mean that keeps setup is kept. Hold paths then
+# left under the guard at any corner take their endpoint's driver one
+# flavour slower. It writes LLC_ECO_OUT, which the final stage reads.
 #
 # Environment: LLC_ECO_IN and LLC_ECO_OUT (file names in RESULTS_DIR),
 # LLC_ECO_SPEF (the extraction of LLC_ECO_IN); in ps:

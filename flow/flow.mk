@@ -100,8 +100,9 @@ $(FLOW_RESULTS)/5_2_eco_vt.odb: $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_ROOT)/flow/ec
 # with a chain of delay cells, meets the scan shift needs by a moved clock
 # pin or a delay cell, routes the whole design again and writes
 # 5_3_eco_ports.odb; a last session (flow/eco_port_tune.tcl) sets the
-# flavours of each branch's delay cells on the routed extraction and writes
-# 5_3_fillcell.odb, which the final stage reads. In ps: the largest distance
+# flavours of each branch's cells on the routed extraction, mends the hold
+# misses left by slower flavours and writes 5_3_fillcell.odb, which the
+# final stage reads. In ps: the largest distance
 # of a port register from the mean clock arrival that the edits leave at
 # each corner (the specification's bound is 5% of the period, 46.85 ps, and
 # sign-off read the worst register 5.1 ps nearer the mean than this

@@ -40,7 +40,9 @@ threshold voltage session, with trials of the port register branch of commits
 of commit 7815514 on another new machine, brought to commit 7243343 for its
 functional port session, and ended by the machine's replacement in that
 session's routing. Run ``r6`` builds commit 7243343 again from an empty
-build folder.
+build folder, with the port session of commit 0ae4fba (the whole design
+routed again) and the flavour session of commit f3c6111, and is the
+signed-off run of the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -842,3 +844,16 @@ build folder.
      - 0 after the ECO stage's routing
      - 73,652 cells at synthesis
      - `Port register branches in a layout, run r5 <flow_r5.rst>`_
+   * - r6
+     - fefd5ab's RTL, fresh clone of 7243343, at 0ae4fba and f3c6111 for
+       the port sessions
+     - 6_final, ``make signoff`` with ``--record``: SIGNOFF PASS, 29
+       passed
+     - +6.7 (func SS, sign-off)
+     - --
+     - +1.2 (scan shift FF, sign-off); func +4.5 (FF)
+     - 0 (14.62%)
+     - 0 after the port session's routing; signoff routing, drc and lvs
+       pass
+     - 82,991 placed cells (56.0%)
+     - `Port register branches to sign-off, run r6 <flow_r6.rst>`_
